@@ -48,6 +48,9 @@ ifeq ($(filter %tools/pnr.mk,$(MAKEFILE_LIST)),)
 endif
 -include flow/ihp.mk
 
+# The layout starts from the synthesized netlist, so a clean checkout synthesizes first
+$(LAYOUT_DIR)/inputs.stamp: $(SYN_DIR)/sky130/swa.v
+
 # Early sign-off: constraints on the IHP netlist, constraints and taps on the placed sky130 block
 .PHONY: early-ihp early
 early-ihp: $(SYN_DIR)/ihp/swa.v
