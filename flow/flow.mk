@@ -11,7 +11,8 @@ LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef
 LAYOUT_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 LAYOUT_DEF = $(LAYOUT_DIR)/placed.def
 # Hooks of the later stages start their own stage again, not the placement
-LAYOUT_LATER := flow/layout_image.tcl flow/clock_prepare.tcl flow/clock_built.tcl flow/route_prepare.tcl flow/antennas.tcl flow/stream.py
+LAYOUT_LATER := flow/layout_image.tcl flow/clock_prepare.tcl flow/clock_built.tcl flow/route_prepare.tcl flow/antennas.tcl \
+  flow/fill.tcl flow/stream.py flow/views.tcl
 LAYOUT_INPUTS := $(filter-out flow/images.tcl flow/picture.py $(LAYOUT_LATER),$(wildcard flow/*.tcl flow/*.py)) \
   flow/sky130/config.mk $(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/sram_liberty.py
 
@@ -76,7 +77,7 @@ $(LAYOUT_GRT): $(LAYOUT_CTS) flow/route_prepare.tcl flow/antennas.tcl
 $(LAYOUT_ROUTED): $(LAYOUT_GRT)
 	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(LAYOUT_FINISHED): $(LAYOUT_ROUTED)
+$(LAYOUT_FINISHED): $(LAYOUT_ROUTED) flow/fill.tcl
 	$(LAYOUT_MAKE) do-finish
 
 $(LAYOUT_STREAM_TECH): flow/stream.py
@@ -143,3 +144,64 @@ floorplan-check: $(LAYOUT_DEF)
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects $(LAYOUT_DEF)
+
+# Hand-off views
+
+HANDOFF_DIR ?= build/handoff
+# Three threads and one session at a time, so that a sign-off run can share the machine
+HANDOFF_THREADS ?= 3
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_PVT_slow := ss_100C_1v60
+HANDOFF_PVT_fast := ff_n40C_1v95
+HANDOFF_PVT_typical := tt_025C_1v80
+HANDOFF_RC_slow := max
+HANDOFF_RC_fast := min
+HANDOFF_RC_typical := nom
+HANDOFF_KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef
+HANDOFF_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane
+HANDOFF_INPUTS = $(LAYOUT_DIR)/final.def $(LAYOUT_SDC) flow/views.tcl
+HANDOFF_VIEWS := swa.gds swa.def swa.v swa.sdc swa.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),swa_$(corner).lib swa_$(corner).spef)
+
+# $(call handoff_corner,CORNER,ABSTRACT): one session a corner
+define handoff_corner
+	@mkdir -p $(HANDOFF_DIR)/work
+	env CORNER=$1 CORNER_LIBS="$(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__$(HANDOFF_PVT_$1).lib $(LAYOUT_SRAM_LIB)" \
+	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
+	  DEF=$(LAYOUT_DIR)/final.def VIA_LEF=$(HANDOFF_KIT_LEFS)/sky130_fd_sc_hd__$(HANDOFF_RC_$1).tlef \
+	  RC_RULES=$(HANDOFF_RULES)/rules.openrcx.sky130A.$(HANDOFF_RC_$1).calibre \
+	  SDC=$(LAYOUT_SDC) KIT=sky130 SIGNOFF_MODE=func WORK_DIR=$(HANDOFF_DIR)/work \
+	  LIBRARY=swa_$(HANDOFF_PVT_$1) MODEL=$(HANDOFF_DIR)/swa_$1.lib SPEF=$(HANDOFF_DIR)/swa_$1.spef ABSTRACT=$2 \
+	  $(LAYOUT_ENGINE) -threads $(HANDOFF_THREADS) -no_splash -exit flow/views.tcl \
+	  > $(HANDOFF_DIR)/work/views_$1.log 2>&1 || { tail -30 $(HANDOFF_DIR)/work/views_$1.log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/swa_slow.lib $(HANDOFF_DIR)/swa_slow.spef $(HANDOFF_DIR)/swa.lef &: $(HANDOFF_INPUTS)
+	$(call handoff_corner,slow,$(HANDOFF_DIR)/swa.lef)
+
+$(HANDOFF_DIR)/swa_%.lib $(HANDOFF_DIR)/swa_%.spef: $(HANDOFF_INPUTS)
+	$(call handoff_corner,$*,)
+
+$(HANDOFF_DIR)/swa.gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/swa.def: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/swa.v: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# One constraint source for both modes, chosen by SIGNOFF_MODE
+$(HANDOFF_DIR)/swa.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: handoff handoff-check
+.NOTPARALLEL: handoff
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
+handoff-check: handoff
+	python3 scripts/check_views.py --folder $(HANDOFF_DIR)

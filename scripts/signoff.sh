@@ -12,6 +12,9 @@ source scripts/steps.sh
 step layout make layout-final
 step signoff signoff run signoff/swa.toml -j 12
 
+# Hand-off views of the signed layout: abstract, timing models and parasitics at three corners
+step handoff make handoff-check
+
 # IHP reference: timing at both corners and the checks that a netlist allows
 step ihp_timing make ihp-timing
 step ihp_checks make ihp-checks

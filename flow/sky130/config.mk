@@ -72,4 +72,5 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
 # Finishing: metal fill, and the SRAM's layout for the stream
 export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill.tcl
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
