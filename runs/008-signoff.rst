@@ -28,7 +28,7 @@ Third run: SIGNOFF PASS
 
 The layout was rebuilt from the committed files on a new machine (``make layout-final``,
 commit 8083f51) and gave the same database as run 007: the same cell area, wire length and
-slack to the last digit. The whole run with ``--record`` took 35 minutes and ended
+slack to the last digit. The whole run with ``--record`` took 26 minutes and ended
 
 ::
 

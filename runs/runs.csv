@@ -11,3 +11,6 @@ ihp-ref-slow,2026-12-22,13a298f,synthesis,5.080,0.000,-0.634,,,1577017.0,24127,r
 ihp-ref-fast,2026-12-22,13a298f,synthesis,5.614,0.000,-0.257,,,1577017.0,24127,run 007; fast_1p32V_m40C with the SRAM's fast_1p32V_m55C view; worst of func and shift; ideal clocks and no wires; 519 hold misses in func at SRAM inputs and input registers; 87 in shift
 pnr-sky130-route3,2026-12-22,8dcbe85,final,,,,133,0,,,run 006; sign-off quick: slack passed; 6 pins over slew and 53 SRAM outputs over capacitance with the read buffers outside the capture bands
 pnr-sky130-route4,2026-12-22,8dcbe85,final,2.328,0.000,0.091,79,0,2569038,27492,run 007; sign-off quick: slack electrical placement routing antenna all passed; scan flush passed
+signoff-sky130-1,2026-12-22,180b590,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 008; whole sign-off FAIL on sdc only: scan_in and scan_out had no func budget in the configuration
+signoff-sky130-3,2026-12-22,8083f51,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 008; whole sign-off with record SIGNOFF PASS; layout rebuilt on a new machine equal to run 007
+signoff-sky130-clean,2026-12-22,119f372,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 009; make signoff from a clean clone 10 of 10 steps passed; SIGNOFF PASS; fill kept out of the notch; hand-off views
