@@ -168,26 +168,41 @@ budget its share of the total.
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed sky130 database.
+``make handoff`` builds the hand-off views from the routed sky130 database
+into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
    * - View
      - Content
-   * - GDS
-     - routed layout of ``swa`` with the SRAM macros merged
-   * - LEF
-     - abstract with the outline, the notch blockage, pins and supply straps
-   * - Liberty
-     - timing model of the block, one per sign-off corner
-   * - netlist
-     - routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - the block's constraint source, with both modes
+   * - ``swa.gds``
+     - routed layout with the SRAM macros merged, pins on the drawing
+       datatype as well as the pin datatype
+   * - ``swa.lef``
+     - abstract of the full 3197.92 x 2132.06 um rectangle with pins,
+       supply pins and obstructions that follow the drawn shapes. The notch
+       holds no shape of the block, so the abstract leaves it open for the
+       chip's cells and its routes to the pins on the notch edges.
+   * - ``swa_slow.lib``, ``swa_typical.lib``, ``swa_fast.lib``
+     - timing models at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V
+       -40 C, in the functional mode, each written in a session of its own
+   * - ``swa_slow.spef``, ``swa_typical.spef``, ``swa_fast.spef``
+     - parasitics extracted with the kit's max, nominal and min RC rules
+   * - ``swa.v``, ``swa.def``
+     - routed netlist with the scan chains stitched, and the routed DEF
+   * - ``swa.sdc``
+     - the constraint source for both modes, chosen by ``SIGNOFF_MODE``
+       (``func`` or ``shift``) with ``KIT`` set to ``sky130``
+
+The timing models are written without the driving cell of the constraints,
+so the chip's own drivers are not counted twice. Note that their output arcs
+carry no OCV derate and that they leave out the bounds on the register port
+crossing, which are given with ``-to``. The chip's timing must apply its own
+5% derate to the block's arcs. The constraint source takes the mean clock
+arrival from the sign-off command's helper (``/opt/signoff/sdc.tcl``), so
+that must be installed where the chip reads it.
 
 The IHP reference netlist of the same RTL, with its timing report, and the
 constraint source that serves both kits are handed off beside these views.
