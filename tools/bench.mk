@@ -5,6 +5,8 @@ BENCH_DIR ?= build/tb/fourstate
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 12.58
+# Bound assertions on the crossing run here only, since the sign-off's bench may not reach inside the design
+BENCH_CHECKS ?= tb/swa_reg_cdc_checks.sv
 BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_KIT := $(PDK_ROOT)/sky130A/libs.ref
 BENCH_MODELS := $(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
@@ -14,8 +16,8 @@ BENCH_MODELS := $(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(BENCH_KIT)/s
 $(BENCH_DIR)/files.f: design.json FORCE
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(BENCH_MODELS) > $@
-	@python3 -c 'import json, os; d = json.load(open("design.json")); \
-	  print("\n".join(os.path.abspath(p) for p in d["files"] + d["bench"]["files"]))' >> $@
+	@python3 -c 'import json, os, sys; d = json.load(open("design.json")); \
+	  print("\n".join(os.path.abspath(p) for p in d["files"] + d["bench"]["files"] + sys.argv[1:]))' $(BENCH_CHECKS) >> $@
 	@ln -sfn $(CURDIR)/tests $(BENCH_DIR)/tests
 
 .PHONY: bench-fourstate FORCE
@@ -26,8 +28,10 @@ bench-fourstate: $(BENCH_DIR)/files.f
 	for test in $(BENCH_TESTS); do \
 	  (cd $(BENCH_DIR) && poppy sim -f files.f --top swa_tb --seed $(BENCH_SEED) \
 	    --threads $(BENCH_THREADS) --timescale 1ns/1ps +test=$$test +period_ns=$(BENCH_PERIOD_NS) \
-	    > $$test.log 2>&1); \
-	  if grep -q '^BENCH PASS' $(BENCH_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log; then \
+	    --error-exit 1 > $$test.log 2>&1); \
+	  run_status=$$?; \
+	  if [ $$run_status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/$$test.log && \
+	    ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log && ! grep -q '^ERROR:' $(BENCH_DIR)/$$test.log; then \
 	    echo "pass  $$test"; \
 	  else \
 	    echo "FAIL  $$test (see $(BENCH_DIR)/$$test.log)"; status=1; \
