@@ -156,7 +156,7 @@ with the run named in ``runs/``.
        answers only when no access is pending and its acknowledge has been
        low for a cycle, and the register side goes idle only after the flush
        acknowledge falls.
-     - ``+test=reg_reset``
+     - ``+test=reg_reset``, and in the four-state testbench runs (``make -f tools/bench.mk bench-fourstate``) the assertions that ``tb/swa_reg_cdc_checks.sv`` binds into the crossing
      - passing, sign-off run 008
    * - 14
      - If each line starts its symbol at its own next beat after the tick,

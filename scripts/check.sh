@@ -14,6 +14,9 @@ step model python3 -m pytest -q tests
 # Testbench, coverage and mutants on the RTL
 step function signoff run signoff/swa.toml --only lock,design,bench,coverage,mutants -j 8 --out build/check/function
 
+# Testbench in four states, with the handshake assertions bound into the register port crossing
+step checker make -f tools/bench.mk bench-fourstate
+
 # Synthesis of both kits and equivalence of the sky130 netlist
 step synthesis make synth synth-ihp
 step equivalence make eqcheck

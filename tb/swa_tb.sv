@@ -1185,6 +1185,9 @@ module swa_tb;
       cut_write = trial % 2 == 0;
       old_base = model.base[2];
       if (trial < 12) begin
+        // The register side still releases the last access for a few cycles after its
+        // reg_ack. Wait that out, so the reset cuts this request and not that release.
+        repeat (6) @(reg_cycle_done);
         cut_id = cut_write ? reg_post(1, BASE + 2, 32'(2000 + trial), CHECK_NONE, 0, 0)
                            : reg_post(0, ID, 0, CHECK_NONE, 0, 0);
         do @(reg_cycle_done); while (!(reg_busy && reg_current.id == cut_id));
@@ -1223,7 +1226,7 @@ module swa_tb;
   // First tick before the buffers are filled, at the largest delays
   task automatic run_early_tick();
     bit [2:0] map [8] = '{0, 4, 1, 5, 2, 6, 3, 7};
-    watchdog_cycles = 24000;
+    watchdog_cycles = 26000;
     minimum_window_beats = 12 * 8;
     bring_up(map, 0);
     for (int line = 0; line < LINES; line++) write_register(BASE + 16'(line), line % 2 == 0 ? 32671 : 32640);
@@ -1241,6 +1244,13 @@ module swa_tb;
     tick(8);
     check_loop_registers();
     expect_register(STATUS, 32'h0000_0003);
+
+    // frame 0 at m = 256, the last frame before the buffers count as filled: its whole
+    // window stays silent and STATUS shows the lines filled but not active
+    wait_frame(FILL_FRAMES - 2);
+    tick(8);
+    if (model.frame0_index != FILL_FRAMES - 1)
+      fail($sformatf("the second tick put frame 0 at m = %0d, the test needs %0d", model.frame0_index, FILL_FRAMES - 1));
     wait_frame(300);
     expect_register(STATUS, 32'h0000_FF03);
 
