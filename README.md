@@ -12,7 +12,7 @@ own 50 MHz clock. IHP SG13G2 stays the reference and is synthesized only.
 
 The routed block is **signed off**: `make signoff` from a clean checkout gave SIGNOFF PASS
 with every check of `signoff run signoff/swa.toml` in both modes at every corner, and the
-project's own scripts passed (runs/009-clean-signoff.rst). The block is flat, so the whole run
+project's own scripts passed (runs/011-final-signoff.rst). The block is flat, so the whole run
 also answers flat timing. Every figure that involves the SRAMs rests on their typical-only view
 with the derate of the plan's Timing section, and is an estimate.
 
@@ -20,25 +20,25 @@ with the derate of the plan's Timing section, and is an estimate.
 
 | target (block implementation specification) | limit | measured | run |
 |---|---|---|---|
-| setup at ss 1.60 V 100 C, both modes, routed and extracted | met | +2.328 ns (func), +17.530 ns (shift) | sign-off run 009 |
-| hold at ff 1.95 V -40 C, both modes | met | +0.092 ns (func), +0.091 ns (shift) | sign-off run 009 |
-| read capture at ss (estimate) | met | +3.820 ns | sign-off run 009 |
-| sum stage at ss | met | +2.735 ns | sign-off run 009 |
+| setup at ss 1.60 V 100 C, both modes, routed and extracted | met | +2.328 ns (func), +17.530 ns (shift) | sign-off run 011 |
+| hold at ff 1.95 V -40 C, both modes | met | +0.092 ns (func), +0.091 ns (shift) | sign-off run 011 |
+| read capture at ss (estimate) | met | +3.820 ns | sign-off run 011 |
+| sum stage at ss | met | +2.735 ns | sign-off run 011 |
 | placed timing at ss, before routing | WNS no worse than -0.63 ns | +0.603 ns | pnr-sky130-taps5 (runs/003) |
-| throughput (`bench_beats_per_cycle`) | at least 0.888 | 0.8889 | sign-off run 009 |
-| latency beyond the programmed delay (`bench_latency_cycles`) | at most 11 cycles | 10 | sign-off run 009 |
-| static IR drop per rail, SRAMs at 6 mW (estimate) | 3% | 0.36% (6.48 mV), VDD and VSS | sign-off run 009 |
-| clock port skew, clk and reg_clk at ss | 0.5 and 0.6 ns | 0.251 and 0.009 ns | sign-off run 009 |
-| power, workload at tt 1.80 V 25 C (estimate) | reported | 119.8 mW | sign-off run 009 |
-| DRC, LVS, antenna, routing faults | none | none (density not checked) | sign-off run 009 |
-| coverage of lines and branches | 90% | 100% and 99.5% | sign-off run 009 |
-| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off run 009 |
-| one constraint source, no unconstrained endpoint, both kits and modes | none | none | sign-off run 009 and its IHP early run |
+| throughput (`bench_beats_per_cycle`) | at least 0.888 | 0.8889 | sign-off run 011 |
+| latency beyond the programmed delay (`bench_latency_cycles`) | at most 11 cycles | 10 | sign-off run 011 |
+| static IR drop per rail, SRAMs at 6 mW (estimate) | 3% | 0.36% (6.48 mV), VDD and VSS | sign-off run 011 |
+| clock port skew, clk and reg_clk at ss | 0.5 and 0.6 ns | 0.251 and 0.009 ns | sign-off run 011 |
+| power, workload at tt 1.80 V 25 C (estimate) | reported | 119.8 mW | sign-off run 011 |
+| DRC, LVS, antenna, routing faults | none | none (density not checked) | sign-off run 011 |
+| coverage of lines and branches | 90% | 100% and 99.5% | sign-off run 011 |
+| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off run 011 |
+| one constraint source, no unconstrained endpoint, both kits and modes | none | none | sign-off run 011 and its IHP early run |
 | starting utilization of the L-shaped core | 45% | 44.4% (46.5% routed) | pnr-sky130-taps5, run 007 |
 | placed cells | about 36,000 | 26,886 with TAPS 5, never padded (27,492 routed) | pnr-sky130-taps5, run 007 |
-| bit-identical outputs of the sky130 and IHP netlists | identical | identical, 42,262 + 8,162 cycles | own script, run 009 |
+| bit-identical outputs of the sky130 and IHP netlists | identical | identical, 42,262 + 8,162 cycles | own script, run 011 |
 
-The routed figures come from commit 119f372 (run 009). `runs/runs.csv` lists every run, and
+The routed figures come from commit a1813a6 (sign-off run 011, the same layout and figures as run 009 at 119f372). `runs/runs.csv` lists every run, and
 `runs/` holds a record of each run that decided something.
 
 ## RTL freeze
@@ -78,6 +78,7 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 | `scripts/fourstate.py` | `make fourstate` | no control output unknown after reset, in the four-state simulator |
 | `scripts/compare_kits.py` | `make compare-kits` | the sky130 and IHP netlists give bit-identical outputs on identical cycles |
 | `scripts/check_views.py` | `make handoff-check` | hand-off views agree with the netlist and with each other, and leave the notch open |
+| `tb/swa_reg_cdc_checks.sv` | `make -f tools/bench.mk bench-fourstate` | the twelve testbench runs in four states, with the register crossing's handshake rules as bound assertions |
 
 ## Open items and known weaknesses
 
@@ -89,7 +90,10 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
   black boxes in DRC and LVS.
 - Sign-off did not check metal density. The fill leaves the notch empty by design.
 - Sign-off did not search the shift mode's crossings, and takes the listed `rst_n` crossing
-  as listed. One of 30 mutants was set aside by rule. One branch is not covered: the empty else
+  as listed. One of 30 mutants was set aside by rule. A review draw of mutants (seed 2) leaves
+  three survivors: one is equivalent by reasoning, and two change only the register crossing's
+  latency, which the bound checker catches in the four-state runs but the sign-off's mutant
+  runs cannot carry (runs/010-mutant-review-draw.rst). One branch is not covered: the empty else
   of the register write (`rtl/swa_regs.sv` line 75), whose registers are clocked through a gate
   that opens only on a write or in reset.
 - The floorplan check reads the placed DEF, because the final DEF keeps no routing obstruction.
@@ -105,7 +109,8 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 ## Using the repository
 
 The test command is `make check` (`.ci/run` installs what it needs and calls it). It builds the
-documents, runs the model's tests, the testbench with coverage and mutants, synthesis of both
+documents, runs the model's tests, the testbench with coverage and mutants, the testbench in
+four states with the crossing's bound assertions, synthesis of both
 kits, equivalence, the layout through placement, both kits' early sign-off, the floorplan
 check, the four-state run and the kit comparison, and prints `N passed, N failed`.
 
