@@ -10,7 +10,7 @@ NETLISTS := --sky130-netlist $(SYN_DIR)/sky130/swa.v --ihp-netlist $(SYN_DIR)/ih
 
 export SIM_THREADS
 
-.PHONY: fourstate fourstate-rtl fourstate-netlist compare-kits compare-kits-rtl
+.PHONY: fourstate fourstate-rtl fourstate-netlist compare-kits compare-kits-rtl compare-kits-final
 
 fourstate: fourstate-rtl fourstate-netlist
 
@@ -26,6 +26,17 @@ fourstate-netlist: $(SYN_DIR)/sky130/swa.v $(SYN_DIR)/ihp/swa.v
 compare-kits: $(SYN_DIR)/sky130/swa.v $(SYN_DIR)/ihp/swa.v
 	$(COMPARE) --view netlist --scenario workload $(NETLISTS)
 	$(COMPARE) --view netlist --scenario resets --cycles 8000 $(NETLISTS)
+
+# The routed sky130 netlist against the IHP one. scan_out is left out, because the sky130 chains
+# end on functional registers there, some without a reset, while the IHP netlist has no chains
+# and ties it low. With scan_en low it carries no function.
+FINAL_NETLIST ?= build/pnr/sky130/final.v
+
+compare-kits-final: $(FINAL_NETLIST) $(SYN_DIR)/ihp/swa.v
+	$(COMPARE) --view netlist --scenario workload --ignore scan_out --build build/verify/final \
+	  --sky130-netlist $(FINAL_NETLIST) --ihp-netlist $(SYN_DIR)/ihp/swa.v
+	$(COMPARE) --view netlist --scenario resets --cycles 8000 --ignore scan_out --build build/verify/final \
+	  --sky130-netlist $(FINAL_NETLIST) --ihp-netlist $(SYN_DIR)/ihp/swa.v
 
 compare-kits-rtl:
 	$(COMPARE) --view rtl --scenario workload
