@@ -43,7 +43,7 @@ class Trace:
         return names, cycle
 
 
-def compare(first, second):
+def compare(first, second, ignored=()):
     """Returns (message of the first difference or None, counts of what was compared)."""
     counts = {"clk cycles": 0, "reg_clk cycles": 0, "output beats": 0, "register reads": 0}
     if first.columns != second.columns:
@@ -54,6 +54,8 @@ def compare(first, second):
                     f"{second.path.name}:{number_b}"), counts
         names, cycle = first.describe(kind_a, values_a)
         for name, value_a, value_b in zip(names[1:], values_a[1:], values_b[1:]):
+            if name in ignored:
+                continue
             if value_a != value_b:
                 return (f"first difference in {cycle}: {name} is {value_a} in {first.path.name} "
                         f"and {value_b} in {second.path.name}"), counts
@@ -93,13 +95,13 @@ def simulate(kit, options, plusargs):
     return kit, trace, reasons, time.monotonic() - start
 
 
-def report(first, second):
+def report(first, second, ignored=()):
     try:
         traces = Trace(first), Trace(second)
     except (OSError, ValueError) as error:
         print(f"compare: FAIL, {error}")
         return 1
-    difference, counts = compare(*traces)
+    difference, counts = compare(*traces, ignored)
     summary = ", ".join(f"{value} {name}" for name, value in counts.items())
     if difference:
         print(f"compare: FAIL, {difference}")
@@ -108,7 +110,8 @@ def report(first, second):
     if counts["clk cycles"] == 0 or counts["output beats"] == 0 or counts["register reads"] == 0:
         print(f"compare: FAIL, too little was compared: {summary}")
         return 1
-    print(f"compare: PASS, {summary} identical")
+    left_out = f", {' '.join(ignored)} left out" if ignored else ""
+    print(f"compare: PASS, {summary} identical{left_out}")
     return 0
 
 
@@ -125,11 +128,13 @@ def main():
     parser.add_argument("--ihp-netlist", help="IHP netlist in place of the synthesized one")
     parser.add_argument("--timeout", type=int, default=900, help="seconds a run")
     parser.add_argument("--traces", nargs=2, metavar="TRACE", help="only compare two existing traces")
+    parser.add_argument("--ignore", action="append", default=[], metavar="PORT",
+                        help="an output port left out of the comparison")
     parser.add_argument("plusargs", nargs="*", help="more harness options for both runs")
     options = parser.parse_args()
 
     if options.traces:
-        return report(*options.traces)
+        return report(*options.traces, options.ignore)
     if not options.simulator:
         parser.error("--simulator is needed unless --traces is given")
 
@@ -146,7 +151,7 @@ def main():
     if failed:
         print("compare: FAIL, a run did not finish cleanly")
         return 1
-    return report(results[0][1], results[1][1])
+    return report(results[0][1], results[1][1], options.ignore)
 
 
 if __name__ == "__main__":

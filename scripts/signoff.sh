@@ -19,11 +19,13 @@ step handoff make handoff-check
 step ihp_timing make ihp-timing
 step ihp_checks make ihp-checks
 
-# Own checks: floorplan and chains, scan flush, clock trees, four-state run, kit comparison
+# Own checks: floorplan and chains, scan flush, clock trees, four-state run, kit comparisons
+# of the synthesized and the routed sky130 netlist
 step floorplan make floorplan-check
 step scan_flush make scan-flush
 step clocks make clock-report
 step fourstate make fourstate
 step kits make compare-kits
+step kits_final make compare-kits-final
 
 finish
