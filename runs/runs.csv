@@ -16,3 +16,4 @@ signoff-sky130-3,2026-12-22,8083f51,signoff,2.328,0.000,0.091,79,0,2569038,27492
 signoff-sky130-clean,2026-12-22,119f372,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 009; make signoff from a clean clone 10 of 10 steps passed; SIGNOFF PASS; fill kept out of the notch; hand-off views
 mutants-seed2,2026-12-22,efe4c29,mutants,,,,,,,,run 010; review draw seed 2: 29 of 30 and 18 of 20; survivors 32 (equivalent) 103 and 109 (latency only); bound checker added to the four-state runs
 signoff-sky130-final,2026-12-22,a1813a6,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 011; make signoff from a clean clone after the testbench changes; 10 of 10 steps; SIGNOFF PASS; figures equal to run 009
+signoff-sky130-final2,2026-12-22,a8257a0,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 012; make signoff from a clean clone with the routed netlist in the kit comparison; 11 of 11 steps; SIGNOFF PASS

@@ -12,7 +12,7 @@ own 50 MHz clock. IHP SG13G2 stays the reference and is synthesized only.
 
 The routed block is **signed off**: `make signoff` from a clean checkout gave SIGNOFF PASS
 with every check of `signoff run signoff/swa.toml` in both modes at every corner, and the
-project's own scripts passed (runs/011-final-signoff.rst). The block is flat, so the whole run
+project's own scripts passed (runs/012-final-signoff.rst). The block is flat, so the whole run
 also answers flat timing. Every figure that involves the SRAMs rests on their typical-only view
 with the derate of the plan's Timing section, and is an estimate.
 
@@ -20,25 +20,25 @@ with the derate of the plan's Timing section, and is an estimate.
 
 | target (block implementation specification) | limit | measured | run |
 |---|---|---|---|
-| setup at ss 1.60 V 100 C, both modes, routed and extracted | met | +2.328 ns (func), +17.530 ns (shift) | sign-off run 011 |
-| hold at ff 1.95 V -40 C, both modes | met | +0.092 ns (func), +0.091 ns (shift) | sign-off run 011 |
-| read capture at ss (estimate) | met | +3.820 ns | sign-off run 011 |
-| sum stage at ss | met | +2.735 ns | sign-off run 011 |
+| setup at ss 1.60 V 100 C, both modes, routed and extracted | met | +2.328 ns (func), +17.530 ns (shift) | sign-off run 012 |
+| hold at ff 1.95 V -40 C, both modes | met | +0.092 ns (func), +0.091 ns (shift) | sign-off run 012 |
+| read capture at ss (estimate) | met | +3.820 ns | sign-off run 012 |
+| sum stage at ss | met | +2.735 ns | sign-off run 012 |
 | placed timing at ss, before routing | WNS no worse than -0.63 ns | +0.603 ns | pnr-sky130-taps5 (runs/003) |
-| throughput (`bench_beats_per_cycle`) | at least 0.888 | 0.8889 | sign-off run 011 |
-| latency beyond the programmed delay (`bench_latency_cycles`) | at most 11 cycles | 10 | sign-off run 011 |
-| static IR drop per rail, SRAMs at 6 mW (estimate) | 3% | 0.36% (6.48 mV), VDD and VSS | sign-off run 011 |
-| clock port skew, clk and reg_clk at ss | 0.5 and 0.6 ns | 0.251 and 0.009 ns | sign-off run 011 |
-| power, workload at tt 1.80 V 25 C (estimate) | reported | 119.8 mW | sign-off run 011 |
-| DRC, LVS, antenna, routing faults | none | none (density not checked) | sign-off run 011 |
-| coverage of lines and branches | 90% | 100% and 99.5% | sign-off run 011 |
-| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off run 011 |
-| one constraint source, no unconstrained endpoint, both kits and modes | none | none | sign-off run 011 and its IHP early run |
+| throughput (`bench_beats_per_cycle`) | at least 0.888 | 0.8889 | sign-off run 012 |
+| latency beyond the programmed delay (`bench_latency_cycles`) | at most 11 cycles | 10 | sign-off run 012 |
+| static IR drop per rail, SRAMs at 6 mW (estimate) | 3% | 0.36% (6.48 mV), VDD and VSS | sign-off run 012 |
+| clock port skew, clk and reg_clk at ss | 0.5 and 0.6 ns | 0.251 and 0.009 ns | sign-off run 012 |
+| power, workload at tt 1.80 V 25 C (estimate) | reported | 119.8 mW | sign-off run 012 |
+| DRC, LVS, antenna, routing faults | none | none (density not checked) | sign-off run 012 |
+| coverage of lines and branches | 90% | 100% and 99.5% | sign-off run 012 |
+| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off run 012 |
+| one constraint source, no unconstrained endpoint, both kits and modes | none | none | sign-off run 012 and its IHP early run |
 | starting utilization of the L-shaped core | 45% | 44.4% (46.5% routed) | pnr-sky130-taps5, run 007 |
 | placed cells | about 36,000 | 26,886 with TAPS 5, never padded (27,492 routed) | pnr-sky130-taps5, run 007 |
-| bit-identical outputs of the sky130 and IHP netlists | identical | identical, 42,262 + 8,162 cycles | own script, run 011 |
+| bit-identical outputs of the sky130 routed and IHP netlists | identical | identical, 42,262 + 8,162 cycles (scan_out left out) | own script, run 012 |
 
-The routed figures come from commit a1813a6 (sign-off run 011, the same layout and figures as run 009 at 119f372). `runs/runs.csv` lists every run, and
+The routed figures come from commit a8257a0 (sign-off run 012, with the same layout and figures as runs 009 and 011). `runs/runs.csv` lists every run, and
 `runs/` holds a record of each run that decided something.
 
 ## RTL freeze
@@ -76,7 +76,7 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 | `scripts/scan_flush.py` | `make scan-flush` | a pattern shifted through each of the eight chains of the final netlist |
 | `scripts/clock_report.tcl` | `make clock-report` | insertion delay and spread of both clock trees at ss and ff |
 | `scripts/fourstate.py` | `make fourstate` | no control output unknown after reset, in the four-state simulator |
-| `scripts/compare_kits.py` | `make compare-kits` | the sky130 and IHP netlists give bit-identical outputs on identical cycles |
+| `scripts/compare_kits.py` | `make compare-kits`, `make compare-kits-final` | the synthesized and the routed sky130 netlist give the IHP netlist's outputs on identical cycles, bit for bit (`scan_out` aside on the routed one, which the chains drive) |
 | `scripts/check_views.py` | `make handoff-check` | hand-off views agree with the netlist and with each other, and leave the notch open |
 | `tb/swa_reg_cdc_checks.sv` | `make -f tools/bench.mk bench-fourstate` | the twelve testbench runs in four states, with the register crossing's handshake rules as bound assertions |
 
@@ -125,7 +125,7 @@ check, the four-state run and the kit comparison, and prints `N passed, N failed
 | `make signoff` | everything from a clean checkout: layout, the whole sign-off, views, IHP reference, own checks |
 | `make early`, `make early-ihp` | early sign-off of the placed sky130 block and the IHP netlist |
 | `make ihp-timing`, `make ihp-checks` | timing and checks of the IHP reference |
-| `make fourstate`, `make compare-kits` | four-state run after reset, cycle comparison of the kits |
+| `make fourstate`, `make compare-kits`, `make compare-kits-final` | four-state run after reset, cycle comparison of the kits (synthesized and routed sky130 netlist) |
 | `python3 model/gen_coef.py`, `python3 model/make_cases.py` | coefficient package and test vectors |
 
 Tools the project needs: the `signoff` command (sign-off, configured in `signoff/`), the
