@@ -151,24 +151,24 @@ Antenna repair in run 007 put one gate with an open output in place of diodes on
 Results
 -------
 
-=================================  ===========  ===========  ===========  ===========
-figure                             run 004      run 005      run 006      run 007
-=================================  ===========  ===========  ===========  ===========
-placed setup WNS, ss (ideal)       +1.111 ns    (same)       (same)       (same)
-placed hold WNS, ff (ideal)        +0.105 ns    (same)       (same)       (same)
-after tree and repair, setup WNS   +2.357 ns    +2.382 ns    +2.326 ns    +2.310 ns
-after tree and repair, hold WNS    +0.103 ns    +0.103 ns    +0.100 ns    +0.100 ns
-hold buffers (tree, global route)  53, 32       53, 28                    51, 32
-global route overflow (tracks)     86           93           133          79
-router faults                      0            0            0            0
-antenna violations after routing   0            0            0            0
-sign-off setup, worst              -0.614 ns    met          met          +2.328 ns
-sign-off hold, worst               -0.734 ns    met          met          +0.091 ns
-sign-off electrical items passed   11 of 19     11 of 19     11 of 19     19 of 19
-cells (no taps, fill)              not counted  27,846                    27,492
-cell area (no taps, no macros)     282,700 um2  286,800 um2               292,730 um2
-utilization, L core (cells+macros) 46.3%        46.4%                     46.5%
-=================================  ===========  ===========  ===========  ===========
+==================================  ===========  ===========  ===========  ===========
+figure                              run 004      run 005      run 006      run 007
+==================================  ===========  ===========  ===========  ===========
+placed setup WNS, ss (ideal)        +1.111 ns    (same)       (same)       (same)
+placed hold WNS, ff (ideal)         +0.105 ns    (same)       (same)       (same)
+after tree and repair, setup WNS    +2.357 ns    +2.382 ns    +2.326 ns    +2.310 ns
+after tree and repair, hold WNS     +0.103 ns    +0.103 ns    +0.100 ns    +0.100 ns
+hold buffers (tree, global route)   53, 32       53, 28                    51, 32
+global route overflow (tracks)      86           93           133          79
+router faults                       0            0            0            0
+antenna violations after routing    0            0            0            0
+sign-off setup, worst               -0.614 ns    met          met          +2.328 ns
+sign-off hold, worst                -0.734 ns    met          met          +0.091 ns
+sign-off electrical items passed    11 of 19     11 of 19     11 of 19     19 of 19
+cells (no taps, fill)               not counted  27,846                    27,492
+cell area (no taps, no macros)      282,700 um2  286,800 um2               292,730 um2
+utilization, L core, cells, macros  46.3%        46.4%                     46.5%
+==================================  ===========  ===========  ===========  ===========
 
 The placement stage takes about 2 minutes, the tree 1.5, global routing 20 s, detailed routing
 10 s and the finish with the stream about a minute on 8 threads.
