@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 72000                  # twice the planned 36,000 placed cells
+cells = 36000                  # the specification's size; synthesis is held to 1.5 times this
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -77,3 +77,10 @@ min = 0.888                    # one beat per cycle in eight cycles of nine
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11                       # input to aligned output, beyond the programmed delay
+
+# Outline frozen with the RTL: 3197.92 x 2132.06 um bounding box of the L, from 45% starting
+# utilization of the L-shaped core.
+
+[[goal]]
+figure = "die_area_um2"
+max = 6.82e6
