@@ -48,6 +48,14 @@ switch -- $kit {
 # routing tend to take
 set_layout_estimate -figures {derate 0.05}
 
+# The IHP reference is never laid out, so nothing rebuilds the fan-out trees or repairs the
+# paths that the layout estimate counts on. It is built as a netlist without layout: no port
+# buffers, and a free period that stops at clk's 12.58 ns.
+if {$kit eq "ihp"} {
+    set_layout_estimate -no_port_buffers -figures {derate 0.05}
+    set_free_period -least 12.58
+}
+
 # Registers keep their names and polarity, for the equivalence check and sign-off's rtl check
 set_register_policy keep
 set_keep_registers
@@ -66,6 +74,13 @@ if {$taps eq "rtl"} {
 # Constraints of the functional mode
 set KIT $kit
 set SIGNOFF_MODE func
+
+# With no port buffers, synthesis gives a port that case analysis holds constant no tree,
+# which left scan_en on 30 pins against the fan-out limit of 8. The IHP reference leaves it
+# free, as the layout flow does, so that its clock gate enables get a tree.
+if {$kit eq "ihp"} {
+    set ::env(FLOW_SCAN_PATHS) 1
+}
 read_sdc -read_dir /opt/signoff constraints/swa.sdc
 
 # Instantiated clock cells stay even where an enable is constant
@@ -83,9 +98,25 @@ if {![llength $kept]} {
 set_dont_touch $kept
 puts "kept [llength $kept] clock cells"
 
-synthesize -stages $out/stages
+if {$kit eq "ihp"} {
+    synthesize -tradeoff 1 -stages $out/stages
+} else {
+    synthesize -stages $out/stages
+}
 
 report_results > $out/results.txt
+
+# A free period that settles above the clock gives no FLOW-042
+if {$kit eq "ihp"} {
+    set handle [open $out/results.txt]
+    set found [regexp {at the period found ([0-9.]+)} [read $handle] -> period]
+    close $handle
+    set clock_period [get_property [get_clocks clk] period]
+    if {!$found || $period > $clock_period + 0.001} {
+        error "synthesis: the free period did not settle at clk"
+    }
+}
+
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -group_path_count 10 -fields {fanout} > $out/paths.txt
 report_checks -path_delay max -format end -group_path_count 3000 > $out/endpoints.txt

@@ -1,0 +1,95 @@
+# Mutant proofs with gatesyn and eqcheck: make -f tools/mutant.mk mutant-proof
+
+PDK_ROOT ?= /opt/pdk
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+THREADS ?= 4
+.DELETE_ON_ERROR:
+
+MUTANT_DIR := build/mutant
+MUTANT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+MUTANT_LIB := $(MUTANT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+MUTANT_TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/swa.sv)
+UNIT := swa_pointers
+
+# Each tests/cases/mutant_NAME.patch with the exit that its proof must give
+MUTANTS := 32 early_fill
+EXPECT_32 := 0
+EXPECT_early_fill := 1
+VERDICT_0 := EQUIVALENT
+VERDICT_1 := NOT-EQUIVALENT
+
+.PHONY: mutant-proof mutant-top FORCE
+FORCE:
+
+mutant-proof: $(foreach name,$(MUTANTS),$(MUTANT_DIR)/$(name)/verdict.txt)
+	@cat $^
+
+EQ_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -1)
+
+# $(call run_job,FOLDER,JOB,EXIT) runs eqcheck in the real folder, since it refuses paths
+# through the build link, and fails unless the exit and the verdict line are the ones expected.
+# result.txt keeps a plain line for the run records.
+define run_job
+	@test -n "$(EQ_VERSION)" || { echo "equivalence: $(EQCHECK) not found"; exit 1; }
+	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@SRAM_VIEW@|$$(realpath $(MUTANT_DIR))/kit/$(SRAM_VIEW)|" \
+	  tools/eqcheck/$2.yaml > $1/$2.yaml
+	@cd "$$(realpath $1)" && start=$$(date +%s) && \
+	  { $(EQCHECK) --config $2.yaml > $2.log 2>&1; status=$$?; } && \
+	  seconds=$$(( $$(date +%s) - start )) && \
+	  case $$status in 0) word=equivalent;; 1) word=different;; 2) word="no answer";; *) word="refused or failed";; esac && \
+	  echo "$2: $$word (exit $$status, expected $3) in $$seconds s" | tee -a result.txt && \
+	  grep -h "Verdict:" $2.log | tail -1 && \
+	  test $$status -eq $3 && grep -q "Verdict: $(VERDICT_$3) (exit $3)" $2.log
+endef
+
+# The patched unit is proved against the design's unit from reset. The first job ties the
+# mutant's netlist to its own text, so that the verdict speaks of the RTL.
+$(MUTANT_DIR)/%/verdict.txt: tests/cases/mutant_%.patch FORCE
+	@test -n "$(EXPECT_$*)" || { echo "mutant $*: no expected verdict"; exit 1; }
+	@test -n "$(MUTANT_TAPS)" || { echo "mutant $*: no TAPS found in rtl/swa.sv"; exit 1; }
+	@test "$$(grep '^+++ ' $< | sort -u)" = "+++ b/rtl/$(UNIT).sv" || { echo "mutant $*: the patch must change rtl/$(UNIT).sv alone"; exit 1; }
+	rm -rf $(MUTANT_DIR)/$*
+	mkdir -p $(MUTANT_DIR)/$*/rtl $(MUTANT_DIR)/$*/check/reference $(MUTANT_DIR)/$*/check/netlist
+	cp rtl/$(UNIT).sv $(MUTANT_DIR)/$*/rtl/
+	patch --forward --fuzz=0 --no-backup-if-mismatch -r - -p1 -d $(MUTANT_DIR)/$* < $<
+	! cmp -s rtl/$(UNIT).sv $(MUTANT_DIR)/$*/rtl/$(UNIT).sv
+
+	$(GATESYN) ref --top $(UNIT) -G TAPS=$(MUTANT_TAPS) --lib $(MUTANT_LIB) --findings $(MUTANT_DIR)/$*/check/reference/design.findings \
+	  -o $(MUTANT_DIR)/$*/check/reference/design.v rtl/$(UNIT).sv > $(MUTANT_DIR)/$*/check/reference/design.log 2>&1
+	$(GATESYN) ref --top $(UNIT) -G TAPS=$(MUTANT_TAPS) --lib $(MUTANT_LIB) --findings $(MUTANT_DIR)/$*/check/reference/mutant.findings \
+	  -o $(MUTANT_DIR)/$*/check/reference/mutant.v $(MUTANT_DIR)/$*/rtl/$(UNIT).sv > $(MUTANT_DIR)/$*/check/reference/mutant.log 2>&1
+
+	$(GATESYN) tools/mutant_unit.tcl $(UNIT) $(MUTANT_TAPS) $(MUTANT_DIR)/$*/rtl/$(UNIT).sv $(MUTANT_DIR)/$*/check \
+	  > $(MUTANT_DIR)/$*/check/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/$*/check/synth.log; exit 1; }
+	mv $(MUTANT_DIR)/$*/check/$(UNIT).v $(MUTANT_DIR)/$*/check/netlist/
+
+	$(call run_job,$(MUTANT_DIR)/$*/check,mutant_synthesis,0)
+	$(call run_job,$(MUTANT_DIR)/$*/check,mutant_unit,$(EXPECT_$*))
+	@{ echo "mutant $* (expected exit $(EXPECT_$*))"; sed 's/^/  /' $(MUTANT_DIR)/$*/check/result.txt; } > $@
+
+# The whole design from reset, for one mutant: make -f tools/mutant.mk mutant-top MUTANT=32.
+# It needs about 20 minutes and gave no answer (exit 2) on mutant 32.
+MUTANT ?= 32
+SRAM_VIEW := sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+TOP_DIR := $(MUTANT_DIR)/top_$(MUTANT)
+TOP_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+mutant-top: tests/cases/mutant_$(MUTANT).patch
+	@test -n "$(EXPECT_$(MUTANT))" || { echo "mutant $(MUTANT): no expected verdict"; exit 1; }
+	rm -rf $(TOP_DIR)
+	mkdir -p $(TOP_DIR)/rtl $(TOP_DIR)/check/reference $(TOP_DIR)/check/netlist
+	python3 constraints/sram_liberty.py $(MUTANT_DIR)/kit > /dev/null
+	cp rtl/$(UNIT).sv $(TOP_DIR)/rtl/
+	patch --forward --fuzz=0 --no-backup-if-mismatch -r - -p1 -d $(TOP_DIR) < $<
+	printf '%s\n' $(TOP_SOURCES:rtl/$(UNIT).sv=$(TOP_DIR)/rtl/$(UNIT).sv) > $(TOP_DIR)/files.f
+
+	$(GATESYN) tools/synth.tcl sky130 rtl $(TOP_DIR) $(TOP_DIR)/files.f $(MUTANT_DIR)/kit > $(TOP_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
+	$(GATESYN) ref --top swa --lib $(MUTANT_LIB) --lib "$$(realpath $(MUTANT_DIR))/kit/$(SRAM_VIEW)" \
+	  --findings $(TOP_DIR)/check/reference/findings.txt -o $(TOP_DIR)/check/reference/swa.v $(TOP_SOURCES) \
+	  > $(TOP_DIR)/check/reference/ref.log 2>&1
+	cp $(TOP_DIR)/swa.v $(TOP_DIR)/check/netlist/swa.v
+	cp -r $(TOP_DIR)/stages $(TOP_DIR)/check/stages
+
+	$(call run_job,$(TOP_DIR)/check,mutant_top,$(EXPECT_$(MUTANT)))

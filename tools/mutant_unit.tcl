@@ -1,0 +1,18 @@
+# gatesyn tools/mutant_unit.tcl TOP TAPS SOURCE OUT
+lassign $argv top taps source out
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set_thread_count 4
+
+read_liberty $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_lef $cells/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $cells/lef/sky130_fd_sc_hd.lef
+
+# Registers keep their names and polarity as in synth.tcl, so the mutant's netlist pairs with
+# its own text register by register
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top -parameter TAPS=$taps $source
+synthesize -period 12.58 -stages $out/stages
+write_netlist $out/$top.v
