@@ -23,11 +23,12 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Mak
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) $(LAYOUT_TOOL)
 
 .PHONY: layout-views layout-plan layout-floorplan layout-place layout-images floorplan-check layout-clean \
-  layout-cts layout-grt layout-route layout-final clock-report scan-flush
+  layout-cts layout-grt layout-route layout-final clock-report scan-flush \
+  macro-pin-report
 
 layout-views: layout-engine
 	python3 flow/platform.py $(LAYOUT_DIR)/views
-	python3 constraints/sram_liberty.py $(LAYOUT_DIR)/views
+	python3 constraints/sram_liberty.py $(LAYOUT_DIR)/views --pin-slew $(MACRO_PIN_SLEW)
 
 layout-plan: layout-views
 	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) --tech-lef $(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef \
@@ -46,7 +47,7 @@ layout-floorplan: layout-plan
 # The placed layout is made again when the content of an input, or the netlist chosen, changes
 $(LAYOUT_DIR)/inputs.stamp: FORCE_LAYOUT
 	@mkdir -p $(dir $@)
-	@{ echo $(abspath $(LAYOUT_NETLIST) $(LAYOUT_SDC)); sha256sum $(LAYOUT_INPUTS); } | sha256sum > $@.new
+	@{ echo $(abspath $(LAYOUT_NETLIST) $(LAYOUT_SDC)) $(MACRO_PIN_SLEW); sha256sum $(LAYOUT_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE_LAYOUT
@@ -119,6 +120,22 @@ clock-report: $(CLOCK_DEF)
 	  DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) SDC=$(LAYOUT_SDC) KIT=sky130 SIGNOFF_MODE=func \
 	  REPORT=$(LAYOUT_DIR)/clock_$(corner).rpt SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) \
 	  $(LAYOUT_ENGINE) -no_splash -exit scripts/clock_report.tcl && head -4 $(LAYOUT_DIR)/clock_$(corner).rpt &&) true
+
+# Slew and slack at the SRAM pins, each corner and mode in its own session
+MACRO_PIN_SLEW ?= 0.15
+MACRO_PIN_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(corner)_$(mode)))
+MACRO_PIN_SPEF_slow ?= $(CLOCK_SPEF)
+MACRO_PIN_SPEF_fast ?= $(CLOCK_SPEF)
+MACRO_PIN_DIR ?= $(LAYOUT_DIR)
+
+macro-pin-report: $(CLOCK_DEF)
+	$(foreach run,$(MACRO_PIN_RUNS),env CORNER_LIBS="$(LAYOUT_LIBS_$(firstword $(subst _, ,$(run))))" \
+	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
+	  DEF=$(CLOCK_DEF) SPEF=$(MACRO_PIN_SPEF_$(firstword $(subst _, ,$(run)))) SDC=$(LAYOUT_SDC) KIT=sky130 \
+	  SIGNOFF_MODE=$(lastword $(subst _, ,$(run))) REPORT=$(MACRO_PIN_DIR)/macro_pins_$(run).rpt SLEW_LIMIT=$(MACRO_PIN_SLEW) \
+	  $(LAYOUT_ENGINE) -no_splash -exit scripts/macro_pins.tcl > $(MACRO_PIN_DIR)/macro_pins_$(run).log 2>&1 \
+	  || { tail -20 $(MACRO_PIN_DIR)/macro_pins_$(run).log; exit 1; }; \
+	  echo "== $(run)"; cat $(MACRO_PIN_DIR)/macro_pins_$(run).rpt;) true
 
 # A pattern shifted through every chain of the final netlist
 scan-flush: $(LAYOUT_DIR)/final.v
