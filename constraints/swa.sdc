@@ -88,6 +88,10 @@ set_load 0.010 [all_outputs]
 # a view without it and this limit, the one its view sets on its other pins, stands in.
 if {$kit eq "sky130"} {
     set_max_transition 0.5 [current_design]
+
+    # Every table of the SRAM's view stops at 0.04 ns of input slew, so its inputs and clocks
+    # are buffered at the pin to about 0.15 ns at ss. The timer takes no slew limit on a pin,
+    # so that figure is held in the layout's copy of the view (constraints/sram_liberty.py).
 }
 
 source /opt/signoff/sdc.tcl
@@ -118,6 +122,11 @@ if {$mode eq "func"} {
         # paths in func. scan_en into the register side has none.
         set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 
+        # In shift the register port is timed on clk, and the register side's clock comes
+        # through the mux and its own tree, which the flow matches to the clk registers' mean
+        # arrival at ss only. At ff it lags that mean by up to about 0.13 ns, which func never
+        # sees. The flow times the port's hold 0.15 ns early, so that its repair covers shift.
+        set_input_delay {*}$register -min -0.15 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
     }
 
     # The lockup latches at each end of the register side's scan segment (in the layout only)

@@ -15,6 +15,23 @@ proc flow_pin_center { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Capture band that a pin faces across its macro's halo, or NULL. A cell outside a band's
+# members is legalized out of the band, so a buffer at such a pin must join the band.
+proc flow_facing_band { block x y } {
+  set reach [ord::microns_to_dbu 12]
+  foreach region [$block getRegions] {
+    if { ![string match capture_* [$region getName]] } {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach } {
+        return $region
+      }
+    }
+  }
+  return "NULL"
+}
+
 # Nets of the ungated clk tree: driven by a tree cell that reaches the clk port through tree
 # cells alone. Leaves are those that drive registers or gates.
 set tree_nets {}
@@ -64,6 +81,7 @@ if { [llength $leaves] == 0 } {
 # from its leaf's driver is reached through a row of buffers, one each 300 um, so the long
 # wire neither slows the leaf's registers nor the pin's edge. Repair must leave the rows.
 set macro_buffer sky130_fd_sc_hd__buf_8
+set pin_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set step [ord::microns_to_dbu 300]
 set far [ord::microns_to_dbu 100]
 foreach inst [$block getInsts] {
@@ -87,12 +105,12 @@ foreach inst [$block getInsts] {
       }
     }
     set buffers 0
+    set line [regsub {^u_line_buffer_(\d+).*} [$inst getName] {\1}]
     if { $best_distance <= $far } {
       $iterm connect $best
     } else {
       # The row starts on the net ahead of the leaf's driver, which reaches the same place, so
       # the leaf keeps its own load
-      set line [regsub {^u_line_buffer_(\d+).*} [$inst getName] {\1}]
       set leaf_driver [flow_driver $best]
       lassign [flow_pin_center $leaf_driver] dx dy
       set trunk [[[$leaf_driver getInst] findITerm A] getNet]
@@ -119,6 +137,20 @@ foreach inst [$block getInsts] {
         incr buffers
       }
     }
+
+    # The last buffer stands at the pin, so that the pin's edge is as sharp as at the data pins
+    set name "macro_clock_${line}_${pin}_pin"
+    insert_buffer -buffer_cell $pin_clock_buffer -net [[$iterm getNet] getName] \
+      -load_pins [list "[$inst getName]/$pin"] -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] \
+      -buffer_name $name -net_name ${name}_net
+    set buffer [[flow_driver [$iterm getNet]] getInst]
+    $buffer setDoNotTouch 1
+    [$iterm getNet] setDoNotTouch 1
+    set band [flow_facing_band $block $px $py]
+    if { $band != "NULL" } {
+      $band addInst $buffer
+    }
+    incr buffers
     utl::info FLW 985 "[format {%s/%s on %s, driver %.0f um away, %d buffers} [$inst getName] $pin \
       [$best getName] [ord::dbu_to_microns $best_distance] $buffers]"
   }
@@ -155,6 +187,47 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 989 "$read_buffers macro outputs buffered at their pins"
+
+# Macro inputs: the view's tables stop at 0.04 ns of input slew, so each input that logic
+# drives gets a buffer at its pin, and the long wire from the logic ends at the buffer. Pins
+# tied to a constant keep their tie cell. Repair must leave the buffer and the short net alone,
+# or a hold delay cell could land between them.
+set input_buffer sky130_fd_sc_hd__buf_4
+set input_buffers 0
+set banded 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if { ![regexp {^(addr0|addr1|din0|wmask0|csb0|web0|csb1)} $pin] || $net == "NULL" } {
+      continue
+    }
+    set driver [flow_driver $net]
+    if { $driver == "NULL" } {
+      utl::error FLW 990 "macro input [$inst getName]/$pin has no driver"
+    }
+    if { [string match *__conb_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [flow_pin_center $iterm] x y
+    set name "input_buffer_[regsub -all {[^0-9a-z_]} "[$inst getName]_$pin" _]"
+    insert_buffer -buffer_cell $input_buffer -net [$net getName] -load_pins [list "[$inst getName]/$pin"] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    set buffer [[flow_driver [$iterm getNet]] getInst]
+    $buffer setDoNotTouch 1
+    [$iterm getNet] setDoNotTouch 1
+    set band [flow_facing_band $block $x $y]
+    if { $band != "NULL" } {
+      $band addInst $buffer
+      incr banded
+    }
+    incr input_buffers
+  }
+}
+utl::info FLW 991 "$input_buffers macro inputs buffered at their pins, $banded of them in a capture band"
 
 # Register side: the tree builder stops at the register clock mux, so its output gets a tree
 # of its own
