@@ -45,7 +45,7 @@ output_ns = [0.0, 10.0]
 # The SRAM's address and mask pins carry a 0.04 ns slew limit that no cell of the kit meets.
 [[timing.macro_pin]]
 name = ["u_line_buffer_*.u_sram.u_macro/addr0*", "u_line_buffer_*.u_sram.u_macro/addr1*", "u_line_buffer_*.u_sram.u_macro/wmask0*"]
-reason = "the macro's view limits address and mask slew to 0.04 ns, which no cell of the kit meets; the constraint source holds these pins to 0.5 ns, the limit its view sets on the other pins"
+reason = "the macro's view limits address and mask slew to 0.04 ns, which no cell of the kit meets; each driven pin has a buffer at the pin, the layout holds every SRAM input to 0.15 ns and the worst is 0.129 ns at ss, while the constraint source's 0.5 ns stands here because the timer takes no limit on a pin"
 
 # Register port crossing: request/acknowledge levels through two-flop synchronizers, and the
 # held address, data and read data that those synchronizers qualify.
