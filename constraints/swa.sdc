@@ -127,6 +127,10 @@ if {$mode eq "func"} {
         # arrival at ss only. At ff it lags that mean by up to about 0.13 ns, which func never
         # sees. The flow times the port's hold 0.15 ns early, so that its repair covers shift.
         set_input_delay {*}$register -min -0.15 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+
+        # The flow's hold estimate at the core inputs ran 0.06 ns above the extracted figure at
+        # ff, so it times their hold 0.1 ns early
+        set_input_delay {*}$core -min -0.1 [get_ports {in_valid in_line* in_data* scan_in* te_valid te_line* te_error* sym_tick}]
     }
 
     # The lockup latches at each end of the register side's scan segment (in the layout only)

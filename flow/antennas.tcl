@@ -5,6 +5,11 @@
 # repaired again on the global routes, with a margin for the detailed router's longer wires.
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
+
+# That repair speeds up port buffers too, which took input hold from +0.09 to +0.04 ns at ff,
+# so hold is repaired again behind it
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
