@@ -32,6 +32,15 @@ proc flow_facing_band { block x y } {
   return "NULL"
 }
 
+# The tree builder sizes each driver for the loads it saw, some as clkbuf_1, so a net that
+# takes macro clock loads gets a driver of at least clkbuf_4
+proc flow_strengthen { net } {
+  set inst [[flow_driver $net] getInst]
+  if { [regexp {__(clk)?buf_[12]$} [[$inst getMaster] getName]] } {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  }
+}
+
 # Nets of the ungated clk tree: driven by a tree cell that reaches the clk port through tree
 # cells alone. Leaves are those that drive registers or gates.
 set tree_nets {}
@@ -108,6 +117,7 @@ foreach inst [$block getInsts] {
     set line [regsub {^u_line_buffer_(\d+).*} [$inst getName] {\1}]
     if { $best_distance <= $far } {
       $iterm connect $best
+      flow_strengthen $best
     } else {
       # The row starts on the net ahead of the leaf's driver, which reaches the same place, so
       # the leaf keeps its own load
@@ -118,6 +128,7 @@ foreach inst [$block getInsts] {
         set trunk $best
       }
       $iterm connect $trunk
+      flow_strengthen $trunk
       set count [expr { int(ceil(double($best_distance) / $step)) }]
       set net $trunk
       for { set i 0 } { $i < $count } { incr i } {
