@@ -169,42 +169,64 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the hand-off views from the routed sky130 database
-into ``build/handoff``.
+into ``build/handoff``, and copies the IHP reference beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 40 38
 
-   * - View
-     - Content
+   * - File
+     - Contains
+     - Leaves out
    * - ``swa.gds``
-     - routed layout with the SRAM macros merged, pins on the drawing
-       datatype as well as the pin datatype
+     - routed layout with the SRAM macros merged and metal fill, pins on the
+       drawing datatype as well as the pin datatype
+     - any shape in the notch, fill included
    * - ``swa.lef``
      - abstract of the full 3197.92 x 2132.06 um rectangle with pins,
-       supply pins and obstructions that follow the drawn shapes. The notch
-       holds no shape of the block, so the abstract leaves it open for the
-       chip's cells and its routes to the pins on the notch edges.
+       supply pins and obstructions that follow the drawn shapes
+     - the notch, which holds no obstruction, so the chip's cells and its
+       routes to the notch-edge pins can use it. It gives no antenna values.
    * - ``swa_slow.lib``, ``swa_typical.lib``, ``swa_fast.lib``
      - timing models at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V
-       -40 C, in the functional mode, each written in a session of its own
+       -40 C in the functional mode, each written in a session of its own
+     - the shift mode, OCV derate on the output arcs, the driving cell of
+       the constraints, and the register crossing's bounds given with
+       ``-to``
    * - ``swa_slow.spef``, ``swa_typical.spef``, ``swa_fast.spef``
-     - parasitics extracted with the kit's max, nominal and min RC rules
-   * - ``swa.v``, ``swa.def``
-     - routed netlist with the scan chains stitched, and the routed DEF
+     - parasitics extracted with the kit's max, nominal and min RC rules and
+       its via resistances
+     - coupling to the chip's wires over the block
+   * - ``swa.v``
+     - routed netlist with the scan chains stitched, the clock trees and
+       the repair, pin and hold buffers
+     - fill and tap cells, which carry no signal
+   * - ``swa.def``
+     - routed DEF with placement, wiring and the power grid
+     - the routing obstructions of the notch, which the flow held only
+       until routing
    * - ``swa.sdc``
      - the constraint source for both modes, chosen by ``SIGNOFF_MODE``
        (``func`` or ``shift``) with ``KIT`` set to ``sky130``
+     - the mean clock arrival itself: it sources the sign-off command's
+       helper (``/opt/signoff/sdc.tcl``), which must be installed where the
+       chip reads the file
+   * - ``swa_ihp.v``
+     - IHP reference netlist of the same RTL, buffered for its Liberty
+       limits
+     - placement, clock trees and hold repair, since it has no layout
+   * - ``swa_ihp_timing.tsv``
+     - the reference's setup and hold at slow and fast in both modes, with
+       ideal clocks, and setup with the synthesis wire estimate
+     - wires beyond that estimate
 
 The timing models are written without the driving cell of the constraints,
-so the chip's own drivers are not counted twice. Note that their output arcs
-carry no OCV derate and that they leave out the bounds on the register port
-crossing, which are given with ``-to``. The chip's timing must apply its own
-5% derate to the block's arcs. The constraint source takes the mean clock
-arrival from the sign-off command's helper (``/opt/signoff/sdc.tcl``), so
-that must be installed where the chip reads it.
+so the chip's own drivers are not counted twice. The chip's timing must apply
+its own 5% derate to the block's arcs.
 
-The IHP reference netlist of the same RTL, with its timing report, and the
-constraint source that serves both kits are handed off beside these views.
 Figures on the macros are estimates, because the sky130 SRAM has typical
-views only.
+views only. Every SRAM input and clock pin is driven by a buffer placed at
+the pin, which holds its slew at ss to 0.129 ns or less (runs/015). Every
+table of the SRAM's view stops at 0.04 ns of input slew, so its setup, hold
+and clock-to-output at these pins are still an extrapolation of a
+typical-only view, and an estimate.

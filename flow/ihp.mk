@@ -63,3 +63,14 @@ IHP_CHECKS := lock,design,bench,gatesim,size,equiv,rtl,structure,crossings
 ihp-checks: $(IHP_DIR)/buffered/swa.v
 	signoff run signoff/swa_ihp.toml -j $(THREADS) --early $(IHP_DIR)/buffered/swa.v --out $(IHP_DIR)/signoff_early
 	signoff run signoff/swa_ihp.toml -j $(THREADS) --only $(IHP_CHECKS) --out $(IHP_DIR)/signoff
+
+# The IHP reference goes with the hand-off views: its buffered netlist and its timing summary
+$(HANDOFF_DIR)/swa_ihp.v: $(IHP_DIR)/buffered/swa.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/swa_ihp_timing.tsv: $(IHP_DIR)/timing/summary.tsv
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+handoff: $(HANDOFF_DIR)/swa_ihp.v $(HANDOFF_DIR)/swa_ihp_timing.tsv
