@@ -19,11 +19,12 @@ step handoff make handoff-check
 step ihp_timing make ihp-timing
 step ihp_checks make ihp-checks
 
-# Own checks: floorplan and chains, scan flush, clock trees, four-state run, kit comparisons
+# Own checks: floorplan and chains, scan flush, clock trees, SRAM pin slew, four-state run, kit comparisons
 # of the synthesized and the routed sky130 netlist
 step floorplan make floorplan-check
 step scan_flush make scan-flush
 step clocks make clock-report
+step macro_pins make macro-pin-report
 step fourstate make fourstate
 step kits make compare-kits
 step kits_final make compare-kits-final
