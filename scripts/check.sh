@@ -21,6 +21,9 @@ step checker make -f tools/bench.mk bench-fourstate
 step synthesis make synth synth-ihp
 step equivalence make eqcheck
 
+# Mutant 32 against the design's pointers unit from reset, and a planted early fill
+step mutant_proof make -f tools/mutant.mk mutant-proof
+
 # Layout through global placement, then constraints, taps and floorplan
 step placement make layout-place
 step early make early
