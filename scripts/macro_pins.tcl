@@ -40,6 +40,21 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
   }
 }
 
+# The sum stage behind the read data, from stage 8 into the framer's output register
+set sum_pins [get_pins -quiet {u_framer.out_data*/D}]
+if { [llength $sum_pins] > 0 } {
+  set worst {}
+  foreach pin $sum_pins {
+    set value [get_property $pin slack_max]
+    if { $value != "INF" && ($worst == {} || $value < [lindex $worst 0]) } {
+      set worst [list $value [get_full_name $pin]]
+    }
+  }
+  if { $worst != {} } {
+    dict set groups "sum setup" $worst
+  }
+}
+
 set report [open $::env(REPORT) w]
 set misses 0
 if { $pins == 0 } {
