@@ -1,19 +1,23 @@
-run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
-syn-sky130-taps3,2026-12-22,8165677,synthesis,-1.070,-62.397,,,,2424768.9,12932,TAPS 3 trial; slack by ideal clocks before repair; layout estimate met by 0.02 ns
-syn-sky130-taps4,2026-12-22,8165677,synthesis,-0.942,-65.603,,,,2439468.0,14082,TAPS 4 trial; layout estimate met by 0.10 ns
-syn-sky130-taps5,2026-12-22,0e5f92b,synthesis,-1.013,-87.322,,,,2453849.3,15311,TAPS 5 as built; layout estimate met by 0.03 ns; equal to RTL register by register
-syn-ihp,2026-12-22,0e5f92b,synthesis,-0.010,-0.010,,,,1574960.0,23901,IHP reference; layout estimate met by 0.09 ns; early run partial pass in func
-pnr-sky130-bringup,2026-12-22,c971f83,placement,1.193,0.000,0.060,,,2507100.0,23047,first netlist with stand-ins for the line buffers and fetch; legalized; ideal clocks; taps not counted
-pnr-sky130-taps5,2026-12-22,9b7e099,placement,0.603,0.000,0.107,,,2551467.9,26894,TAPS 5 netlist; legalized; ideal clocks; setup at ss and hold at ff; 41099 taps not counted; early sign-off PARTIAL; trial route outside the flow left no fault
-pnr-sky130-route1,2026-12-22,705a8c5,final,-0.614,-0.614,-0.734,86,0,2559000,,run 004; scan stitched and both trees; sign-off quick: one lockup scan path untimed in func; 6 macro clock pins over slew; 48 SRAM outputs over capacitance
-pnr-sky130-route2,2026-12-22,705a8c5,final,,,,93,0,2563100,27846,run 005; sign-off quick: slack 45 of 45 passed (figures not kept); 5 clock pins over slew and 48 SRAM outputs over capacitance; the buffers added for them taken out by repair
-ihp-ref-slow,2026-12-22,13a298f,synthesis,5.080,0.000,-0.634,,,1577017.0,24127,run 007; IHP reference buffered for the Liberty limits without placement; slow_1p08V_125C; worst of func and shift; ideal clocks and no wires; setup by the wire estimate -0.010 on 2 ends; 405 hold misses at SRAM inputs
-ihp-ref-fast,2026-12-22,13a298f,synthesis,5.614,0.000,-0.257,,,1577017.0,24127,run 007; fast_1p32V_m40C with the SRAM's fast_1p32V_m55C view; worst of func and shift; ideal clocks and no wires; 519 hold misses in func at SRAM inputs and input registers; 87 in shift
-pnr-sky130-route3,2026-12-22,8dcbe85,final,,,,133,0,,,run 006; sign-off quick: slack passed; 6 pins over slew and 53 SRAM outputs over capacitance with the read buffers outside the capture bands
-pnr-sky130-route4,2026-12-22,8dcbe85,final,2.328,0.000,0.091,79,0,2569038,27492,run 007; sign-off quick: slack electrical placement routing antenna all passed; scan flush passed
-signoff-sky130-1,2026-12-22,180b590,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 008; whole sign-off FAIL on sdc only: scan_in and scan_out had no func budget in the configuration
-signoff-sky130-3,2026-12-22,8083f51,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 008; whole sign-off with record SIGNOFF PASS; layout rebuilt on a new machine equal to run 007
-signoff-sky130-clean,2026-12-22,119f372,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 009; make signoff from a clean clone 10 of 10 steps passed; SIGNOFF PASS; fill kept out of the notch; hand-off views
-mutants-seed2,2026-12-22,efe4c29,mutants,,,,,,,,run 010; review draw seed 2: 29 of 30 and 18 of 20; survivors 32 (equivalent) 103 and 109 (latency only); bound checker added to the four-state runs
-signoff-sky130-final,2026-12-22,a1813a6,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 011; make signoff from a clean clone after the testbench changes; 10 of 10 steps; SIGNOFF PASS; figures equal to run 009
-signoff-sky130-final2,2026-12-22,a8257a0,signoff,2.328,0.000,0.091,79,0,2569038,27492,run 012; make signoff from a clean clone with the routed netlist in the kit comparison; 11 of 11 steps; SIGNOFF PASS
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,grt_tracks_over_adjusted,grt_edges_short,drc,area_um2,cells,note
+syn-sky130-taps3,2026-12-22,8165677,synthesis,-1.070,-62.397,,,,,2424768.9,12932,TAPS 3 trial; slack by ideal clocks before repair; layout estimate met by 0.02 ns
+syn-sky130-taps4,2026-12-22,8165677,synthesis,-0.942,-65.603,,,,,2439468.0,14082,TAPS 4 trial; layout estimate met by 0.10 ns
+syn-sky130-taps5,2026-12-22,0e5f92b,synthesis,-1.013,-87.322,,,,,2453849.3,15311,TAPS 5 as built; layout estimate met by 0.03 ns; equal to RTL register by register
+syn-ihp,2026-12-22,0e5f92b,synthesis,-0.010,-0.010,,,,,1574960.0,23901,IHP reference; layout estimate met by 0.09 ns; early run partial pass in func
+pnr-sky130-bringup,2026-12-22,c971f83,placement,1.193,0.000,0.060,,,,2507100.0,23047,first netlist with stand-ins for the line buffers and fetch; legalized; ideal clocks; taps not counted
+pnr-sky130-taps5,2026-12-22,9b7e099,placement,0.603,0.000,0.107,,,,2551467.9,26894,TAPS 5 netlist; legalized; ideal clocks; setup at ss and hold at ff; 41099 taps not counted; early sign-off PARTIAL; trial route outside the flow left no fault
+pnr-sky130-route1,2026-12-22,705a8c5,final,-0.614,-0.614,-0.734,86,,0,2559000,,run 004; scan stitched and both trees; sign-off quick: one lockup scan path untimed in func; 6 macro clock pins over slew; 48 SRAM outputs over capacitance
+pnr-sky130-route2,2026-12-22,705a8c5,final,,,,93,0,0,2563100,27846,run 005; sign-off quick: slack 45 of 45 passed (figures not kept); 5 clock pins over slew and 48 SRAM outputs over capacitance; the buffers added for them taken out by repair
+ihp-ref-slow,2026-12-22,13a298f,synthesis,5.080,0.000,-0.634,,,,1577017.0,24127,run 007; IHP reference buffered for the Liberty limits without placement; slow_1p08V_125C; worst of func and shift; ideal clocks and no wires; setup by the wire estimate -0.010 on 2 ends; 405 hold misses at SRAM inputs
+ihp-ref-fast,2026-12-22,13a298f,synthesis,5.614,0.000,-0.257,,,,1577017.0,24127,run 007; fast_1p32V_m40C with the SRAM's fast_1p32V_m55C view; worst of func and shift; ideal clocks and no wires; 519 hold misses in func at SRAM inputs and input registers; 87 in shift
+pnr-sky130-route3,2026-12-22,8dcbe85,final,,,,133,0,0,,,run 006; sign-off quick: slack passed; 6 pins over slew and 53 SRAM outputs over capacitance with the read buffers outside the capture bands
+pnr-sky130-route4,2026-12-22,8dcbe85,final,2.328,0.000,0.091,79,0,0,2569038,27492,run 007; sign-off quick: slack electrical placement routing antenna all passed; scan flush passed
+signoff-sky130-1,2026-12-22,180b590,signoff,2.328,0.000,0.091,79,0,0,2569038,27492,run 008; whole sign-off FAIL on sdc only: scan_in and scan_out had no func budget in the configuration
+signoff-sky130-3,2026-12-22,8083f51,signoff,2.328,0.000,0.091,79,0,0,2569038,27492,run 008; whole sign-off with record SIGNOFF PASS; layout rebuilt on a new machine equal to run 007
+signoff-sky130-clean,2026-12-22,119f372,signoff,2.328,0.000,0.091,79,0,0,2569038,27492,run 009; make signoff from a clean clone 10 of 10 steps passed; SIGNOFF PASS; fill kept out of the notch; hand-off views
+mutants-seed2,2026-12-22,efe4c29,mutants,,,,,,,,,run 010; review draw seed 2: 29 of 30 and 18 of 20; survivors 32 (equivalent) 103 and 109 (latency only); bound checker added to the four-state runs
+signoff-sky130-final,2026-12-22,a1813a6,signoff,2.328,0.000,0.091,79,0,0,2569038,27492,run 011; make signoff from a clean clone after the testbench changes; 10 of 10 steps; SIGNOFF PASS; figures equal to run 009
+signoff-sky130-final2,2026-12-22,a8257a0,signoff,2.328,0.000,0.091,79,0,0,2569038,27492,run 012; make signoff from a clean clone with the routed netlist in the kit comparison; 11 of 11 steps; SIGNOFF PASS
+mutant-32-proof,2026-12-22,02977e7,mutants,,,,,,,,,run 013; mutant 32 equivalent to the design's pointers unit from reset; planted early fill different in 4 cycles; whole block undecided in 20 min
+syn-ihp-2,2026-12-22,6f9e73e,synthesis,0.793,0.000,-0.247,,,,1585574,24132,run 014; IHP reference built with no layout assumed; wns by the wire estimate at slow in func; hold at fast in func left to a layout
+pnr-sky130-pinbuf,2026-12-22,5b08965,final,3.032,0.000,0.105,30,0,0,298081,27722,run 015; buffers at every SRAM input and clock pin; worst SRAM input slew 0.126 ns at ss; sign-off quick: slack electrical clocks routing antenna placement macros passed
+signoff-sky130-pinbuf,2026-12-22,993c24e,signoff,3.032,0.000,0.105,30,0,0,298081,27722,run 015; whole sign-off in a work tree: every check passed but record; runs/signoff.csv then taken from it

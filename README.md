@@ -10,60 +10,90 @@ own 50 MHz clock. IHP SG13G2 stays the reference and is synthesized only.
 
 ![Routed block: west bank (lines 0-3) mirrored about X, south bank (lines 4-7) in R0, notch at the northeast](doc/layout.png)
 
-The routed block is **signed off**: `make signoff` from a clean checkout gave SIGNOFF PASS
-with every check of `signoff run signoff/swa.toml` in both modes at every corner, and the
-project's own scripts passed (runs/012-final-signoff.rst). The block is flat, so the whole run
-also answers flat timing. Every figure that involves the SRAMs rests on their typical-only view
-with the derate of the plan's Timing section, and is an estimate.
+## Status: release 1.0
+
+Release 1.0 is the routed, signed-off block. Its figures come from commit 993c24e: the whole
+sign-off of its layout (`signoff run signoff/swa.toml`, run 015, every check passed but the
+record, whose table `runs/signoff.csv` was then taken from it) and the project's own reports
+named in each row. The commits after 993c24e add reports, records and documents, and leave the
+layout, constraints and sign-off configuration as they were. `make signoff` from a clean
+checkout of the release is recorded in runs/016-release-signoff.rst. Every figure that
+involves the SRAMs rests on their typical-only view with the derate of the plan's Timing
+section, and is an estimate.
+
+Closed for this release: the locked limits with the specified 36,000 cells and the frozen die
+area, a buffer at every SRAM input and clock pin (worst input slew 0.126 ns at ss, from
+0.433 ns, runs/015), setup of the IHP reference by the synthesis wire estimate (+0.793 ns,
+from -0.010 ns, runs/014), a proof of mutant 32 on its unit (runs/013) and the hand-off list
+in `doc/integration.rst`. What stays open is listed under "Open items" below.
 
 ## Targets and results
 
 | target (block implementation specification) | limit | measured | run |
 |---|---|---|---|
-| setup at ss 1.60 V 100 C, both modes, routed and extracted | met | +2.328 ns (func), +17.530 ns (shift) | sign-off run 012 |
-| hold at ff 1.95 V -40 C, both modes | met | +0.092 ns (func), +0.091 ns (shift) | sign-off run 012 |
-| read capture at ss (estimate) | met | +3.820 ns | sign-off run 012 |
-| sum stage at ss | met | +2.735 ns | sign-off run 012 |
+| setup at ss 1.60 V 100 C, both modes, routed and extracted | met | +3.032 ns (func), +17.048 ns (shift) | sign-off run 015 |
+| hold at ff 1.95 V -40 C, both modes | met | +0.105 ns (func), +0.105 ns (shift) | sign-off run 015 |
+| read capture at ss (estimate) | met | +3.339 ns | SRAM pin report on run 015's parasitics |
+| sum stage at ss | met | +3.266 ns | SRAM pin report on run 015's parasitics |
+| slew at the SRAM inputs at ss (estimate, beyond the view's 0.04 ns axis) | about 0.15 ns | 0.126 ns (`din0`), clock pins 0.103 ns | SRAM pin report on run 015's parasitics |
 | placed timing at ss, before routing | WNS no worse than -0.63 ns | +0.603 ns | pnr-sky130-taps5 (runs/003) |
-| throughput (`bench_beats_per_cycle`) | at least 0.888 | 0.8889 | sign-off run 012 |
-| latency beyond the programmed delay (`bench_latency_cycles`) | at most 11 cycles | 10 | sign-off run 012 |
-| static IR drop per rail, SRAMs at 6 mW (estimate) | 3% | 0.36% (6.48 mV), VDD and VSS | sign-off run 012 |
-| clock port skew, clk and reg_clk at ss | 0.5 and 0.6 ns | 0.251 and 0.009 ns | sign-off run 012 |
-| power, workload at tt 1.80 V 25 C (estimate) | reported | 119.8 mW | sign-off run 012 |
-| DRC, LVS, antenna, routing faults | none | none (density not checked) | sign-off run 012 |
-| coverage of lines and branches | 90% | 100% and 99.5% | sign-off run 012 |
-| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off run 012 |
-| one constraint source, no unconstrained endpoint, both kits and modes | none | none | sign-off run 012 and its IHP early run |
-| starting utilization of the L-shaped core | 45% | 44.4% (46.5% routed) | pnr-sky130-taps5, run 007 |
-| placed cells | about 36,000 | 26,886 with TAPS 5, never padded (27,492 routed) | pnr-sky130-taps5, run 007 |
-| bit-identical outputs of the sky130 routed and IHP netlists | identical | identical, 42,262 + 8,162 cycles (scan_out left out) | own script, run 012 |
+| throughput (`bench_beats_per_cycle`) | at least 0.888 | 0.8889 | sign-off run 015 |
+| latency beyond the programmed delay (`bench_latency_cycles`) | at most 11 cycles | 10 | sign-off run 015 |
+| static IR drop per rail, SRAMs at 6 mW (estimate) | 3% | 0.357% (6.43 mV) on VSS, 0.353% on VDD | sign-off run 015 |
+| clock port skew at ss, func | 0.5 ns (clk), 0.6 ns (reg_clk) | 0.201 and 0.008 ns (shift: 0.324 of 1.2 ns) | sign-off run 015 |
+| power, workload at tt 1.80 V 25 C (estimate) | reported | 120.1 mW, of which 83.3 mW in the eight SRAMs | sign-off run 015 |
+| DRC, LVS, antenna, routing faults | none | none (density not checked) | sign-off run 015 |
+| coverage of lines and branches | 90% | 100% and 99.5% | sign-off run 015 |
+| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off run 015 |
+| one constraint source, no unconstrained endpoint, both kits and modes | none | none | sign-off run 015 and the IHP early run of `make ihp-checks` |
+| die area of the frozen outline (`die_area_um2`) | at most 6.82e6 um2 | 6,818,157 um2 (3197.92 x 2132.06 um) | sign-off run 015 |
+| starting utilization of the L-shaped core | 45% | 44.4% | pnr-sky130-taps5 (runs/003) |
+| cells held by synthesis (`synth_cells`) | at most 54,000 (1.5 x the planned 36,000) | 15,293 logic cells, buffers and ties aside | sign-off run 015 |
+| placed cells | about 36,000 planned, about 27,000 corrected in the plan | 26,886 at placement; 27,722 routed | pnr-sky130-taps5 (runs/003); sign-off run 015 |
+| bit-identical outputs of the sky130 routed and IHP netlists | identical | identical, 42,262 + 8,162 cycles (scan_out left out) | own script, `make signoff` of run 016 |
 
-The routed figures come from commit a8257a0 (sign-off run 012, with the same layout and figures as runs 009 and 011). `runs/runs.csv` lists every run, and
-`runs/` holds a record of each run that decided something.
+Cell counts differ by what they count. 26,886 is the placement stage's count, taps and macros
+aside. 27,722 is the sign-off's `placed_cells`: every standard cell of the routed layout, taps
+and fill aside, with the clock trees, repair, hold and pin buffers and the 28 antenna diodes.
+The routed netlist (`swa.v` of the hand-off) has 27,694, since it carries no antenna diodes.
+
+The IR target counts each SRAM at 6 mW (`power.macro_mw`), but the workload power puts the
+eight at 83.3 mW, about 10.4 mW each, from the same typical-only view. The grid is linear and
+every current draws the same way, so scaling the SRAM currents by 10.4/6 raises no drop by more
+than that factor: at most 0.62%, which still leaves 2.4 points of the 3% budget.
+
+`runs/runs.csv` lists every run and `runs/` holds a record of each run that decided
+something. In the table, `grt_tracks_over_adjusted` counts the tracks by which global routing
+exceeded its adjusted (derated) capacity, and `grt_edges_short` the gcell edges left with no
+real track free. Every routed run that recorded it has 0 of the latter, so detailed routing started with free
+tracks everywhere.
 
 ## RTL freeze
 
 The RTL is frozen at commit c02a5c9 with `TAPS` = 5. Synthesis at the slow corner gave 12,932,
-14,082 and 15,311 cells for `TAPS` 3, 4 and 5 (runs/synthesis.rst), so 5 comes nearest the
-planned 36,000 placed cells. The placed block has 26,886 cells, taps and macros aside. The
-outline follows from the synthesized area at 45% starting utilization: 3197.92 x 2132.06 um,
-less the 1279.26 x 959.74 um northeast notch, which gives a die of 6.818 mm2 and an L-shaped
-core of 5.528 mm2. From here on an RTL change needs a reason from a report, a review or a
-failing test.
+14,082 and 15,311 cells for `TAPS` 3, 4 and 5 (runs/synthesis.rst). The specification
+estimated 36,000 placed cells, and the plan now gives about 27,000: the coefficient table
+holds Booth digits per phase, so no general 16x12 multiplier is built (doc/plan.rst, section
+Interpolator and coefficients). The design is neither padded nor cut. The outline follows
+from the synthesized area at 45% starting utilization: 3197.92 x 2132.06 um, less the
+1279.26 x 959.74 um northeast notch, which gives a die of 6.818 mm2 and an L-shaped core of
+5.528 mm2. From here on an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## IHP reference
 
-The IHP netlist is the same RTL with the IHP wrappers, synthesized into 23,901 cells and
-buffered for its Liberty limits without placement (24,127 cells). `make ihp-timing` times it at
-slow 1.08 V 125 C and fast 1.32 V -40 C in both modes with ideal clocks and no wires: setup
-+5.080 ns at slow in func, and hold misses of up to -0.634 ns at the SRAM inputs and input
-ports, which belong to a layout's hold repair (runs/007-ihp-reference.rst). With the synthesis
-wire estimate, two timing-loop endpoints miss setup at slow by 10 ps and 1 ps. `make ihp-checks`
-runs the checks of `signoff/swa_ihp.toml` that a netlist allows: lock, design, bench, gatesim,
-size, equiv, rtl, structure and crossings, and an early run for sdc, constrained and
-exceptions. The other checks need a layout that the reference does not have: placement,
-macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical, power, ir, drc
-and lvs. Coverage and mutants depend only on the RTL and run on the sky130 configuration.
+The IHP netlist is the same RTL with the IHP wrappers. Synthesis builds it as a netlist that no
+layout follows (no port buffers, a free period held at 12.58 ns), into 23,906 cells, and the
+netlist is buffered for its Liberty limits without placement (24,132 cells). `make ihp-timing`
+times it at slow 1.08 V 125 C and fast 1.32 V -40 C in both modes with ideal clocks: setup
++5.032 ns at slow in func with no wires and +0.793 ns with the synthesis wire estimate, where
+two timing-loop endpoints used to miss by 10 ps and 1 ps (runs/014). Hold misses remain at the
+SRAM inputs (-0.611 ns at slow, -0.247 ns at fast, in func) and at 87 input ports that go
+straight into registers (-0.026 ns at fast), which belong to a layout's hold repair. `make
+ihp-checks` runs the checks of `signoff/swa_ihp.toml` that a netlist allows: lock, design,
+bench, gatesim, size, equiv, rtl, structure and crossings, and an early run for sdc,
+constrained and exceptions. The other checks need a layout that the reference does not have.
+The netlist and its timing summary are handed off with the sky130 views.
 
 ## Own checks
 
@@ -75,31 +105,42 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 | `scripts/check_floorplan.py` | `make floorplan-check` | utilization of the L-shaped core, keep-outs, pin sides, macro orientation, chains and routing layers of the placed block |
 | `scripts/scan_flush.py` | `make scan-flush` | a pattern shifted through each of the eight chains of the final netlist |
 | `scripts/clock_report.tcl` | `make clock-report` | insertion delay and spread of both clock trees at ss and ff |
+| `scripts/macro_pins.tcl` | `make macro-pin-report` | slew, setup and hold at every SRAM pin and the sum stage's slack, at ss and ff in both modes; fails above 0.15 ns at an SRAM input |
 | `scripts/fourstate.py` | `make fourstate` | no control output unknown after reset, in the four-state simulator |
 | `scripts/compare_kits.py` | `make compare-kits`, `make compare-kits-final` | the synthesized and the routed sky130 netlist give the IHP netlist's outputs on identical cycles, bit for bit (`scan_out` aside on the routed one, which the chains drive) |
 | `scripts/check_views.py` | `make handoff-check` | hand-off views agree with the netlist and with each other, and leave the notch open |
 | `tb/swa_reg_cdc_checks.sv` | `make -f tools/bench.mk bench-fourstate` | the twelve testbench runs in four states, with the register crossing's handshake rules as bound assertions |
+| `tools/mutant.mk` | `make -f tools/mutant.mk mutant-proof` | mutant 32 equivalent to the design's pointers unit from reset, and a planted early fill found different |
 
 ## Open items and known weaknesses
 
-- The block has 26,886 placed cells against the planned 36,000. `TAPS` = 5 is the largest
-  setting, and no unit can be enlarged honestly, so the count is reported as it is.
-- The locked `cells = 72000` ("twice the planned 36,000") lets synthesis hold up to 108,000
-  cells. It is looser than the specification's size of about 36,000.
-- SRAM timing, power and IR figures are estimates from the typical-only view. The macros are
-  black boxes in DRC and LVS.
+- The placed block has about 27,000 cells against the specification's estimate of 36,000.
+  `TAPS` = 5 is the largest setting, and no unit can be enlarged honestly.
+- SRAM timing, power and IR figures are estimates from the typical-only view. Every SRAM input
+  and clock pin now has a buffer at the pin, but 0.126 ns is still three times the view's
+  0.04 ns slew axis, so the macro's checks at these pins are an extrapolation. The timer takes
+  no slew limit on a pin, so the 0.15 ns figure is held by the layout's copy of the view and by
+  `make macro-pin-report`, and sign-off holds the listed pins to the constraint source's 0.5 ns.
+  The macros are black boxes in DRC and LVS.
+- The IR target counts the SRAMs at 6 mW each against 10.4 mW in the workload power (see
+  above).
+- The clk tree of this layout has a mean insertion of 4.15 ns at ss, against about 3.1 ns in
+  the layout of run 012. The tree builder's result moves with the constraints, and this one
+  was accepted because every clock check passed.
+- The flow times the core inputs' hold 0.1 ns early and the register port's 0.15 ns early,
+  because its own estimate ran above the extracted figures (runs/015).
 - Sign-off did not check metal density. The fill leaves the notch empty by design.
 - Sign-off did not search the shift mode's crossings, and takes the listed `rst_n` crossing
-  as listed. One of 30 mutants was set aside by rule. A review draw of mutants (seed 2) leaves
-  three survivors: one is equivalent by reasoning, and two change only the register crossing's
-  latency, which the bound checker catches in the four-state runs but the sign-off's mutant
-  runs cannot carry (runs/010-mutant-review-draw.rst). One branch is not covered: the empty else
-  of the register write (`rtl/swa_regs.sv` line 75), whose registers are clocked through a gate
-  that opens only on a write or in reset.
+  as listed. One of 30 mutants was set aside by rule. Of the seed-2 review draw, mutant 32 is
+  now proved equivalent on its unit, but the whole-block proof gives no answer in 20 minutes
+  and sign-off's mutant runs still count it as a survivor (runs/013). Mutants 103 and 109
+  change only the register crossing's latency, and are caught by the bound checker in the
+  four-state runs, not by the sign-off's mutant runs (runs/010). One branch is not covered:
+  the empty else of the register write (`rtl/swa_regs.sv` line 75), whose registers are
+  clocked through a gate that opens only on a write or in reset.
 - The floorplan check reads the placed DEF, because the final DEF keeps no routing obstruction.
-- The IHP reference has no layout, so its hold misses at the SRAM inputs are not repaired, its
-  setup by the wire estimate misses by 10 ps on two endpoints, and its layout checks do not
-  apply.
+- The IHP reference has no layout, so its hold misses are not repaired and its layout checks
+  do not apply.
 - No ECO stage was written, since the routed database met every check.
 - The timing models carry no OCV derate on their output arcs, and leave out the exceptions
   given with `-through` or `-to` (the crossing bounds). The chip applies its own derate.
