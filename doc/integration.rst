@@ -186,7 +186,7 @@ into ``build/handoff``, and copies the IHP reference beside them.
      - abstract of the full 3197.92 x 2132.06 um rectangle with pins,
        supply pins and obstructions that follow the drawn shapes
      - the notch, which holds no obstruction, so the chip's cells and its
-       routes to the notch-edge pins can use it. It gives no antenna values.
+       routes to the notch-edge pins can use it
    * - ``swa_slow.lib``, ``swa_typical.lib``, ``swa_fast.lib``
      - timing models at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V
        -40 C in the functional mode, each written in a session of its own

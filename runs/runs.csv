@@ -21,3 +21,4 @@ mutant-32-proof,2026-12-22,02977e7,mutants,,,,,,,,,run 013; mutant 32 equivalent
 syn-ihp-2,2026-12-22,6f9e73e,synthesis,0.793,0.000,-0.247,,,,1585574,24132,run 014; IHP reference built with no layout assumed; wns by the wire estimate at slow in func; hold at fast in func left to a layout
 pnr-sky130-pinbuf,2026-12-22,5b08965,final,3.032,0.000,0.105,30,0,0,298081,27722,run 015; buffers at every SRAM input and clock pin; worst SRAM input slew 0.126 ns at ss; sign-off quick: slack electrical clocks routing antenna placement macros passed
 signoff-sky130-pinbuf,2026-12-22,993c24e,signoff,3.032,0.000,0.105,30,0,0,298081,27722,run 015; whole sign-off in a work tree: every check passed but record; runs/signoff.csv then taken from it
+signoff-sky130-release,2026-12-22,559d390,signoff,3.032,0.000,0.105,30,0,0,298081,27722,run 016; make signoff from a clean clone of the release; 12 of 12 steps; SIGNOFF PASS; figures equal to run 015

@@ -17,7 +17,8 @@ sign-off of its layout (`signoff run signoff/swa.toml`, run 015, every check pas
 record, whose table `runs/signoff.csv` was then taken from it) and the project's own reports
 named in each row. The commits after 993c24e add reports, records and documents, and leave the
 layout, constraints and sign-off configuration as they were. `make signoff` from a clean
-checkout of the release is recorded in runs/016-release-signoff.rst. Every figure that
+checkout of commit 559d390, the release before this record was added, passed all
+12 steps with SIGNOFF PASS and the same figures (runs/016-release-signoff.rst). Every figure that
 involves the SRAMs rests on their typical-only view with the derate of the plan's Timing
 section, and is an estimate.
 
@@ -152,8 +153,9 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 The test command is `make check` (`.ci/run` installs what it needs and calls it). It builds the
 documents, runs the model's tests, the testbench with coverage and mutants, the testbench in
 four states with the crossing's bound assertions, synthesis of both
-kits, equivalence, the layout through placement, both kits' early sign-off, the floorplan
-check, the four-state run and the kit comparison, and prints `N passed, N failed`.
+kits, equivalence, the proof of mutant 32 on its unit, the layout through placement, both
+kits' early sign-off, the floorplan check, the four-state run and the kit comparison, and
+prints `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -162,7 +164,9 @@ check, the four-state run and the kit comparison, and prints `N passed, N failed
 | `make eqcheck` | sky130 netlist against the RTL |
 | `make layout-place` | floorplan, grid, scan flops and placement into `build/pnr/sky130/placed.def` |
 | `make layout-final` | scan chains, clock trees, routing, fill and GDS into `build/pnr/sky130/final.*` |
-| `make handoff` | GDS, DEF, LEF, Liberty and SPEF at three corners, netlist and SDC into `build/handoff/` |
+| `make handoff` | GDS, DEF, LEF, Liberty and SPEF at three corners, netlist and SDC into `build/handoff/`, with the IHP reference netlist and its timing summary |
+| `make macro-pin-report` | slew, setup and hold at every SRAM pin and the sum stage's slack, at ss and ff in both modes |
+| `make -f tools/mutant.mk mutant-proof` | mutant 32 and a planted early fill against the design's pointers unit, from reset |
 | `make signoff` | everything from a clean checkout: layout, the whole sign-off, views, IHP reference, own checks |
 | `make early`, `make early-ihp` | early sign-off of the placed sky130 block and the IHP netlist |
 | `make ihp-timing`, `make ihp-checks` | timing and checks of the IHP reference |
