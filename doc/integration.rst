@@ -226,7 +226,7 @@ its own 5% derate to the block's arcs.
 
 Figures on the macros are estimates, because the sky130 SRAM has typical
 views only. Every SRAM input and clock pin is driven by a buffer placed at
-the pin, which holds its slew at ss to 0.129 ns or less (runs/015). Every
+the pin, which holds its slew at ss to 0.128 ns or less (runs/015 and 017). Every
 table of the SRAM's view stops at 0.04 ns of input slew, so its setup, hold
 and clock-to-output at these pins are still an extrapolation of a
 typical-only view, and an estimate.

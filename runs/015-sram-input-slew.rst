@@ -100,6 +100,9 @@ constraints, and with the port margins above it built 326 buffers (377 before) w
 register insertion of 4.15 ns at ss, against about 3.1 ns. Port skew is 0.201 ns at ss in func
 and 0.324 ns in shift, and the clock pin slew at tt 121 ps, all within their limits.
 
+The clock tree of this layout took the slower clkbuf family. The flow now names the tree's
+cells, and the release figures are those of that layout (runs/017).
+
 Not checked
 -----------
 

@@ -58,3 +58,6 @@ Not run
 The whole-block proof of mutant 32 (``mutant-top``) is not part of ``make signoff``, since it
 ends without an answer. Metal density, the shift mode's crossings and the inside of the SRAMs
 are not checked, as before.
+
+The clock tree of this layout was changed afterwards (runs/017), and the release was signed
+off again (runs/018).

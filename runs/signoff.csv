@@ -2,16 +2,16 @@ name,figure,value
 swa,bench_beats_per_cycle,0.8889
 swa,bench_cycles,42737
 swa,bench_latency_cycles,10
-swa,cell_area_um2,298081
+swa,cell_area_um2,288922
 swa,core_area_um2,6.75262e+06
 swa,die_area_um2,6.81816e+06
 swa,excepted_endpoints,2368
 swa,exceptions,16
-swa,hold_slack_ns,0.105304
+swa,hold_slack_ns,0.101558
 swa,max_delays_ns,72.58
 swa,period_ns,12.58
-swa,power_mw,120.078
-swa,setup_slack_ns,3.03157
+swa,power_mw,119.569
+swa,setup_slack_ns,2.84142
 swa,synth_cells,15303
 swa,timed_endpoints,17166
-swa,wire_length_um,2.07336e+06
+swa,wire_length_um,2.06993e+06

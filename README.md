@@ -12,51 +12,51 @@ own 50 MHz clock. IHP SG13G2 stays the reference and is synthesized only.
 
 ## Status: release 1.0
 
-Release 1.0 is the routed, signed-off block. Its figures come from commit 993c24e: the whole
-sign-off of its layout (`signoff run signoff/swa.toml`, run 015, every check passed but the
+Release 1.0 is the routed, signed-off block. Its figures come from commit 4718bd0: the whole
+sign-off of its layout (`signoff run signoff/swa.toml`, run 017, every check passed but the
 record, whose table `runs/signoff.csv` was then taken from it) and the project's own reports
-named in each row. The commits after 993c24e add reports, records and documents, and leave the
+named in each row. The commits after 4718bd0 add reports, records and documents, and leave the
 layout, constraints and sign-off configuration as they were. `make signoff` from a clean
-checkout of commit 559d390, the release before this record was added, passed all
-12 steps with SIGNOFF PASS and the same figures (runs/016-release-signoff.rst). Every figure that
+checkout of the release is recorded in runs/018-release-signoff.rst. Every figure that
 involves the SRAMs rests on their typical-only view with the derate of the plan's Timing
 section, and is an estimate.
 
 Closed for this release: the locked limits with the specified 36,000 cells and the frozen die
-area, a buffer at every SRAM input and clock pin (worst input slew 0.126 ns at ss, from
-0.433 ns, runs/015), setup of the IHP reference by the synthesis wire estimate (+0.793 ns,
-from -0.010 ns, runs/014), a proof of mutant 32 on its unit (runs/013) and the hand-off list
-in `doc/integration.rst`. What stays open is listed under "Open items" below.
+area, a buffer at every SRAM input and clock pin (worst input slew 0.128 ns at ss, from
+0.433 ns, runs/015 and 017), setup of the IHP reference by the synthesis wire estimate (+0.793 ns,
+from -0.010 ns, runs/014), a proof of mutant 32 on its unit (runs/013), the clock tree's
+cell families named in the flow (mean clk insertion 3.0 ns at ss, runs/017) and the hand-off
+list in `doc/integration.rst`. What stays open is listed under "Open items" below.
 
 ## Targets and results
 
 | target (block implementation specification) | limit | measured | run |
 |---|---|---|---|
-| setup at ss 1.60 V 100 C, both modes, routed and extracted | met | +3.032 ns (func), +17.048 ns (shift) | sign-off run 015 |
-| hold at ff 1.95 V -40 C, both modes | met | +0.105 ns (func), +0.105 ns (shift) | sign-off run 015 |
-| read capture at ss (estimate) | met | +3.339 ns | SRAM pin report on run 015's parasitics |
-| sum stage at ss | met | +3.266 ns | SRAM pin report on run 015's parasitics |
-| slew at the SRAM inputs at ss (estimate, beyond the view's 0.04 ns axis) | about 0.15 ns | 0.126 ns (`din0`), clock pins 0.103 ns | SRAM pin report on run 015's parasitics |
+| setup at ss 1.60 V 100 C, both modes, routed and extracted | met | +2.841 ns (func), +17.389 ns (shift) | sign-off run 017 |
+| hold at ff 1.95 V -40 C, both modes | met | +0.121 ns (func), +0.102 ns (shift) | sign-off run 017 |
+| read capture at ss (estimate) | met | +3.679 ns | SRAM pin report on run 017's parasitics |
+| sum stage at ss | met | +2.889 ns | SRAM pin report on run 017's parasitics |
+| slew at the SRAM inputs at ss (estimate, beyond the view's 0.04 ns axis) | about 0.15 ns | 0.128 ns (`din0`), clock pins 0.103 ns | SRAM pin report on run 017's parasitics |
 | placed timing at ss, before routing | WNS no worse than -0.63 ns | +0.603 ns | pnr-sky130-taps5 (runs/003) |
-| throughput (`bench_beats_per_cycle`) | at least 0.888 | 0.8889 | sign-off run 015 |
-| latency beyond the programmed delay (`bench_latency_cycles`) | at most 11 cycles | 10 | sign-off run 015 |
-| static IR drop per rail, SRAMs at 6 mW (estimate) | 3% | 0.357% (6.43 mV) on VSS, 0.353% on VDD | sign-off run 015 |
-| clock port skew at ss, func | 0.5 ns (clk), 0.6 ns (reg_clk) | 0.201 and 0.008 ns (shift: 0.324 of 1.2 ns) | sign-off run 015 |
-| power, workload at tt 1.80 V 25 C (estimate) | reported | 120.1 mW, of which 83.3 mW in the eight SRAMs | sign-off run 015 |
-| DRC, LVS, antenna, routing faults | none | none (density not checked) | sign-off run 015 |
-| coverage of lines and branches | 90% | 100% and 99.5% | sign-off run 015 |
-| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off run 015 |
-| one constraint source, no unconstrained endpoint, both kits and modes | none | none | sign-off run 015 and the IHP early run of `make ihp-checks` |
-| die area of the frozen outline (`die_area_um2`) | at most 6.82e6 um2 | 6,818,157 um2 (3197.92 x 2132.06 um) | sign-off run 015 |
+| throughput (`bench_beats_per_cycle`) | at least 0.888 | 0.8889 | sign-off run 017 |
+| latency beyond the programmed delay (`bench_latency_cycles`) | at most 11 cycles | 10 | sign-off run 017 |
+| static IR drop per rail, SRAMs at 6 mW (estimate) | 3% | 0.356% (6.40 mV) on VSS, 0.354% on VDD | sign-off run 017 |
+| clock port skew at ss, func | 0.5 ns (clk), 0.6 ns (reg_clk) | 0.183 and 0.011 ns (shift: 0.182 of 1.2 ns) | sign-off run 017 |
+| power, workload at tt 1.80 V 25 C (estimate) | reported | 119.6 mW, of which 83.3 mW in the eight SRAMs | sign-off run 017 |
+| DRC, LVS, antenna, routing faults | none | none (density not checked) | sign-off run 017 |
+| coverage of lines and branches | 90% | 100% and 99.5% | sign-off run 017 |
+| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off run 017 |
+| one constraint source, no unconstrained endpoint, both kits and modes | none | none | sign-off run 017 and the IHP early run of `make ihp-checks` |
+| die area of the frozen outline (`die_area_um2`) | at most 6.82e6 um2 | 6,818,157 um2 (3197.92 x 2132.06 um) | sign-off run 017 |
 | starting utilization of the L-shaped core | 45% | 44.4% | pnr-sky130-taps5 (runs/003) |
-| cells held by synthesis (`synth_cells`) | at most 54,000 (1.5 x the planned 36,000) | 15,293 logic cells, buffers and ties aside | sign-off run 015 |
-| placed cells | about 36,000 planned, about 27,000 corrected in the plan | 26,886 at placement; 27,722 routed | pnr-sky130-taps5 (runs/003); sign-off run 015 |
-| bit-identical outputs of the sky130 routed and IHP netlists | identical | identical, 42,262 + 8,162 cycles (scan_out left out) | own script, `make signoff` of run 016 |
+| cells held by synthesis (`synth_cells`) | at most 54,000 (1.5 x the planned 36,000) | 15,293 logic cells, buffers and ties aside | sign-off run 017 |
+| placed cells | about 36,000 planned, about 27,000 corrected in the plan | 26,886 at placement; 28,174 routed | pnr-sky130-taps5 (runs/003); sign-off run 017 |
+| bit-identical outputs of the sky130 routed and IHP netlists | identical | identical, 42,262 + 8,162 cycles (scan_out left out) | own script, `make signoff` of run 018 |
 
 Cell counts differ by what they count. 26,886 is the placement stage's count, taps and macros
-aside. 27,722 is the sign-off's `placed_cells`: every standard cell of the routed layout, taps
-and fill aside, with the clock trees, repair, hold and pin buffers and the 28 antenna diodes.
-The routed netlist (`swa.v` of the hand-off) has 27,694, since it carries no antenna diodes.
+aside. 28,174 is the sign-off's `placed_cells`: every standard cell of the routed layout, taps
+and fill aside, with the clock trees, repair, hold and pin buffers and the 22 antenna diodes.
+The routed netlist (`swa.v` of the hand-off) has 28,152, since it carries no antenna diodes.
 
 The IR target counts each SRAM at 6 mW (`power.macro_mw`), but the workload power puts the
 eight at 83.3 mW, about 10.4 mW each, from the same typical-only view. The grid is linear and
@@ -118,16 +118,15 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 - The placed block has about 27,000 cells against the specification's estimate of 36,000.
   `TAPS` = 5 is the largest setting, and no unit can be enlarged honestly.
 - SRAM timing, power and IR figures are estimates from the typical-only view. Every SRAM input
-  and clock pin now has a buffer at the pin, but 0.126 ns is still three times the view's
+  and clock pin now has a buffer at the pin, but 0.128 ns is still three times the view's
   0.04 ns slew axis, so the macro's checks at these pins are an extrapolation. The timer takes
   no slew limit on a pin, so the 0.15 ns figure is held by the layout's copy of the view and by
   `make macro-pin-report`, and sign-off holds the listed pins to the constraint source's 0.5 ns.
   The macros are black boxes in DRC and LVS.
 - The IR target counts the SRAMs at 6 mW each against 10.4 mW in the workload power (see
   above).
-- The clk tree of this layout has a mean insertion of 4.15 ns at ss, against about 3.1 ns in
-  the layout of run 012. The tree builder's result moves with the constraints, and this one
-  was accepted because every clock check passed.
+- The clock tree's cell families are named in the flow, since the tree builder chose the
+  slower clkbuf family in one layout (4.15 ns of insertion at ss against 3.0 ns, runs/017).
 - The flow times the core inputs' hold 0.1 ns early and the register port's 0.15 ns early,
   because its own estimate ran above the extracted figures (runs/015).
 - Sign-off did not check metal density. The fill leaves the notch empty by design.
