@@ -24,3 +24,4 @@ signoff-sky130-pinbuf,2026-12-22,993c24e,signoff,3.032,0.000,0.105,30,0,0,298081
 signoff-sky130-release,2026-12-22,559d390,signoff,3.032,0.000,0.105,30,0,0,298081,27722,run 016; make signoff from a clean clone of the release; 12 of 12 steps; SIGNOFF PASS; figures equal to run 015
 pnr-sky130-treefamily,2026-12-22,4718bd0,final,2.841,0.000,0.102,40,0,0,288922,28174,run 017; clock tree cells named as the buf and inv families; clk mean insertion 3.00 ns at ss (4.15 with clkbuf); sign-off quick: seven checks passed
 signoff-sky130-treefamily,2026-12-22,4718bd0,signoff,2.841,0.000,0.102,40,0,0,288922,28174,run 017; whole sign-off in a work tree: every check passed but record; runs/signoff.csv then taken from it
+signoff-sky130-release2,2026-12-22,2c5364e,signoff,2.841,0.000,0.102,40,0,0,288922,28174,run 018; make signoff from a clean clone of the release; 12 of 12 steps; SIGNOFF PASS; figures equal to run 017; CI 13 of 13

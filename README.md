@@ -17,7 +17,9 @@ sign-off of its layout (`signoff run signoff/swa.toml`, run 017, every check pas
 record, whose table `runs/signoff.csv` was then taken from it) and the project's own reports
 named in each row. The commits after 4718bd0 add reports, records and documents, and leave the
 layout, constraints and sign-off configuration as they were. `make signoff` from a clean
-checkout of the release is recorded in runs/018-release-signoff.rst. Every figure that
+checkout of commit 2c5364e, the release before this record was added, passed all 12 steps
+with SIGNOFF PASS and the figures of run 017 (runs/018-release-signoff.rst), and CI
+(`.ci/run` in a clean clone with an empty HOME) passed 13 of 13 steps there. Every figure that
 involves the SRAMs rests on their typical-only view with the derate of the plan's Timing
 section, and is an estimate.
 
