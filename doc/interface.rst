@@ -11,6 +11,10 @@ clock. This document gives everything that can be seen at the ports and in
 the registers, precisely enough for a testbench and a reference model to be
 written from it.
 
+This is release 1.1. It adds the LOOP_HOLD register, which stops the loop of
+single lines (see Loop update). With LOOP_HOLD = 0, its reset value, the block
+behaves exactly as release 1.0, which did not have the register.
+
 Numbers are two's complement unless said otherwise. A port cycle is the set
 of values sampled at one rising edge of ``clk``, and "cycle T + k" is the
 port cycle k cycles after cycle T. ``>>>`` is an arithmetic shift right
@@ -441,7 +445,7 @@ Loop update
 
 The update runs in the update window after each accepted tick. It handles
 the lines in slot order: the line in slot s reads its pending error, BASE,
-CTRL and GAIN in cycle T+2+s, and its OFFSET, integ, phase and overrun flag
+CTRL, GAIN and LOOP_HOLD in cycle T+2+s, and its OFFSET, integ, phase and overrun flag
 change at the end of cycle T+5+s. The last line is done at the end of cycle
 T+12. In slot order every new offset lands after the line's last beat of the
 old symbol, and it applies from frame 0 of the new symbol (tick in slots 0 to
@@ -451,6 +455,7 @@ line, with e its pending error if it has one::
     E = e << 8                                   24 bits, units of 2^-13 sample
 
     if the line has a pending error and CTRL.loop_enable = 1
+            and LOOP_HOLD.hold[L] = 0
         integ_new = sat24(integ + (E >>> GAIN.ki_shift))
         phase_new = sat24(phase + (E >>> GAIN.kp_shift) + integ_new)
     else
@@ -469,13 +474,24 @@ line, with e its pending error if it has one::
         OFFSET[L], integ and phase keep their values
         FLAGS.overrun[L] = 1
 
-The update clears every pending error. It reads CTRL, GAIN and BASE[L] in the
-cycle in which it handles line L. Each update recomputes every line's
+The update clears every pending error. It reads CTRL, GAIN, LOOP_HOLD and
+BASE[L] in the cycle in which it handles line L. Each update recomputes every line's
 candidate from BASE, whether or not an error arrived, so a write to BASE[L]
 takes effect at the next update.
 
 The loop runs on each line's own error, so a drift common to all lines
 against ``sym_tick`` is corrected like any other. The mean is reported only.
+
+A line whose LOOP_HOLD bit is 1 is handled as if it had no pending error, so
+its integ and phase keep their values while the other lines go on tracking.
+Firmware sets the bit while a line retrains, because the tracker's errors for
+that line mean nothing then. Everything else about the update is unchanged for
+the held line. Its candidate is still computed from BASE[L] and the kept
+phase, an out-of-range candidate is still refused with FLAGS.overrun[L] set,
+and CTRL.loop_clear still clears it. The error port does not see the hold.
+``te_ready`` behaves as before, and an error for a held line is taken,
+replaces an earlier one, counts in ERROR_MEAN (which reports what the tracker
+delivered) and is cleared by the update like any other.
 ERROR_MEAN holds the sum of the pending errors divided by their count,
 truncated toward zero (0 when there are none), with the count (0 to 8) in
 bits 19:16. The sum and the count are kept as errors arrive, and each
@@ -549,6 +565,10 @@ are reset by the core reset only.
      - SLOT_MAP
      - RO
      - [3s+2:3s] line of slot s for s = 0 to 7 (0 before lock)
+   * - 0x0008
+     - LOOP_HOLD
+     - RW
+     - [7:0] hold per line (0), from release 1.1
    * - 0x0010 + L
      - BASE[L]
      - RW
@@ -716,6 +736,23 @@ Where requests meet
    * - A write to CTRL or GAIN during an update window.
      - Lines handled after the write's cycle see the new value, and lines
        handled in or before it the old one.
+   * - A write to LOOP_HOLD during an update window.
+     - As for CTRL. Lines handled after the write's cycle see the new hold
+       bits, and lines handled in or before it the old ones.
+   * - A write that sets LOOP_HOLD.hold[L] in the cycle in which the update
+       handles line L (cycle T+2+s for the line in slot s).
+     - The update uses the old bit, so line L is not held in this update. It
+       is held from the following update on.
+   * - LOOP_HOLD.hold[L] = 1 together with CTRL.loop_clear = 1.
+     - The clear wins. Integrator and phase become 0, provided BASE[L] is an
+       accepted offset.
+   * - LOOP_HOLD.hold[L] = 1 on a line whose candidate is out of range.
+     - The candidate (BASE[L] plus the kept phase) is refused as for any
+       line. OFFSET[L], integ and phase keep their values and
+       FLAGS.overrun[L] is set.
+   * - A timing error for a line whose LOOP_HOLD bit is 1.
+     - It is taken and counted in ERROR_MEAN as usual, and the update clears
+       it without using it.
    * - A FLAGS bit set by the hardware in the cycle in which a write of 1
        clears it.
      - The bit stays set.
