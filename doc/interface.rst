@@ -492,6 +492,15 @@ and CTRL.loop_clear still clears it. The error port does not see the hold.
 ``te_ready`` behaves as before, and an error for a held line is taken,
 replaces an earlier one, counts in ERROR_MEAN (which reports what the tracker
 delivered) and is cleared by the update like any other.
+
+The update looks at the bit only when it handles the line, not when an error
+arrives. An error taken while the bit was 1 is therefore applied if the bit
+is 0 again by the next update. Firmware must keep the bit set until the first
+accepted tick after the retrain has ended, so that the update which discards
+the retrain's errors is the one that clears them. Release 1.0 ignores writes
+to 0x0008 and reads it as 0, so firmware can tell the releases apart by
+writing 0xFF there with CTRL.loop_enable = 0, reading it back and writing 0
+again.
 ERROR_MEAN holds the sum of the pending errors divided by their count,
 truncated toward zero (0 when there are none), with the count (0 to 8) in
 bits 19:16. The sum and the count are kept as errors arrive, and each
@@ -594,7 +603,11 @@ clears a bit and writing 0 leaves it. Every access is acknowledged.
 
 The core performs each access in one ``clk`` cycle. A write takes effect at
 the end of that cycle, and a read returns the contents at its start. No read
-has a side effect, so every access is idempotent.
+has a side effect, so every access is idempotent. The crossing does not fix
+which core cycle between the request and ``reg_ack`` that is, so where a
+write meets an update window (rows for BASE, CTRL, GAIN and LOOP_HOLD in
+Where requests meet), a testbench that drives the port must accept the
+outcome of any of those cycles.
 
 
 Register port
@@ -751,8 +764,9 @@ Where requests meet
        line. OFFSET[L], integ and phase keep their values and
        FLAGS.overrun[L] is set.
    * - A timing error for a line whose LOOP_HOLD bit is 1.
-     - It is taken and counted in ERROR_MEAN as usual, and the update clears
-       it without using it.
+     - It is taken and counted in ERROR_MEAN as usual. If the bit is still 1
+       when the update handles the line, the update clears the error without
+       using it. If the bit has been cleared by then, the error is applied.
    * - A FLAGS bit set by the hardware in the cycle in which a write of 1
        clears it.
      - The bit stays set.
