@@ -20,3 +20,88 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.stamp
 
 .PHONY: eco-source
 eco-source: $(ECO_DIR)/source.done
+
+# Synthesis of the patched copy for both kits, and equivalence of its sky130 netlist
+ECO_SYN_DIR := $(ECO_DIR)/syn
+ECO_SYN = $(MAKE) --no-print-directory SYN_DIR=$(ECO_SYN_DIR) DESIGN_sky130=eco/design.json DESIGN_ihp=eco/swa_ihp.json \
+  EQ_DIR=$(realpath build)/eco/syn/eqcheck
+
+.PHONY: eco-synth eco-eqcheck
+eco-synth: eco-source
+	$(ECO_SYN) synth synth-ihp
+
+eco-eqcheck: eco-synth
+	$(ECO_SYN) eqcheck
+
+# The ECO layout: a variant of the release's layout that starts from its routed database
+ECO_LAYOUT_DIR := $(ECO_DIR)/pnr
+ECO_RESULTS = $(LAYOUT_DIR)/results/sky130hd/swa/eco
+ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
+ECO_NETLIST := $(ECO_SYN_DIR)/sky130/swa.v
+
+$(ECO_RESULTS)/5_0_release.odb: $(LAYOUT_ROUTED)
+	@mkdir -p $(dir $@)
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_release.sdc
+	cp $< $@
+
+# First round: the change itself. Second round: repair of the nets it made or touched.
+ECO_NETS := $(abspath $(ECO_LAYOUT_DIR)/eco_nets.txt)
+
+$(ECO_RESULTS)/5_4_eco.odb: $(ECO_RESULTS)/5_0_release.odb eco/loop_hold.tcl $(ECO_NETLIST)
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	rm -f $@
+	env ECO_NETLIST=$(abspath $(ECO_NETLIST)) SCAN_CHAINS_IN=$(abspath $(LAYOUT_DIR)/scan_chains.txt) \
+	  SCAN_CHAINS_OUT=$(abspath $(ECO_LAYOUT_DIR)/scan_chains.txt) ECO_PLACED_DEF=$(abspath $(ECO_LAYOUT_DIR)/placed.def) \
+	  ECO_NETS=$(ECO_NETS) $(ECO_MAKE) RUN_SCRIPT=$(CURDIR)/eco/loop_hold.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $@
+	cp $(ECO_RESULTS)/5_0_release.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_eco.odb eco/repair.tcl
+	rm -f $@
+	env ECO_NETS=$(ECO_NETS) $(ECO_MAKE) RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair run
+	test -s $@
+
+# Finishing as for the release: metal fill, reports, parasitics, netlist and stream
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb flow/fill.tcl
+	$(ECO_MAKE) do-finish
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_RESULTS)/6_final.def $(LAYOUT_STREAM_TECH)
+	$(ECO_MAKE) KLAYOUT_TECH_FILE=$(abspath $(LAYOUT_STREAM_TECH)) do-gds
+	$(PYTHON_EXE) flow/stream.py pins $(ECO_RESULTS)/6_final.gds --out $@
+
+$(ECO_LAYOUT_DIR)/final.def: $(ECO_RESULTS)/6_final.def
+	cp $< $@
+
+$(ECO_LAYOUT_DIR)/final.v: $(ECO_RESULTS)/6_final.def
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(ECO_LAYOUT_DIR)/final.sdc: $(ECO_RESULTS)/6_final.def
+	cp $(ECO_RESULTS)/6_final.sdc $@
+
+.PHONY: eco-layout eco-layout-files
+eco-layout: eco-synth
+	$(MAKE) --no-print-directory eco-layout-files
+
+eco-layout-files: $(addprefix $(ECO_LAYOUT_DIR)/,final.def final.gds final.v final.sdc)
+
+# The project's own checks on the ECO layout. The hold flops join the chain that passes nearest,
+# so that chain is eight flops longer than the others.
+ECO_OWN = $(MAKE) --no-print-directory CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+  SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAINS_FILE=$(ECO_LAYOUT_DIR)/scan_chains.txt
+
+.PHONY: eco-floorplan-check eco-scan-flush eco-clock-report eco-macro-pin-report eco-paths-report
+eco-floorplan-check:
+	$(ECO_OWN) FLOORPLAN_DEF=$(ECO_LAYOUT_DIR)/placed.def LAYOUT_NETLIST=$(ECO_NETLIST) \
+	  FLOORPLAN_OPTIONS="--chain-spread 9" floorplan-check
+
+eco-scan-flush:
+	$(ECO_OWN) scan-flush
+
+eco-clock-report:
+	$(ECO_OWN) CLOCK_DIR=$(ECO_LAYOUT_DIR) CLOCK_SINKS='u_regs.loop_hold*' clock-report
+
+eco-macro-pin-report:
+	$(ECO_OWN) MACRO_PIN_DIR=$(ECO_LAYOUT_DIR) macro-pin-report
+
+eco-paths-report:
+	$(ECO_OWN) PATHS_DIR=$(ECO_LAYOUT_DIR) PATHS_CELLS='eco_* u_regs.loop_hold*' paths-report

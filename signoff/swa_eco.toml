@@ -88,3 +88,33 @@ input_ns = [0.0, 5.0]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 5.7]
+
+# Release 1.1 is an ECO on the routed release-1.0 layout, which make rebuilds first. Only the
+# hold register's flops may change the clock tree, as new sinks of the register bank's write
+# clock gate.
+[frozen]
+start = "build/pnr/sky130/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.loop_hold*"]
+reason = "the eight LOOP_HOLD flops are new sinks of the register bank's write clock gate, clocked as the patched RTL clocks them"
+
+# ECO targets, set in the plan from the patch's 35 cells before the first ECO run
+[[goal]]
+figure = "cells_added"
+max = 140
+
+[[goal]]
+figure = "cells_removed"
+max = 80
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
