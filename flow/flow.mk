@@ -24,7 +24,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Mak
 
 .PHONY: layout-views layout-plan layout-floorplan layout-place layout-images floorplan-check layout-clean \
   layout-cts layout-grt layout-route layout-final clock-report scan-flush \
-  macro-pin-report
+  macro-pin-report paths-report
 
 layout-views: layout-engine
 	python3 flow/platform.py $(LAYOUT_DIR)/views
@@ -113,13 +113,15 @@ CLOCK_DEF ?= $(LAYOUT_FINISHED)
 CLOCK_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
 # A built tree spreads its register arrivals over well under a nanosecond, an unbuilt one over tens
 CLOCK_SPREAD_LIMIT ?= 1.0
+CLOCK_DIR ?= $(LAYOUT_DIR)
+CLOCK_SINKS ?=
 
 clock-report: $(CLOCK_DEF)
 	$(foreach corner,slow fast,env CORNER_LIBS="$(LAYOUT_LIBS_$(corner))" \
 	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
 	  DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) SDC=$(LAYOUT_SDC) KIT=sky130 SIGNOFF_MODE=func \
-	  REPORT=$(LAYOUT_DIR)/clock_$(corner).rpt SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) \
-	  $(LAYOUT_ENGINE) -no_splash -exit scripts/clock_report.tcl && head -4 $(LAYOUT_DIR)/clock_$(corner).rpt &&) true
+	  REPORT=$(CLOCK_DIR)/clock_$(corner).rpt SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) SINKS='$(CLOCK_SINKS)' \
+	  $(LAYOUT_ENGINE) -no_splash -exit scripts/clock_report.tcl && head -4 $(CLOCK_DIR)/clock_$(corner).rpt &&) true
 
 # Slew and slack at the SRAM pins, each corner and mode in its own session
 MACRO_PIN_SLEW ?= 0.15
@@ -138,8 +140,11 @@ macro-pin-report: $(CLOCK_DEF)
 	  echo "== $(run)"; cat $(MACRO_PIN_DIR)/macro_pins_$(run).rpt;) true
 
 # A pattern shifted through every chain of the final netlist
-scan-flush: $(LAYOUT_DIR)/final.v
-	python3 scripts/scan_flush.py --netlist $(LAYOUT_DIR)/final.v --chains $(LAYOUT_DIR)/scan_chains.txt \
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_CHAINS_FILE ?= $(LAYOUT_DIR)/scan_chains.txt
+
+scan-flush: $(SCAN_NETLIST)
+	python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS_FILE) \
 	  --simulator tools/simulate.sh
 
 layout-images: $(LAYOUT_DEF)
@@ -154,10 +159,13 @@ doc/layout.png: $(LAYOUT_DIR)/layout.png
 doc/floorplan.png: $(LAYOUT_DIR)/placement.png
 	python3 flow/picture.py $< $@ --note "Made by flow/images.tcl from the placed layout"
 
-floorplan-check: $(LAYOUT_DEF)
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --config $(LAYOUT_CONFIG) \
+FLOORPLAN_DEF ?= $(LAYOUT_DEF)
+FLOORPLAN_OPTIONS ?=
+
+floorplan-check: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config $(LAYOUT_CONFIG) \
 	  --lef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef --lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef \
-	  --netlist $(LAYOUT_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt
+	  --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS_FILE) $(FLOORPLAN_OPTIONS)
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects $(LAYOUT_DEF)
@@ -165,6 +173,7 @@ layout-clean:
 # Hand-off views
 
 HANDOFF_DIR ?= build/handoff
+HANDOFF_LAYOUT ?= $(LAYOUT_DIR)/final
 # Three threads and one session at a time, so that a sign-off run can share the machine
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS := slow fast typical
@@ -176,7 +185,7 @@ HANDOFF_RC_fast := min
 HANDOFF_RC_typical := nom
 HANDOFF_KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef
 HANDOFF_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane
-HANDOFF_INPUTS = $(LAYOUT_DIR)/final.def $(LAYOUT_SDC) flow/views.tcl
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT).def $(LAYOUT_SDC) flow/views.tcl
 HANDOFF_VIEWS := swa.gds swa.def swa.v swa.sdc swa.lef \
   $(foreach corner,$(HANDOFF_CORNERS),swa_$(corner).lib swa_$(corner).spef)
 
@@ -185,7 +194,7 @@ define handoff_corner
 	@mkdir -p $(HANDOFF_DIR)/work
 	env CORNER=$1 CORNER_LIBS="$(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__$(HANDOFF_PVT_$1).lib $(LAYOUT_SRAM_LIB)" \
 	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
-	  DEF=$(LAYOUT_DIR)/final.def VIA_LEF=$(HANDOFF_KIT_LEFS)/sky130_fd_sc_hd__$(HANDOFF_RC_$1).tlef \
+	  DEF=$(HANDOFF_LAYOUT).def VIA_LEF=$(HANDOFF_KIT_LEFS)/sky130_fd_sc_hd__$(HANDOFF_RC_$1).tlef \
 	  RC_RULES=$(HANDOFF_RULES)/rules.openrcx.sky130A.$(HANDOFF_RC_$1).calibre \
 	  SDC=$(LAYOUT_SDC) KIT=sky130 SIGNOFF_MODE=func WORK_DIR=$(HANDOFF_DIR)/work \
 	  LIBRARY=swa_$(HANDOFF_PVT_$1) MODEL=$(HANDOFF_DIR)/swa_$1.lib SPEF=$(HANDOFF_DIR)/swa_$1.spef ABSTRACT=$2 \
@@ -199,15 +208,15 @@ $(HANDOFF_DIR)/swa_slow.lib $(HANDOFF_DIR)/swa_slow.spef $(HANDOFF_DIR)/swa.lef 
 $(HANDOFF_DIR)/swa_%.lib $(HANDOFF_DIR)/swa_%.spef: $(HANDOFF_INPUTS)
 	$(call handoff_corner,$*,)
 
-$(HANDOFF_DIR)/swa.gds: $(LAYOUT_DIR)/final.gds
+$(HANDOFF_DIR)/swa.gds: $(HANDOFF_LAYOUT).gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/swa.def: $(LAYOUT_DIR)/final.def
+$(HANDOFF_DIR)/swa.def: $(HANDOFF_LAYOUT).def
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/swa.v: $(LAYOUT_DIR)/final.v
+$(HANDOFF_DIR)/swa.v: $(HANDOFF_LAYOUT).v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -222,3 +231,16 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 handoff-check: handoff
 	python3 scripts/check_views.py --folder $(HANDOFF_DIR)
+
+# Worst setup and hold path through named cells (an ECO's), each corner and mode in its own session
+PATHS_CELLS ?= eco_*
+PATHS_DIR ?= $(LAYOUT_DIR)
+
+paths-report: $(CLOCK_DEF)
+	$(foreach run,$(MACRO_PIN_RUNS),env CORNER_LIBS="$(LAYOUT_LIBS_$(firstword $(subst _, ,$(run))))" \
+	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
+	  DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) SDC=$(LAYOUT_SDC) KIT=sky130 \
+	  SIGNOFF_MODE=$(lastword $(subst _, ,$(run))) REPORT=$(PATHS_DIR)/paths_$(run).rpt CELLS='$(PATHS_CELLS)' \
+	  $(LAYOUT_ENGINE) -no_splash -exit scripts/paths_through.tcl > $(PATHS_DIR)/paths_$(run).log 2>&1 \
+	  || { tail -20 $(PATHS_DIR)/paths_$(run).log; exit 1; }; \
+	  echo "== $(run)"; grep -E "^(Startpoint|Endpoint|Path Type)|slack" $(PATHS_DIR)/paths_$(run).rpt;) true

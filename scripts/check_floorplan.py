@@ -133,8 +133,8 @@ def bit_base(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def check_chains(report, path, scan, masters):
-    """Eight chains of lengths within one, every scan flop once, no chain ending on a first
+def check_chains(report, path, scan, masters, spread):
+    """Eight chains of lengths within the given spread, every scan flop once, no chain ending on a first
     synchronizer stage, and a lockup latch between segments of different clock sources."""
     chains = {}
     for line in open(path, encoding="utf-8"):
@@ -148,7 +148,7 @@ def check_chains(report, path, scan, masters):
     report.check(sorted(chains) == list(range(CHAINS)), f"chains {sorted(chains)}, the plan has {CHAINS}")
     lengths = {chain: sum(1 for _, kind in cells if kind != "lockup") for chain, cells in chains.items()}
     print(f"scan chains {len(chains)}, lengths {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)}")
-    report.check(lengths and max(lengths.values()) - min(lengths.values()) <= 1, f"chain lengths {lengths}")
+    report.check(lengths and max(lengths.values()) - min(lengths.values()) <= spread, f"chain lengths {lengths}")
     stitched = [name for cells in chains.values() for name, kind in cells if kind != "lockup"]
     scan_names = {name.replace("\\", "") for name in scan}
     report.check(len(stitched) == len(set(stitched)), "a scan flop stands in two places of the chains")
@@ -177,6 +177,8 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--config", required=True, help="the flow's settings")
     parser.add_argument("--chains", help="the flow's record of the stitched scan chains")
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="largest difference of chain lengths (an ECO adds its flops to one chain)")
     options = parser.parse_args()
 
     report = Report()
@@ -374,7 +376,8 @@ def main():
     report.check(scan, "no scan flops")
     report.check(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
     if options.chains:
-        check_chains(report, options.chains, set(scan), {name: master for name, master, _ in components})
+        check_chains(report, options.chains, set(scan), {name: master for name, master, _ in components},
+                     options.chain_spread)
 
     print(f"die {width:.2f} x {height:.2f} um, {len(macros)} macros, {len(signal_pins)} signal pins, "
           f"{len(components)} instances")
