@@ -62,14 +62,14 @@ $(SYN_DIR)/count/counts.txt: $(COUNT_NETS)
 	done | { echo "taps cells flops clock_gates buffers inverters ties cell_area_um2 macros macro_area_um2 worst_slack_ns"; cat; } > $@
 	@cat $@
 
-.PHONY: synth synth-ihp count eqcheck
+.PHONY: synth synth-ihp count eqcheck equivalence
 synth: $(SYN_DIR)/sky130/swa.v
 synth-ihp: $(SYN_DIR)/ihp/swa.v
 count: $(SYN_DIR)/count/counts.txt
 
 # Equivalence of the sky130 netlist with the RTL. eqcheck refuses paths through links and
 # inputs in its own folder, so it runs in the real folder with its inputs one level down.
-EQ_DIR = $(realpath build)/syn/eqcheck
+EQ_DIR = $(realpath $(SYN_DIR))/eqcheck
 
 $(SYN_DIR)/eqcheck/inputs.stamp: $(SYN_DIR)/sky130/swa.v FORCE
 	$(call stamp,$@,$(SYN_DIR)/sky130/swa.v $(SOURCES_sky130) $(SRAM_VIEW) tools/eqcheck/job.yaml,"$(SYN_VERSION)" "$(EQ_VERSION)")
@@ -91,3 +91,6 @@ $(SYN_DIR)/eqcheck/verdict.txt: $(SYN_DIR)/eqcheck/inputs.stamp
 	grep -h "Verdict" $(EQ_DIR)/run.log > $@
 
 eqcheck: $(SYN_DIR)/eqcheck/verdict.txt
+
+# The same under a neutral name, for the patched copy's make calls
+equivalence: eqcheck
