@@ -23,15 +23,14 @@ eco-source: $(ECO_DIR)/source.done
 
 # Synthesis of the patched copy for both kits, and equivalence of its sky130 netlist
 ECO_SYN_DIR := $(ECO_DIR)/syn
-ECO_SYN = $(MAKE) --no-print-directory SYN_DIR=$(ECO_SYN_DIR) DESIGN_sky130=eco/design.json DESIGN_ihp=eco/swa_ihp.json \
-  EQ_DIR=$(realpath build)/eco/syn/eqcheck
+ECO_SYN = $(MAKE) --no-print-directory SYN_DIR=$(ECO_SYN_DIR) DESIGN_sky130=eco/design.json DESIGN_ihp=eco/swa_ihp.json
 
-.PHONY: eco-synth eco-eqcheck
+.PHONY: eco-synth eco-equivalence
 eco-synth: eco-source
 	$(ECO_SYN) synth synth-ihp
 
-eco-eqcheck: eco-synth
-	$(ECO_SYN) eqcheck
+eco-equivalence: eco-synth
+	$(ECO_SYN) equivalence
 
 # The ECO layout: a variant of the release's layout that starts from its routed database
 ECO_LAYOUT_DIR := $(ECO_DIR)/pnr
