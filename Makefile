@@ -48,6 +48,7 @@ ifeq ($(filter %tools/pnr.mk,$(MAKEFILE_LIST)),)
 endif
 -include flow/ihp.mk
 -include eco/eco.mk
+-include eco/reference.mk
 
 # The layout starts from the synthesized netlist, so a clean checkout synthesizes first
 $(LAYOUT_DIR)/inputs.stamp: $(SYN_DIR)/sky130/swa.v

@@ -1,7 +1,8 @@
 # IHP reference: buffers for the Liberty limits, then timing at the slow and fast corners
 
-IHP_DIR := build/ihp
-IHP_NETLIST := $(SYN_DIR)/ihp/swa.v
+IHP_CONFIG ?= signoff/swa_ihp.toml
+IHP_DIR ?= build/ihp
+IHP_NETLIST ?= $(SYN_DIR)/ihp/swa.v
 IHP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 IHP_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 IHP_LEFS := $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -61,8 +62,8 @@ ihp-timing: $(IHP_DIR)/timing/summary.tsv
 IHP_CHECKS := lock,design,bench,gatesim,size,equiv,rtl,structure,crossings
 
 ihp-checks: $(IHP_DIR)/buffered/swa.v
-	signoff run signoff/swa_ihp.toml -j $(THREADS) --early $(IHP_DIR)/buffered/swa.v --out $(IHP_DIR)/signoff_early
-	signoff run signoff/swa_ihp.toml -j $(THREADS) --only $(IHP_CHECKS) --out $(IHP_DIR)/signoff
+	signoff run $(IHP_CONFIG) -j $(THREADS) --early $(IHP_DIR)/buffered/swa.v --out $(IHP_DIR)/signoff_early
+	signoff run $(IHP_CONFIG) -j $(THREADS) --only $(IHP_CHECKS) --out $(IHP_DIR)/signoff
 
 # The IHP reference goes with the hand-off views: its buffered netlist and its timing summary
 $(HANDOFF_DIR)/swa_ihp.v: $(IHP_DIR)/buffered/swa.v

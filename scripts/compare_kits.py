@@ -84,7 +84,7 @@ def simulate(kit, options, plusargs):
     try:
         design = getattr(options, f"{kit}_design")
         netlist = getattr(options, f"{kit}_netlist")
-        files = simfiles.write_list(build / f"{name}.f", kit, options.view, fourstate.HARNESS, design, netlist)
+        files = simfiles.write_list(build / f"{name}.f", kit, options.view, [options.harness], design, netlist)
     except (simfiles.MissingInput, KeyError, ValueError) as error:
         return kit, trace, [f"cannot build the file list: {error}"], 0.0
     start = time.monotonic()
@@ -95,30 +95,34 @@ def simulate(kit, options, plusargs):
     return kit, trace, reasons, time.monotonic() - start
 
 
-def report(first, second, ignored=()):
+def verdict(first, second, ignored=()):
+    """Returns (True if the traces agree, lines that say why)."""
     try:
         traces = Trace(first), Trace(second)
     except (OSError, ValueError) as error:
-        print(f"compare: FAIL, {error}")
-        return 1
+        return False, [str(error)]
     difference, counts = compare(*traces, ignored)
     summary = ", ".join(f"{value} {name}" for name, value in counts.items())
     if difference:
-        print(f"compare: FAIL, {difference}")
-        print(f"  identical before it: {summary}")
-        return 1
+        return False, [difference, f"identical before it: {summary}"]
     if counts["clk cycles"] == 0 or counts["output beats"] == 0 or counts["register reads"] == 0:
-        print(f"compare: FAIL, too little was compared: {summary}")
-        return 1
+        return False, [f"too little was compared: {summary}"]
     left_out = f", {' '.join(ignored)} left out" if ignored else ""
-    print(f"compare: PASS, {summary} identical{left_out}")
-    return 0
+    return True, [f"{summary} identical{left_out}"]
+
+
+def report(first, second, ignored=()):
+    agree, lines = verdict(first, second, ignored)
+    print(f"compare: {'PASS' if agree else 'FAIL'}, {lines[0]}")
+    for line in lines[1:]:
+        print(f"  {line}")
+    return 0 if agree else 1
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--view", choices=["rtl", "netlist"], default="netlist")
-    parser.add_argument("--scenario", choices=["workload", "resets"], default="workload")
+    parser.add_argument("--scenario", choices=["workload", "resets", "loop_hold"], default="workload")
     parser.add_argument("--simulator", help="command that runs FILES.f TOP LOG [plusargs]")
     parser.add_argument("--cycles", type=int, default=0, help="workload lines to play (default: all)")
     parser.add_argument("--build", default="build/verify")
@@ -126,6 +130,7 @@ def main():
     parser.add_argument("--ihp-design", help="IHP design description in place of designs/swa_ihp.json")
     parser.add_argument("--sky130-netlist", help="sky130 netlist in place of the synthesized one")
     parser.add_argument("--ihp-netlist", help="IHP netlist in place of the synthesized one")
+    parser.add_argument("--harness", default=fourstate.HARNESS, help="harness source (default: %(default)s)")
     parser.add_argument("--timeout", type=int, default=900, help="seconds a run")
     parser.add_argument("--traces", nargs=2, metavar="TRACE", help="only compare two existing traces")
     parser.add_argument("--ignore", action="append", default=[], metavar="PORT",
@@ -149,6 +154,12 @@ def main():
             print(f"  {reason}")
         failed = failed or bool(reasons)
     if failed:
+        # The traces of a failed run still show where the two kits first part.
+        if all(trace.is_file() and trace.stat().st_size for _, trace, _, _ in results):
+            lines = verdict(results[0][1], results[1][1], options.ignore)[1]
+            print(f"  traces: {lines[0]}")
+            for line in lines[1:]:
+                print(f"    {line}")
         print("compare: FAIL, a run did not finish cleanly")
         return 1
     return report(results[0][1], results[1][1], options.ignore)

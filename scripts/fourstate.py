@@ -12,7 +12,7 @@ from pathlib import Path
 
 import simfiles
 
-HARNESS = ["tb/fourstate_tb.sv"]
+HARNESS = "tb/fourstate_tb.sv"
 SUMMARY = re.compile(r"fourstate: scenario (\S+), (\d+) workload lines, (\d+) ticks, "
                      r"(\d+) clk and (\d+) reg_clk cycles checked")
 TRAFFIC = re.compile(r"fourstate: (\d+) output beats, (\d+) register accesses done")
@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--build", default="build/verify")
     parser.add_argument("--design", help="design description in place of the kit's own")
     parser.add_argument("--netlist", help="netlist in place of the kit's synthesized one")
+    parser.add_argument("--harness", default=HARNESS, help="harness source (default: %(default)s)")
     parser.add_argument("--name", help="name of the run's files (default: KIT_VIEW)")
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
     parser.add_argument("plusargs", nargs="*", help="more harness options, such as +no_reg_reset")
@@ -85,7 +86,7 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     log = build / f"{name}.log"
     try:
-        files = simfiles.write_list(build / f"{name}.f", options.kit, options.view, HARNESS,
+        files = simfiles.write_list(build / f"{name}.f", options.kit, options.view, [options.harness],
                                     options.design, options.netlist)
     except (simfiles.MissingInput, KeyError, ValueError) as error:
         print(f"fourstate {name}: FAIL, cannot build the file list: {error}")
