@@ -104,3 +104,11 @@ eco-macro-pin-report:
 
 eco-paths-report:
 	$(ECO_OWN) PATHS_DIR=$(ECO_LAYOUT_DIR) PATHS_CELLS='eco_* u_regs.loop_hold*' paths-report
+
+# Picture of the ECO's corner, with the new cells highlighted
+$(ECO_LAYOUT_DIR)/eco.png: $(ECO_LAYOUT_DIR)/final.def eco/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_WORK) ECO_DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	  openroad -no_splash -exit eco/image.tcl
+
+doc/eco.png: $(ECO_LAYOUT_DIR)/eco.png
+	python3 flow/picture.py $< $@ --note "Made by eco/image.tcl from the routed ECO layout"

@@ -69,6 +69,11 @@ detailed_placement
 foreach inst $released status $statuses {
   $inst setPlacementStatus $status
 }
+set number 0
+foreach inst $added {
+  $inst rename "eco_repair_$number"
+  incr number
+}
 foreach inst $added {
   lassign [$inst getLocation] x y
   puts $report [format "%-40s %-28s at %9.2f %9.2f um" [$inst getName] [[$inst getMaster] getName] \
