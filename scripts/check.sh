@@ -24,6 +24,12 @@ step equivalence make eqcheck
 # Mutant 32 against the design's pointers unit from reset, and a planted early fill
 step mutant_proof make -f tools/mutant.mk mutant-proof
 
+# Release 1.1: the patched copy's lock, testbench, coverage and mutants, then its synthesis and
+# equivalence
+step eco_function bash -c 'make eco-source && signoff run signoff/swa_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/check/eco_function'
+step eco_synthesis make eco-synth
+step eco_equivalence make eco-equivalence
+
 # Layout through global placement, then constraints, taps and floorplan
 step placement make layout-place
 step early make early
