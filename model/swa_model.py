@@ -207,7 +207,7 @@ class TimingLoop:
     def take_error(self, line, error):
         self.pending[line] = error
 
-    def update(self, base, loop_enable, loop_clear, kp_shift, ki_shift):
+    def update(self, base, loop_enable, loop_clear, kp_shift, ki_shift, loop_hold=0):
         """Returns the lines whose candidate offset was refused."""
         errors = [e for e in self.pending if e is not None]
         self.error_count = len(errors)
@@ -223,7 +223,8 @@ class TimingLoop:
             error = self.pending[line]
             integ = self.integ[line]
             phase = self.phase[line]
-            if error is not None and loop_enable:
+            held = (loop_hold >> line) & 1
+            if error is not None and loop_enable and not held:
                 scaled = error << 8
                 integ = sat24(integ + (scaled >> ki_shift))
                 phase = sat24(phase + (scaled >> kp_shift) + integ)
@@ -253,6 +254,7 @@ class Registers:
         self.ctrl = 0
         self.gain = self.GAIN_RESET
         self.base = [OFFSET_RESET] * LINES
+        self.loop_hold = 0
         self.flags = 0
         self.tag_errors = 0
 
@@ -342,6 +344,8 @@ class Aligner:
             if not self.deframer.locked:
                 return 0
             return sum(line << (3 * slot) for slot, line in enumerate(self.deframer.slot_map))
+        if address == 0x0008:
+            return registers.loop_hold
         line = address & 7
         if 0x0010 <= address < 0x0018:
             return registers.base[line]
@@ -362,6 +366,8 @@ class Aligner:
             registers.gain = data & 0x0F0F
         elif address == 0x0004:
             registers.flags &= ~data & 0x1FFFF
+        elif address == 0x0008:
+            registers.loop_hold = data & 0xFF
         elif 0x0010 <= address < 0x0018:
             registers.base[address & 7] = data & 0x7FFF
 
@@ -461,6 +467,7 @@ class Aligner:
             registers.loop_clear,
             registers.kp_shift,
             registers.ki_shift,
+            registers.loop_hold,
         )
         for line in refused:
             registers.flags |= 1 << (8 + line)

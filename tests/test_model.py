@@ -23,6 +23,7 @@ REFERENCE_TAP = {3: 1, 4: 1, 5: 2}
 SLOT_ORDER = [3, 0, 6, 1, 7, 2, 5, 4]
 IDLE_CYCLES = 16
 CTRL, GAIN, STATUS, FLAGS, ERROR_MEAN = 0x0001, 0x0002, 0x0003, 0x0004, 0x0006
+LOOP_HOLD = 0x0008
 BASE, OFFSET, PHASE, INTEG = 0x0010, 0x0018, 0x0020, 0x0028
 
 
@@ -229,6 +230,120 @@ def test_te_ready_and_tick_during_update():
     bench.step(te_valid=1, te_line=2, te_error=64)
     bench.step(sym_tick=1)
     assert bench.model.read(ERROR_MEAN) == 1 << 16 | 64
+
+
+# Loop hold
+
+def loop_state(bench, line):
+    model = bench.model
+    return model.read(OFFSET + line), model.read(PHASE + line), model.read(INTEG + line)
+
+
+def test_loop_hold_register_reads_back_its_eight_bits():
+    model = Aligner()
+    assert model.read(LOOP_HOLD) == 0
+    model.write(LOOP_HOLD, 0xFFFF_FFFF)
+    assert model.read(LOOP_HOLD) == 0xFF
+    model.write(LOOP_HOLD, 0x0000_015A)
+    assert model.read(LOOP_HOLD) == 0x5A
+    model.write(LOOP_HOLD, 0x0000_0100)
+    assert model.read(LOOP_HOLD) == 0
+    assert model.read(CTRL) == 0 and model.read(0x0009) == 0
+
+
+def test_held_line_keeps_its_loop_while_the_others_track():
+    errors = {line: 40 - 12 * line for line in range(LINES)}
+    base = [8192 + 256 * line for line in range(LINES)]
+    free = Bench(base=base)
+    held = Bench(base=base)
+    for bench in (free, held):
+        bench.run_until(0, 2)
+        bench.update(errors)
+    before = loop_state(held, 5)
+    assert before[1] != 0
+
+    held.model.write(LOOP_HOLD, 1 << 5)
+    for _ in range(3):
+        free.update(errors)
+        held.update(errors)
+        assert loop_state(held, 5) == before
+        for line in range(LINES):
+            if line != 5:
+                assert loop_state(held, line) == loop_state(free, line)
+
+        # the held line's error is taken and counted as usual
+        assert held.model.read(ERROR_MEAN) == free.model.read(ERROR_MEAN) == 8 << 16 | 0xFFFE
+
+    # an error taken while held is cleared by the update, not used after the release
+    held.update({5: 96})
+    assert loop_state(held, 5) == before
+    held.model.write(LOOP_HOLD, 0)
+    held.update()
+    assert loop_state(held, 5) == before
+    held.update({5: 96})
+    assert loop_state(held, 5)[1] != before[1]
+
+
+def test_hold_is_read_at_the_update_not_when_the_error_arrives():
+    bench = Bench(base=[8192] * LINES)
+    bench.run_until(0, 2)
+    bench.update()
+    bench.model.write(LOOP_HOLD, 1 << 3)
+    assert bench.step(te_valid=1, te_line=3, te_error=64).te_ready
+    bench.model.write(LOOP_HOLD, 0)
+    bench.update()
+    # kp_shift 3, ki_shift 8: integ 16384 >> 8 = 64, phase 16384 >> 3 plus 64
+    assert loop_state(bench, 3) == (8192 + 8, 2112, 64)
+
+
+def test_hold_does_not_stop_loop_clear():
+    bench = Bench(base=[8192] * LINES)
+    bench.run_until(0, 2)
+    bench.update({2: 64, 6: -64})
+    assert loop_state(bench, 2) != (8192, 0, 0)
+    bench.model.write(LOOP_HOLD, 1 << 2 | 1 << 6)
+    bench.model.write(CTRL, 3)
+    bench.update({2: 64})
+    assert loop_state(bench, 2) == (8192, 0, 0)
+    assert loop_state(bench, 6) == (8192, 0, 0)
+    assert bench.model.read(FLAGS) == 0
+
+
+def test_held_line_with_an_out_of_range_candidate_is_refused():
+    # the kept phase term (-8) puts BASE 130 at 122 and is refused, while the loop
+    # without the hold would move the phase term to +12 and reach 142
+    results = []
+    for hold in (0, 1 << 4):
+        bench = Bench(base=[8192] * LINES, gain=0x0000)
+        bench.run_until(0, 2)
+        bench.update({4: -4})
+        kept = loop_state(bench, 4)
+        assert kept == (8184, -2048 & 0xFFFF_FFFF, -1024 & 0xFFFF_FFFF)
+        bench.model.write(LOOP_HOLD, hold)
+        bench.model.write(BASE + 4, 130)
+        bench.update({4: 12})
+        results.append((kept, loop_state(bench, 4), bench.model.read(FLAGS)))
+
+    kept, free_state, free_flags = results[0]
+    assert free_state == (142, 3072, 2048) and free_flags == 0
+    kept, held_state, held_flags = results[1]
+    assert held_state == kept
+    assert held_flags == 1 << (8 + 4)
+
+
+def test_hold_zero_written_changes_nothing():
+    base = [128 + 4000 * line for line in range(LINES)]
+    runs = []
+    for write_hold in (False, True):
+        bench = Bench(base=base)
+        if write_hold:
+            bench.model.write(LOOP_HOLD, 0)
+        bench.run_until(FILL_FRAMES, 4)
+        bench.update({line: 8 * line - 20 for line in range(LINES)})
+        bench.run_until(FILL_FRAMES + 1 + EXTENSION_FRAMES + 3)
+        runs.append((bench.beats, [loop_state(bench, line) for line in range(LINES)]))
+    assert runs[0] == runs[1]
+    assert runs[0][0]
 
 
 # Symbols
