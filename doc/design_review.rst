@@ -7,7 +7,9 @@ it and who had only the block implementation specification and the
 architecture plan. They worked concrete cases through it, recomputed its
 budgets and reported the faults they could show, each with its failing case.
 Rows 1 to 10 are that review. Rows 11 to 15 come from a second review of the
-corrected plan. The plan and the specification were fixed for every row, and
+corrected plan. Rows 16 to 26 come from a review of release 1.1 (the LOOP_HOLD
+register and its ECO plan) by a reviewer who had only the specification and
+the plan, before the patch was written. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -180,6 +182,108 @@ with the run named in ``runs/``.
        estimates.
      - ``constraints/sram_derate.py`` (``make derate``), and read-capture slack at ss by ``make macro-pin-report`` on the sign-off's parasitics
      - passing, +3.68 ns (estimate), SRAM pin report on the parasitics of sign-off run 017
+   * - 16
+     - The ECO takes fill cells out and puts them back. If the frozen comparison
+       counts fill, every refilled gap adds, removes or resizes cells, and the
+       targets (at most 140 added, 80 removed, 10 resized) and the kept
+       placement fail on fill alone.
+     - high
+     - The first ECO run showed that the comparison leaves fill out (35 cells
+       added, 0 removed, 0 resized, 0 moved). The targets stay as set.
+     - frozen check of ``signoff/swa_eco.toml``
+     - passing, runs/019
+   * - 17
+     - Released met1 wires may cross the rows where new cells go, and the plan
+       named only global routing, so the new nets would get guides and no
+       wires.
+     - high
+     - Both ECO rounds route in detail with the release's layers after the
+       incremental global route. The router moves released wires aside where
+       a new cell needs its pins, and sign-off must find no routing, DRC or
+       LVS fault.
+     - routing, antenna, drc and lvs checks of ``signoff/swa_eco.toml``
+     - passing, runs/019
+   * - 18
+     - All eight hold flops go into one chain, so that chain is eight flops
+       longer than the others and a scan load takes eight more shift
+       cycles.
+     - medium
+     - None in the layout. An ECO adds its flops to the chain that passes
+       nearest, so chain 3 has 442 flops against 434 or 435. The plan and the
+       integration notes say so, and the floorplan check of the ECO allows a
+       spread of 9.
+     - ``make eco-floorplan-check``, ``make eco-scan-flush``
+     - passing, runs/019
+   * - 19
+     - The update reads the hold bit only when it handles the line. An error
+       taken while the bit is set and applied after firmware cleared the bit
+       before the next tick still moves the line.
+     - medium
+     - The specification says that the bit counts at the update, and that
+       firmware keeps it set until the first accepted tick after the retrain.
+       No hardware change.
+     - ``+test=loop_single``, the four-state ``loop_hold`` scenario
+     - passing, runs/019
+   * - 20
+     - If the hold select followed the slot counter instead of the line, a
+       non-identity slot map would hold the wrong line.
+     - medium
+     - The select is the update line register, which holds map[s] and also
+       selects BASE and the pending error. The ECO netlist is proved equal
+       to the patched RTL.
+     - equiv and rtl checks of ``signoff/swa_eco.toml``, ``+test=loop_single``
+     - passing, runs/019
+   * - 21
+     - No testbench run covered LOOP_HOLD, and a write through the crossing
+       can land in any core cycle, so the exact-cycle rows cannot be aimed
+       from the ports.
+     - medium
+     - The registers run and a loop run cover the register, and the
+       specification says that a testbench must accept the outcome of any
+       core cycle up to the acknowledge. Mutants run on the patched copy.
+     - ``+test=registers``, ``+test=loop_single``, mutants of ``signoff/swa_eco.toml``
+     - passing, runs/019
+   * - 22
+     - If the write clock gate opened only for the release's writable
+       addresses, a write of 0x0008 would never reach the hold flops.
+     - medium
+     - The gate opens on every register write and in reset, so no gate was
+       added. The ECO netlist is proved equal to the patched RTL.
+     - ``+test=registers`` on the ECO netlist (gate-level runs), equiv check
+     - passing, runs/019
+   * - 23
+     - If the register crossing's exceptions named endpoints, the new flops
+       would be unconstrained or timed for hold across clocks.
+     - low
+     - The new flops take the core-side copies of the held address and data,
+       which are ``clk`` registers, so the change adds no crossing path. The
+       exceptions are written from the hold registers.
+     - constrained and crossings checks of ``signoff/swa_eco.toml``
+     - passing, runs/019
+   * - 24
+     - Resizing the write clock leaf's driver would break the frozen clock
+       tree.
+     - low
+     - No clock cell is resized. The hold flops spread over the nearest
+       leaves of the write clock gate, at most two on a leaf.
+     - frozen and clocks checks of ``signoff/swa_eco.toml``, ``make eco-clock-report``
+     - passing, runs/019
+   * - 25
+     - The ID register is unchanged, so firmware cannot tell release 1.1 from
+       1.0.
+     - low
+     - Kept, because with LOOP_HOLD = 0 the block must behave exactly as release
+       1.0. The specification gives the test (write 0xFF to 0x0008, read it
+       back, write 0).
+     - ``+test=registers``
+     - passing, runs/019
+   * - 26
+     - The plan counted about 45 new nets. There are 35 (one for each new
+       cell) and 42 released nets that gain or lose a pin.
+     - low
+     - Counts corrected in the plan. The target of 300 rerouted nets holds.
+     - frozen check's nets_rerouted
+     - passing, runs/019
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin
@@ -187,3 +291,10 @@ counts on each edge, the frame and symbol counts (2,208 beats, 160 dropped,
 19,872 cycles), the interpolation window for both delay parities, the
 10-cycle pipeline with fixed slots, the two-stage multiplier, the one-cycle
 read capture on both kits and the static IR drop with the default straps.
+
+The release 1.1 review also found these sound: the read path's AND-OR term
+(0x0008 read 0 in release 1.0), a write in each cycle of an update window,
+hold with ``loop_clear`` and with an out-of-range candidate, reset of the
+hold flops with CTRL, the stage-0 path through the hold select (about 5 ns
+of 11.6), and that no lockup latch is needed since every chain shifts on
+``clk``.
