@@ -405,7 +405,98 @@
    endtask
  
    // A line held at its bound by refusal moves back on the first reversed error
-@@ -1264,15 +1532,17 @@
+@@ -1068,8 +1336,18 @@
+     write_register(CTRL, 32'h0000_0001);
+     wait_frame(2);
+     tick(8);
++
++    // line 4 held while line 0 tracks
++    write_register(LOOP_HOLD, 32'h0000_0010);
++    send_error(4, 64);
++    send_error(0, 64);
++    wait_errors_taken();
+     wait_frame(256);
+     tick(8);
++    check_loop_registers();
++    if (model.phase[0] == 0) fail("core reset: line 0 took no error, so the stimulus no longer shows line 4 held");
++    expect_register(PHASE + 4, 0);
++    expect_register(LOOP_HOLD, 32'h0000_0010);
+     wait_frame(430);
+ 
+     // a read in flight, a timing error and a tick during the reset
+@@ -1088,9 +1366,12 @@
+     expect_register(SLOT_MAP, slot_map_value(map));
+     expect_register(STATUS, 32'h0000_0001);
+     expect_register(CTRL, 0);
++    expect_register(LOOP_HOLD, 0);
+     expect_register(BASE + 2, 128);
+     check_register(FLAGS);
+     check_register(TAG_ERRORS);
++
++    // line 4, held before the reset, takes the error that waited through it
+     write_register(CTRL, 32'h0000_0001);
+     wait_frame(3);
+     tick(8);
+@@ -1142,8 +1423,9 @@
+     tick(8);
+     check_register(STATUS);
+ 
+-    // a core reset inside an update window, then an error for line 0 taken in the first
+-    // cycle with te_ready, which the first update after the reset must apply
++    // a core reset inside an update window with line 0 held, then an error for line 0 taken
++    // in the first cycle with te_ready, which the first update after the reset must apply
++    write_register(LOOP_HOLD, 32'h0000_0001);
+     tick_slot = 8;
+     do @(cycle_done); while (tick_slot >= 0);
+     assert_core_reset();
+@@ -1155,6 +1437,7 @@
+       fail($sformatf("the error waiting through the reset was taken %0d cycles after the core's first cycle, expected 1",
+                      te_taken_cycle - model.first_cycle));
+     wait_locked();
++    expect_register(LOOP_HOLD, 0);
+     write_register(CTRL, 32'h0000_0001);
+     tick(8);
+     check_loop_registers();
+@@ -1172,11 +1455,15 @@
+     tick(8);
+     wait_frame(256);
+     tick(8);
++
++    // lines 0, 2, 5 and 7 held through every register-side reset
++    write_register(LOOP_HOLD, 32'h0000_00A5);
+     wait_frame(420);
+ 
+     for (int trial = 0; trial < 14; trial++) begin
+       int cut_id;
+       int next_id;
++      int hold_id;
+       int delay;
+       bit cut_write;
+       bit [31:0] old_base;
+@@ -1201,9 +1488,10 @@
+       if (reg_ack !== 1'b0 || reg_rdata !== 32'd0)
+         fail($sformatf("reg_ack %b and reg_rdata %h did not fall with reg_rst_n", reg_ack, reg_rdata));
+       next_id = reg_post(0, BASE + 5, 0, CHECK_VALUE, 1005, 0);
++      hold_id = reg_post(0, LOOP_HOLD, 0, CHECK_VALUE, 32'h0000_00A5, 0);
+       repeat (2 + trial % 3) @(reg_cycle_done);
+       release_register_reset();
+-      wait (reg_done_id >= next_id);
++      wait (reg_done_id >= hold_id);
+ 
+       // the cut write lands once or not at all
+       reg_access(0, BASE + 2, 0, CHECK_EITHER, old_base, cut_write ? 32'(2000 + trial) : old_base, value);
+@@ -1216,6 +1504,10 @@
+     check_register(STATUS);
+     check_register(FLAGS);
+ 
++    // the held lines keep their phase while the others track
++    write_register(CTRL, 32'h0000_0001);
++    for (int line = 0; line < LINES; line++) send_error(line, 24 + 8 * line);
++    wait_errors_taken();
+     wait_frame(model.frame0_index + 310);
+     tick(8);
+     check_loop_registers();
+@@ -1264,15 +1556,17 @@
    task automatic run_registers();
      bit [2:0] map [8] = '{5, 2, 7, 0, 3, 6, 1, 4};
      bit [15:0] defined [$];
@@ -426,7 +517,7 @@
      for (int address = 16; address < 48; address++) defined.push_back(16'(address));
      bring_up(map, 0);
  
-@@ -1285,6 +1555,7 @@
+@@ -1285,6 +1579,7 @@
      expect_register(TAG_ERRORS, 0);
      expect_register(ERROR_MEAN, 0);
      expect_register(SLOT_MAP, 0);
@@ -434,7 +525,7 @@
      for (int line = 0; line < LINES; line++) begin
        expect_register(BASE + 16'(line), 128);
        expect_register(OFFSET + 16'(line), 128);
-@@ -1300,7 +1571,7 @@
+@@ -1300,7 +1595,7 @@
  
      // read-only registers ignore writes
      foreach (defined[i])
@@ -443,7 +534,7 @@
            !(defined[i] >= BASE && defined[i] < BASE + 8)) begin
          write_register(defined[i], 32'hFFFF_FFFF);
          check_register(defined[i]);
-@@ -1314,11 +1585,30 @@
+@@ -1314,11 +1609,30 @@
        check_register(CTRL);
        write_register(GAIN, patterns[i]);
        check_register(GAIN);
