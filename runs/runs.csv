@@ -27,5 +27,5 @@ signoff-sky130-treefamily,2026-12-22,4718bd0,signoff,2.841,0.000,0.102,40,0,0,28
 signoff-sky130-release2,2026-12-22,2c5364e,signoff,2.841,0.000,0.102,40,0,0,288922,28174,run 018; make signoff from a clean clone of the release; 12 of 12 steps; SIGNOFF PASS; figures equal to run 017; CI 13 of 13
 eco-first-round,2026-12-23,5fea2ae,eco,0.768,0.000,0.095,3,0,0,289452,28209,run 019; first ECO round alone with the hold flops on CTRL's clock leaf (work tree before 5fea2ae); 35 cells; electrical and clocks failed (slew 5.67 ns at ss on the decode; clock slew 156.7 ps at tt)
 eco-repair-round,2026-12-23,b7332a3,eco,2.841,0.000,0.094,1,0,0,289758,28249,run 019; hold flops on four leaves of the write gate; repair round of 40 buffers on the ECO's 81 nets; 75 cells added 0 removed 0 moved 0 resized 216 nets rerouted
-signoff-sky130-release3,2026-12-23,dfa82da,signoff,2.841,0.000,0.102,40,0,0,288922,28174,run 019; release 1.0 rebuilt by make on a new machine; routed netlist byte-identical to run 017; SIGNOFF PASS and record passed
-signoff-eco-loop-hold,2026-12-23,292fe7e,signoff,2.841,0.000,0.094,1,0,0,289758,28249,run 019; whole sign-off of swa_eco in the work tree with --record; SIGNOFF PASS 30 passed; frozen 75 added 0 removed 0 moved 0 resized 216 nets
+signoff-sky130-release3,2026-12-23,da7fe5b,signoff,2.841,0.000,0.102,40,0,0,288922,28174,run 019; release 1.0 rebuilt by make on a new machine; routed netlist byte-identical to run 017; SIGNOFF PASS and record passed
+signoff-eco-loop-hold,2026-12-23,dfa82da,signoff,2.841,0.000,0.094,1,0,0,289758,28249,run 019; whole sign-off of swa_eco in the work tree with --record; SIGNOFF PASS 30 passed; frozen 75 added 0 removed 0 moved 0 resized 216 nets
