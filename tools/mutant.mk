@@ -1,4 +1,4 @@
-# Mutant proofs with gatesyn and eqcheck: make -f tools/mutant.mk mutant-proof
+# Mutant proofs with gatesyn and eqcheck: make -f tools/mutant.mk mutant-proof mutant-proof-eco
 
 PDK_ROOT ?= /opt/pdk
 GATESYN ?= gatesyn
@@ -10,29 +10,62 @@ MUTANT_DIR := build/mutant
 MUTANT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 MUTANT_LIB := $(MUTANT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 MUTANT_TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/swa.sv)
-UNIT := swa_pointers
 
-# Each tests/cases/mutant_NAME.patch with the exit that its proof must give
+# Each tests/cases/mutant_NAME.patch with the exit that its proof must give. Those of release
+# 1.1 apply to the patched copy that eco/eco.mk makes.
 MUTANTS := 32 early_fill
 EXPECT_32 := 0
 EXPECT_early_fill := 1
+ECO_MUTANTS := 28_held 28 clear_stuck
+EXPECT_28_held := 0
+EXPECT_28 := 0
+EXPECT_clear_stuck := 1
 VERDICT_0 := EQUIVALENT
 VERDICT_1 := NOT-EQUIVALENT
 
-.PHONY: mutant-proof mutant-top FORCE
+# The unit of each mutant, the folder that holds its RTL, the files it needs beside its own and
+# its parameters
+UNIT_28_held := swa_timing_loop
+UNIT_28 := swa_timing_loop
+UNIT_clear_stuck := swa_timing_loop
+unit = $(or $(UNIT_$1),swa_pointers)
+source = $(if $(filter $1,$(ECO_MUTANTS)),build/eco/rtl,rtl)
+EXTRA_swa_timing_loop := kit/sky130/swa_clock_gate.sv
+PARAMETERS_swa_pointers = TAPS=$(MUTANT_TAPS)
+
+# Mutant 28 is compared with mutant 28_held, which is proved against the design, because the
+# direct question found no relation between the registers within the checker's budget.
+AGAINST_28 := 28_held
+golden = $(if $(AGAINST_$1),$(MUTANT_DIR)/$(AGAINST_$1)/rtl,$(call source,$1))
+$(MUTANT_DIR)/28/verdict.txt: $(MUTANT_DIR)/28_held/verdict.txt
+
+# The timing loop's proof from reset has to search for a relation between the registers, which
+# takes long enough on 4 threads to weigh on CI.
+THREADS_swa_timing_loop := 8
+threads = $(or $(THREADS_$1),$(THREADS))
+
+.PHONY: mutant-proof mutant-proof-eco eco-copy mutant-top FORCE
 FORCE:
 
 mutant-proof: $(foreach name,$(MUTANTS),$(MUTANT_DIR)/$(name)/verdict.txt)
 	@cat $^
 
+mutant-proof-eco: $(foreach name,$(ECO_MUTANTS),$(MUTANT_DIR)/$(name)/verdict.txt)
+	@cat $^
+
+eco-copy:
+	$(MAKE) --no-print-directory eco-source
+
+$(foreach name,$(ECO_MUTANTS),$(MUTANT_DIR)/$(name)/verdict.txt): | eco-copy
+
 EQ_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -1)
 
-# $(call run_job,FOLDER,JOB,EXIT) runs eqcheck in the real folder, since it refuses paths
-# through the build link, and fails unless the exit and the verdict line are the ones expected.
-# result.txt keeps a plain line for the run records.
+# $(call run_job,FOLDER,JOB,EXIT,TOP,THREADS) runs eqcheck in the real folder, since it refuses
+# paths through the build link, and fails unless the exit and the verdict line are the ones
+# expected. result.txt keeps a plain line for the run records.
 define run_job
 	@test -n "$(EQ_VERSION)" || { echo "equivalence: $(EQCHECK) not found"; exit 1; }
-	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@SRAM_VIEW@|$$(realpath $(MUTANT_DIR))/kit/$(SRAM_VIEW)|" \
+	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|' -e 's|@THREADS@|$5|' -e 's|@UNIT@|$4|' -e "s|@SRAM_VIEW@|$$(realpath $(MUTANT_DIR))/kit/$(SRAM_VIEW)|" \
 	  tools/eqcheck/$2.yaml > $1/$2.yaml
 	@cd "$$(realpath $1)" && start=$$(date +%s) && \
 	  { $(EQCHECK) --config $2.yaml > $2.log 2>&1; status=$$?; } && \
@@ -43,46 +76,57 @@ define run_job
 	  test $$status -eq $3 && grep -q "Verdict: $(VERDICT_$3) (exit $3)" $2.log
 endef
 
+comma := ,
+
 # The patched unit is proved against the design's unit from reset. The first job ties the
 # mutant's netlist to its own text, so that the verdict speaks of the RTL.
 $(MUTANT_DIR)/%/verdict.txt: tests/cases/mutant_%.patch FORCE
 	@test -n "$(EXPECT_$*)" || { echo "mutant $*: no expected verdict"; exit 1; }
 	@test -n "$(MUTANT_TAPS)" || { echo "mutant $*: no TAPS found in rtl/swa.sv"; exit 1; }
-	@test "$$(grep '^+++ ' $< | sort -u)" = "+++ b/rtl/$(UNIT).sv" || { echo "mutant $*: the patch must change rtl/$(UNIT).sv alone"; exit 1; }
+	@test "$$(grep '^+++ ' $< | sort -u)" = "+++ b/rtl/$(call unit,$*).sv" || { echo "mutant $*: the patch must change rtl/$(call unit,$*).sv alone"; exit 1; }
 	rm -rf $(MUTANT_DIR)/$*
 	mkdir -p $(MUTANT_DIR)/$*/rtl $(MUTANT_DIR)/$*/check/reference $(MUTANT_DIR)/$*/check/netlist
-	cp rtl/$(UNIT).sv $(MUTANT_DIR)/$*/rtl/
+	cp $(call source,$*)/$(call unit,$*).sv $(MUTANT_DIR)/$*/rtl/
 	patch --forward --fuzz=0 --no-backup-if-mismatch -r - -p1 -d $(MUTANT_DIR)/$* < $<
-	! cmp -s rtl/$(UNIT).sv $(MUTANT_DIR)/$*/rtl/$(UNIT).sv
+	! cmp -s $(call source,$*)/$(call unit,$*).sv $(MUTANT_DIR)/$*/rtl/$(call unit,$*).sv
 
-	$(GATESYN) ref --top $(UNIT) -G TAPS=$(MUTANT_TAPS) --lib $(MUTANT_LIB) --findings $(MUTANT_DIR)/$*/check/reference/design.findings \
-	  -o $(MUTANT_DIR)/$*/check/reference/design.v rtl/$(UNIT).sv > $(MUTANT_DIR)/$*/check/reference/design.log 2>&1
-	$(GATESYN) ref --top $(UNIT) -G TAPS=$(MUTANT_TAPS) --lib $(MUTANT_LIB) --findings $(MUTANT_DIR)/$*/check/reference/mutant.findings \
-	  -o $(MUTANT_DIR)/$*/check/reference/mutant.v $(MUTANT_DIR)/$*/rtl/$(UNIT).sv > $(MUTANT_DIR)/$*/check/reference/mutant.log 2>&1
+	$(GATESYN) ref --top $(call unit,$*) $(addprefix -G ,$(PARAMETERS_$(call unit,$*))) --lib $(MUTANT_LIB) \
+	  --findings $(MUTANT_DIR)/$*/check/reference/design.findings -o $(MUTANT_DIR)/$*/check/reference/design.v \
+	  $(call golden,$*)/$(call unit,$*).sv $(addprefix $(call source,$*)/,$(EXTRA_$(call unit,$*))) \
+	  > $(MUTANT_DIR)/$*/check/reference/design.log 2>&1
+	$(GATESYN) ref --top $(call unit,$*) $(addprefix -G ,$(PARAMETERS_$(call unit,$*))) --lib $(MUTANT_LIB) \
+	  --findings $(MUTANT_DIR)/$*/check/reference/mutant.findings -o $(MUTANT_DIR)/$*/check/reference/mutant.v \
+	  $(MUTANT_DIR)/$*/rtl/$(call unit,$*).sv $(addprefix $(call source,$*)/,$(EXTRA_$(call unit,$*))) \
+	  > $(MUTANT_DIR)/$*/check/reference/mutant.log 2>&1
 
-	$(GATESYN) tools/mutant_unit.tcl $(UNIT) $(MUTANT_TAPS) $(MUTANT_DIR)/$*/rtl/$(UNIT).sv $(MUTANT_DIR)/$*/check \
+	$(GATESYN) tools/mutant_unit.tcl $(call unit,$*) $(MUTANT_DIR)/$*/check $(MUTANT_DIR)/$*/rtl/$(call unit,$*).sv \
+	  $(addprefix $(call source,$*)/,$(EXTRA_$(call unit,$*))) $(PARAMETERS_$(call unit,$*)) \
 	  > $(MUTANT_DIR)/$*/check/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/$*/check/synth.log; exit 1; }
-	mv $(MUTANT_DIR)/$*/check/$(UNIT).v $(MUTANT_DIR)/$*/check/netlist/
+	mv $(MUTANT_DIR)/$*/check/$(call unit,$*).v $(MUTANT_DIR)/$*/check/netlist/
 
-	$(call run_job,$(MUTANT_DIR)/$*/check,mutant_synthesis,0)
-	$(call run_job,$(MUTANT_DIR)/$*/check,mutant_unit,$(EXPECT_$*))
-	@{ echo "mutant $* (expected exit $(EXPECT_$*))"; sed 's/^/  /' $(MUTANT_DIR)/$*/check/result.txt; } > $@
+	$(call run_job,$(MUTANT_DIR)/$*/check,mutant_synthesis,0,$(call unit,$*),$(call threads,$(call unit,$*)))
+	$(call run_job,$(MUTANT_DIR)/$*/check,mutant_unit,$(EXPECT_$*),$(call unit,$*),$(call threads,$(call unit,$*)))
+	@{ echo "mutant $* (expected exit $(EXPECT_$*)$(if $(AGAINST_$*),$(comma) against mutant $(AGAINST_$*)))"; \
+	  sed 's/^/  /' $(MUTANT_DIR)/$*/check/result.txt; } > $@
 
 # The whole design from reset, for one mutant: make -f tools/mutant.mk mutant-top MUTANT=32.
 # It needs about 20 minutes and gave no answer (exit 2) on mutant 32.
 MUTANT ?= 32
 SRAM_VIEW := sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 TOP_DIR := $(MUTANT_DIR)/top_$(MUTANT)
-TOP_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_UNIT := $(call unit,$(MUTANT))
+TOP_SOURCE := $(call source,$(MUTANT))
+TOP_DESIGN := $(if $(filter $(MUTANT),$(ECO_MUTANTS)),eco/design.json,design.json)
+TOP_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 
-mutant-top: tests/cases/mutant_$(MUTANT).patch
+mutant-top: tests/cases/mutant_$(MUTANT).patch $(if $(filter $(MUTANT),$(ECO_MUTANTS)),eco-copy)
 	@test -n "$(EXPECT_$(MUTANT))" || { echo "mutant $(MUTANT): no expected verdict"; exit 1; }
 	rm -rf $(TOP_DIR)
 	mkdir -p $(TOP_DIR)/rtl $(TOP_DIR)/check/reference $(TOP_DIR)/check/netlist
 	python3 constraints/sram_liberty.py $(MUTANT_DIR)/kit > /dev/null
-	cp rtl/$(UNIT).sv $(TOP_DIR)/rtl/
+	cp $(TOP_SOURCE)/$(TOP_UNIT).sv $(TOP_DIR)/rtl/
 	patch --forward --fuzz=0 --no-backup-if-mismatch -r - -p1 -d $(TOP_DIR) < $<
-	printf '%s\n' $(TOP_SOURCES:rtl/$(UNIT).sv=$(TOP_DIR)/rtl/$(UNIT).sv) > $(TOP_DIR)/files.f
+	printf '%s\n' $(TOP_SOURCES:$(TOP_SOURCE)/$(TOP_UNIT).sv=$(TOP_DIR)/rtl/$(TOP_UNIT).sv) > $(TOP_DIR)/files.f
 
 	$(GATESYN) tools/synth.tcl sky130 rtl $(TOP_DIR) $(TOP_DIR)/files.f $(MUTANT_DIR)/kit > $(TOP_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
@@ -92,4 +136,4 @@ mutant-top: tests/cases/mutant_$(MUTANT).patch
 	cp $(TOP_DIR)/swa.v $(TOP_DIR)/check/netlist/swa.v
 	cp -r $(TOP_DIR)/stages $(TOP_DIR)/check/stages
 
-	$(call run_job,$(TOP_DIR)/check,mutant_top,$(EXPECT_$(MUTANT)))
+	$(call run_job,$(TOP_DIR)/check,mutant_top,$(EXPECT_$(MUTANT)),swa,$(THREADS))

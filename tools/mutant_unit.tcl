@@ -1,5 +1,6 @@
-# gatesyn tools/mutant_unit.tcl TOP TAPS SOURCE OUT
-lassign $argv top taps source out
+# gatesyn tools/mutant_unit.tcl TOP OUT SOURCE.. [NAME=VALUE..]
+set top [lindex $argv 0]
+set out [lindex $argv 1]
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set_thread_count 4
 
@@ -13,6 +14,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top -parameter TAPS=$taps $source
+# Words with an equals sign are the unit's parameters (TAPS=5), the rest its sources
+set options {}
+set sources {}
+foreach word [lrange $argv 2 end] {
+  if {[string match *=* $word]} {
+    lappend options -parameter $word
+  } else {
+    lappend sources $word
+  }
+}
+read_rtl -top $top {*}$options {*}$sources
 synthesize -period 12.58 -stages $out/stages
 write_netlist $out/$top.v
