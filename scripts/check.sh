@@ -29,6 +29,7 @@ step mutant_proof make -f tools/mutant.mk mutant-proof
 step eco_function bash -c 'make eco-source && signoff run signoff/swa_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/check/eco_function'
 step eco_synthesis make eco-synth
 step eco_equivalence make eco-equivalence
+step eco_mutant_proof make -f tools/mutant.mk mutant-proof-eco
 
 # Layout through global placement, then constraints, taps and floorplan
 step placement make layout-place
