@@ -78,6 +78,14 @@ while the loop updates the offsets. An error that waits through that window
 counts for the next symbol. A second error for the same line within one
 symbol replaces the first.
 
+While one line retrains, the tracker's errors for it mean nothing. From
+release 1.1 firmware can set that line's bit in LOOP_HOLD, which keeps the
+line's loop still while the other seven go on tracking. The port does not
+change: errors for the held line are still taken and counted in ERROR_MEAN.
+The bit must stay set until the first accepted tick after the retrain, so
+that the update which discards the retrain's errors is the one that clears
+them.
+
 
 Register port
 =============
@@ -116,8 +124,11 @@ Scan
    * - ``scan_out[7:0]``
      - outputs of the eight chains, each driven by a functional register
 
-Every flop is on one of eight chains of equal length, and all chains shift
-on ``clk`` at 25 MHz with ``scan_en`` and ``test_mode`` high. In shift mode
+Every flop is on one of eight chains, and all chains shift on ``clk`` at
+25 MHz with ``scan_en`` and ``test_mode`` high. In release 1.0 the chains
+are 434 or 435 flops long. Release 1.1 adds its eight hold flops to chain 3,
+which passes nearest, so that chain has 442 flops and a scan load takes eight
+more shift cycles. ``build/eco/pnr/scan_chains.txt`` lists the order. In shift mode
 every input and output is budgeted at 10 ns against ``clk``. In functional
 mode ``scan_en`` and ``test_mode`` must be tied or driven to 0, and
 ``scan_in`` and ``scan_out`` still carry ordinary budgets on ``clk``.
@@ -169,7 +180,14 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the hand-off views from the routed sky130 database
-into ``build/handoff``, and copies the IHP reference beside them.
+into ``build/handoff``, and copies the IHP reference beside them. Release 1.1
+is an ECO on that database, and ``make handoff-eco`` builds its views the
+same way into ``build/eco/handoff``, from the ECO layout and the IHP netlist
+of the patched RTL. Its ports, pin shapes, pin order and outline are those of
+release 1.0 (the sign-off's frozen comparison keeps them), so the chip's
+floorplan and routing to the block stay as they are. Only the timing models,
+parasitics, netlist, GDS and DEF change, and the LEF abstract changes only in
+its obstructions over the new cells.
 
 .. list-table::
    :header-rows: 1

@@ -161,11 +161,27 @@ without wires and +0.656 ns with the synthesis wire estimate (release 1.0: +5.03
 +0.793 ns). Its hold misses stand as in release 1.0 (-0.609 ns at 407 SRAM inputs at slow,
 -0.026 ns at 87 input ports at fast in shift), since the reference has no layout.
 
-Not done
---------
+Mutant 28
+---------
 
 Mutant 28 (``stage1_clear`` never reset) survives the sign-off's mutant run on the patched
-copy, where release 1.0's sign-off had set it aside by its own proof. Its stale value lasts
-two cycles after reset and reaches line state only through stages whose valid bits are reset,
-so it is taken as equivalent; the bars pass with 29 of 30. The testbench runs were measured
-at 14.1 s in Verilator on a quiet machine and 25.2 s with a sign-off running beside them.
+copy, where release 1.0's sign-off had set it aside by its own proof in 0.18 s; on the patched
+design that proof reached its 12 s limit. In the sign-off's mutated netlist the flop has no
+reset and loads ``loop_clear`` on every clock, in reset too. ``make -f tools/mutant.mk
+mutant-proof-eco`` proves it on the timing loop unit from reset, in two steps, because the
+direct proof ended without an answer after 450 to 504 s three times::
+
+    mutant_28_held   against the design's unit   exit 0  EQUIVALENT      106 to 146 s on 8 threads
+    mutant_28        against mutant_28_held      exit 0  EQUIVALENT      13 to 16 s
+    mutant_clear_stuck against the design's unit exit 1  NOT-EQUIVALENT  3 s, difference at overrun[6]
+
+The held form keeps its value while ``rst_n`` is low. The target took 2.5 to 2.8 minutes with
+the machine loaded, more than the 2 minutes aimed at for CI.
+
+Not run
+-------
+
+The whole-block proof of mutant 28 (``mutant-top``) was not run. The IHP reference has no
+layout, so no ECO was made on it; its checks ran on the netlist synthesized from the patched
+RTL. The bench runs took 14.1 s in Verilator on a quiet machine and 25.2 s with a sign-off running
+beside them, against the 40 s allowed.
