@@ -186,8 +186,9 @@ same way into ``build/eco/handoff``, from the ECO layout and the IHP netlist
 of the patched RTL. Its ports, pin shapes, pin order and outline are those of
 release 1.0 (the sign-off's frozen comparison keeps them), so the chip's
 floorplan and routing to the block stay as they are. Only the timing models,
-parasitics, netlist, GDS and DEF change, and the LEF abstract changes only in
-its obstructions over the new cells.
+parasitics, netlist, GDS and DEF change. The LEF abstract differs from
+release 1.0's only in obstruction rectangles where the ECO placed cells and
+routed wires (runs/020).
 
 .. list-table::
    :header-rows: 1

@@ -129,12 +129,14 @@ Release 1.1 (``build/signoff/swa_eco/timing``)::
                     arrival 1.2227  required 1.1283  slack 0.0944 (MET)
 
 None of the worst paths runs through the new cells. ``make eco-paths-report`` gives the worst
-paths that do, on the flow's own extraction. At ss in func the latest is a read of the
-register bank through the new AND-OR gate, and the earliest a write into a hold flop::
+paths that do, on the flow's own extraction (the figures below are those of run 020's clean
+build, which equal these). At ss in func the latest is a read of the register bank through the
+new AND-OR gate, and the earliest a write into a hold flop. The reset's recovery paths through
+the repair buffers on the reset net have +5.502 ns and more::
 
     u_reg_cdc.access_address[5]$_DFFE_PP_ -> ... -> eco_read_hold_6/X (a21o_1)
         -> u_regs.read_data[6]$_DFFE_PP_            slack 2.982 (MET), max, ss func
-    u_reg_cdc.access_write_data[0]$_DFFE_PP_ -> eco_repair buffer (buf_8) -> eco_hold_next_0/X (mux2_1)
+    u_reg_cdc.access_write_data[0]$_DFFE_PP_ -> eco_repair_3/X (buf_8) -> eco_hold_next_0/X (mux2_1)
         -> u_regs.loop_hold[0]$_DFFE_PP0P_/D        slack 1.068 (MET), min, ss func
                                                     slack 0.291 (MET), min, ff func and shift
 

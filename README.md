@@ -10,27 +10,71 @@ own 50 MHz clock. IHP SG13G2 stays the reference and is synthesized only.
 
 ![Routed block: west bank (lines 0-3) mirrored about X, south bank (lines 4-7) in R0, notch at the northeast](doc/layout.png)
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is the routed, signed-off block. Its figures come from commit 4718bd0: the whole
-sign-off of its layout (`signoff run signoff/swa.toml`, run 017, every check passed but the
-record, whose table `runs/signoff.csv` was then taken from it) and the project's own reports
-named in each row. The commits after 4718bd0 add reports, records and documents, and leave the
-layout, constraints and sign-off configuration as they were. `make signoff` from a clean
-checkout of commit 2c5364e, the release before this record was added, passed all 12 steps
-with SIGNOFF PASS and the figures of run 017 (runs/018-release-signoff.rst), and CI
-(`.ci/run` in a clean clone with an empty HOME) passed 13 of 13 steps there. Every figure that
-involves the SRAMs rests on their typical-only view with the derate of the plan's Timing
-section, and is an estimate.
+Release 1.1 adds one register, LOOP_HOLD (0x0008), which stops the timing loop of single
+lines while the others keep tracking (`doc/interface.rst`). It was made the way a late change
+to a released block is made: as an engineering change order (ECO) on the routed database of
+release 1.0, whose RTL, testbench and scripts are unchanged. The RTL and testbench changes
+are patches in `eco/`, which `make` applies to a copy under `build/eco/`, and two scripted
+rounds (`eco/loop_hold.tcl`, `eco/repair.tcl`) add the 35 cells of the change and 40 repair
+buffers to the routed block without moving any released cell. The plan's section "Release 1.1
+engineering change" describes the script and sets its targets. The picture above is release
+1.0's layout; at that scale release 1.1 looks the same, and `doc/eco.png` shows its new cells
+highlighted.
 
-Closed for this release: the locked limits with the specified 36,000 cells and the frozen die
-area, a buffer at every SRAM input and clock pin (worst input slew 0.128 ns at ss, from
-0.433 ns, runs/015 and 017), setup of the IHP reference by the synthesis wire estimate (+0.793 ns,
-from -0.010 ns, runs/014), a proof of mutant 32 on its unit (runs/013), the clock tree's
-cell families named in the flow (mean clk insertion 3.0 ns at ss, runs/017) and the hand-off
-list in `doc/integration.rst`. What stays open is listed under "Open items" below.
+The figures of release 1.1 come from commit dfa82da: the whole sign-off of the ECO
+(`signoff run signoff/swa_eco.toml`, SIGNOFF PASS, 30 checks passed) and of release 1.0
+(`signoff run signoff/swa.toml`, SIGNOFF PASS with its record check against
+`runs/signoff.csv`), both in runs/019. `make signoff` from a clean checkout of commit 5c77a5a then rebuilt both
+releases and passed all 25 steps in 52 minutes, with SIGNOFF PASS on both configurations,
+their record checks passed, the same figures and byte-identical routed netlists
+(runs/020-release-1.1-signoff.rst). The commits after 5c77a5a add records, documents, the
+proof of mutant 28 and CI steps, and leave the layouts, constraints and sign-off
+configurations as they were. Every figure that involves the SRAMs rests on
+their typical-only view with the derate of the plan's Timing section, and is an estimate.
 
-## Targets and results
+Release 1.0 stays buildable: `make layout-final` rebuilds its routed layout (byte-identical
+netlist on this machine, runs/019), `signoff run signoff/swa.toml` signs it off and `make
+handoff` builds its views. `make eco-layout`, `signoff run signoff/swa_eco.toml` and `make
+handoff-eco` do the same for release 1.1, and `make signoff` runs both.
+
+| ECO figure (frozen comparison with release 1.0) | target (plan) | measured | run |
+|---|---|---|---|
+| cells added | at most 140 | 75 (35 of the change, 40 repair buffers) | sign-off of swa_eco, run 019 |
+| cells removed, moved | 0 | 0 and 0 | sign-off of swa_eco, run 019 |
+| cells resized | at most 10 | 0 | sign-off of swa_eco, run 019 |
+| nets rerouted | at most 300 | 216 | sign-off of swa_eco, run 019 |
+| ports, pins, pin order, outline, placement, clock trees | kept | kept, with the eight hold flops as new sinks of the write clock gate | sign-off of swa_eco, run 019 |
+| setup at ss, func and shift | met | +2.841 and +17.390 ns (release 1.0: +2.841, +17.389) | sign-off of swa_eco, run 019 |
+| hold at ff, func and shift | met | +0.119 and +0.094 ns (release 1.0: +0.121, +0.102) | sign-off of swa_eco, run 019 |
+| worst paths through the new cells at ss | met | setup +2.982 ns (read through `eco_read_hold_6`), hold +1.068 ns (+0.291 ns at ff) | `make eco-paths-report`, run 019 |
+| clock slew at tt | 150 ps | 147.6 ps at a hold flop (release 1.0: 127.2 ps) | sign-off of swa_eco, run 019 |
+| bit-identical outputs of the routed ECO and IHP ECO netlists, with a line held and released | identical | identical in the workload, reset and `loop_hold` scenarios | `make eco-compare-kits-final`, run 019 |
+| mutants on the patched copy | 85% and 70% | 29 of 30 (mutant 28 survives, proved equivalent on its unit), 20 of 20 | sign-off of swa_eco and `mutant-proof-eco`, run 019 |
+
+Closed for this release: the LOOP_HOLD specification and the review of the change (design
+review rows 16 to 26), the RTL and testbench patches, the model, synthesis and equivalence of
+the patched copy for both kits, the two ECO rounds, the ECO's sign-off and IHP configurations
+(`signoff/swa_eco.toml`, `signoff/swa_ihp_eco.toml`), the own checks on the ECO layout, the
+hand-off views of release 1.1 and CI on the patched copy. What stays open is listed under "Open
+items" below.
+
+### Release 1.0
+
+Release 1.0's figures come from commit 4718bd0 (sign-off run 017) and were confirmed by `make
+signoff` from a clean checkout of 2c5364e (run 018) and by its sign-off on a new machine in
+run 019. Closed for that release: the locked limits with the specified 36,000 cells and the
+frozen die area, a buffer at every SRAM input and clock pin (worst input slew 0.128 ns at ss,
+from 0.433 ns, runs/015 and 017), setup of the IHP reference by the synthesis wire estimate
+(+0.793 ns, from -0.010 ns, runs/014), a proof of mutant 32 on its unit (runs/013), the clock
+tree's cell families named in the flow (mean clk insertion 3.0 ns at ss, runs/017) and the
+hand-off list in `doc/integration.rst`.
+
+## Targets and results of release 1.0
+
+The block's targets, measured on release 1.0. Release 1.1 meets them too, with the changes
+in the table above.
 
 | target (block implementation specification) | limit | measured | run |
 |---|---|---|---|
@@ -114,6 +158,13 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 | `scripts/check_views.py` | `make handoff-check` | hand-off views agree with the netlist and with each other, and leave the notch open |
 | `tb/swa_reg_cdc_checks.sv` | `make -f tools/bench.mk bench-fourstate` | the twelve testbench runs in four states, with the register crossing's handshake rules as bound assertions |
 | `tools/mutant.mk` | `make -f tools/mutant.mk mutant-proof` | mutant 32 equivalent to the design's pointers unit from reset, and a planted early fill found different |
+| `scripts/paths_through.tcl` | `make eco-paths-report` | the worst setup and hold path through the ECO's cells, at ss and ff in both modes |
+
+The ECO layout gets the same checks through `make eco-floorplan-check`, `eco-scan-flush`,
+`eco-clock-report` (which also lists the new sinks' insertion and the spread of the write clock
+gate's tree), `eco-macro-pin-report`, `eco-paths-report`, `eco-fourstate`, `eco-compare-kits`
+and `eco-compare-kits-final`, whose hold scenario sets and releases LOOP_HOLD for one line. The
+floorplan check allows a chain-length spread of 9 there, since the hold flops joined one chain.
 
 ## Open items and known weaknesses
 
@@ -143,7 +194,22 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 - The floorplan check reads the placed DEF, because the final DEF keeps no routing obstruction.
 - The IHP reference has no layout, so its hold misses are not repaired and its layout checks
   do not apply.
-- No ECO stage was written, since the routed database met every check.
+- Release 1.1: the eight hold flops joined chain 3, which is now 442 flops long against 434 or
+  435, so a scan load takes eight more shift cycles. The clock slew at tt at the hold flops
+  of the write gate's leaves 6 and 7 is 147.6 ps against the 150 ps limit (2.4 ps to spare),
+  because those leaves' drivers stand 170 to 186 um away (runs/019).
+- Release 1.1: mutant 28 (`stage1_clear` never reset) survives the sign-off's mutant run on
+  the patched copy, where release 1.0's sign-off set it aside by its own proof, so the bars
+  pass with 29 of 30. `make -f tools/mutant.mk mutant-proof-eco` (in CI) proves it equivalent
+  on the timing loop unit from reset in two steps, through a form that keeps its value in
+  reset; the direct proof gave no answer in 600 s (runs/019).
+- Release 1.1: a LOOP_HOLD write set exactly in the cycle in which the update handles a line
+  cannot be aimed from the ports, because the crossing does not fix the core cycle of an
+  access. The testbench sweeps writes across the update window and accepts any cycle up to the
+  acknowledge, so a design that used the new bit in that very cycle would also pass.
+- Release 1.1: the IHP reference of the patched RTL keeps the hold misses of release 1.0
+  (-0.609 ns at slow, -0.026 ns at fast in shift) and has setup +0.656 ns with the wire
+  estimate (release 1.0: +0.793 ns).
 - The timing models carry no OCV derate on their output arcs, and leave out the exceptions
   given with `-through` or `-to` (the crossing bounds). The chip applies its own derate.
 - The constraint source reads the sign-off command's helper (`/opt/signoff/sdc.tcl`) for the
@@ -155,8 +221,9 @@ The test command is `make check` (`.ci/run` installs what it needs and calls it)
 documents, runs the model's tests, the testbench with coverage and mutants, the testbench in
 four states with the crossing's bound assertions, synthesis of both
 kits, equivalence, the proof of mutant 32 on its unit, the layout through placement, both
-kits' early sign-off, the floorplan check, the four-state run and the kit comparison, and
-prints `N passed, N failed`.
+kits' early sign-off, the floorplan check, the four-state run and the kit comparison, and for
+release 1.1 the patched copy's lock, testbench, coverage and mutants, synthesis and
+equivalence, and prints `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -168,7 +235,10 @@ prints `N passed, N failed`.
 | `make handoff` | GDS, DEF, LEF, Liberty and SPEF at three corners, netlist and SDC into `build/handoff/`, with the IHP reference netlist and its timing summary |
 | `make macro-pin-report` | slew, setup and hold at every SRAM pin and the sum stage's slack, at ss and ff in both modes |
 | `make -f tools/mutant.mk mutant-proof` | mutant 32 and a planted early fill against the design's pointers unit, from reset |
-| `make signoff` | everything from a clean checkout: layout, the whole sign-off, views, IHP reference, own checks |
+| `make signoff` | everything from a clean checkout: release 1.0's layout, its whole sign-off, views, IHP reference and own checks, then the same for the release 1.1 ECO |
+| `make eco-source`, `make eco-synth`, `make eco-equivalence` | the patched copy of the RTL and testbench under `build/eco/`, its synthesis for both kits and equivalence |
+| `make eco-layout` | the two ECO rounds on the routed release-1.0 database and the finishing stage into `build/eco/pnr/final.*` |
+| `make handoff-eco`, `make eco-ihp-timing`, `make eco-ihp-checks` | release 1.1's views into `build/eco/handoff/`, and the IHP reference of the patched RTL |
 | `make early`, `make early-ihp` | early sign-off of the placed sky130 block and the IHP netlist |
 | `make ihp-timing`, `make ihp-checks` | timing and checks of the IHP reference |
 | `make fourstate`, `make compare-kits`, `make compare-kits-final` | four-state run after reset, cycle comparison of the kits (synthesized and routed sky130 netlist) |
@@ -195,4 +265,5 @@ committed.
 | `scripts/` | the test command, `make signoff` and the project's own checks |
 | `tools/` | everything that names the team's four tools |
 | `signoff/` | sign-off configurations and the locked limits |
+| `eco/` | release 1.1: RTL, testbench and harness patches, the ECO rounds and their make files |
 | `runs/` | table of runs (`runs.csv`) and a record of each run that decided something |
