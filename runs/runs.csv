@@ -30,3 +30,4 @@ eco-repair-round,2026-12-23,b7332a3,eco,2.841,0.000,0.094,1,0,0,289758,28249,run
 signoff-sky130-release3,2026-12-23,da7fe5b,signoff,2.841,0.000,0.102,40,0,0,288922,28174,run 019; release 1.0 rebuilt by make on a new machine; routed netlist byte-identical to run 017; SIGNOFF PASS and record passed
 signoff-eco-loop-hold,2026-12-23,dfa82da,signoff,2.841,0.000,0.094,1,0,0,289758,28249,run 019; whole sign-off of swa_eco in the work tree with --record; SIGNOFF PASS 30 passed; frozen 75 added 0 removed 0 moved 0 resized 216 nets
 signoff-release-1.1,2026-12-23,5c77a5a,signoff,2.841,0.000,0.094,1,0,0,289758,28249,run 020; make signoff from a clean clone; 25 of 25 steps in 52 minutes; SIGNOFF PASS on swa and swa_eco with records passed; netlists byte-identical to run 019
+ci-release-1.1,2026-12-23,350b21a,ci,,,,,,,,,.ci/run in a clean clone with an empty HOME; 17 of 17 steps in 8.2 minutes

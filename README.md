@@ -29,7 +29,8 @@ The figures of release 1.1 come from commit dfa82da: the whole sign-off of the E
 `runs/signoff.csv`), both in runs/019. `make signoff` from a clean checkout of commit 5c77a5a then rebuilt both
 releases and passed all 25 steps in 52 minutes, with SIGNOFF PASS on both configurations,
 their record checks passed, the same figures and byte-identical routed netlists
-(runs/020-release-1.1-signoff.rst). The commits after 5c77a5a add records, documents, the
+(runs/020-release-1.1-signoff.rst). CI (`.ci/run` in a clean clone of 350b21a with an empty
+HOME) passed 17 of 17 steps in 8.2 minutes. The commits after 5c77a5a add records, documents, the
 proof of mutant 28 and CI steps, and leave the layouts, constraints and sign-off
 configurations as they were. Every figure that involves the SRAMs rests on
 their typical-only view with the derate of the plan's Timing section, and is an estimate.
@@ -223,7 +224,7 @@ four states with the crossing's bound assertions, synthesis of both
 kits, equivalence, the proof of mutant 32 on its unit, the layout through placement, both
 kits' early sign-off, the floorplan check, the four-state run and the kit comparison, and for
 release 1.1 the patched copy's lock, testbench, coverage and mutants, synthesis and
-equivalence, and prints `N passed, N failed`.
+equivalence and the proof of mutant 28, and prints `N passed, N failed`.
 
 | target | what it does |
 |---|---|
