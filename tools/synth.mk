@@ -62,7 +62,7 @@ $(SYN_DIR)/count/counts.txt: $(COUNT_NETS)
 	done | { echo "taps cells flops clock_gates buffers inverters ties cell_area_um2 macros macro_area_um2 worst_slack_ns"; cat; } > $@
 	@cat $@
 
-.PHONY: synth synth-ihp count eqcheck equivalence
+.PHONY: synth synth-ihp count eqcheck equivalence placed-equivalence placed-equivalence-bad
 synth: $(SYN_DIR)/sky130/swa.v
 synth-ihp: $(SYN_DIR)/ihp/swa.v
 count: $(SYN_DIR)/count/counts.txt
@@ -91,6 +91,48 @@ $(SYN_DIR)/eqcheck/verdict.txt: $(SYN_DIR)/eqcheck/inputs.stamp
 	grep -h "Verdict" $(EQ_DIR)/run.log > $@
 
 eqcheck: $(SYN_DIR)/eqcheck/verdict.txt
+
+# Equivalence of the placed netlist with the RTL. The scan chains are stitched in placement and
+# end on scan_out, so that port leaves the reference and the netlist, and scan_en is held at 0.
+PLACED_DEF_FILE := build/pnr/sky130/placed.def
+PLACED_EQ_DIR = $(realpath $(SYN_DIR))/eqcheck_placed
+PLACED_SRAM_LEF = build/pnr/sky130/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+$(SYN_DIR)/eqcheck_placed/inputs.stamp: $(PLACED_DEF_FILE) FORCE
+	$(call stamp,$@,$(PLACED_DEF_FILE) $(SOURCES_sky130) $(SRAM_VIEW) tools/eqcheck/placed.yaml \
+	  scripts/placed_netlist.tcl scripts/drop_output.py,"$(SYN_VERSION)" "$(EQ_VERSION)")
+
+$(SYN_DIR)/eqcheck_placed/verdict.txt: $(SYN_DIR)/eqcheck_placed/inputs.stamp
+	@test -n "$(EQ_VERSION)" || { echo "equivalence: $(EQCHECK) not found"; exit 1; }
+	rm -rf $(PLACED_EQ_DIR)/reference $(PLACED_EQ_DIR)/netlist $(PLACED_EQ_DIR)/stages $(PLACED_EQ_DIR)/verdict.txt
+	mkdir -p $(PLACED_EQ_DIR)/reference $(PLACED_EQ_DIR)/netlist
+	$(GATESYN) ref --top swa --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --lib $(realpath $(SRAM_VIEW)) --remove-port scan_out --findings $(PLACED_EQ_DIR)/reference/findings.txt \
+	  -o $(PLACED_EQ_DIR)/reference/swa.v $(SOURCES_sky130) > $(PLACED_EQ_DIR)/reference/ref.log 2>&1 \
+	  || { tail -20 $(PLACED_EQ_DIR)/reference/ref.log; exit 1; }
+	PLACED_DEF=$(abspath $(PLACED_DEF_FILE)) SRAM_LEF=$(abspath $(PLACED_SRAM_LEF)) \
+	  NETLIST=$(PLACED_EQ_DIR)/placed.v openroad -exit -no_init scripts/placed_netlist.tcl > $(PLACED_EQ_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(PLACED_EQ_DIR)/netlist.log; exit 1; }
+	python3 scripts/drop_output.py $(PLACED_EQ_DIR)/placed.v scan_out --out $(PLACED_EQ_DIR)/netlist/swa.v
+	cp -r $(SYN_DIR)/sky130/stages $(PLACED_EQ_DIR)/stages
+	sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|' -e 's|@SRAM_VIEW@|$(realpath $(SRAM_VIEW))|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck/placed.yaml > $(PLACED_EQ_DIR)/job.yaml
+	cd $(PLACED_EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Verdict" run.log; test $$status -eq 0
+	grep -h "Verdict" $(PLACED_EQ_DIR)/run.log > $@
+
+placed-equivalence: $(SYN_DIR)/eqcheck_placed/verdict.txt
+
+# The same proof on a copy of the placed netlist whose first nand2_1 is a nor2_1 must find a
+# difference (exit 1)
+placed-equivalence-bad: $(SYN_DIR)/eqcheck_placed/verdict.txt
+	rm -rf $(PLACED_EQ_DIR)_bad
+	mkdir -p $(PLACED_EQ_DIR)_bad/netlist
+	cp -r $(PLACED_EQ_DIR)/reference $(PLACED_EQ_DIR)/stages $(PLACED_EQ_DIR)/job.yaml $(PLACED_EQ_DIR)_bad/
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(PLACED_EQ_DIR)/netlist/swa.v > $(PLACED_EQ_DIR)_bad/netlist/swa.v
+	! cmp -s $(PLACED_EQ_DIR)/netlist/swa.v $(PLACED_EQ_DIR)_bad/netlist/swa.v
+	cd $(PLACED_EQ_DIR)_bad && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Verdict" run.log; test $$status -eq 1
 
 # The same under a neutral name, for the patched copy's make calls
 equivalence: eqcheck
