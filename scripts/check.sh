@@ -31,8 +31,10 @@ step eco_synthesis make eco-synth
 step eco_equivalence make eco-equivalence
 step eco_mutant_proof make -f tools/mutant.mk mutant-proof-eco
 
-# Layout through global placement, then constraints, taps and floorplan
+# Layout through global placement and its netlist against the RTL, then constraints, taps and
+# floorplan
 step placement make layout-place
+step placed_equivalence make placed-equivalence placed-equivalence-bad
 step early make early
 step early_ihp make early-ihp
 step floorplan make floorplan-check

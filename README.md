@@ -221,10 +221,10 @@ floorplan check allows a chain-length spread of 9 there, since the hold flops jo
 The test command is `make check` (`.ci/run` installs what it needs and calls it). It builds the
 documents, runs the model's tests, the testbench with coverage and mutants, the testbench in
 four states with the crossing's bound assertions, synthesis of both
-kits, equivalence, the proof of mutant 32 on its unit, the layout through placement, both
-kits' early sign-off, the floorplan check, the four-state run and the kit comparison, and for
-release 1.1 the patched copy's lock, testbench, coverage and mutants, synthesis and
-equivalence and the proof of mutant 28, and prints `N passed, N failed`.
+kits, equivalence, the proof of mutant 32 on its unit, the layout through placement and the
+proof of the placed netlist against the RTL, both kits' early sign-off, the floorplan check,
+the four-state run and the kit comparison, and for release 1.1 the patched copy's lock,
+testbench, coverage and mutants, synthesis and equivalence and the proof of mutant 28, and prints `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -232,6 +232,7 @@ equivalence and the proof of mutant 28, and prints `N passed, N failed`.
 | `make count` | cell counts for TAPS 3, 4 and 5 |
 | `make eqcheck` | sky130 netlist against the RTL |
 | `make layout-place` | floorplan, grid, scan flops and placement into `build/pnr/sky130/placed.def` |
+| `make placed-equivalence` | the placed netlist against the RTL, with `scan_en` held at 0 and `scan_out` left out (`placed-equivalence-bad` must find a changed gate) |
 | `make layout-final` | scan chains, clock trees, routing, fill and GDS into `build/pnr/sky130/final.*` |
 | `make handoff` | GDS, DEF, LEF, Liberty and SPEF at three corners, netlist and SDC into `build/handoff/`, with the IHP reference netlist and its timing summary |
 | `make macro-pin-report` | slew, setup and hold at every SRAM pin and the sum stage's slack, at ss and ff in both modes |
