@@ -31,3 +31,6 @@ signoff-sky130-release3,2026-12-23,da7fe5b,signoff,2.841,0.000,0.102,40,0,0,2889
 signoff-eco-loop-hold,2026-12-23,dfa82da,signoff,2.841,0.000,0.094,1,0,0,289758,28249,run 019; whole sign-off of swa_eco in the work tree with --record; SIGNOFF PASS 30 passed; frozen 75 added 0 removed 0 moved 0 resized 216 nets
 signoff-release-1.1,2026-12-23,5c77a5a,signoff,2.841,0.000,0.094,1,0,0,289758,28249,run 020; make signoff from a clean clone; 25 of 25 steps in 52 minutes; SIGNOFF PASS on swa and swa_eco with records passed; netlists byte-identical to run 019
 ci-release-1.1,2026-12-23,350b21a,ci,,,,,,,,,.ci/run in a clean clone with an empty HOME; 17 of 17 steps in 8.2 minutes
+signoff-release-1.1-newmachine,2026-12-23,9f43efd,signoff,2.841,0.000,0.094,1,0,0,289758,28249,run 021; make signoff from a clean clone on a new machine; 25 of 25 steps in 46.7 minutes; SIGNOFF PASS on swa and swa_eco with records passed; netlists byte-identical to runs 017 to 020
+placed-equivalence,2026-12-23,1998a6f,placement,,,,,,,,,run 021; placed netlist against the RTL in mode settled with registers free: EQUIVALENT (exit 0); strict stopped at exit 2 on two lockup latches; changed gate NOT-EQUIVALENT (exit 1)
+ci-release-1.1-placed,2026-12-23,0bec4d9,ci,,,,,,,,,run 021; .ci/run in a clean clone with an empty HOME on a new machine; 18 of 18 steps in 10.7 minutes

@@ -29,10 +29,12 @@ The figures of release 1.1 come from commit dfa82da: the whole sign-off of the E
 `runs/signoff.csv`), both in runs/019. `make signoff` from a clean checkout of commit 5c77a5a then rebuilt both
 releases and passed all 25 steps in 52 minutes, with SIGNOFF PASS on both configurations,
 their record checks passed, the same figures and byte-identical routed netlists
-(runs/020-release-1.1-signoff.rst). CI (`.ci/run` in a clean clone of 350b21a with an empty
-HOME) passed 17 of 17 steps in 8.2 minutes. The commits after 5c77a5a add records, documents, the
-proof of mutant 28 and CI steps, and leave the layouts, constraints and sign-off
-configurations as they were. Every figure that involves the SRAMs rests on
+(runs/020-release-1.1-signoff.rst). On a new machine, `make signoff` from a clean checkout of
+9f43efd passed the same 25 steps in 46.7 minutes with the same figures and netlists
+(runs/021-release-1.1-new-machine.rst). CI (`.ci/run` in a clean clone of 0bec4d9 with an
+empty HOME) passed 18 of 18 steps in 10.7 minutes. The commits after 5c77a5a add records,
+documents, the proof of mutant 28, the proof of the placed netlist and CI steps, and leave the
+layouts, constraints and sign-off configurations as they were. Every figure that involves the SRAMs rests on
 their typical-only view with the derate of the plan's Timing section, and is an estimate.
 
 Release 1.0 stays buildable: `make layout-final` rebuilds its routed layout (byte-identical
@@ -159,6 +161,7 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 | `scripts/check_views.py` | `make handoff-check` | hand-off views agree with the netlist and with each other, and leave the notch open |
 | `tb/swa_reg_cdc_checks.sv` | `make -f tools/bench.mk bench-fourstate` | the twelve testbench runs in four states, with the register crossing's handshake rules as bound assertions |
 | `tools/mutant.mk` | `make -f tools/mutant.mk mutant-proof` | mutant 32 equivalent to the design's pointers unit from reset, and a planted early fill found different |
+| `scripts/placed_netlist.tcl` | `make placed-equivalence` | the placed netlist, the last of the flow that CI runs, equal to the RTL with `scan_en` held at 0 and registers compared free (the two lockup latches have no partner); a changed gate is found (`placed-equivalence-bad`) |
 | `scripts/paths_through.tcl` | `make eco-paths-report` | the worst setup and hold path through the ECO's cells, at ss and ff in both modes |
 
 The ECO layout gets the same checks through `make eco-floorplan-check`, `eco-scan-flush`,
@@ -211,6 +214,10 @@ floorplan check allows a chain-length spread of 9 there, since the hold flops jo
 - Release 1.1: the IHP reference of the patched RTL keeps the hold misses of release 1.0
   (-0.609 ns at slow, -0.026 ns at fast in shift) and has setup +0.656 ns with the wire
   estimate (release 1.0: +0.793 ns).
+- The placed netlist's proof in CI compares registers free (mode settled), because the two
+  lockup latches of chain 7 have no partner in the RTL. A register that the layout flow merged
+  or copied would pass it; the synthesized netlist keeps its register-by-register proof, and
+  sign-off proves the routed netlist (runs/021).
 - The timing models carry no OCV derate on their output arcs, and leave out the exceptions
   given with `-through` or `-to` (the crossing bounds). The chip applies its own derate.
 - The constraint source reads the sign-off command's helper (`/opt/signoff/sdc.tcl`) for the
