@@ -32,6 +32,31 @@ eco-synth: eco-source
 eco-equivalence: eco-synth
 	$(ECO_SYN) equivalence
 
+# The patched testbench in four states, with the crossing's handshake rules and the loop hold
+# timing as bound assertions
+ECO_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk bench-fourstate BENCH_DESIGN=eco/design.json \
+  BENCH_CHECKS="$(ECO_DIR)/tb/swa_reg_cdc_checks.sv $(ECO_DIR)/tb/swa_loop_hold_checks.sv"
+
+.PHONY: eco-bench-fourstate eco-bench-hold-late
+eco-bench-fourstate: eco-source
+	$(ECO_BENCH) BENCH_DIR=$(ECO_DIR)/tb/fourstate
+	@grep -h "^loop hold checks" $(ECO_DIR)/tb/fourstate/loop_single.log
+	@grep -q "^loop hold checks: [0-9]* selections, [1-9][0-9]* with" $(ECO_DIR)/tb/fourstate/loop_single.log \
+	  || { echo "loop_single: no hold bit changed in the cycle its line was selected"; exit 1; }
+
+# A copy that takes the hold bit one cycle late must fire the bound assertion in loop_single
+ECO_LATE_DIR := $(ECO_DIR)/hold_late
+eco-bench-hold-late: eco-source
+	rm -rf $(ECO_LATE_DIR)
+	mkdir -p $(ECO_LATE_DIR)
+	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_LATE_DIR)/
+	patch -d $(ECO_LATE_DIR) -p1 --forward --no-backup-if-mismatch --reject-file=- < tests/cases/mutant_hold_late.patch
+	sed 's|$(ECO_DIR)/|$(ECO_LATE_DIR)/|' eco/design.json > $(ECO_LATE_DIR)/design.json
+	! $(ECO_BENCH) BENCH_DESIGN=$(ECO_LATE_DIR)/design.json BENCH_DIR=$(ECO_LATE_DIR)/fourstate BENCH_TESTS=loop_single \
+	  BENCH_CHECKS="$(ECO_LATE_DIR)/tb/swa_reg_cdc_checks.sv $(ECO_LATE_DIR)/tb/swa_loop_hold_checks.sv"
+	grep -h "hold bit was" $(ECO_LATE_DIR)/fourstate/loop_single.log | head -3
+	grep -q "hold bit was" $(ECO_LATE_DIR)/fourstate/loop_single.log
+
 # The ECO layout: a variant of the release's layout that starts from its routed database
 ECO_LAYOUT_DIR := $(ECO_DIR)/pnr
 ECO_RESULTS = $(LAYOUT_DIR)/results/sky130hd/swa/eco

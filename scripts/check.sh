@@ -24,9 +24,10 @@ step equivalence make eqcheck
 # Mutant 32 against the design's pointers unit from reset, and a planted early fill
 step mutant_proof make -f tools/mutant.mk mutant-proof
 
-# Release 1.1: the patched copy's lock, testbench, coverage and mutants, then its synthesis and
-# equivalence
+# Release 1.1: the patched copy's lock, testbench, coverage and mutants, its testbench in four
+# states with the loop hold assertions, then its synthesis and equivalence
 step eco_function bash -c 'make eco-source && signoff run signoff/swa_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/check/eco_function'
+step eco_checker make eco-bench-fourstate eco-bench-hold-late
 step eco_synthesis make eco-synth
 step eco_equivalence make eco-equivalence
 step eco_mutant_proof make -f tools/mutant.mk mutant-proof-eco
