@@ -241,8 +241,12 @@ with the run named in ``runs/``.
      - The registers run and a loop run cover the register, and the
        specification says that a testbench must accept the outcome of any
        core cycle up to the acknowledge. Mutants run on the patched copy.
-     - ``+test=registers``, ``+test=loop_single``, mutants of ``signoff/swa_eco.toml``
-     - passing, runs/019
+       For the exact cycle, assertions bound into the timing loop check in
+       the four-state runs that each selection uses the hold bit of its own
+       cycle, and a copy that takes the bit one cycle late fires them.
+     - ``+test=registers``, ``+test=loop_single``, mutants of ``signoff/swa_eco.toml``,
+       ``make eco-bench-fourstate eco-bench-hold-late``
+     - passing, runs/019 and 022
    * - 22
      - If the write clock gate opened only for the release's writable
        addresses, a write of 0x0008 would never reach the hold flops.

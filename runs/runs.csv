@@ -34,3 +34,5 @@ ci-release-1.1,2026-12-23,350b21a,ci,,,,,,,,,.ci/run in a clean clone with an em
 signoff-release-1.1-newmachine,2026-12-23,9f43efd,signoff,2.841,0.000,0.094,1,0,0,289758,28249,run 021; make signoff from a clean clone on a new machine; 25 of 25 steps in 46.7 minutes; SIGNOFF PASS on swa and swa_eco with records passed; netlists byte-identical to runs 017 to 020
 placed-equivalence,2026-12-23,1998a6f,placement,,,,,,,,,run 021; placed netlist against the RTL in mode settled with registers free: EQUIVALENT (exit 0); strict stopped at exit 2 on two lockup latches; changed gate NOT-EQUIVALENT (exit 1)
 ci-release-1.1-placed,2026-12-23,0bec4d9,ci,,,,,,,,,run 021; .ci/run in a clean clone with an empty HOME on a new machine; 18 of 18 steps in 10.7 minutes
+loop-hold-assertions,2026-12-23,e673fc2,bench,,,,,,,,,run 022; patched testbench in four states with loop hold assertions bound into the timing loop: 12 of 12 pass; 23 selections with the hold bit changed in that cycle; copy taking the bit a cycle late fires them
+ci-release-1.1-checks,2026-12-23,e673fc2,ci,,,,,,,,,run 022; .ci/run in a clean clone with an empty HOME; 19 of 19 steps in 9.8 minutes

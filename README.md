@@ -31,10 +31,11 @@ releases and passed all 25 steps in 52 minutes, with SIGNOFF PASS on both config
 their record checks passed, the same figures and byte-identical routed netlists
 (runs/020-release-1.1-signoff.rst). On a new machine, `make signoff` from a clean checkout of
 9f43efd passed the same 25 steps in 46.7 minutes with the same figures and netlists
-(runs/021-release-1.1-new-machine.rst). CI (`.ci/run` in a clean clone of 0bec4d9 with an
-empty HOME) passed 18 of 18 steps in 10.7 minutes. The commits after 5c77a5a add records,
-documents, the proof of mutant 28, the proof of the placed netlist and CI steps, and leave the
-layouts, constraints and sign-off configurations as they were. Every figure that involves the SRAMs rests on
+(runs/021-release-1.1-new-machine.rst). CI (`.ci/run` in a clean clone of e673fc2 with an
+empty HOME) passed 19 of 19 steps in 9.8 minutes. The commits after 5c77a5a add records,
+documents, the proof of mutant 28, the proof of the placed netlist, the loop hold assertions
+(runs/022) and CI steps, and leave the layouts, constraints and sign-off configurations as they
+were. Every figure that involves the SRAMs rests on
 their typical-only view with the derate of the plan's Timing section, and is an estimate.
 
 Release 1.0 stays buildable: `make layout-final` rebuilds its routed layout (byte-identical
@@ -160,6 +161,7 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 | `scripts/compare_kits.py` | `make compare-kits`, `make compare-kits-final` | the synthesized and the routed sky130 netlist give the IHP netlist's outputs on identical cycles, bit for bit (`scan_out` aside on the routed one, which the chains drive) |
 | `scripts/check_views.py` | `make handoff-check` | hand-off views agree with the netlist and with each other, and leave the notch open |
 | `tb/swa_reg_cdc_checks.sv` | `make -f tools/bench.mk bench-fourstate` | the twelve testbench runs in four states, with the register crossing's handshake rules as bound assertions |
+| `eco/checks.patch` | `make eco-bench-fourstate`, `make eco-bench-hold-late` | release 1.1's twelve testbench runs in four states with the crossing's assertions and the loop hold timing bound into the timing loop (each selection uses the hold bit of its own cycle); a copy that takes the bit a cycle late fires them |
 | `tools/mutant.mk` | `make -f tools/mutant.mk mutant-proof` | mutant 32 equivalent to the design's pointers unit from reset, and a planted early fill found different |
 | `scripts/placed_netlist.tcl` | `make placed-equivalence` | the placed netlist, the last of the flow that CI runs, equal to the RTL with `scan_en` held at 0 and registers compared free (the two lockup latches have no partner); a changed gate is found (`placed-equivalence-bad`) |
 | `scripts/paths_through.tcl` | `make eco-paths-report` | the worst setup and hold path through the ECO's cells, at ss and ff in both modes |
@@ -209,8 +211,11 @@ floorplan check allows a chain-length spread of 9 there, since the hold flops jo
   reset; the direct proof gave no answer in 600 s (runs/019).
 - Release 1.1: a LOOP_HOLD write set exactly in the cycle in which the update handles a line
   cannot be aimed from the ports, because the crossing does not fix the core cycle of an
-  access. The testbench sweeps writes across the update window and accepts any cycle up to the
-  acknowledge, so a design that used the new bit in that very cycle would also pass.
+  access, so the testbench accepts any cycle up to the acknowledge. That cycle is checked only
+  inside the design: assertions bound into the timing loop, in the four-state runs of `make
+  eco-bench-fourstate` (in CI), saw 23 selections at which the hold bit had just changed, and
+  they fire on a copy that takes the bit one cycle late (runs/022). The sign-off's own bench
+  does not reach inside the design, so it cannot run them.
 - Release 1.1: the IHP reference of the patched RTL keeps the hold misses of release 1.0
   (-0.609 ns at slow, -0.026 ns at fast in shift) and has setup +0.656 ns with the wire
   estimate (release 1.0: +0.793 ns).
@@ -231,7 +236,8 @@ four states with the crossing's bound assertions, synthesis of both
 kits, equivalence, the proof of mutant 32 on its unit, the layout through placement and the
 proof of the placed netlist against the RTL, both kits' early sign-off, the floorplan check,
 the four-state run and the kit comparison, and for release 1.1 the patched copy's lock,
-testbench, coverage and mutants, synthesis and equivalence and the proof of mutant 28, and prints `N passed, N failed`.
+testbench, coverage and mutants, its testbench in four states with the loop hold assertions,
+synthesis and equivalence and the proof of mutant 28, and prints `N passed, N failed`.
 
 | target | what it does |
 |---|---|
