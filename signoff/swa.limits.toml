@@ -84,3 +84,11 @@ max = 11                       # input to aligned output, beyond the programmed 
 [[goal]]
 figure = "die_area_um2"
 max = 6.82e6
+
+# Power recovery: workload power at tt with each SRAM port clocked only when selected. The
+# figure includes the 6 mW that [power] adds to each SRAM; the view's clock-pin share was
+# 35.1 mW of release 1.1's 119.6 mW.
+
+[[goal]]
+figure = "power_mw"
+max = 95

@@ -56,6 +56,7 @@ package swa_reference_pkg;
     int kp_shift;
     int ki_shift;
     int base [LINES];
+    bit [7:0] loop_hold;
 
     // loop
     int offset [LINES];
@@ -188,6 +189,7 @@ package swa_reference_pkg;
       loop_clear = 0;
       kp_shift = 4;
       ki_shift = 10;
+      loop_hold = 0;
       for (int line = 0; line < LINES; line++) begin
         base[line] = 128;
         offset[line] = 128;
@@ -288,37 +290,42 @@ package swa_reference_pkg;
       if (tag_errors < 16'hFFFF) tag_errors++;
     endfunction
 
+    // One line's step of the next update with the given hold bit. It changes nothing, so
+    // the testbench can also ask for the outcome under the other value of the bit.
+    function void line_update(int line, bit hold, output int offset_new, output int integ_new,
+                              output int phase_new, output bit refused);
+      int candidate;
+      integ_new = integ[line];
+      phase_new = phase[line];
+      if (pending[line] && loop_enable && !hold) begin
+        integ_new = sat(longint'(integ[line]) + ((pending_error[line] * 256) >>> ki_shift), 24);
+        phase_new = sat(longint'(phase[line]) + ((pending_error[line] * 256) >>> kp_shift) + integ_new, 24);
+      end
+      if (loop_clear) begin
+        integ_new = 0;
+        phase_new = 0;
+      end
+      candidate = base[line] + (phase_new >>> 8);
+      refused = candidate < OFFSET_MIN || candidate > OFFSET_MAX;
+      offset_new = candidate;
+      if (refused) begin
+        offset_new = offset[line];
+        integ_new = integ[line];
+        phase_new = phase[line];
+      end
+    endfunction
+
     function void update();
       int total;
       int count;
       total = 0;
       count = 0;
       for (int line = 0; line < LINES; line++) begin
-        int error_value;
-        int integ_new;
-        int phase_new;
-        int candidate;
-        error_value = pending[line] ? pending_error[line] : 0;
-        integ_new = integ[line];
-        phase_new = phase[line];
-        if (pending[line] && loop_enable) begin
-          integ_new = sat(longint'(integ[line]) + ((error_value * 256) >>> ki_shift), 24);
-          phase_new = sat(longint'(phase[line]) + ((error_value * 256) >>> kp_shift) + integ_new, 24);
-        end
-        if (loop_clear) begin
-          integ_new = 0;
-          phase_new = 0;
-        end
-        candidate = base[line] + (phase_new >>> 8);
-        if (candidate >= OFFSET_MIN && candidate <= OFFSET_MAX) begin
-          offset[line] = candidate;
-          integ[line] = integ_new;
-          phase[line] = phase_new;
-        end else begin
-          overrun_flag[line] = 1;
-        end
+        bit refused;
+        line_update(line, loop_hold[line], offset[line], integ[line], phase[line], refused);
+        if (refused) overrun_flag[line] = 1;
         if (pending[line]) begin
-          total += error_value;
+          total += pending_error[line];
           count++;
         end
         pending[line] = 0;
@@ -450,6 +457,7 @@ package swa_reference_pkg;
         if (locked())
           for (int s = 0; s < 8; s++) value[3*s +: 3] = map[s];
       end
+      else if (address == 16'h0008) value = {24'b0, loop_hold};
       else if (address >= 16'h0010 && address < 16'h0018) value = 32'(base[line]);
       else if (address >= 16'h0018 && address < 16'h0020) value = 32'(offset[line]);
       else if (address >= 16'h0020 && address < 16'h0028) value = 32'(phase[line]);
@@ -468,6 +476,8 @@ package swa_reference_pkg;
         tag_flag &= ~data[7:0];
         overrun_flag &= ~data[15:8];
         empty_flag &= ~data[16];
+      end else if (address == 16'h0008) begin
+        loop_hold = data[7:0];
       end else if (address >= 16'h0010 && address < 16'h0018) begin
         base[address[2:0]] = data[14:0];
       end
