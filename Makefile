@@ -47,8 +47,7 @@ ifeq ($(filter %tools/pnr.mk,$(MAKEFILE_LIST)),)
 -include tools/pnr.mk
 endif
 -include flow/ihp.mk
--include eco/eco.mk
--include eco/reference.mk
+-include tb/checks.mk
 
 # The layout starts from the synthesized netlist, so a clean checkout synthesizes first
 $(LAYOUT_DIR)/inputs.stamp: $(SYN_DIR)/sky130/swa.v
@@ -70,3 +69,30 @@ check:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# Testbench in four states, with the handshake assertions bound into the register port crossing
+# and the loop hold timing bound into the timing loop
+CHECKER_DIR := build/tb/fourstate
+CHECKER_FILES := tb/swa_reg_cdc_checks.sv tb/swa_loop_hold_checks.sv
+CHECKER = $(MAKE) --no-print-directory -f tools/bench.mk bench-fourstate
+
+.PHONY: checker checker-hold-late
+checker:
+	$(CHECKER) BENCH_DIR=$(CHECKER_DIR) BENCH_CHECKS="$(CHECKER_FILES)"
+	@grep -h "^loop hold checks" $(CHECKER_DIR)/loop_single.log
+	@grep -q "^loop hold checks: [0-9]* selections, [1-9][0-9]* with" $(CHECKER_DIR)/loop_single.log \
+	  || { echo "loop_single: no hold bit changed in the cycle its line was selected"; exit 1; }
+
+# A copy that takes the hold bit one cycle late must fire the bound assertion in loop_single
+LATE_DIR := build/tb/hold_late
+
+checker-hold-late:
+	rm -rf $(LATE_DIR)
+	mkdir -p $(LATE_DIR)
+	cp -r rtl tb $(LATE_DIR)/
+	patch -d $(LATE_DIR) -p1 --forward --no-backup-if-mismatch --reject-file=- < tests/cases/mutant_hold_late.patch
+	sed 's|"rtl/|"$(LATE_DIR)/rtl/|; s|"tb/|"$(LATE_DIR)/tb/|' design.json > $(LATE_DIR)/design.json
+	! $(CHECKER) BENCH_DESIGN=$(LATE_DIR)/design.json BENCH_DIR=$(LATE_DIR)/fourstate BENCH_TESTS=loop_single \
+	  BENCH_CHECKS="$(addprefix $(LATE_DIR)/,$(CHECKER_FILES))"
+	grep -h "hold bit was" $(LATE_DIR)/fourstate/loop_single.log | head -3
+	grep -q "hold bit was" $(LATE_DIR)/fourstate/loop_single.log

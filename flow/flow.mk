@@ -232,8 +232,8 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 handoff-check: handoff
 	python3 scripts/check_views.py --folder $(HANDOFF_DIR)
 
-# Worst setup and hold path through named cells (an ECO's), each corner and mode in its own session
-PATHS_CELLS ?= eco_*
+# Worst setup and hold path through named cells, each corner and mode in its own session
+PATHS_CELLS ?= eco_repair_*
 PATHS_DIR ?= $(LAYOUT_DIR)
 
 paths-report: $(CLOCK_DEF)

@@ -108,6 +108,7 @@ module swa #(
   logic [3:0]       kp_shift;
   logic [3:0]       ki_shift;
   logic [7:0][14:0] base;
+  logic [7:0]       loop_hold;
 
   swa_timing_loop u_timing_loop (
     .clk        (clk),
@@ -125,6 +126,7 @@ module swa #(
     .kp_shift   (kp_shift),
     .ki_shift   (ki_shift),
     .base       (base),
+    .loop_hold  (loop_hold),
     .accept     (accept),
     .offset     (offset),
     .phase      (phase),
@@ -456,7 +458,8 @@ module swa #(
     .loop_clear       (loop_clear),
     .kp_shift         (kp_shift),
     .ki_shift         (ki_shift),
-    .base             (base)
+    .base             (base),
+    .loop_hold        (loop_hold)
   );
 
   // Scan chains are stitched after placement

@@ -35,14 +35,16 @@ module swa_regs (
   output logic             loop_clear,
   output logic [3:0]       kp_shift,
   output logic [3:0]       ki_shift,
-  output logic [7:0][14:0] base
+  output logic [7:0][14:0] base,
+  output logic [7:0]       loop_hold
 );
 
-  localparam logic [31:0] ID_VALUE      = 32'h5357_4101;
-  localparam logic [15:0] ADDRESS_CTRL  = 16'h0001;
-  localparam logic [15:0] ADDRESS_GAIN  = 16'h0002;
-  localparam logic [15:0] ADDRESS_FLAGS = 16'h0004;
-  localparam logic [15:0] ADDRESS_BASE  = 16'h0010;
+  localparam logic [31:0] ID_VALUE          = 32'h5357_4101;
+  localparam logic [15:0] ADDRESS_CTRL      = 16'h0001;
+  localparam logic [15:0] ADDRESS_GAIN      = 16'h0002;
+  localparam logic [15:0] ADDRESS_FLAGS     = 16'h0004;
+  localparam logic [15:0] ADDRESS_LOOP_HOLD = 16'h0008;
+  localparam logic [15:0] ADDRESS_BASE      = 16'h0010;
 
   logic       register_write;
   logic [2:0] index;
@@ -69,6 +71,7 @@ module swa_regs (
       loop_clear <= 1'b0;
       kp_shift <= 4'd4;
       ki_shift <= 4'd10;
+      loop_hold <= 8'd0;
       for (int line = 0; line < 8; line++) begin
         base[line] <= 15'd128;
       end
@@ -80,6 +83,9 @@ module swa_regs (
       if (access_address == ADDRESS_GAIN) begin
         kp_shift <= access_write_data[3:0];
         ki_shift <= access_write_data[11:8];
+      end
+      if (access_address == ADDRESS_LOOP_HOLD) begin
+        loop_hold <= access_write_data[7:0];
       end
       for (int line = 0; line < 8; line++) begin
         if (access_address == ADDRESS_BASE + 16'(line)) begin
@@ -129,6 +135,11 @@ module swa_regs (
             3'd6: read_value = {12'd0, error_count, error_mean};
             default: read_value = {8'd0, slot_map};
           endcase
+        end
+        3'd1: begin
+          if (index == 3'd0) begin
+            read_value = {24'd0, loop_hold};
+          end
         end
         3'd2: read_value = {17'd0, base[index]};
         3'd3: read_value = {15'd0, offset[index]};

@@ -26,6 +26,7 @@ module swa_timing_loop (
   input  logic [3:0]       kp_shift,
   input  logic [3:0]       ki_shift,
   input  logic [7:0][14:0] base,
+  input  logic [7:0]       loop_hold,
 
   output logic             accept,
   output logic [7:0][16:0] offset,
@@ -208,7 +209,7 @@ module swa_timing_loop (
     end else begin
       stage1_valid <= update_active;
       stage1_line <= update_line;
-      stage1_apply <= selected_pending & loop_enable;
+      stage1_apply <= selected_pending & loop_enable & ~loop_hold[update_line];
       stage1_clear <= loop_clear;
     end
   end

@@ -14,23 +14,16 @@ step model python3 -m pytest -q tests
 # Testbench, coverage and mutants on the RTL
 step function signoff run signoff/swa.toml --only lock,design,bench,coverage,mutants -j 8 --out build/check/function
 
-# Testbench in four states, with the handshake assertions bound into the register port crossing
-step checker make -f tools/bench.mk bench-fourstate
+# Testbench in four states, with the assertions bound into the register port crossing and the
+# timing loop, and a copy that takes the loop hold a cycle late
+step checker make checker checker-hold-late
 
 # Synthesis of both kits and equivalence of the sky130 netlist
 step synthesis make synth synth-ihp
 step equivalence make eqcheck
 
-# Mutant 32 against the design's pointers unit from reset, and a planted early fill
+# Mutant 32 against the pointers unit, mutant 28 against the timing loop, and two planted faults
 step mutant_proof make -f tools/mutant.mk mutant-proof
-
-# Release 1.1: the patched copy's lock, testbench, coverage and mutants, its testbench in four
-# states with the loop hold assertions, then its synthesis and equivalence
-step eco_function bash -c 'make eco-source && signoff run signoff/swa_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/check/eco_function'
-step eco_checker make eco-bench-fourstate eco-bench-hold-late
-step eco_synthesis make eco-synth
-step eco_equivalence make eco-equivalence
-step eco_mutant_proof make -f tools/mutant.mk mutant-proof-eco
 
 # Layout through global placement and its netlist against the RTL, then constraints, taps and
 # floorplan

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Sign-off (make signoff): release 1.0's layout from a clean checkout to GDS, then the ECO of
-# release 1.1 on it, the sign-off command on both and the project's own checks of what that
-# command does not measure. Each step runs whatever the others did, and the last line counts
+# Sign-off (make signoff): the layout from a clean checkout to GDS, the sign-off command and the
+# project's own checks of what that command does not measure. Each step runs whatever the others did, and the last line counts
 # the steps that passed and failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -29,22 +28,5 @@ step macro_pins make macro-pin-report
 step fourstate make fourstate
 step kits make compare-kits
 step kits_final make compare-kits-final
-
-# Release 1.1: the ECO on the routed release database, its sign-off, views and IHP reference
-step eco_layout make eco-layout
-step eco_signoff signoff run signoff/swa_eco.toml -j 12
-step eco_handoff make handoff-eco-check
-step eco_ihp_timing make eco-ihp-timing
-step eco_ihp_checks make eco-ihp-checks
-
-# Own checks on the ECO layout, with the paths through the new cells and the hold scenario
-step eco_floorplan make eco-floorplan-check
-step eco_scan_flush make eco-scan-flush
-step eco_clocks make eco-clock-report
-step eco_macro_pins make eco-macro-pin-report
-step eco_paths make eco-paths-report
-step eco_fourstate make eco-fourstate
-step eco_kits make eco-compare-kits
-step eco_kits_final make eco-compare-kits-final
 
 finish
