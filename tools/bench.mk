@@ -1,5 +1,5 @@
 # Testbench runs in poppy, four-state: make -f tools/bench.mk bench-fourstate [BENCH_TESTS="bounds registers"]
-# [BENCH_DESIGN=eco/design.json]
+# [BENCH_DESIGN=OTHER.json]
 
 PDK_ROOT ?= /opt/pdk
 BENCH_DIR ?= build/tb/fourstate

@@ -1,4 +1,4 @@
-# Mutant proofs with gatesyn and eqcheck: make -f tools/mutant.mk mutant-proof mutant-proof-eco
+# Mutant proofs with gatesyn and eqcheck: make -f tools/mutant.mk mutant-proof
 
 PDK_ROOT ?= /opt/pdk
 GATESYN ?= gatesyn
@@ -11,12 +11,10 @@ MUTANT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 MUTANT_LIB := $(MUTANT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 MUTANT_TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/swa.sv)
 
-# Each tests/cases/mutant_NAME.patch with the exit that its proof must give. Those of release
-# 1.1 apply to the patched copy that eco/eco.mk makes.
-MUTANTS := 32 early_fill
+# Each tests/cases/mutant_NAME.patch with the exit that its proof must give
+MUTANTS := 32 early_fill 28_held 28 clear_stuck
 EXPECT_32 := 0
 EXPECT_early_fill := 1
-ECO_MUTANTS := 28_held 28 clear_stuck
 EXPECT_28_held := 0
 EXPECT_28 := 0
 EXPECT_clear_stuck := 1
@@ -29,7 +27,7 @@ UNIT_28_held := swa_timing_loop
 UNIT_28 := swa_timing_loop
 UNIT_clear_stuck := swa_timing_loop
 unit = $(or $(UNIT_$1),swa_pointers)
-source = $(if $(filter $1,$(ECO_MUTANTS)),build/eco/rtl,rtl)
+source = rtl
 EXTRA_swa_timing_loop := kit/sky130/swa_clock_gate.sv
 PARAMETERS_swa_pointers = TAPS=$(MUTANT_TAPS)
 
@@ -44,19 +42,11 @@ $(MUTANT_DIR)/28/verdict.txt: $(MUTANT_DIR)/28_held/verdict.txt
 THREADS_swa_timing_loop := 8
 threads = $(or $(THREADS_$1),$(THREADS))
 
-.PHONY: mutant-proof mutant-proof-eco eco-copy mutant-top FORCE
+.PHONY: mutant-proof mutant-top FORCE
 FORCE:
 
 mutant-proof: $(foreach name,$(MUTANTS),$(MUTANT_DIR)/$(name)/verdict.txt)
 	@cat $^
-
-mutant-proof-eco: $(foreach name,$(ECO_MUTANTS),$(MUTANT_DIR)/$(name)/verdict.txt)
-	@cat $^
-
-eco-copy:
-	$(MAKE) --no-print-directory eco-source
-
-$(foreach name,$(ECO_MUTANTS),$(MUTANT_DIR)/$(name)/verdict.txt): | eco-copy
 
 EQ_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -1)
 
@@ -116,10 +106,10 @@ SRAM_VIEW := sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 TOP_DIR := $(MUTANT_DIR)/top_$(MUTANT)
 TOP_UNIT := $(call unit,$(MUTANT))
 TOP_SOURCE := $(call source,$(MUTANT))
-TOP_DESIGN := $(if $(filter $(MUTANT),$(ECO_MUTANTS)),eco/design.json,design.json)
+TOP_DESIGN := design.json
 TOP_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 
-mutant-top: tests/cases/mutant_$(MUTANT).patch $(if $(filter $(MUTANT),$(ECO_MUTANTS)),eco-copy)
+mutant-top: tests/cases/mutant_$(MUTANT).patch
 	@test -n "$(EXPECT_$(MUTANT))" || { echo "mutant $(MUTANT): no expected verdict"; exit 1; }
 	rm -rf $(TOP_DIR)
 	mkdir -p $(TOP_DIR)/rtl $(TOP_DIR)/check/reference $(TOP_DIR)/check/netlist

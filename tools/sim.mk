@@ -26,6 +26,7 @@ fourstate-netlist: $(SYN_DIR)/sky130/swa.v $(SYN_DIR)/ihp/swa.v
 compare-kits: $(SYN_DIR)/sky130/swa.v $(SYN_DIR)/ihp/swa.v
 	$(COMPARE) --view netlist --scenario workload $(NETLISTS)
 	$(COMPARE) --view netlist --scenario resets --cycles 8000 $(NETLISTS)
+	$(COMPARE) --view netlist --scenario loop_hold $(NETLISTS)
 
 # The routed sky130 netlist against the IHP one. scan_out is left out, because the sky130 chains
 # end on functional registers there, some without a reset, while the IHP netlist has no chains
@@ -37,7 +38,10 @@ compare-kits-final: $(FINAL_NETLIST) $(SYN_DIR)/ihp/swa.v
 	  --sky130-netlist $(FINAL_NETLIST) --ihp-netlist $(SYN_DIR)/ihp/swa.v
 	$(COMPARE) --view netlist --scenario resets --cycles 8000 --ignore scan_out --build build/verify/final \
 	  --sky130-netlist $(FINAL_NETLIST) --ihp-netlist $(SYN_DIR)/ihp/swa.v
+	$(COMPARE) --view netlist --scenario loop_hold --ignore scan_out --build build/verify/final \
+	  --sky130-netlist $(FINAL_NETLIST) --ihp-netlist $(SYN_DIR)/ihp/swa.v
 
 compare-kits-rtl:
 	$(COMPARE) --view rtl --scenario workload
 	$(COMPARE) --view rtl --scenario resets --cycles 8000
+	$(COMPARE) --view rtl --scenario loop_hold
