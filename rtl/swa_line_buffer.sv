@@ -35,6 +35,7 @@ module swa_line_buffer (
 
   swa_sram u_sram (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),

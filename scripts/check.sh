@@ -18,6 +18,10 @@ step function signoff run signoff/swa.toml --only lock,design,bench,coverage,mut
 # timing loop, and a copy that takes the loop hold a cycle late
 step checker make checker checker-hold-late
 
+# Bound assertions on the gated SRAM port clocks and the read capture, and two copies that
+# must fire them
+step gate_checks make gate-checks gate-checks-bad
+
 # Synthesis of both kits and equivalence of the sky130 netlist
 step synthesis make synth synth-ihp
 step equivalence make eqcheck

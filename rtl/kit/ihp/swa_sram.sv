@@ -1,6 +1,7 @@
 // Delay buffer memory on the IHP two-port macro: port A writes, port B reads.
 module swa_sram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -9,9 +10,29 @@ module swa_sram (
   output logic [31:0] read_data
 );
 
+  // Port clocks
+  logic write_clk;
+  logic read_clk;
+
+  // Each port is clocked only in the cycles that select it. In shift the test enable opens
+  // both gates, and the deselected macro ignores the edges.
+  swa_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  swa_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   // The self-test ports are tied off. A_DLY and B_DLY must be tied high, as the datasheet asks.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (write_clk),
     .A_MEN       (write_enable),
     .A_WEN       (write_enable),
     .A_REN       (1'b0),
@@ -28,7 +49,7 @@ module swa_sram (
     .A_BIST_ADDR (9'd0),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
-    .B_CLK       (clk),
+    .B_CLK       (read_clk),
     .B_MEN       (read_enable),
     .B_WEN       (1'b0),
     .B_REN       (read_enable),

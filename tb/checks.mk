@@ -1,0 +1,47 @@
+# Four-state testbench with the bound assertions on the gated SRAM clocks and the read capture
+# make -f tb/checks.mk gate-checks gate-checks-bad [BENCH_THREADS=4]
+
+GATE_DIR := build/tb/gate_checks
+GATE_CHECK_FILES := swa_reg_cdc_checks.sv swa_loop_hold_checks.sv swa_sram_clock_checks.sv
+GATE_MUTANTS := gate_open gate_late
+GATE_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk bench-fourstate
+
+.PHONY: gate-checks gate-checks-bad $(addprefix gate-checks-bad-,$(GATE_MUTANTS))
+
+# Every run passes, and every run pulses both ports of every line
+gate-checks:
+	$(GATE_BENCH) BENCH_DIR=$(GATE_DIR)/design BENCH_CHECKS="$(addprefix tb/,$(GATE_CHECK_FILES))"
+	@status=0; \
+	for log in $(GATE_DIR)/design/*.log; do \
+	  lines=$$(grep -c '^sram clock checks ' $$log); \
+	  idle=$$(grep '^sram clock checks ' $$log | grep -c ': 0 write and \|and 0 read pulses'); \
+	  awk -v run=$$(basename $$log .log) -v lines=$$lines '/^sram clock checks / { \
+	      write += $$5; read += $$8; cycles = $$12 } \
+	    END { printf "%-14s %d lines, %d write and %d read pulses in %d clk cycles per line\n", \
+	      run, lines, write / (lines ? lines : 1), read / (lines ? lines : 1), cycles }' $$log; \
+	  if [ $$lines -ne 8 ] || [ $$idle -ne 0 ]; then \
+	    echo "FAIL  $$log: $$lines summary lines, $$idle with a port never clocked"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+	@grep -h '^sram clock checks \|^sram read checks \|^read capture checks ' $(GATE_DIR)/design/workload.log
+
+# A copy of rtl/ and tb/ with one mutant patch, which must fail the bound assertions
+gate-checks-bad: $(addprefix gate-checks-bad-,$(GATE_MUTANTS))
+
+$(addprefix gate-checks-bad-,$(GATE_MUTANTS)): gate-checks-bad-%:
+	rm -rf $(GATE_DIR)/$*
+	mkdir -p $(GATE_DIR)/$*
+	cp -r rtl tb $(GATE_DIR)/$*/
+	patch -d $(GATE_DIR)/$* -p1 --forward --no-backup-if-mismatch --reject-file=- < tests/cases/mutant_$*.patch
+	sed -e 's|"rtl/|"$(GATE_DIR)/$*/rtl/|' -e 's|"tb/|"$(GATE_DIR)/$*/tb/|' design.json > $(GATE_DIR)/$*/design.json
+	! $(GATE_BENCH) BENCH_DESIGN=$(GATE_DIR)/$*/design.json BENCH_DIR=$(GATE_DIR)/$*/fourstate \
+	  BENCH_CHECKS="$(addprefix $(GATE_DIR)/$*/tb/,$(GATE_CHECK_FILES))"
+	@for log in $(GATE_DIR)/$*/fourstate/*.log; do \
+	  printf '%-14s %6d errors from the SRAM clock checks, testbench verdict: %s\n' $$(basename $$log .log) \
+	    $$(grep -c '^ERROR.*\(u_clock_checks\|u_capture_checks\)' $$log) \
+	    "$$(grep -h -o '^BENCH [A-Z]*' $$log | head -1)"; \
+	done
+	grep -h -m 3 'pulsed\|did not pulse\|read_data \|read_word ' $(GATE_DIR)/$*/fourstate/workload.log
+	grep -q 'u_clock_checks.*port clock\|u_clock_checks.*read_data\|u_capture_checks.*read_word' \
+	  $(GATE_DIR)/$*/fourstate/workload.log
