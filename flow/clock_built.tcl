@@ -85,12 +85,11 @@ if { [llength $leaves] == 0 } {
   utl::error FLW 983 "no leaf net of the clk tree found"
 }
 
-# Each macro clock pin joins the nearest leaf, so a macro is clocked with the registers around
-# it, and its read data is captured behind the line's capture gate a little later. A pin far
-# from its leaf's driver is reached through a row of buffers, one each 300 um, so the long
-# wire neither slows the leaf's registers nor the pin's edge. Repair must leave the rows.
+# Each macro port's clock gate joins the nearest leaf, so a macro is clocked with the registers
+# around it, and its read data is captured behind the line's capture gate a little later. A gate
+# far from its leaf's driver is reached through a row of buffers, one each 300 um, so the long
+# wire neither slows the leaf's registers nor the gate's edge. Repair must leave the rows.
 set macro_buffer sky130_fd_sc_hd__buf_8
-set pin_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set step [ord::microns_to_dbu 300]
 set far [ord::microns_to_dbu 100]
 foreach inst [$block getInsts] {
@@ -99,8 +98,10 @@ foreach inst [$block getInsts] {
   }
   foreach pin {clk0 clk1} {
     set iterm [$inst findITerm $pin]
-    if { [$iterm getNet] != "NULL" } {
-      utl::error FLW 984 "macro clock pin [$inst getName]/$pin was not held off the tree"
+    set gate [[flow_driver [$iterm getNet]] getInst]
+    set gate_clock [$gate findITerm CLK]
+    if { [$gate_clock getNet] != "NULL" } {
+      utl::error FLW 984 "clock gate [$gate getName] was not held off the tree"
     }
     lassign [flow_pin_center $iterm] px py
     set best "NULL"
@@ -113,10 +114,19 @@ foreach inst [$block getInsts] {
         set best_distance $distance
       }
     }
+
+    # The gate stands at the pin, so that the pin's edge is as sharp as at the data pins
+    $gate setLocation $px $py
+    $gate setPlacementStatus PLACED
+    set band [flow_facing_band $block $px $py]
+    if { $band != "NULL" } {
+      $band addInst $gate
+    }
+
     set buffers 0
     set line [regsub {^u_line_buffer_(\d+).*} [$inst getName] {\1}]
     if { $best_distance <= $far } {
-      $iterm connect $best
+      $gate_clock connect $best
       flow_strengthen $best
     } else {
       # The row starts on the net ahead of the leaf's driver, which reaches the same place, so
@@ -127,7 +137,7 @@ foreach inst [$block getInsts] {
       if { [lsearch -exact $tree_nets $trunk] < 0 } {
         set trunk $best
       }
-      $iterm connect $trunk
+      $gate_clock connect $trunk
       flow_strengthen $trunk
       set count [expr { int(ceil(double($best_distance) / $step)) }]
       set net $trunk
@@ -136,34 +146,18 @@ foreach inst [$block getInsts] {
         set bx [expr { int($dx + $share * ($px - $dx)) }]
         set by [expr { int($dy + $share * ($py - $dy)) }]
         set name "macro_clock_${line}_${pin}_$i"
-        insert_buffer -buffer_cell $macro_buffer -net [$net getName] -load_pins [list "[$inst getName]/$pin"] \
+        insert_buffer -buffer_cell $macro_buffer -net [$net getName] -load_pins [list "[$gate getName]/CLK"] \
           -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] -buffer_name $name \
           -net_name ${name}_net
-        set net [$iterm getNet]
-        foreach driven [$net getITerms] {
-          if { [$driven isOutputSignal] } {
-            [$driven getInst] setDoNotTouch 1
-          }
-        }
+        set net [$gate_clock getNet]
+        [[flow_driver $net] getInst] setDoNotTouch 1
         incr buffers
       }
     }
-
-    # The last buffer stands at the pin, so that the pin's edge is as sharp as at the data pins
-    set name "macro_clock_${line}_${pin}_pin"
-    insert_buffer -buffer_cell $pin_clock_buffer -net [[$iterm getNet] getName] \
-      -load_pins [list "[$inst getName]/$pin"] -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] \
-      -buffer_name $name -net_name ${name}_net
-    set buffer [[flow_driver [$iterm getNet]] getInst]
-    $buffer setDoNotTouch 1
+    $gate setDoNotTouch 1
     [$iterm getNet] setDoNotTouch 1
-    set band [flow_facing_band $block $px $py]
-    if { $band != "NULL" } {
-      $band addInst $buffer
-    }
-    incr buffers
-    utl::info FLW 985 "[format {%s/%s on %s, driver %.0f um away, %d buffers} [$inst getName] $pin \
-      [$best getName] [ord::dbu_to_microns $best_distance] $buffers]"
+    utl::info FLW 985 "[format {%s/%s gated by %s on %s, driver %.0f um away, %d buffers} [$inst getName] $pin \
+      [$gate getName] [$best getName] [ord::dbu_to_microns $best_distance] $buffers]"
   }
 }
 

@@ -12,6 +12,7 @@ LAYOUT_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 LAYOUT_DEF = $(LAYOUT_DIR)/placed.def
 # Hooks of the later stages start their own stage again, not the placement
 LAYOUT_LATER := flow/layout_image.tcl flow/clock_prepare.tcl flow/clock_built.tcl flow/route_prepare.tcl flow/antennas.tcl \
+  flow/routed_repair.tcl flow/via_resistance.tcl \
   flow/fill.tcl flow/stream.py flow/views.tcl
 LAYOUT_INPUTS := $(filter-out flow/images.tcl flow/picture.py $(LAYOUT_LATER),$(wildcard flow/*.tcl flow/*.py)) \
   flow/sky130/config.mk $(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/sram_liberty.py
@@ -75,8 +76,18 @@ $(LAYOUT_CTS): $(LAYOUT_DEF) flow/clock_prepare.tcl flow/clock_built.tcl
 $(LAYOUT_GRT): $(LAYOUT_CTS) flow/route_prepare.tcl flow/antennas.tcl
 	$(LAYOUT_MAKE) do-5_1_grt
 
-$(LAYOUT_ROUTED): $(LAYOUT_GRT)
-	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Routing, then repair on the routed block, which reports what it changed (zero included)
+LAYOUT_FILLED = $(LAYOUT_RESULTS)/5_3_fillcell.odb
+
+$(LAYOUT_FILLED): $(LAYOUT_GRT)
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+$(LAYOUT_ROUTED): $(LAYOUT_FILLED) flow/routed_repair.tcl flow/via_resistance.tcl
+	rm -f $@
+	env VIA_LEF=$(HANDOFF_KIT_LEFS)/sky130_fd_sc_hd__max.tlef RC_RULES=$(HANDOFF_RULES)/rules.openrcx.sky130A.max.calibre \
+	  $(LAYOUT_MAKE) RUN_SCRIPT=$(CURDIR)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_routed_repair run
+	cat $(LAYOUT_DIR)/reports/sky130hd/swa/base/routed_repair.rpt
+	test -s $@
 
 $(LAYOUT_FINISHED): $(LAYOUT_ROUTED) flow/fill.tcl
 	$(LAYOUT_MAKE) do-finish
@@ -185,7 +196,7 @@ HANDOFF_RC_fast := min
 HANDOFF_RC_typical := nom
 HANDOFF_KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef
 HANDOFF_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane
-HANDOFF_INPUTS = $(HANDOFF_LAYOUT).def $(LAYOUT_SDC) flow/views.tcl
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT).def $(LAYOUT_SDC) flow/views.tcl flow/via_resistance.tcl
 HANDOFF_VIEWS := swa.gds swa.def swa.v swa.sdc swa.lef \
   $(foreach corner,$(HANDOFF_CORNERS),swa_$(corner).lib swa_$(corner).spef)
 

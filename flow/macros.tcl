@@ -73,13 +73,17 @@ foreach inst $macros {
     [ord::dbu_to_microns $y0] [$inst getOrient]]"
 }
 
-# Capture registers of each line in a band along its macro's read data edge
+# Capture registers of each line in a band along its macro's read data edge. The macro's port
+# clock gates stay out of it, since they are placed at the macro's clock pins after the tree.
 foreach capture $::floorplan_captures {
   lassign $capture line box
   set prefix "u_line_buffer_${line}."
   set members {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if { [string first "${prefix}u_sram." [$inst getName]] == 0 } {
+      continue
+    }
     if { [string first $prefix [$inst getName]] == 0 && [$master isSequential] && ![$master isBlock] } {
       lappend members $inst
     }

@@ -352,3 +352,5 @@ foreach inst [$block getInsts] {
 
 # The lockup latches are new to the constraints
 read_sdc $::env(CONSTRAINTS_SDC)
+
+source [file join [file dirname [info script]] reset_tree.tcl]

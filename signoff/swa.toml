@@ -1,16 +1,21 @@
 include = "signoff/swa.limits.toml"
 design = "design.json"
 
+# Another layout or netlist for a trial: -D layout=build/pnr/NAME -D synth=build/syn_NAME/sky130
+[vars]
+layout = "build/pnr/sky130"
+synth = "build/syn/sky130"
+
 [files]
-synth = "build/syn/sky130/swa.v"
-def = "build/pnr/sky130/final.def"
-gds = "build/pnr/sky130/final.gds"
+synth = "$synth/swa.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # The layout used a run-time copy of the SRAM's LEF with an antenna gate area on every input
 # pin (flow/platform.py), so antenna checks see the macro's inputs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/pnr/sky130/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Scan chains are stitched after placement; the functional comparison holds them off.
 [[inserted]]
