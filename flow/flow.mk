@@ -243,6 +243,18 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 handoff-check: handoff
 	python3 scripts/check_views.py --folder $(HANDOFF_DIR)
 
+# The abstract's pins against those of release 1.1, and a copy with one pin shape moved,
+# which must differ
+HANDOFF_PINS := tests/fixtures/release_1.1_pins.txt
+
+.PHONY: handoff-pins handoff-pins-bad
+handoff-pins: $(HANDOFF_DIR)/swa.lef
+	python3 scripts/lef_pins.py $< --like $(HANDOFF_PINS)
+
+handoff-pins-bad: $(HANDOFF_DIR)/swa.lef
+	awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$2 = $$2 + 0.46; pin = 0 } { print }' $< > $(HANDOFF_DIR)/work/moved_pin.lef
+	! python3 scripts/lef_pins.py $(HANDOFF_DIR)/work/moved_pin.lef --like $(HANDOFF_PINS)
+
 # Worst setup and hold path through named cells, each corner and mode in its own session
 PATHS_CELLS ?= eco_repair_*
 PATHS_DIR ?= $(LAYOUT_DIR)

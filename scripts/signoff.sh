@@ -14,6 +14,7 @@ step signoff signoff run signoff/swa.toml -j 12
 
 # Hand-off views of the signed layout: abstract, timing models and parasitics at three corners
 step handoff make handoff-check
+step handoff_pins make handoff-pins handoff-pins-bad
 
 # IHP reference: timing at both corners and the checks that a netlist allows
 step ihp_timing make ihp-timing
