@@ -9,6 +9,7 @@ BENCH_PERIOD_NS ?= 12.58
 # Bound assertions on the crossing run here only, since the sign-off's bench may not reach inside the design
 BENCH_CHECKS ?= tb/swa_reg_cdc_checks.sv
 BENCH_DESIGN ?= design.json
+BENCH_TOP ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN))
 BENCH_TESTS ?= $(shell python3 -c 'import json, sys; print(" ".join(a.split("=", 1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN))
 BENCH_KIT := $(PDK_ROOT)/sky130A/libs.ref
 BENCH_MODELS := $(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
@@ -28,7 +29,7 @@ FORCE:
 bench-fourstate: $(BENCH_DIR)/files.f
 	@status=0; \
 	for test in $(BENCH_TESTS); do \
-	  (cd $(BENCH_DIR) && poppy sim -f files.f --top swa_tb --seed $(BENCH_SEED) \
+	  (cd $(BENCH_DIR) && poppy sim -f files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
 	    --threads $(BENCH_THREADS) --timescale 1ns/1ps +test=$$test +period_ns=$(BENCH_PERIOD_NS) \
 	    --error-exit 1 > $$test.log 2>&1); \
 	  run_status=$$?; \
