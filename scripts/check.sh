@@ -22,6 +22,10 @@ step checker make checker checker-hold-late
 # must fire them
 step gate_checks make gate-checks gate-checks-bad
 
+# Scan shift with every port clock running: no macro selected and no word changed, and a copy
+# whose write port is always selected must fail
+step shift_checks make shift-checks shift-checks-bad
+
 # Synthesis of both kits and equivalence of the sky130 netlist
 step synthesis make synth synth-ihp
 step equivalence make eqcheck

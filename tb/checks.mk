@@ -45,3 +45,43 @@ $(addprefix gate-checks-bad-,$(GATE_MUTANTS)): gate-checks-bad-%:
 	grep -h -m 3 'pulsed\|did not pulse\|read_data \|read_word ' $(GATE_DIR)/$*/fourstate/workload.log
 	grep -q 'u_clock_checks.*port clock\|u_clock_checks.*read_data\|u_capture_checks.*read_word' \
 	  $(GATE_DIR)/$*/fourstate/workload.log
+
+# Scan shift with the SRAM port clocks running, on the design and on a mutant
+# make -f tb/checks.mk shift-checks shift-checks-bad [BENCH_THREADS=4]
+
+SHIFT_DIR := build/tb/shift_checks
+SHIFT_CHECK_FILES := swa_reg_cdc_checks.sv swa_loop_hold_checks.sv swa_sram_clock_checks.sv
+SHIFT_MUTANTS := csb_low
+SHIFT_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk bench-fourstate BENCH_TESTS=shift
+
+# The design description names the shift testbench as the bench and its top
+SHIFT_DESIGN = sed -e '/"tb\/swa_reference.sv",/d' \
+  -e 's|"tb/swa_tb.sv"|"tb/swa_shift_tb.sv"|' \
+  -e 's|"top": "swa_tb"|"top": "swa_shift_tb"|'
+
+.PHONY: shift-checks shift-checks-bad $(addprefix shift-checks-bad-,$(SHIFT_MUTANTS))
+
+# Every macro is clocked at every shift edge and never selected, and no word changes
+shift-checks:
+	rm -rf $(SHIFT_DIR)/design
+	mkdir -p $(SHIFT_DIR)/design
+	$(call SHIFT_DESIGN,$(SHIFT_DIR)/design) design.json > $(SHIFT_DIR)/design/design.json
+	$(SHIFT_BENCH) BENCH_DESIGN=$(SHIFT_DIR)/design/design.json BENCH_DIR=$(SHIFT_DIR)/design/fourstate \
+	  BENCH_CHECKS="$(addprefix tb/,$(SHIFT_CHECK_FILES))"
+	@grep -h '^test shift\|^BENCH ' $(SHIFT_DIR)/design/fourstate/shift.log
+
+# A copy of rtl/ and tb/ with one mutant patch, which the shift checks must catch
+shift-checks-bad: $(addprefix shift-checks-bad-,$(SHIFT_MUTANTS))
+
+$(addprefix shift-checks-bad-,$(SHIFT_MUTANTS)): shift-checks-bad-%:
+	rm -rf $(SHIFT_DIR)/$*
+	mkdir -p $(SHIFT_DIR)/$*
+	cp -r rtl tb $(SHIFT_DIR)/$*/
+	patch -d $(SHIFT_DIR)/$* -p1 --forward --no-backup-if-mismatch --reject-file=- < tests/cases/mutant_$*.patch
+	$(call SHIFT_DESIGN,$(SHIFT_DIR)/$*) -e 's|"rtl/|"$(SHIFT_DIR)/$*/rtl/|' -e 's|"tb/|"$(SHIFT_DIR)/$*/tb/|' \
+	  design.json > $(SHIFT_DIR)/$*/design.json
+	! $(SHIFT_BENCH) BENCH_DESIGN=$(SHIFT_DIR)/$*/design.json BENCH_DIR=$(SHIFT_DIR)/$*/fourstate \
+	  BENCH_CHECKS="$(addprefix $(SHIFT_DIR)/$*/tb/,$(SHIFT_CHECK_FILES))"
+	@grep -h -m 3 'port selected in scan shift\|changed in scan shift' $(SHIFT_DIR)/$*/fourstate/shift.log
+	@grep -h '^test shift\|^BENCH ' $(SHIFT_DIR)/$*/fourstate/shift.log
+	grep -q 'u_shift_checks.*port selected in scan shift' $(SHIFT_DIR)/$*/fourstate/shift.log
