@@ -2,32 +2,16 @@ name,figure,value
 swa,bench_beats_per_cycle,0.8889
 swa,bench_cycles,42737
 swa,bench_latency_cycles,10
-swa,cell_area_um2,288922
+swa,cell_area_um2,290930
 swa,core_area_um2,6.75262e+06
 swa,die_area_um2,6.81816e+06
-swa,excepted_endpoints,2368
+swa,excepted_endpoints,2382
 swa,exceptions,16
-swa,hold_slack_ns,0.101558
+swa,hold_slack_ns,0.100861
 swa,max_delays_ns,72.58
 swa,period_ns,12.58
-swa,power_mw,119.569
-swa,setup_slack_ns,2.84142
-swa,synth_cells,15303
-swa,timed_endpoints,17166
-swa,wire_length_um,2.06993e+06
-swa_eco,bench_beats_per_cycle,0.8889
-swa_eco,bench_cycles,42737
-swa_eco,bench_latency_cycles,10
-swa_eco,cell_area_um2,289758
-swa_eco,core_area_um2,6.75262e+06
-swa_eco,die_area_um2,6.81816e+06
-swa_eco,excepted_endpoints,2384
-swa_eco,exceptions,16
-swa_eco,hold_slack_ns,0.094422
-swa_eco,max_delays_ns,72.58
-swa_eco,period_ns,12.58
-swa_eco,power_mw,119.577
-swa_eco,setup_slack_ns,2.84142
-swa_eco,synth_cells,15415
-swa_eco,timed_endpoints,17214
-swa_eco,wire_length_um,2.08303e+06
+swa,power_mw,93.1569
+swa,setup_slack_ns,2.03988
+swa,synth_cells,15299
+swa,timed_endpoints,16574
+swa,wire_length_um,2.13015e+06
