@@ -115,7 +115,10 @@ foreach inst [$block getInsts] {
       }
     }
 
-    # The gate stands at the pin, so that the pin's edge is as sharp as at the data pins
+    # The gate stands at the pin, so that the pin's edge is as sharp as at the data pins. Its
+    # largest size is taken, since the second gave 0.16 ns of slew at the pin at ss where the
+    # clock buffer of release 1.0 gave 0.10 ns.
+    $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
     $gate setLocation $px $py
     $gate setPlacementStatus PLACED
     set band [flow_facing_band $block $px $py]
