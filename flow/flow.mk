@@ -167,6 +167,12 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.def
 doc/layout.png: $(LAYOUT_DIR)/layout.png
 	python3 flow/picture.py $< $@ --note "Made by flow/layout_image.tcl from the routed layout"
 
+$(LAYOUT_DIR)/trees.png: $(LAYOUT_DIR)/final.def flow/tree_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_WORK) IMAGE=$(abspath $@) openroad -no_splash -exit flow/tree_image.tcl
+
+doc/trees.png: $(LAYOUT_DIR)/trees.png
+	python3 flow/picture.py $< $@ --note "Made by flow/tree_image.tcl from the routed layout"
+
 doc/floorplan.png: $(LAYOUT_DIR)/placement.png
 	python3 flow/picture.py $< $@ --note "Made by flow/images.tcl from the placed layout"
 
