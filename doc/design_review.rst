@@ -9,7 +9,14 @@ budgets and reported the faults they could show, each with its failing case.
 Rows 1 to 10 are that review. Rows 11 to 15 come from a second review of the
 corrected plan. Rows 16 to 26 come from a review of release 1.1 (the LOOP_HOLD
 register and its ECO plan) by a reviewer who had only the specification and
-the plan, before the patch was written. The plan and the specification were fixed for every row, and
+the plan, before the patch was written. They name the ECO configurations and
+targets that release 1.1's own commit ran (README, release table); since
+release 2.0 the functional rows (19 to 22 and 25) are covered by the same
+testbench runs on the RTL, and the layout rows (16 to 18, 23 and 24) apply to
+release 1.1 only. Rows 27 to 35 come from a review of
+release 2.0 (LOOP_HOLD in the RTL, a clock gate on each SRAM port and the
+core reset tree) by a reviewer who had the specification, the plan and the
+three changes, before the changes were final. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -288,6 +295,93 @@ with the run named in ``runs/``.
      - Counts corrected in the plan. The target of 300 rerouted nets holds.
      - frozen check's nets_rerouted
      - passing, runs/019
+
+   * - 27
+     - The reset tree's stages were bounded by count alone and are kept from
+       repair. A root driving four far branch buffers, or a branch over a
+       quarter of the block, carries more than the 0.3 pF at which a
+       ``buf_16`` reaches the 0.5 ns slew limit at ss.
+     - medium
+     - Each stage is bounded in count and in span, the leaves are
+       ``buf_12``, and a trunk level lies between root and branches. The
+       flow writes each stage's fanout and span, and the routed repair stage
+       reports any tree net over 0.45 ns.
+     - electrical check at ss, ``reset_tree.rpt``, ``routed_repair.rpt``
+     - passing, runs/023
+   * - 28
+     - Synchronizer copies fed from ``rst_n`` can see its release on either
+       side of one edge, since the constraints bound that input only by a
+       maximum delay. One unit then leaves reset a cycle after another, and
+       ``te_ready`` rises two cycles after the first cycle taken instead of
+       one.
+     - high, if copies were used
+     - Not used. One synchronizer and its bypass mux drive a buffer tree, so
+       every register leaves reset at the same edge as in release 1.1.
+     - ``+test=core_reset``, ``+test=reg_reset`` on the final netlist
+       (gate-level runs)
+     - passing, runs/023
+   * - 29
+     - With a short tree the reset arrives within a nanosecond of the clock at
+       ff, so removal becomes a real check for the first time.
+     - low
+     - None needed beyond timing. The worst recovery and removal paths at ss
+       and ff are recorded.
+     - slack check (recovery and removal) in both modes
+     - passing, runs/023
+   * - 30
+     - With the port clock stopped low after a selected edge, an OpenRAM port's
+       row may stay open for about seven cycles instead of half a cycle,
+       which neither the model nor the view covers.
+     - low
+     - Two ports on one row is an access that release 1.1 already made, and
+       no read meets a write to the same word. The plan states this mode as
+       outside the macro's characterization.
+     - none, no model covers it
+     - open, listed in README
+   * - 31
+     - The gating saves 27.3 mW of the 35.1 mW on the macro clock pins, for
+       92.3 mW against 95 mW. A third edge per access would miss the goal.
+     - low
+     - The plan derives the figure. A write gate held open would read about
+       106 mW, so the power goal catches it as well as the bound checks.
+     - ``power_mw`` goal of the sign-off, ``make gate-checks-bad``
+     - passing, runs/023
+   * - 32
+     - The documents and rows 16 to 26 still named the ECO configurations and
+       targets of release 1.1, which release 2.0 removes.
+     - low
+     - Documents corrected. Rows 16 to 26 record what release 1.1's own
+       commit ran, which its release table names.
+     - reading of the documents
+     - passing
+   * - 33
+     - The gate, not a clock buffer, now drives the macro clock pin. An
+       ``sdlclkp_2`` driving a long wire would break the pin's slew.
+     - low
+     - The gates stay out of the capture bands, take their fourth size and
+       are placed at the pins, within 20 um. The second size gave 0.16 ns of
+       slew at the pins at ss, the fourth gives 0.125 ns.
+     - electrical check, ``make macro-pin-report``
+     - passing, runs/023
+   * - 34
+     - The bound check that the macros stay deselected in shift never runs,
+       because no testbench run raises ``scan_en``.
+     - low
+     - The shift mode's constant selects are seen by static timing (the
+       selects are held at 0 in shift), and the scan flush runs the chains
+       with the macros present. The bound check stays unexercised.
+     - shift mode of the slack check, ``make scan-flush``
+     - open, listed in README
+   * - 35
+     - The reset tree's long trunk wires carry one load each, and the
+       router's repair warns that switching neighbours could disturb two of
+       them by up to 0.66 of the supply.
+     - medium
+     - No limit of the specification covers crosstalk, and sign-off has no
+       such check. The warning is listed. A repeater on each trunk wire over
+       about 500 um, or double spacing on those nets, would answer it.
+     - none
+     - open, listed in README
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin

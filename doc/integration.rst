@@ -125,10 +125,11 @@ Scan
      - outputs of the eight chains, each driven by a functional register
 
 Every flop is on one of eight chains, and all chains shift on ``clk`` at
-25 MHz with ``scan_en`` and ``test_mode`` high. In release 1.0 the chains
-are 434 or 435 flops long. Release 1.1 adds its eight hold flops to chain 3,
-which passes nearest, so that chain has 442 flops and a scan load takes eight
-more shift cycles. ``build/eco/pnr/scan_chains.txt`` lists the order. In shift mode
+25 MHz with ``scan_en`` and ``test_mode`` high. In release 2.0 the chains
+are 435 or 436 flops long (3,481 flops, and two lockup latches on chain 7),
+so a scan load takes 436 shift cycles. ``build/pnr/sky130/scan_chains.txt``
+lists the order. The SRAM port clocks run in shift, with the macros
+deselected, so a scan load leaves the memory content as it was. In shift mode
 every input and output is budgeted at 10 ns against ``clk``. In functional
 mode ``scan_en`` and ``test_mode`` must be tied or driven to 0, and
 ``scan_in`` and ``scan_out`` still carry ordinary budgets on ``clk``.
@@ -180,15 +181,14 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the hand-off views from the routed sky130 database
-into ``build/handoff``, and copies the IHP reference beside them. Release 1.1
-is an ECO on that database, and ``make handoff-eco`` builds its views the
-same way into ``build/eco/handoff``, from the ECO layout and the IHP netlist
-of the patched RTL. Its ports, pin shapes, pin order and outline are those of
-release 1.0 (the sign-off's frozen comparison keeps them), so the chip's
-floorplan and routing to the block stay as they are. Only the timing models,
-parasitics, netlist, GDS and DEF change. The LEF abstract differs from
-release 1.0's only in obstruction rectangles where the ECO placed cells and
-routed wires (runs/020).
+into ``build/handoff``, and copies the IHP reference beside them. Release 2.0
+is a new layout with the ports, pin shapes, pin order and outline of releases
+1.0 and 1.1, so the chip's floorplan and routing to the block stay as they
+are. Its LEF abstract has the pins of release 1.1, and differs from it in the
+obstruction rectangles that follow the new placement and routing (runs/023).
+The timing models, parasitics, netlist, GDS and DEF are new. The workload
+power at tt is 93.2 mW, against 119.6 mW for release 1.1, an estimate that
+rests on the SRAM's typical-only view (runs/023).
 
 .. list-table::
    :header-rows: 1

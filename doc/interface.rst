@@ -11,9 +11,12 @@ clock. This document gives everything that can be seen at the ports and in
 the registers, precisely enough for a testbench and a reference model to be
 written from it.
 
-This is release 1.1. It adds the LOOP_HOLD register, which stops the loop of
-single lines (see Loop update). With LOOP_HOLD = 0, its reset value, the block
-behaves exactly as release 1.0, which did not have the register.
+This is release 2.0. Release 1.1 added the LOOP_HOLD register, which stops
+the loop of single lines (see Loop update). With LOOP_HOLD = 0, its reset
+value, the block behaves exactly as release 1.0, which did not have the
+register. Release 2.0 changes nothing that the ports or registers show: it
+clocks each SRAM port only when it is selected and distributes the core
+reset through a buffer tree.
 
 Numbers are two's complement unless said otherwise. A port cycle is the set
 of values sampled at one rising edge of ``clk``, and "cycle T + k" is the

@@ -262,7 +262,7 @@ handoff-pins-bad: $(HANDOFF_DIR)/swa.lef
 	! python3 scripts/lef_pins.py $(HANDOFF_DIR)/work/moved_pin.lef --like $(HANDOFF_PINS)
 
 # Worst setup and hold path through named cells, each corner and mode in its own session
-PATHS_CELLS ?= eco_repair_*
+PATHS_CELLS ?= routed_repair_*
 PATHS_DIR ?= $(LAYOUT_DIR)
 
 paths-report: $(CLOCK_DEF)

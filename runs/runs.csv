@@ -36,3 +36,10 @@ placed-equivalence,2026-12-23,1998a6f,placement,,,,,,,,,run 021; placed netlist 
 ci-release-1.1-placed,2026-12-23,0bec4d9,ci,,,,,,,,,run 021; .ci/run in a clean clone with an empty HOME on a new machine; 18 of 18 steps in 10.7 minutes
 loop-hold-assertions,2026-12-23,e673fc2,bench,,,,,,,,,run 022; patched testbench in four states with loop hold assertions bound into the timing loop: 12 of 12 pass; 23 selections with the hold bit changed in that cycle; copy taking the bit a cycle late fires them
 ci-release-1.1-checks,2026-12-23,e673fc2,ci,,,,,,,,,run 022; .ci/run in a clean clone with an empty HOME; 19 of 19 steps in 9.8 minutes
+release-2.0-gates-in-bands,2026-12-23,89a38ca,signoff-partial,2.091,0.000,0.086,,,,,,run 023; trial layout; port gates legalized in the capture bands 400 to 500 um from the macro clock pins; electrical failed (clk0 0.885 ns at ss) and clocks failed (160 ps at tt); 92.3 mW
+release-2.0-repair-on-no-wires,2026-12-23,89a38ca,routed-repair,,,,,,,,,run 023; first routed repair judged on no wires (hold -0.097 ns against +0.086 at sign-off) and its setup repair rebuilt 8150 cells; stage rewritten to read the extraction back and repair only misses
+release-2.0-delay-cell-slew,2026-12-23,89a38ca,signoff-partial,2.040,0.000,0.101,,,,,,run 023; one net at 0.504 ns slew behind a hold delay cell; the routed repair stage buffered it (1 cell and 2 nets); slack electrical clocks power antenna routing passed; 93.16 mW
+release-2.0-reset-spine,2026-12-23,89a38ca,signoff-partial,,,,,,,,,run 023; reset tree with a fifth level between root and trunks; 0.58 ns slew at two trunk inputs at ss; dropped
+release-2.0-gate-size-2,2026-12-23,bbe14ca,signoff,2.040,0.000,0.101,,,0,290930,28636,run 023; whole sign-off passed with the second size of the port gates; macro clock pin slew 0.156 and 0.161 ns at ss; 93.16 mW
+release-2.0-signoff,2026-12-23,cf795b1,signoff,2.056,0.000,0.106,,,0,292093,28876,run 023; whole sign-off passed (29) with --record; 93.28 mW; clock slew 107.3 ps at tt; chains 435 or 436
+release-2.0-clean-signoff,2026-12-23,6c756e2,signoff,2.056,0.000,0.106,,,0,292093,28876,run 023; make signoff from a clean clone; 13 of 13 steps in 26.0 minutes; SIGNOFF PASS with record 18 of 18; netlist byte-identical (cf8467b1a4c6)
