@@ -132,7 +132,7 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 | `tb/swa_shift_tb.sv` | `make shift-checks`, `make shift-checks-bad` | 300 shift cycles with every port clock running: no macro selected at an edge of its clock and no word changed; a copy whose write chip select is tied low fails |
 | `scripts/lef_pins.py` | `make handoff-pins`, `make handoff-pins-bad` | the abstract's pins, directions and shapes equal release 1.1's (`tests/fixtures/release_1.1_pins.txt`); a moved shape is found |
 | `tools/mutant.mk` | `make -f tools/mutant.mk mutant-proof` | mutant 32 equivalent to the pointers unit and mutant 28 to the timing loop unit from reset, and two planted faults found different |
-| `scripts/placed_netlist.tcl` | `make placed-equivalence` | the placed netlist, the last of the flow that CI runs, equal to the RTL with `scan_en` held at 0 and registers compared free (the two lockup latches have no partner); a changed gate is found (`placed-equivalence-bad`) |
+| `scripts/placed_netlist.tcl` | `make placed-equivalence` | the placed netlist, the last of the flow that CI runs, equal to the RTL with `scan_en` held at 0 and registers compared free (the two lockup latches have no partner); a copy with the `out_valid` driver inverted is found different (`placed-equivalence-bad`) |
 | `scripts/paths_through.tcl` | `make paths-report` | the worst setup and hold path through named cells (by default the routed repair stage's), at ss and ff in both modes |
 
 ## Open items and known weaknesses
