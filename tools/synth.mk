@@ -123,13 +123,13 @@ $(SYN_DIR)/eqcheck_placed/verdict.txt: $(SYN_DIR)/eqcheck_placed/inputs.stamp
 
 placed-equivalence: $(SYN_DIR)/eqcheck_placed/verdict.txt
 
-# The same proof on a copy of the placed netlist whose first nand2_1 is a nor2_1 must find a
+# The same proof on a copy of the placed netlist whose out_valid driver is inverted must find a
 # difference (exit 1)
 placed-equivalence-bad: $(SYN_DIR)/eqcheck_placed/verdict.txt
 	rm -rf $(PLACED_EQ_DIR)_bad
 	mkdir -p $(PLACED_EQ_DIR)_bad/netlist
 	cp -r $(PLACED_EQ_DIR)/reference $(PLACED_EQ_DIR)/stages $(PLACED_EQ_DIR)/job.yaml $(PLACED_EQ_DIR)_bad/
-	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(PLACED_EQ_DIR)/netlist/swa.v > $(PLACED_EQ_DIR)_bad/netlist/swa.v
+	python3 scripts/invert_port.py $(PLACED_EQ_DIR)/netlist/swa.v --port out_valid --out $(PLACED_EQ_DIR)_bad/netlist/swa.v
 	! cmp -s $(PLACED_EQ_DIR)/netlist/swa.v $(PLACED_EQ_DIR)_bad/netlist/swa.v
 	cd $(PLACED_EQ_DIR)_bad && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" run.log; test $$status -eq 1
