@@ -247,12 +247,49 @@ set root [reset_tree_buffer $root_cell $net $items [list $root_x $root_y] reset_
 dict set fanouts [lindex $root 3] $items
 set stages [linsert $stages 0 [list root $root_cell [list $root]]]
 
+# A buffer whose only load stands far away drives a long lone wire, which its neighbours'
+# switching can disturb. Such a wire gets repeaters, one each 600 um.
+set repeat [ord::microns_to_dbu 600]
+set repeaters {}
+foreach stage $stages {
+  foreach member [lindex $stage 2] {
+    set buffer [lindex $member 3]
+    set wire [lindex $member 4]
+    set loads_of {}
+    foreach iterm [$wire getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads_of $iterm
+      }
+    }
+    if { [llength $loads_of] != 1 } {
+      continue
+    }
+    set load [lindex $loads_of 0]
+    lassign [reset_tree_center $buffer] bx by
+    lassign [reset_tree_center [$load getInst]] lx ly
+    set count [expr { int(ceil(double(abs($lx - $bx) + abs($ly - $by)) / $repeat)) - 1 }]
+    for { set i $count } { $i >= 1 } { incr i -1 } {
+      set share [expr { double($i) / ($count + 1) }]
+      set place [list [expr { int($bx + $share * ($lx - $bx)) }] [expr { int($by + $share * ($ly - $by)) }]]
+      set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      set added [reset_tree_buffer $root_cell [$load getNet] [list [list 0 0 $pin]] $place \
+        reset_tree_repeater_[llength $repeaters]]
+      lappend repeaters $added
+      set load [[lindex $added 3] findITerm A]
+    }
+  }
+}
+
 # Repair must leave the tree as built
 foreach stage $stages {
   foreach member [lindex $stage 2] {
     lappend tree_cells [lindex $member 3]
     lappend tree_nets [lindex $member 4]
   }
+}
+foreach member $repeaters {
+  lappend tree_cells [lindex $member 3]
+  lappend tree_nets [lindex $member 4]
 }
 foreach inst $tree_cells {
   $inst setDoNotTouch 1
@@ -288,5 +325,7 @@ foreach stage $stages {
   lassign $stage name cell members
   puts $report "$name fanouts: [lmap member $members { llength [dict get $fanouts [lindex $member 3]] }]"
 }
+puts $report "repeaters on lone wires over [ord::dbu_to_microns $repeat] um: [llength $repeaters]"
+
 close $report
-utl::info FLW 1044 "core reset tree: [join [lmap stage $stages { format {%d %s} [llength [lindex $stage 2]] [lindex $stage 0] }] {, }]"
+utl::info FLW 1044 "core reset tree: [join [lmap stage $stages { format {%d %s} [llength [lindex $stage 2]] [lindex $stage 0] }] {, }], [llength $repeaters] repeaters"
