@@ -377,11 +377,12 @@ with the run named in ``runs/``.
        router's repair warns that switching neighbours could disturb two of
        them by up to 0.66 of the supply.
      - medium
-     - No limit of the specification covers crosstalk, and sign-off has no
-       such check. The warning is listed. A repeater on each trunk wire over
-       about 500 um, or double spacing on those nets, would answer it.
-     - none
-     - open, listed in README
+     - Each tree buffer whose only load stands 600 um or more away gets a
+       ``buf_16`` repeater every 600 um (five in all), and the warning no
+       longer appears. No limit of the specification covers crosstalk, and
+       sign-off has no such check.
+     - the placement stage's log (no crosstalk warning), ``reset_tree.rpt``
+     - passing, runs/023
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin

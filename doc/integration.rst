@@ -187,7 +187,7 @@ is a new layout with the ports, pin shapes, pin order and outline of releases
 are. Its LEF abstract has the pins of release 1.1, and differs from it in the
 obstruction rectangles that follow the new placement and routing (runs/023).
 The timing models, parasitics, netlist, GDS and DEF are new. The workload
-power at tt is 93.2 mW, against 119.6 mW for release 1.1, an estimate that
+power at tt is 93.1 mW, against 119.6 mW for release 1.1, an estimate that
 rests on the SRAM's typical-only view (runs/023).
 
 .. list-table::

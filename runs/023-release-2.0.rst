@@ -38,24 +38,30 @@ registers; equivalence ``Verdict: EQUIVALENT (exit 0)``) in trial folders, each 
    of slew at two trunk inputs at ss, against below 0.5 ns with four levels. It was dropped.
 5. The second size of the port gate left 0.156 and 0.161 ns of slew at the macro clock pins at
    ss, against 0.103 ns with release 1.0's pin buffers. The flow now takes the fourth size
-   (``sdlclkp_4``), which gives 0.125 ns.
+   (``sdlclkp_4``), which gives 0.125 ns. That layout signed off in full (29 passed,
+   93.28 mW, setup +2.056 ns, hold +0.106 ns), and ``make signoff`` rebuilt it from a clean
+   checkout of 6c756e2 with the same figures.
+6. The place-and-route engine's repair warned on every one of these layouts that switching
+   neighbours could disturb two of the reset tree's trunk wires by up to 0.66 of the supply.
+   Both carry a single load more than 1 mm away. The tree now puts a ``buf_16`` every 600 um on
+   each such lone wire (five repeaters), and the warning no longer appears. Slack, electrical,
+   clock and power checks passed on the trial (93.06 mW, setup +2.120 ns), and this is the
+   final layout.
 
 Final layout
 ------------
 
-The layout of commit cf795b1 (the same as that of 6c756e2, whose later commits add records,
-a picture script and documents) signed off with ``SIGNOFF PASS swa: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record`` in 19.8 minutes, and renewed ``runs/signoff.csv``
-(``--record``). The routed repair stage reported::
+The layout of commit 4033ac2 signed off with ``SIGNOFF PASS swa: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`` in 18.7 minutes, and renewed ``runs/signoff.csv``
+(``--record``, commit 6e2aead). The routed repair stage found one net over its mark and left
+it, and changed nothing::
 
-    before  setup 1.913 ns  hold 0.077 ns  nets with a slew over 0.45 ns 3
-    slow net of reset_tree_trunk_116184 left as it is (sky130_fd_sc_hd__buf_16)
+    before  setup 1.994 ns  hold 0.078 ns  nets with a slew over 0.45 ns 1
     slow net of reset_tree_root16189 left as it is (sky130_fd_sc_hd__buf_16)
-    added   routed_repair_021465                               sky130_fd_sc_hd__buf_4
-    1 cells added, removed or changed, 2 nets routed again
+    0 cells added, removed or changed, 0 nets routed again
 
-The two reset tree nets are ``dont_touch`` and already have the largest buffer. Sign-off
-measured them below its 0.5 ns limit.
+The root net is ``dont_touch`` and already has the largest buffer. Sign-off measured it below
+its 0.5 ns limit.
 
 .. list-table:: Power of the workload at tt, 1.80 V, 25 C (estimate)
    :header-rows: 1
@@ -67,8 +73,8 @@ measured them below its 0.5 ns limit.
      - Change
    * - total (``power_mw``)
      - 119.58 mW
-     - 93.28 mW
-     - -26.30 mW
+     - 93.06 mW
+     - -26.52 mW
    * - macros (``macro_power_mw``)
      - 83.30 mW
      - 55.94 mW
@@ -87,12 +93,12 @@ measured them below its 0.5 ns limit.
      -
    * - internal (cells and macros, the fixed part aside)
      - 50.97 mW
-     - 24.25 mW
-     - -26.72 mW
+     - 24.12 mW
+     - -26.85 mW
    * - switching
      - 20.47 mW
-     - 20.88 mW
-     - +0.41 mW
+     - 20.80 mW
+     - +0.33 mW
    * - leakage
      - 0.14 mW
      - 0.14 mW
@@ -103,19 +109,19 @@ measured them below its 0.5 ns limit.
      - +0.10 mW
    * - sequential
      - 8.01 mW
-     - 8.09 mW
-     - +0.08 mW
+     - 8.08 mW
+     - +0.07 mW
    * - combinational
      - 22.02 mW
-     - 22.90 mW
-     - +0.88 mW
+     - 22.69 mW
+     - +0.67 mW
 
-The 16 port gates draw 0.063 mW, and all 43 clock gates 0.170 mW. The 26 buffers on the macro
-clock rows draw 0.486 mW, and the 55 reset tree cells 0.03 uW, since the reset does not move
+The 16 port gates draw 0.063 mW, and all 43 clock gates 0.163 mW. The 24 buffers on the macro
+clock rows draw 0.447 mW, and the 60 reset tree cells 0.03 uW, since the reset does not move
 in the workload. Each port clock pulses in 2 cycles of 9, so 2/9 of 35.12 mW is 7.80 mW, and
 the view's clock-pin figure of 7.77 mW agrees with it. The rest of the block rose by about
-1.1 mW against release 1.1, in the clock and combinational groups of a new placement. The
-goal of 95 mW is met with 1.7 mW to spare.
+0.8 mW against release 1.1, in the clock and combinational groups of a new placement. The
+goal of 95 mW is met with 1.9 mW to spare.
 
 .. list-table:: Worst paths of the final layout
    :header-rows: 1
@@ -127,57 +133,58 @@ goal of 95 mW is met with 1.7 mW to spare.
      - Path
    * - func, ss
      - setup
-     - +2.056 ns
-     - ``u_interp.window_q[63]`` to ``u_interp.g_lane[2].g_stage8[0].g_bit[17].g_register.held`` (release 1.1: +2.841 ns)
+     - +2.120 ns
+     - ``u_interp.g_control[16].g_register.held`` to ``u_interp.g_lane[0].g_stage8[0].g_bit[16].g_register.held`` (release 1.1: +2.841 ns)
    * - func, ff
      - hold
-     - +0.122 ns
-     - ``u_fetch.window[16]`` to ``u_interp.window_q[16]`` (release 1.1: +0.119 ns)
+     - +0.101 ns
+     - ``u_fetch.window[38]`` to ``u_interp.window_q[38]`` (release 1.1: +0.119 ns)
    * - shift, ss
      - setup
-     - +17.922 ns
+     - +18.173 ns
      - ``scan_lockup_7_1`` to ``u_regs.read_data[29]/SCD`` (release 1.1: +17.390 ns)
    * - shift, ff
      - hold
-     - +0.106 ns
-     - ``reg_addr[12]`` to ``u_reg_cdc.hold_address[12]`` (release 1.1: +0.094 ns)
+     - +0.101 ns
+     - ``u_fetch.window[38]`` to ``u_interp.window_q[38]`` (release 1.1: +0.094 ns)
    * - func, ss
      - recovery
-     - +8.861 ns
-     - ``u_core_reset.stage2`` through the tree to ``u_regs.base[4]/RESET_B`` (release 1.0: +4.839 ns)
+     - +8.898 ns
+     - ``u_core_reset.stage2`` through the tree to ``u_pointers.symbol_frame[8]/RESET_B``
    * - func, ff
      - removal
-     - +0.430 ns
+     - +0.462 ns
      - ``u_core_reset.stage2`` through the tree to ``u_line_buffer_3.capture_enable/RESET_B``
    * - func, ss
      - removal
-     - +1.226 ns
-     - the same endpoint
+     - +1.329 ns
+     - ``u_core_reset.stage2`` through the tree to ``u_pointers.write_hi_enable[6]/RESET_B``
    * - shift, ss
      - recovery
-     - +37.015 ns
-     - ``rst_n`` through the bypass and the tree to ``u_timing_loop.g_line[7].line_offset[15]/RESET_B``
+     - +36.874 ns
+     - ``rst_n`` through the bypass and the tree to ``u_timing_loop.g_line[0].line_offset[13]/RESET_B``
 
-Setup at ss lost 0.79 ns against release 1.1 on an interpolator path of the new placement, and
-keeps 2.06 ns. The worst register-side removal stays at +0.140 ns at ff (``u_reg_reset`` to
+Setup at ss lost 0.72 ns against release 1.1 on an interpolator path of the new placement, and
+keeps 2.12 ns. The worst register-side removal stays at +0.149 ns at ff (``u_reg_reset`` to
 ``u_reg_cdc.side_state[1]``), which the change does not touch.
 
 ``make macro-pin-report`` on the final layout gave the read capture (launch at the macro's
-read clock pin, capture behind the line's capture gate) at +3.835 ns at ss (release 1.0:
-+3.679 ns), the sum stage at +2.267 ns, the worst hold at a macro input at +0.201 ns at ff
-(``u_line_buffer_1.u_sram.u_macro/addr1[1]``, +0.731 ns at ss), the worst data input slew at
-0.113 ns (``din0``) and the clock pin slew at 0.125 ns at ss and 0.049 ns at ff.
+read clock pin, capture behind the line's capture gate) at +3.545 ns at ss (release 1.0:
++3.679 ns), the sum stage at +2.492 ns, the worst hold at a macro input at +0.267 ns at ff
+(``u_line_buffer_1.u_sram.u_macro/addr1[1]``, +0.878 ns at ss), the worst data input slew at
+0.115 ns (``din0``) and the clock pin slew at 0.126 ns at ss and 0.049 ns at ff.
 
-Other figures: clock slew at tt 107.3 ps of 150 ps (release 1.1: 147.6 ps), clock port skew
-0.142 ns, mean clk insertion 3.31 ns at ss, IR drop 0.290% (5.22 mV), 28,876 placed cells
-(release 1.1: 28,249), mutants 29 of 30 and 20 of 20 (mutant 28 survives, as in release 1.1),
-coverage 100% of lines and 99.5% of branches, throughput 0.8889 beats per cycle, latency 10
-cycles, DRC, LVS, routing and antenna clean. The chains are 435 or 436 flops long.
+Other figures: clock slew at tt 104.8 ps of 150 ps (release 1.1: 147.6 ps), clock port skew
+0.154 ns, mean clk insertion 2.75 ns at ss in the clock report, IR drop 0.289% (5.20 mV),
+27,960 placed cells (release 1.1: 28,249), mutants 29 of 30 and 20 of 20 (mutant 28 survives,
+as in release 1.1), coverage 100% of lines and 99.5% of branches, throughput 0.8889 beats per
+cycle, latency 10 cycles, DRC, LVS, routing and antenna clean. The chains are 435 or 436 flops
+long.
 
 Reset tree
 ----------
 
-``reset_tree.rpt`` of the final layout::
+``reset_tree.rpt`` of the final layout (spans as asked before the repeaters and legalization)::
 
     loads 1067: RESET_B 1039 SET_B 19 logic 9
     buffers and inverters of global placement removed: 153
@@ -187,30 +194,30 @@ Reset tree
     trunk   sky130_fd_sc_hd__buf_16        6       1       4         1212
     branch  sky130_fd_sc_hd__buf_16       10       1       8          495
     leaf    sky130_fd_sc_hd__buf_12       37       1      40          258
+    repeaters on lone wires over 600.0 um: 5
 
-On a trial layout's clock tree database, with ideal clocks and placement estimates at ss,
-the reset reached the registers 3.13 ns after ``u_core_reset.stage2`` switched, with the
-arrivals spread over 0.94 ns. Timed the same way, the string of release 1.0 took 7.80 ns with
-a 6.05 ns spread. The place-and-route engine's repair
-warns that switching neighbours could disturb two of the long trunk nets by up to 0.66 of the
-supply. Sign-off has no crosstalk check and the specification no limit, so this stays listed.
+On a trial layout's clock tree database without the repeaters, with ideal clocks and placement
+estimates at ss, the reset reached the registers 3.13 ns after ``u_core_reset.stage2``
+switched, with the arrivals spread over 0.94 ns. Timed the same way, the string of release 1.0
+took 7.80 ns with a 6.05 ns spread.
 
 From a clean checkout
 ---------------------
 
-``make signoff`` in a fresh clone of commit 6c756e2 with an empty build folder passed all 13
-steps in 26.0 minutes::
+``make signoff`` in a fresh clone of commit 6e2aead with an empty build folder passed all 13
+steps in 20.5 minutes::
 
-    == layout 131 s, signoff 1180 s, handoff 43 s, handoff_pins 2 s, ihp_timing 1 s, ihp_checks 154 s
-    == floorplan 2, scan_flush 2, clocks 6, macro_pins 11, fourstate 4, kits 11, kits_final 13 s
+    == layout 135 s, signoff 925 s, handoff 33 s, handoff_pins 1 s, ihp_timing 0 s, ihp_checks 103 s
+    == floorplan 1, scan_flush 1, clocks 5, macro_pins 7, fourstate 3, kits 7, kits_final 8 s
     13 passed, 0 failed
 
     SIGNOFF PASS swa: 30 passed; not applicable: frozen, rebuilt, levels, faults
     PASS  record       18 of 18 items passed
 
 The routed netlist is byte-identical to the one signed off in the working folder (sha256
-``cf8467b1a4c6...``), and every figure equals the ones above, so the release rebuilds from
-committed files.
+``851056371de8...``), every figure above came out the same, and no placement stage printed the
+crosstalk warning, so the release rebuilds from committed files. The same was seen for the
+layout of trial 5 at 6c756e2 (26.0 minutes, netlist ``cf8467b1a4c6...``).
 
 Own checks and the IHP reference
 --------------------------------
@@ -246,5 +253,4 @@ Not run or not met
   in the sign-off's bench, which may not reach inside the design.
 - The rows of an OpenRAM port may stay open while its clock is stopped low, which neither the
   model nor the view covers (design review row 30).
-- The crosstalk warning on the reset tree's trunks is not answered (row 35).
 - Mutant 28 survives the sign-off's mutant count and is proved on its unit only.

@@ -43,3 +43,7 @@ release-2.0-reset-spine,2026-12-23,89a38ca,signoff-partial,,,,,,,,,run 023; rese
 release-2.0-gate-size-2,2026-12-23,bbe14ca,signoff,2.040,0.000,0.101,,,0,290930,28636,run 023; whole sign-off passed with the second size of the port gates; macro clock pin slew 0.156 and 0.161 ns at ss; 93.16 mW
 release-2.0-signoff,2026-12-23,cf795b1,signoff,2.056,0.000,0.106,,,0,292093,28876,run 023; whole sign-off passed (29) with --record; 93.28 mW; clock slew 107.3 ps at tt; chains 435 or 436
 release-2.0-clean-signoff,2026-12-23,6c756e2,signoff,2.056,0.000,0.106,,,0,292093,28876,run 023; make signoff from a clean clone; 13 of 13 steps in 26.0 minutes; SIGNOFF PASS with record 18 of 18; netlist byte-identical (cf8467b1a4c6)
+ci-release-2.0,2026-12-23,1d5986c,ci,,,,,,,,,run 023; .ci/run in a clean clone with an empty HOME; 16 of 16 steps in 8.4 minutes; an earlier try at 00a38d5 was stopped when the placed netlist's bad copy (first nand2_1 made a nor2_1) had no answer after 4 minutes
+release-2.0-reset-repeaters,2026-12-23,539e557,signoff-partial,2.120,0.000,0.101,,,,,,run 023; trial; a buf_16 every 600 um on five lone reset tree wires; the crosstalk warning is gone; slack electrical clocks power passed; 93.06 mW
+release-2.0-final-signoff,2026-12-23,4033ac2,signoff,2.120,0.000,0.101,,,0,288285,27960,run 023; whole sign-off passed (29) with --record; 93.06 mW; clock slew 104.8 ps at tt; routed repair changed nothing
+release-2.0-final-clean-signoff,2026-12-23,6e2aead,signoff,2.120,0.000,0.101,,,0,288285,27960,run 023; make signoff from a clean clone; 13 of 13 steps in 20.5 minutes; SIGNOFF PASS with record 18 of 18; netlist byte-identical (851056371de8)

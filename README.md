@@ -15,14 +15,14 @@ own 50 MHz clock. IHP SG13G2 stays the reference and is synthesized only.
 Release 2.0 is a new layout of the block, with the outline, macro placement, pins and ports of
 releases 1.0 and 1.1. LOOP_HOLD, which release 1.1 added as an ECO, is now part of the RTL.
 Each SRAM port has its own clock gate, enabled by its select, so a macro clock pin sees two
-edges in nine cycles, and the workload power falls from 119.6 mW to 93.3 mW against the
+edges in nine cycles, and the workload power falls from 119.6 mW to 93.1 mW against the
 locked goal of 95 mW. The core reset reaches its 1,067 loads through a buffer tree built by
-query (root, 6 trunks, 10 branches, 37 leaves), in place of release 1.0's string of about 35
+query (root, 6 trunks, 10 branches, 37 leaves and 5 repeaters), in place of release 1.0's string of about 35
 repair buffers. A routed repair stage runs on every layout and reports what it changed. The
 plan's section "Release 2.0 changes" works out the gating and the tree, and its Power section
 derives the goal. `doc/trees.png` shows the reset tree and the port gates.
 
-The figures of release 2.0 come from commit 6c756e2: its whole sign-off (`signoff run
+The figures of release 2.0 come from commit 6e2aead: its whole sign-off (`signoff run
 signoff/swa.toml`, SIGNOFF PASS, 29 checks passed, figures recorded in `runs/signoff.csv`) and
 `make signoff` from a clean checkout, which rebuilt the same layout and passed every step
 (runs/023-release-2.0.rst). Every figure that involves the SRAMs rests on their typical-only
@@ -32,40 +32,40 @@ view with the derate of the plan's Timing section, and is an estimate.
 |---|---|---|---|
 | 1.0 | 4718bd0 (figures), 2c5364e (clean rebuild) | the block as first signed off | check out 2c5364e, `make signoff` |
 | 1.1 | dfa82da (figures), 9f43efd (clean rebuild) | LOOP_HOLD as an ECO on release 1.0's routed database | check out 9f43efd, `make signoff` (both releases) |
-| 2.0 | 6c756e2 | new layout: LOOP_HOLD in the RTL, gated SRAM port clocks, core reset tree | this checkout, `make signoff` |
+| 2.0 | 6e2aead | new layout: LOOP_HOLD in the RTL, gated SRAM port clocks, core reset tree | this checkout, `make signoff` |
 
 ## Targets and results
 
 | target | limit | release 2.0 | release 1.1 | run |
 |---|---|---|---|---|
-| setup at ss 1.60 V 100 C, routed and extracted, func and shift | met | +2.056 ns, +17.922 ns | +2.841, +17.390 ns | sign-off, runs/023 |
-| hold at ff 1.95 V -40 C, func and shift | met | +0.122 ns, +0.106 ns | +0.119, +0.094 ns | sign-off, runs/023 |
-| recovery and removal of the core reset, func | met | +8.861 ns at ss, +0.430 ns at ff | reset through a string of about 35 buffers, 7.6 ns at ss | sign-off, runs/023 |
-| workload power at tt 1.80 V 25 C (`power_mw`, estimate) | at most 95 mW | 93.28 mW: macros 55.94 mW (48.00 fixed, 7.77 clock pins) | 119.58 mW: macros 83.30 mW (48.00, 35.12) | sign-off, runs/023 |
-| read capture at ss (estimate) | met | +3.835 ns | +3.679 ns (1.0) | `make macro-pin-report`, runs/023 |
-| sum stage at ss | met | +2.267 ns | +2.889 ns (1.0) | `make macro-pin-report`, runs/023 |
-| slew at the SRAM inputs at ss (estimate, beyond the view's 0.04 ns axis) | about 0.15 ns | 0.113 ns (`din0`), clock pins 0.125 ns | 0.128 ns, clock pins 0.103 ns (1.0) | `make macro-pin-report`, runs/023 |
-| clock slew at tt | 150 ps | 107.3 ps | 147.6 ps | sign-off, runs/023 |
+| setup at ss 1.60 V 100 C, routed and extracted, func and shift | met | +2.120 ns, +18.173 ns | +2.841, +17.390 ns | sign-off, runs/023 |
+| hold at ff 1.95 V -40 C, func and shift | met | +0.101 ns, +0.101 ns | +0.119, +0.094 ns | sign-off, runs/023 |
+| recovery and removal of the core reset, func | met | +8.898 ns at ss, +0.462 ns at ff | reset through a string of about 35 buffers, 7.6 ns at ss | sign-off, runs/023 |
+| workload power at tt 1.80 V 25 C (`power_mw`, estimate) | at most 95 mW | 93.06 mW: macros 55.94 mW (48.00 fixed, 7.77 clock pins) | 119.58 mW: macros 83.30 mW (48.00, 35.12) | sign-off, runs/023 |
+| read capture at ss (estimate) | met | +3.545 ns | +3.679 ns (1.0) | `make macro-pin-report`, runs/023 |
+| sum stage at ss | met | +2.492 ns | +2.889 ns (1.0) | `make macro-pin-report`, runs/023 |
+| slew at the SRAM inputs at ss (estimate, beyond the view's 0.04 ns axis) | about 0.15 ns | 0.115 ns (`din0`), clock pins 0.126 ns | 0.128 ns, clock pins 0.103 ns (1.0) | `make macro-pin-report`, runs/023 |
+| clock slew at tt | 150 ps | 104.8 ps | 147.6 ps | sign-off, runs/023 |
 | scan chains | equal lengths | 435 or 436 flops | 434 to 442 | floorplan check, scan flush, runs/023 |
 | throughput (`bench_beats_per_cycle`) | at least 0.888 | 0.8889 | 0.8889 | sign-off, runs/023 |
 | latency beyond the programmed delay (`bench_latency_cycles`) | at most 11 cycles | 10 | 10 | sign-off, runs/023 |
-| static IR drop per rail, SRAMs at 6 mW (estimate) | 3% | 0.290% (5.22 mV) | 0.356% | sign-off, runs/023 |
-| clock port skew at ss, func | 0.5 ns (clk) | 0.142 ns | 0.183 ns | sign-off, runs/023 |
+| static IR drop per rail, SRAMs at 6 mW (estimate) | 3% | 0.289% (5.20 mV) | 0.356% | sign-off, runs/023 |
+| clock port skew at ss, func | 0.5 ns (clk) | 0.154 ns | 0.183 ns | sign-off, runs/023 |
 | DRC, LVS, antenna, routing faults | none | none (density not checked) | none | sign-off, runs/023 |
 | coverage of lines and branches | 90% | 100% and 99.5% | 100% and 99.5% | sign-off, runs/023 |
 | mutants caught | 85% and 70% | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off, runs/023 |
 | one constraint source, no unconstrained endpoint, both kits and modes | none | none | none | sign-off and the IHP early run, runs/023 |
 | die area of the frozen outline (`die_area_um2`) | at most 6.82e6 um2 | 6,818,157 um2 (3197.92 x 2132.06 um) | the same | sign-off, runs/023 |
 | cells held by synthesis (`synth_cells`) | at most 54,000 (1.5 x the planned 36,000) | 15,299 | 15,423 (patched copy) | sign-off, runs/023 |
-| placed cells (`placed_cells`) | about 36,000 planned, about 27,000 corrected in the plan | 28,876 | 28,249 | sign-off, runs/023 |
+| placed cells (`placed_cells`) | about 36,000 planned, about 27,000 corrected in the plan | 27,960 | 28,249 | sign-off, runs/023 |
 | abstract's pins against release 1.1's | equal | 266 pins equal | equal to 1.0's | `make handoff-pins`, runs/023 |
 | bit-identical outputs of the sky130 routed and IHP netlists | identical | identical in the workload, reset and loop_hold scenarios (scan_out left out) | identical | `make compare-kits-final`, runs/023 |
 
 Closed for this release: the lock of release 2.0, LOOP_HOLD in the RTL, the clock gate on
 each SRAM port in both wrappers with its checks (`make gate-checks`, `make shift-checks` and
 their planted faults), the review of the three changes (design review rows 27 to 35), the
-core reset tree, the port gates placed at the macro clock pins, the rebalanced chains and
-clock slew, the routed repair stage, the whole sign-off at 93.3 mW, the IHP checks, the kit
+core reset tree with repeaters on its long lone wires, the port gates placed at the macro clock pins, the rebalanced chains and
+clock slew, the routed repair stage, the whole sign-off at 93.1 mW, the IHP checks, the kit
 comparison, the own checks, the hand-off views with the abstract's pins held to release 1.1's,
 and CI without the ECO steps. What stays open is listed under "Open items" below.
 
@@ -140,12 +140,12 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 - The placed block has about 29,000 cells against the specification's estimate of 36,000.
   `TAPS` = 5 is the largest setting, and no unit can be enlarged honestly.
 - SRAM timing, power and IR figures are estimates from the typical-only view. Every SRAM input
-  has a buffer at the pin and every clock pin its port gate, but 0.113 to 0.125 ns is still
+  has a buffer at the pin and every clock pin its port gate, but 0.115 to 0.126 ns is still
   three times the view's 0.04 ns slew axis, so the macro's checks at these pins are an
   extrapolation. The timer takes no slew limit on a pin, so the 0.15 ns figure is held by the
   layout's copy of the view and by `make macro-pin-report`, and sign-off holds the listed pins
   to the constraint source's 0.5 ns. The macros are black boxes in DRC and LVS.
-- The power goal is met with 1.7 mW to spare (93.28 of 95 mW), and that figure rests on the
+- The power goal is met with 1.9 mW to spare (93.06 of 95 mW), and that figure rests on the
   view's clock-pin energy. A third edge per port access would miss it.
 - With its clock stopped low after a selected edge, an OpenRAM port's row may stay open for
   about seven cycles instead of half a cycle. Neither the model nor the view covers that, so it
@@ -155,12 +155,10 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
   inside the design. The sign-off's mutant run set aside mutant 9 (write chip select tied low),
   which only the shift test sees; no run of the locked testbench shifts (design review row 34,
   runs/023). Both cover the sky130 wrapper only.
-- The place-and-route engine's repair warns that the reset tree's two longest trunk nets could
-  be disturbed by switching neighbours by up to 0.66 of the supply. Neither the specification
-  nor sign-off has a crosstalk limit; a repeater on each trunk over about 500 um or double
-  spacing would answer it (row 35). Two tree nets stand between 0.45 and 0.5 ns of slew at ss,
-  which the routed repair stage reports and leaves, since they are `dont_touch` with the
-  largest buffer.
+- The reset tree's root net stands between 0.45 and 0.5 ns of slew at ss, which the routed
+  repair stage reports and leaves, since it is `dont_touch` with the largest buffer. Neither
+  the specification nor sign-off has a crosstalk limit; the repeaters on the tree's long lone
+  wires ended the place-and-route engine's own warning about them (design review row 35).
 - The routed repair stage judges the block with the flow's constraints, in which `scan_en` is
   free, and with one extraction at maximum RC for both corners; sign-off times each mode and
   corner apart.
