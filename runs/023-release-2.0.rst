@@ -244,6 +244,18 @@ run ``4 passed``). Its timing with ideal clocks: setup +5.016 ns at slow in func
 with the wire estimate (release 1.1: +0.656 ns), and the hold misses of a netlist without
 layout remain (-0.611 ns at slow and -0.247 ns at fast in func, -0.026 ns at fast in shift).
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 52356b7 with an empty HOME passed 16 of 16 steps in
+6.4 minutes, apt and pip installs included, among them the sign-off's lock, design, bench,
+coverage and mutant checks (about 2 minutes), ``make gate-checks gate-checks-bad``,
+``make shift-checks shift-checks-bad``, the mutant proofs, the placement with the reset tree
+and the placed netlist's proof with its bad copy. The ECO steps of release 1.1 are gone. An
+earlier try at 00a38d5 was stopped when the bad copy of the placed netlist (its first
+``nand2_1`` made a ``nor2_1``) had no answer after four minutes; the copy now inverts the
+driver of ``out_valid``, and the next CI run at 1d5986c passed 16 of 16 in 8.4 minutes.
+
 Not run or not met
 ------------------
 

@@ -47,3 +47,4 @@ ci-release-2.0,2026-12-23,1d5986c,ci,,,,,,,,,run 023; .ci/run in a clean clone w
 release-2.0-reset-repeaters,2026-12-23,539e557,signoff-partial,2.120,0.000,0.101,,,,,,run 023; trial; a buf_16 every 600 um on five lone reset tree wires; the crosstalk warning is gone; slack electrical clocks power passed; 93.06 mW
 release-2.0-final-signoff,2026-12-23,4033ac2,signoff,2.120,0.000,0.101,,,0,288285,27960,run 023; whole sign-off passed (29) with --record; 93.06 mW; clock slew 104.8 ps at tt; routed repair changed nothing
 release-2.0-final-clean-signoff,2026-12-23,6e2aead,signoff,2.120,0.000,0.101,,,0,288285,27960,run 023; make signoff from a clean clone; 13 of 13 steps in 20.5 minutes; SIGNOFF PASS with record 18 of 18; netlist byte-identical (851056371de8)
+ci-release-2.0-final,2026-12-23,52356b7,ci,,,,,,,,,run 023; .ci/run in a clean clone with an empty HOME; 16 of 16 steps in 6.4 minutes

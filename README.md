@@ -25,7 +25,9 @@ derives the goal. `doc/trees.png` shows the reset tree and the port gates.
 The figures of release 2.0 come from commit 6e2aead: its whole sign-off (`signoff run
 signoff/swa.toml`, SIGNOFF PASS, 29 checks passed, figures recorded in `runs/signoff.csv`) and
 `make signoff` from a clean checkout, which rebuilt the same layout and passed every step
-(runs/023-release-2.0.rst). Every figure that involves the SRAMs rests on their typical-only
+(runs/023-release-2.0.rst). CI (`.ci/run` in a clean clone of 52356b7 with an empty HOME)
+passed 16 of 16 steps in 6.4 minutes; the commits after 6e2aead add records and documents
+only. Every figure that involves the SRAMs rests on their typical-only
 view with the derate of the plan's Timing section, and is an estimate.
 
 | release | commit | what it is | how it is rebuilt |
