@@ -16,7 +16,9 @@
     "rtl/swa_reset_sync.sv",
     "rtl/kit/sky130/swa_sram.sv",
     "rtl/kit/sky130/swa_clock_gate.sv",
-    "rtl/kit/sky130/swa_clock_mux.sv"
+    "rtl/kit/sky130/swa_clock_mux.sv",
+    "rtl/kit/sky130/swa_revision.sv",
+    "rtl/kit/sky130/swa_spare_group.sv"
   ],
   "inc": [],
   "clocks": [

@@ -16,7 +16,9 @@
     "rtl/swa_reset_sync.sv",
     "rtl/kit/ihp/swa_sram.sv",
     "rtl/kit/ihp/swa_clock_gate.sv",
-    "rtl/kit/ihp/swa_clock_mux.sv"
+    "rtl/kit/ihp/swa_clock_mux.sv",
+    "rtl/kit/ihp/swa_revision.sv",
+    "rtl/kit/ihp/swa_spare_group.sv"
   ],
   "inc": [],
   "clocks": [

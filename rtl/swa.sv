@@ -462,6 +462,18 @@ module swa #(
     .loop_hold        (loop_hold)
   );
 
+  // Spare cells for metal-only changes, placed by the layout flow near the registers
+
+  localparam int SPARE_GROUPS = 40;
+
+  for (genvar group = 0; group < SPARE_GROUPS; group++) begin : g_spare
+    swa_spare_group u_spare (
+      .clk    (clk),
+      .rst_n  (core_rst_n),
+      .scan_en(scan_en)
+    );
+  end
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 

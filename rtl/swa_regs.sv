@@ -39,7 +39,8 @@ module swa_regs (
   output logic [7:0]       loop_hold
 );
 
-  localparam logic [31:0] ID_VALUE          = 32'h5357_4101;
+  localparam logic [23:0] ID_PREFIX         = 24'h5357_41;
+  localparam logic [7:0]  REVISION          = 8'h01;
   localparam logic [15:0] ADDRESS_CTRL      = 16'h0001;
   localparam logic [15:0] ADDRESS_GAIN      = 16'h0002;
   localparam logic [15:0] ADDRESS_FLAGS     = 16'h0004;
@@ -48,6 +49,15 @@ module swa_regs (
 
   logic       register_write;
   logic [2:0] index;
+
+  // The revision byte of ID comes from tie cells, so a metal-only change can move it
+  logic [7:0] revision;
+
+  swa_revision #(
+    .REVISION(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
 
   assign register_write = access & access_write;
   assign index = access_address[2:0];
@@ -126,7 +136,7 @@ module swa_regs (
       case (access_address[5:3])
         3'd0: begin
           case (index)
-            3'd0: read_value = ID_VALUE;
+            3'd0: read_value = {ID_PREFIX, revision};
             3'd1: read_value = {30'd0, loop_clear, loop_enable};
             3'd2: read_value = {20'd0, ki_shift, 4'd0, kp_shift};
             3'd3: read_value = {8'd0, {8{active}}, {8{filled}}, 6'd0, framed, locked};
