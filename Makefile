@@ -41,8 +41,10 @@ derate: $(SYN_DIR)/sram_derate.txt
 
 # Stages
 include tools/synth.mk
+include tools/release.mk
 -include tools/sim.mk
 -include flow/flow.mk
+-include flow/eco.mk
 ifeq ($(filter %tools/pnr.mk,$(MAKEFILE_LIST)),)
 -include tools/pnr.mk
 endif

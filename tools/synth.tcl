@@ -98,6 +98,22 @@ if {![llength $kept]} {
 set_dont_touch $kept
 puts "kept [llength $kept] clock cells"
 
+# Spare cells and the revision's tie cells have open or constant outputs, and stay as they are
+set spares [get_cells -hierarchical -quiet {*u_spare* *u_revision*}]
+set spare_cells {}
+foreach cell $spares {
+    if {![string is true -strict [get_property $cell is_hierarchical]]} {
+        lappend spare_cells $cell
+    }
+}
+if {$kit eq "sky130" && ![llength $spare_cells]} {
+    error "no spare or revision cell found"
+}
+if {[llength $spare_cells]} {
+    set_dont_touch $spare_cells
+}
+puts "kept [llength $spare_cells] spare and revision cells"
+
 if {$kit eq "ihp"} {
     synthesize -tradeoff 1 -stages $out/stages
 } else {
