@@ -23,4 +23,11 @@ set summary [open $reports/placed_summary.txt w]
 puts -nonewline $summary [utl::redirectStringEnd]
 close $summary
 
+# Spare groups and revision ties stay where they were legalized
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match "g_spare*" [$inst getName]] || [string match "u_regs.u_revision.*" [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 write_def $::env(PLACED_DEF)

@@ -1,4 +1,6 @@
 # Scan chains stitched by placement after global placement
+source [file join [file dirname [info script]] spares.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
@@ -102,6 +104,11 @@ set core_flops {}
 set register_flops {}
 foreach inst [$block getInsts] {
   if { ![regexp {__sdf} [[$inst getMaster] getName]] } {
+    continue
+  }
+
+  # Spare flops take their own output as scan data and stay off the chains
+  if { [string match "g_spare*" [$inst getName]] } {
     continue
   }
   set source [flow_clock_source [$inst findITerm CLK]]

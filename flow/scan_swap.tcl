@@ -3,6 +3,14 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Spare flops were kept through dead logic removal. From here they take the clock tree, the
+# reset tree and the scan enable buffers like any other register.
+foreach inst [$block getInsts] {
+  if { [string match "g_spare*.u_spare.u_flop" [$inst getName]] } {
+    $inst setDoNotTouch 0
+  }
+}
+
 set scan_enable [$block findNet scan_en]
 if { $scan_enable == "NULL" } {
   utl::error FLW 950 "no scan_en net"

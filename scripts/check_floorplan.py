@@ -20,6 +20,11 @@ ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90",
                 "FE": "MYR90"}
 CHAINS = 8
+SPARE_REACH = 200.0
+SPARE_GROUP = {"sdfrtp_1": 1, "inv_2": 2, "nand2_2": 1, "nor2_2": 1, "a21oi_2": 1, "mux2_2": 1, "buf_4": 1,
+               "dlygate4sd3_1": 1, "conb_1": 1}
+SPARE_CELL = re.compile(r"^g_spare\[(\d+)\]\.u_spare\.(\w+)$")
+REVISION_CELL = re.compile(r"^u_regs\.u_revision\.g_bit\[(\d)\]\.u_cell$")
 FIRST_STAGE = re.compile(r"\.stage1\b")
 SCAN_FLOP = re.compile(r"__s(e?df\w+)$")
 PLAIN_FLOP = re.compile(r"__(e?df\w+)$")
@@ -109,7 +114,12 @@ def read_def(path):
         partial = re.search(r"PARTIAL\s+([\d.]+)", rest)
         blockages.append({"kind": kind, "layer": layer, "box": box, "hard": hard,
                           "partial": float(partial.group(1)) if partial else None})
-    return die, rows, components, pins, blockages
+    regions = {}
+    for name, boxes in re.findall(r"^\s*-\s+(\S+)((?:\s*\(\s*-?\d+\s+-?\d+\s*\)){2,})\s*;",
+                                  section("REGIONS"), re.M):
+        values = [float(value) / units for value in re.findall(r"-?\d+", boxes)]
+        regions[name] = tuple(values[:4])
+    return die, rows, components, pins, blockages, regions
 
 
 def read_settings(path):
@@ -133,7 +143,7 @@ def bit_base(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def check_chains(report, path, scan, masters, spread):
+def check_chains(report, path, scan, spares, spread):
     """Eight chains of lengths within the given spread, every scan flop once, no chain ending on a first
     synchronizer stage, and a lockup latch between segments of different clock sources."""
     chains = {}
@@ -154,6 +164,8 @@ def check_chains(report, path, scan, masters, spread):
     report.check(len(stitched) == len(set(stitched)), "a scan flop stands in two places of the chains")
     missing = scan_names - set(stitched)
     report.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
+    chained = {name.replace("\\", "") for name in spares} & set(stitched)
+    report.check(not chained, f"{len(chained)} spare flops on a chain, such as {sorted(chained)[:3]}")
     for chain, cells in sorted(chains.items()):
         flops = [(name, kind) for name, kind in cells if kind != "lockup"]
         report.check(flops and not FIRST_STAGE.search(flops[-1][0]),
@@ -170,6 +182,115 @@ def check_chains(report, path, scan, masters, spread):
                              f"lockup latch {name} of chain {chain} follows a first synchronizer stage or ends it")
 
 
+def macro_channels(macro_boxes):
+    """Gaps between neighbouring macros of a row or a column, and the squares where two gaps meet."""
+    gaps = []
+    for first in macro_boxes:
+        for second in macro_boxes:
+            if near(first[0], second[0], 0.01) and first[3] < second[1]:
+                gaps.append((first[0], first[3], first[2], second[1]))
+            if near(first[1], second[1], 0.01) and first[2] < second[0]:
+                gaps.append((first[2], first[1], second[0], first[3]))
+    gaps = [gap for gap in gaps if not any(overlaps(box, gap) for box in macro_boxes)]
+    crossings = []
+    for first in gaps:
+        for second in gaps:
+            upright = first[2] - first[0] < first[3] - first[1] and second[2] - second[0] > second[3] - second[1]
+            beside = near(first[0], second[2], 0.01) or near(first[2], second[0], 0.01)
+            above = near(first[3], second[1], 0.01) or near(first[1], second[3], 0.01)
+            if upright and beside and above:
+                crossings.append((first[0], second[1], first[2], second[3]))
+    return gaps + crossings
+
+
+def check_spares(report, components, boxes, macro_boxes, regions, notch):
+    """Every register within reach of a spare flop, each group whole, and groups out of the bands, the
+    channels and the notch, but for a band in a channel that no other group reaches."""
+    groups = {}
+    revisions = {}
+    registers = []
+    for name, master, _ in components:
+        cell = master.split("__")[-1]
+        spare = SPARE_CELL.match(name)
+        if spare:
+            groups.setdefault(int(spare.group(1)), []).append((spare.group(2), cell, name))
+        elif REVISION_CELL.match(name):
+            revisions[int(REVISION_CELL.match(name).group(1))] = (name, cell)
+        elif PLAIN_FLOP.search(master) or SCAN_FLOP.search(master):
+            registers.append(name)
+    if not report.check(groups, "no spare groups"):
+        return
+
+    def center(name):
+        box = boxes[name]
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    bands = {name: box for name, box in regions.items() if name.startswith("capture_")}
+    channels = macro_channels(macro_boxes)
+    flops = {}
+    for index, cells in sorted(groups.items()):
+        contents = {}
+        for _, cell, _ in cells:
+            contents[cell] = contents.get(cell, 0) + 1
+        report.check(contents == SPARE_GROUP, f"spare group {index} holds {contents}, the plan has {SPARE_GROUP}")
+        flop = [name for kind, _, name in cells if kind == "u_flop"]
+        if report.check(len(flop) == 1 and flop[0] in boxes, f"spare group {index} has no placed flop"):
+            flops[index] = center(flop[0])
+
+    # Distance from each register to its nearest spare flop
+    nearest = {}
+    sole = {index: 0 for index in flops}
+    for name in registers:
+        if name not in boxes:
+            continue
+        x, y = center(name)
+        distances = sorted((abs(x - fx) + abs(y - fy), index) for index, (fx, fy) in flops.items())
+        nearest[name] = distances[0]
+        if distances[0][0] <= SPARE_REACH and (len(distances) == 1 or distances[1][0] > SPARE_REACH):
+            sole[distances[0][1]] += 1
+    far = sorted(((distance, name) for name, (distance, _) in nearest.items() if distance > SPARE_REACH),
+                 reverse=True)
+    worst = max(nearest.items(), key=lambda item: item[1][0])
+    print(f"spare groups {len(groups)}, {sum(len(cells) for cells in groups.values())} cells; "
+          f"farthest register {worst[0]} {worst[1][0]:.1f} um from group {worst[1][1]}")
+    report.check(not far, f"{len(far)} registers lie over {SPARE_REACH:.0f} um from every spare flop, such as "
+                          f"{[name for _, name in far[:3]]} at {far[0][0]:.1f} um" if far else "")
+
+    # Places and contents of each group
+    for index, cells in sorted(groups.items()):
+        places = [boxes[name] for _, _, name in cells if name in boxes]
+        zone = "open"
+        for box in places:
+            if notch and overlaps(box, notch):
+                report.check(False, f"spare group {index} lies in the notch")
+            if any(overlaps(box, macro) for macro in macro_boxes):
+                report.check(False, f"spare group {index} overlaps a macro")
+            band = [band for band, band_box in bands.items() if overlaps(box, band_box)]
+            channel = any(overlaps(box, gap) for gap in channels)
+            if band:
+                zone = band[0]
+                report.check(channel, f"spare group {index} lies in {band[0]}, which is not in a channel")
+            elif channel:
+                report.check(False, f"spare group {index} lies in a channel between macros")
+        if zone != "open":
+            report.check(sole.get(index, 0) > 0, f"spare group {index} lies in {zone} though other groups reach "
+                                                 f"all its registers")
+        reach = sum(1 for distance, group in nearest.values() if group == index)
+        x, y = flops.get(index, (0.0, 0.0))
+        print(f"spare group {index} at ({x:.1f}, {y:.1f}) {zone}: nearest for {reach} registers, "
+              f"alone for {sole.get(index, 0)}")
+
+    # The revision ties
+    report.check(sorted(revisions) == list(range(8)), f"revision ties for bits {sorted(revisions)}, not 0 to 7")
+    for bit, (name, cell) in sorted(revisions.items()):
+        report.check(cell == "conb_1", f"revision bit {bit} is a {cell}")
+        if name in boxes:
+            x, y = center(name)
+            print(f"revision bit {bit} {name} at ({x:.1f}, {y:.1f})")
+        else:
+            report.check(False, f"revision tie {name} is not placed")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -183,7 +304,7 @@ def main():
 
     report = Report()
     sizes = read_lef_sizes(options.lef)
-    die, rows, components, pins, blockages = read_def(options.def_file)
+    die, rows, components, pins, blockages, regions = read_def(options.def_file)
     settings = read_settings(options.config)
     x0, y0, x1, y1 = die
     width, height = x1 - x0, y1 - y0
@@ -299,6 +420,9 @@ def main():
             report.check(not far, f"{len(far)} capture registers of line {line} lie over {CAPTURE_REACH:.0f} um "
                                   f"from its macro's read data edge, such as {far[:2]}")
 
+    # Spare cells and revision ties
+    check_spares(report, components, boxes, [boxes[name] for name, _, _ in macros.values()], regions, notch)
+
     # Utilization on the L-shaped core: the rows' extent less the notch grown by the row margins
     if rows and notch:
         core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows),
@@ -371,13 +495,13 @@ def main():
 
     # Scan
     plain = [name for name, master, _ in components if PLAIN_FLOP.search(master) and not SCAN_FLOP.search(master)]
-    scan = [name for name, master, _ in components if SCAN_FLOP.search(master)]
+    spare_flops = [name for name, master, _ in components if SCAN_FLOP.search(master) and SPARE_CELL.match(name)]
+    scan = [name for name, master, _ in components if SCAN_FLOP.search(master) and not SPARE_CELL.match(name)]
     print(f"scan flops {len(scan)}, other flops {len(plain)}")
     report.check(scan, "no scan flops")
     report.check(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
     if options.chains:
-        check_chains(report, options.chains, set(scan), {name: master for name, master, _ in components},
-                     options.chain_spread)
+        check_chains(report, options.chains, set(scan), set(spare_flops), options.chain_spread)
 
     print(f"die {width:.2f} x {height:.2f} um, {len(macros)} macros, {len(signal_pins)} signal pins, "
           f"{len(components)} instances")

@@ -30,6 +30,7 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 include $(LAYOUT_DIR)/floorplan.mk
 export FLOORPLAN_DATA = $(LAYOUT_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/outline.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_spares.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
