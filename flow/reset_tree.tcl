@@ -2,6 +2,7 @@
 set block [ord::get_db_block]
 set inverter_cell sky130_fd_sc_hd__inv_4
 set root_cell sky130_fd_sc_hd__buf_16
+set root_fanout 3
 
 # Levels from the loads up: name, cell, most loads of one buffer, widest cluster (half perimeter)
 set levels [list \
@@ -170,10 +171,14 @@ foreach entry $sinks {
     set polarity $inversions
   }
 }
+set opposite {}
 foreach entry $sinks {
   lassign $entry iterm inversions
   if { $inversions != $polarity } {
-    utl::error FLW 1045 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the core reset inverted"
+    if { [[[$iterm getInst] getMaster] isSequential] } {
+      utl::error FLW 1045 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the core reset inverted"
+    }
+    lappend opposite $iterm
   }
   $iterm disconnect
 }
@@ -201,9 +206,28 @@ if { $polarity } {
   lappend tree_nets $net
 }
 foreach entry $sinks {
-  [lindex $entry 0] connect $net
+  if { [lindex $entry 0] ni $opposite } {
+    [lindex $entry 0] connect $net
+  }
 }
 set source [reset_tree_driver $net]
+
+# Logic that takes the reset the other way, which synthesis may feed from the mux directly,
+# shares one inverter on the tree beside those loads
+if { [llength $opposite] } {
+  set xs [lmap iterm $opposite { lindex [reset_tree_center [$iterm getInst]] 0 }]
+  set ys [lmap iterm $opposite { lindex [reset_tree_center [$iterm getInst]] 1 }]
+  set other [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2] reset_tree_opposite]
+  $other setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  $other setPlacementStatus PLACED
+  [$other findITerm A] connect $net
+  set other_net [odb::dbNet_create $block reset_tree_opposite_net]
+  [$other findITerm Y] connect $other_net
+  foreach iterm $opposite {
+    $iterm connect $other_net
+  }
+  utl::info FLW 1046 "[llength $opposite] logic loads take the core reset through reset_tree_opposite"
+}
 
 # Loads by kind
 set loads {}
@@ -243,12 +267,19 @@ foreach level $levels {
   set stages [linsert $stages 0 [list $name $cell $members]]
   set items $members
 }
-set root [reset_tree_buffer $root_cell $net $items [list $root_x $root_y] reset_tree_root]
-dict set fanouts [lindex $root 3] $items
-set stages [linsert $stages 0 [list root $root_cell [list $root]]]
+# Two roots beside the driver, each taking the trunks on one side. One root for all six
+# trunks left 0.42 ns of slew at its output at ss in release 2.0, and half the load halves it.
+set roots {}
+foreach cluster [reset_tree_split $items $root_fanout [ord::microns_to_dbu 100000]] {
+  lappend roots [reset_tree_buffer $root_cell $net $cluster [list $root_x $root_y] reset_tree_root_[llength $roots]]
+  dict set fanouts [lindex $roots end 3] $cluster
+}
+set stages [linsert $stages 0 [list root $root_cell $roots]]
 
-# A buffer whose only load stands far away drives a long lone wire, which its neighbours'
-# switching can disturb. Such a wire gets repeaters, one each 600 um.
+# A load more than 600 um from its buffer gets repeaters, one each 600 um. On a lone wire this
+# keeps the neighbours' switching from disturbing it, and on a net of several loads it takes
+# the far wire off the driver: the root that drove a trunk 880 um away had 0.43 ns of slew at
+# ss, against 0.5 ns allowed.
 set repeat [ord::microns_to_dbu 600]
 set repeaters {}
 foreach stage $stages {
@@ -261,21 +292,19 @@ foreach stage $stages {
         lappend loads_of $iterm
       }
     }
-    if { [llength $loads_of] != 1 } {
-      continue
-    }
-    set load [lindex $loads_of 0]
     lassign [reset_tree_center $buffer] bx by
-    lassign [reset_tree_center [$load getInst]] lx ly
-    set count [expr { int(ceil(double(abs($lx - $bx) + abs($ly - $by)) / $repeat)) - 1 }]
-    for { set i $count } { $i >= 1 } { incr i -1 } {
-      set share [expr { double($i) / ($count + 1) }]
-      set place [list [expr { int($bx + $share * ($lx - $bx)) }] [expr { int($by + $share * ($ly - $by)) }]]
-      set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
-      set added [reset_tree_buffer $root_cell [$load getNet] [list [list 0 0 $pin]] $place \
-        reset_tree_repeater_[llength $repeaters]]
-      lappend repeaters $added
-      set load [[lindex $added 3] findITerm A]
+    foreach load $loads_of {
+      lassign [reset_tree_center [$load getInst]] lx ly
+      set count [expr { int(ceil(double(abs($lx - $bx) + abs($ly - $by)) / $repeat)) - 1 }]
+      for { set i $count } { $i >= 1 } { incr i -1 } {
+        set share [expr { double($i) / ($count + 1) }]
+        set place [list [expr { int($bx + $share * ($lx - $bx)) }] [expr { int($by + $share * ($ly - $by)) }]]
+        set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        set added [reset_tree_buffer $root_cell [$load getNet] [list [list 0 0 $pin]] $place \
+          reset_tree_repeater_[llength $repeaters]]
+        lappend repeaters $added
+        set load [[lindex $added 3] findITerm A]
+      }
     }
   }
 }
@@ -325,7 +354,7 @@ foreach stage $stages {
   lassign $stage name cell members
   puts $report "$name fanouts: [lmap member $members { llength [dict get $fanouts [lindex $member 3]] }]"
 }
-puts $report "repeaters on lone wires over [ord::dbu_to_microns $repeat] um: [llength $repeaters]"
+puts $report "repeaters on loads over [ord::dbu_to_microns $repeat] um from their buffer: [llength $repeaters]"
 
 close $report
 utl::info FLW 1044 "core reset tree: [join [lmap stage $stages { format {%d %s} [llength [lindex $stage 2]] [lindex $stage 0] }] {, }], [llength $repeaters] repeaters"
