@@ -24,7 +24,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Mak
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) $(LAYOUT_TOOL)
 
 .PHONY: layout-views layout-plan layout-floorplan layout-place layout-images floorplan-check layout-clean \
-  layout-cts layout-grt layout-route layout-final clock-report scan-flush \
+  layout-cts layout-grt layout-route layout-final clock-report scan-flush floorplan-check-spares-bad \
   macro-pin-report paths-report
 
 layout-views: layout-engine
@@ -184,6 +184,24 @@ floorplan-check: $(FLOORPLAN_DEF)
 	  --lef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef --lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef \
 	  --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS_FILE) $(FLOORPLAN_OPTIONS)
 
+# A copy of the layout without the spare group that alone reaches the most registers must fail
+# the spare measure
+SPARE_BAD_DEF = $(LAYOUT_DIR)/without_spare_group.def
+
+floorplan-check-spares-bad: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config $(LAYOUT_CONFIG) \
+	  --lef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef --lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef \
+	  --netlist $(LAYOUT_NETLIST) > $(LAYOUT_DIR)/spare_groups.txt || true
+	group=$$(awk '/^spare group .* alone for/ { if ($$NF > most) { most = $$NF; group = $$3 } } \
+	  END { print group }' $(LAYOUT_DIR)/spare_groups.txt); \
+	test -n "$$group" || { echo "no spare group reported"; exit 1; }; \
+	grep -v "^ *- g_spare\\\\\[$$group\\\\\]\.u_spare\." $(FLOORPLAN_DEF) > $(SPARE_BAD_DEF); \
+	echo "spare group $$group removed: $$(grep -c '^ *- g_spare' $(SPARE_BAD_DEF)) spare cells left"; \
+	! python3 scripts/check_floorplan.py --def $(SPARE_BAD_DEF) --config $(LAYOUT_CONFIG) \
+	  --lef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef --lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef \
+	  --netlist $(LAYOUT_NETLIST) > $(LAYOUT_DIR)/spare_groups_bad.txt
+	grep "from every spare flop" $(LAYOUT_DIR)/spare_groups_bad.txt
+
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects $(LAYOUT_DEF)
 
@@ -194,6 +212,7 @@ HANDOFF_LAYOUT ?= $(LAYOUT_DIR)/final
 # Three threads and one session at a time, so that a sign-off run can share the machine
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift
 HANDOFF_PVT_slow := ss_100C_1v60
 HANDOFF_PVT_fast := ff_n40C_1v95
 HANDOFF_PVT_typical := tt_025C_1v80
@@ -202,17 +221,29 @@ HANDOFF_RC_fast := min
 HANDOFF_RC_typical := nom
 HANDOFF_KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef
 HANDOFF_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane
-HANDOFF_INPUTS = $(HANDOFF_LAYOUT).def $(LAYOUT_SDC) flow/views.tcl flow/via_resistance.tcl
-HANDOFF_VIEWS := swa.gds swa.def swa.v swa.sdc swa.lef \
+# The sign-off's extraction takes the nominal cut resistance at every corner
+HANDOFF_VIA_LEF := $(HANDOFF_KIT_LEFS)/sky130_fd_sc_hd__nom.tlef
+# Parasitics and constraints are written by the open tool that the sign-off times with, and the
+# check reads the hand-off in the open timer alone
+HANDOFF_TIMER ?= openroad
+HANDOFF_STA ?= sta
+HANDOFF_LEFS = $(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef
+HANDOFF_LIBS = $(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__$(HANDOFF_PVT_$1).lib $(LAYOUT_SRAM_LIB)
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT).def $(LAYOUT_SDC) flow/views.tcl
+HANDOFF_SRAM_LIB = $(notdir $(LAYOUT_SRAM_LIB))
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),swa_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS = swa.gds swa.def swa.v swa.lef $(HANDOFF_SRAM_LIB) $(HANDOFF_SDCS) \
   $(foreach corner,$(HANDOFF_CORNERS),swa_$(corner).lib swa_$(corner).spef)
 
-# $(call handoff_corner,CORNER,ABSTRACT): one session a corner
+# $(call handoff_corner,CORNER,ABSTRACT): parasitics in one session, then the model and abstract in another
 define handoff_corner
 	@mkdir -p $(HANDOFF_DIR)/work
-	env CORNER=$1 CORNER_LIBS="$(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__$(HANDOFF_PVT_$1).lib $(LAYOUT_SRAM_LIB)" \
-	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
-	  DEF=$(HANDOFF_LAYOUT).def VIA_LEF=$(HANDOFF_KIT_LEFS)/sky130_fd_sc_hd__$(HANDOFF_RC_$1).tlef \
-	  RC_RULES=$(HANDOFF_RULES)/rules.openrcx.sky130A.$(HANDOFF_RC_$1).calibre \
+	env STEP=parasitics CORNER=$1 CORNER_LIBS="$(call HANDOFF_LIBS,$1)" LEFS="$(HANDOFF_LEFS)" \
+	  DEF=$(HANDOFF_LAYOUT).def VIA_LEF=$(HANDOFF_VIA_LEF) \
+	  RC_RULES=$(HANDOFF_RULES)/rules.openrcx.sky130A.$(HANDOFF_RC_$1).calibre SPEF=$(HANDOFF_DIR)/swa_$1.spef \
+	  $(HANDOFF_TIMER) -threads $(HANDOFF_THREADS) -no_splash -exit flow/views.tcl \
+	  > $(HANDOFF_DIR)/work/parasitics_$1.log 2>&1 || { tail -30 $(HANDOFF_DIR)/work/parasitics_$1.log; exit 1; }
+	env STEP=views CORNER=$1 CORNER_LIBS="$(call HANDOFF_LIBS,$1)" LEFS="$(HANDOFF_LEFS)" DEF=$(HANDOFF_LAYOUT).def \
 	  SDC=$(LAYOUT_SDC) KIT=sky130 SIGNOFF_MODE=func WORK_DIR=$(HANDOFF_DIR)/work \
 	  LIBRARY=swa_$(HANDOFF_PVT_$1) MODEL=$(HANDOFF_DIR)/swa_$1.lib SPEF=$(HANDOFF_DIR)/swa_$1.spef ABSTRACT=$2 \
 	  $(LAYOUT_ENGINE) -threads $(HANDOFF_THREADS) -no_splash -exit flow/views.tcl \
@@ -224,6 +255,28 @@ $(HANDOFF_DIR)/swa_slow.lib $(HANDOFF_DIR)/swa_slow.spef $(HANDOFF_DIR)/swa.lef 
 
 $(HANDOFF_DIR)/swa_%.lib $(HANDOFF_DIR)/swa_%.spef: $(HANDOFF_INPUTS)
 	$(call handoff_corner,$*,)
+
+# Stand-alone constraints, one file a mode and corner
+# Each is written from a session that reads the constraint source as the sign-off does: one mode,
+# no FLOW_SCAN_PATHS, the corner's parasitics, and the reference pins its helper picks at that corner.
+# The helper's pin differs by corner: a file written at ss moves the port slacks at ff by 4 to 8 ps,
+# and one written at ff moves them at ss by up to 57 ps, so each corner has its own file.
+# $(call handoff_sdc,MODE,CORNER)
+define handoff_sdc
+$(HANDOFF_DIR)/swa_$1_$2.sdc: $(HANDOFF_DIR)/swa_$2.spef $(HANDOFF_LAYOUT).def $(LAYOUT_SDC) flow/handoff_sdc.tcl scripts/handoff_sdc.py
+	@mkdir -p $(HANDOFF_DIR)/work
+	env -u FLOW_SCAN_PATHS KIT=sky130 SIGNOFF_MODE=$1 CORNER_LIBS="$(call HANDOFF_LIBS,$2)" LEFS="$(HANDOFF_LEFS)" \
+	  DEF=$(HANDOFF_LAYOUT).def SPEF=$(HANDOFF_DIR)/swa_$2.spef SDC=$(LAYOUT_SDC) RAW_SDC=$(HANDOFF_DIR)/work/written_$1_$2.sdc \
+	  $(HANDOFF_TIMER) -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff_sdc.tcl \
+	  > $(HANDOFF_DIR)/work/sdc_$1_$2.log 2>&1 || { tail -30 $(HANDOFF_DIR)/work/sdc_$1_$2.log; exit 1; }
+	python3 scripts/handoff_sdc.py finish $(HANDOFF_DIR)/work/written_$1_$2.sdc --mode $1 --corner $(HANDOFF_PVT_$2) --out $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# The SRAM view that the layout and its timing read
+$(HANDOFF_DIR)/$(HANDOFF_SRAM_LIB): $(LAYOUT_SRAM_LIB)
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 $(HANDOFF_DIR)/swa.gds: $(HANDOFF_LAYOUT).gds
 	@mkdir -p $(dir $@)
@@ -237,17 +290,38 @@ $(HANDOFF_DIR)/swa.v: $(HANDOFF_LAYOUT).v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# One constraint source for both modes, chosen by SIGNOFF_MODE
-$(HANDOFF_DIR)/swa.sdc: $(LAYOUT_SDC)
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-check-bad
 .NOTPARALLEL: handoff
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 handoff-check: handoff
 	python3 scripts/check_views.py --folder $(HANDOFF_DIR)
+
+# The hand-off timed alone: netlist, parasitics, constraints, the SRAM view and the kit's cells, each
+# mode at ss and ff in its own session, against the sign-off's worst setup at ss and hold at ff
+HANDOFF_SIGNOFF ?= build/signoff/swa
+HANDOFF_CHECK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(mode)_slow $(mode)_fast)
+HANDOFF_CHECK_VIEWS = swa.v swa.def $(HANDOFF_SRAM_LIB) $(HANDOFF_SDCS) swa_slow.spef swa_fast.spef
+
+# $(call handoff_alone,CORNER,SDC,FIGURES): one stand-alone session
+handoff_alone = env LIBS="$(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__$(HANDOFF_PVT_$1).lib $(HANDOFF_DIR)/$(HANDOFF_SRAM_LIB)" \
+  NETLIST=$(HANDOFF_DIR)/swa.v SPEF=$(HANDOFF_DIR)/swa_$1.spef SDC=$2 FIGURES=$3.tsv \
+  $(HANDOFF_STA) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_sdc_check.tcl > $3.log 2>&1
+
+handoff-sdc-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_CHECK_VIEWS))
+	@mkdir -p $(HANDOFF_DIR)/work
+	$(foreach run,$(HANDOFF_CHECK_RUNS),$(call handoff_alone,$(lastword $(subst _, ,$(run))),$(HANDOFF_DIR)/swa_$(run).sdc,$(HANDOFF_DIR)/work/check_$(run)) \
+	  || { tail -20 $(HANDOFF_DIR)/work/check_$(run).log; exit 1; };)
+	python3 scripts/handoff_sdc.py check --folder $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF)
+
+# A copy that sources a file outside the hand-off must stop the stand-alone session there
+handoff-sdc-check-bad: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_CHECK_VIEWS))
+	@mkdir -p $(HANDOFF_DIR)/work
+	{ echo "source $(HANDOFF_DIR)/work/missing_helper.tcl"; cat $(HANDOFF_DIR)/swa_func_slow.sdc; } > $(HANDOFF_DIR)/work/sourcing.sdc
+	! $(call handoff_alone,slow,$(HANDOFF_DIR)/work/sourcing.sdc,$(HANDOFF_DIR)/work/check_sourcing)
+	grep -F "missing_helper.tcl" $(HANDOFF_DIR)/work/check_sourcing.log
+	! python3 scripts/handoff_sdc.py finish $(HANDOFF_DIR)/work/sourcing.sdc --mode func --corner $(HANDOFF_PVT_slow) \
+	  --out $(HANDOFF_DIR)/work/sourcing_finished.sdc
 
 # The abstract's pins against those of release 1.1, and a copy with one pin shape moved,
 # which must differ

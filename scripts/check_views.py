@@ -13,6 +13,9 @@ REGISTER_CLOCK = "reg_clk"
 CORE_CLOCK = "clk"
 RESETS = {"rst_n": CORE_CLOCK, "reg_rst_n": REGISTER_CLOCK}
 
+MODES = ["func", "shift"]
+SRAM_VIEW = "sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+
 # Held by case analysis in func, the mode of the timing views, so they have no checks
 CONSTANT_INPUTS = {"scan_en", "test_mode"}
 
@@ -342,6 +345,13 @@ def check_arcs(path, ports, used, pins, templates):
     return clock_to_output, setup
 
 
+def check_constraints(path):
+    # The chip reads the constraints without the sign-off's helper, so they source nothing
+    for number, line in enumerate(open(need(path)), 1):
+        if re.match(r"\s*(source|read_sdc|include)\b", line):
+            raise Miss(f"{path} line {number} reads another file: {line.strip()}")
+
+
 def check_spef(path):
     design = None
     with open(need(path)) as handle:
@@ -365,7 +375,10 @@ def main():
 
     ports, used = netlist_ports(os.path.join(folder, f"{TOP}.v"))
     need(os.path.join(folder, f"{TOP}.gds"))
-    need(os.path.join(folder, f"{TOP}.sdc"))
+    for mode in MODES:
+        for corner in CORNERS:
+            check_constraints(os.path.join(folder, f"{TOP}_{mode}_{corner}.sdc"))
+    need(os.path.join(folder, SRAM_VIEW))
 
     width, height = def_die(os.path.join(folder, f"{TOP}.def"))
     (lef_width, lef_height), lef_pins = lef_macro(os.path.join(folder, f"{TOP}.lef"))
