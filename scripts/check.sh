@@ -28,7 +28,7 @@ step shift_checks make shift-checks shift-checks-bad
 
 # Synthesis of both kits and equivalence of the sky130 netlist
 step synthesis make synth synth-ihp
-step equivalence make eqcheck
+step equivalence make eqcheck release-equivalence release-equivalence-bad
 
 # Mutant 32 against the pointers unit, mutant 28 against the timing loop, and two planted faults
 step mutant_proof make -f tools/mutant.mk mutant-proof
@@ -39,7 +39,7 @@ step placement make layout-place
 step placed_equivalence make placed-equivalence placed-equivalence-bad
 step early make early
 step early_ihp make early-ihp
-step floorplan make floorplan-check
+step floorplan make floorplan-check floorplan-check-spares-bad
 
 # Four-state run after reset and the cycle comparison of the two kits
 step fourstate make fourstate

@@ -15,6 +15,12 @@ step signoff signoff run signoff/swa.toml -j 12
 # Hand-off views of the signed layout: abstract, timing models and parasitics at three corners
 step handoff make handoff-check
 step handoff_pins make handoff-pins handoff-pins-bad
+step handoff_sdc make handoff-sdc-check handoff-sdc-check-bad
+
+# Release 2.1 against release 2.0, spares aside, and the metal-only change tried on a copy of
+# the routed layout: frozen base layers, slack, routing, antenna, DRC and LVS of the trial
+step release make release-equivalence release-equivalence-bad
+step eco_trial make eco-trial
 
 # IHP reference: timing at both corners and the checks that a netlist allows
 step ihp_timing make ihp-timing
@@ -22,7 +28,8 @@ step ihp_checks make ihp-checks
 
 # Own checks: floorplan and chains, scan flush, clock trees, SRAM pin slew, four-state run, kit comparisons
 # of the synthesized and the routed sky130 netlist
-step floorplan make floorplan-check
+step floorplan make floorplan-check floorplan-check-spares-bad
+step floorplan_final make floorplan-check FLOORPLAN_DEF=build/pnr/sky130/final.def
 step scan_flush make scan-flush
 step clocks make clock-report
 step macro_pins make macro-pin-report
