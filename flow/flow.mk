@@ -150,6 +150,32 @@ macro-pin-report: $(CLOCK_DEF)
 	  || { tail -20 $(MACRO_PIN_DIR)/macro_pins_$(run).log; exit 1; }; \
 	  echo "== $(run)"; cat $(MACRO_PIN_DIR)/macro_pins_$(run).rpt;) true
 
+# Slew of every net of the core reset tree at ss, on the hand-off's extraction, which is the
+# sign-off's. A root net must stay below 0.40 ns, and a copy of the SPEF with three times the
+# root nets' capacitance must fail.
+RESET_ROOT_LIMIT ?= 0.40
+RESET_SPEF ?= $(HANDOFF_DIR)/swa_slow.spef
+
+define reset_report
+	env CORNER_LIBS="$(LAYOUT_LIBS_slow)" \
+	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
+	  DEF=$(LAYOUT_DIR)/final.def SPEF=$1 SDC=$(LAYOUT_SDC) SIGNOFF_MODE=func ROOT_LIMIT=$(RESET_ROOT_LIMIT) REPORT=$2 \
+	  openroad -no_splash -exit scripts/reset_slew.tcl > $2.log 2>&1
+endef
+
+.PHONY: reset-report reset-report-bad
+reset-report: $(RESET_SPEF) $(LAYOUT_DIR)/final.def
+	$(call reset_report,$(RESET_SPEF),$(LAYOUT_DIR)/reset_slew.rpt) || { tail -5 $(LAYOUT_DIR)/reset_slew.rpt.log; exit 1; }
+	sort -k3 -n -r $(LAYOUT_DIR)/reset_slew.rpt | head -5
+	grep " root$$" $(LAYOUT_DIR)/reset_slew.rpt
+
+reset-report-bad: $(RESET_SPEF) $(LAYOUT_DIR)/final.def
+	awk '/^\*NAME_MAP/ { names = 1; print; next } names && /^\*[0-9]+ / { if ($$2 ~ /^reset_tree_root.*_net/) root[$$1] = 1; print; next } \
+	  /^\*D_NET/ { names = 0; heavy = ($$2 in root) } /^\*CAP/ { section = heavy } /^\*(RES|CONN|END)/ { section = 0 } \
+	  section && /^[0-9]+ / { $$NF = 3 * $$NF } { print }' $(RESET_SPEF) > $(LAYOUT_DIR)/reset_heavy.spef
+	! $(call reset_report,$(LAYOUT_DIR)/reset_heavy.spef,$(LAYOUT_DIR)/reset_slew_bad.rpt)
+	grep "^FAIL root net" $(LAYOUT_DIR)/reset_slew_bad.rpt
+
 # A pattern shifted through every chain of the final netlist
 SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_CHAINS_FILE ?= $(LAYOUT_DIR)/scan_chains.txt

@@ -16,6 +16,7 @@ step signoff signoff run signoff/swa.toml -j 12
 step handoff make handoff-check
 step handoff_pins make handoff-pins handoff-pins-bad
 step handoff_sdc make handoff-sdc-check handoff-sdc-check-bad
+step reset_root make reset-report reset-report-bad
 
 # Release 2.1 against release 2.0, spares aside, and the metal-only change tried on a copy of
 # the routed layout: frozen base layers, slack, routing, antenna, DRC and LVS of the trial
