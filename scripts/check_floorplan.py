@@ -300,6 +300,7 @@ def main():
     parser.add_argument("--chains", help="the flow's record of the stitched scan chains")
     parser.add_argument("--chain-spread", type=int, default=1,
                         help="largest difference of chain lengths (an ECO adds its flops to one chain)")
+    parser.add_argument("--final", action="store_true", help="the routed DEF, which keeps no routing obstruction")
     options = parser.parse_args()
 
     report = Report()
@@ -319,7 +320,8 @@ def main():
         report.check(near((notch[2] - notch[0]) / width, NOTCH[0], 0.01)
                      and near((notch[3] - notch[1]) / height, NOTCH[1], 0.01),
                      f"notch is {notch[2] - notch[0]:.2f} x {notch[3] - notch[1]:.2f} um, not 0.4 W x 0.45 H")
-        for layer in ROUTING_LAYERS:
+        # The final DEF keeps no routing obstruction, so these are checked on the placed one
+        for layer in ROUTING_LAYERS if not options.final else []:
             report.check(any(blockage["layer"] == layer and blockage["box"] == notch for blockage in blockages),
                          f"no routing blockage on {layer} over the notch")
 

@@ -30,7 +30,7 @@ step ihp_checks make ihp-checks
 # Own checks: floorplan and chains, scan flush, clock trees, SRAM pin slew, four-state run, kit comparisons
 # of the synthesized and the routed sky130 netlist
 step floorplan make floorplan-check floorplan-check-spares-bad
-step floorplan_final make floorplan-check FLOORPLAN_DEF=build/pnr/sky130/final.def
+step floorplan_final make floorplan-check FLOORPLAN_DEF=build/pnr/sky130/final.def FLOORPLAN_OPTIONS=--final
 step scan_flush make scan-flush
 step clocks make clock-report
 step macro_pins make macro-pin-report
