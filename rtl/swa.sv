@@ -464,7 +464,7 @@ module swa #(
 
   // Spare cells for metal-only changes, placed by the layout flow near the registers
 
-  localparam int SPARE_GROUPS = 40;
+  localparam int SPARE_GROUPS = 44;
 
   for (genvar group = 0; group < SPARE_GROUPS; group++) begin : g_spare
     swa_spare_group u_spare (
