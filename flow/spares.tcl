@@ -1,6 +1,6 @@
 # Spare groups placed near the registers after global placement
 set block [ord::get_db_block]
-set spare_reach 185
+set spare_reach 178
 
 # Groups by index, each with its cells, the flop first
 set groups {}
