@@ -96,12 +96,13 @@ def main():
     inner = (core[0] + MARGIN, core[1] + MARGIN, core[2] - MARGIN, core[3] - MARGIN)
     open_area = ~within([grow(zone, MARGIN) for zone in zones], xs, ys) & within([inner], xs, ys)
     band_area = within([grow(band, -MARGIN) for band in bands], xs, ys)
+    channel_area = within([grow(gap, -halo - 5.0) for gap in channels(macros)], xs, ys) & ~band_area
 
-    # Greedy cover, first from the open area. Registers that it cannot reach stand only in
-    # capture bands inside channels, which then take a group of their own.
+    # Greedy cover, first from the open area. Registers that it cannot reach stand in capture
+    # bands inside channels, or in a channel itself, which then take a group of their own.
     chosen = []
     uncovered = numpy.ones(len(names), dtype=bool)
-    for kind, mask in (("open", open_area), ("band", band_area)):
+    for kind, mask in (("open", open_area), ("band", band_area), ("channel", channel_area)):
         candidates = numpy.stack([xs[mask], ys[mask]], axis=1)
         reach = (numpy.abs(candidates[:, None, 0] - registers[None, :, 0])
                  + numpy.abs(candidates[:, None, 1] - registers[None, :, 1])) <= args.reach

@@ -271,7 +271,7 @@ def check_spares(report, components, boxes, macro_boxes, regions, notch):
                 zone = band[0]
                 report.check(channel, f"spare group {index} lies in {band[0]}, which is not in a channel")
             elif channel:
-                report.check(False, f"spare group {index} lies in a channel between macros")
+                zone = "channel"
         if zone != "open":
             report.check(sole.get(index, 0) > 0, f"spare group {index} lies in {zone} though other groups reach "
                                                  f"all its registers")
