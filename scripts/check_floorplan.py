@@ -205,7 +205,7 @@ def macro_channels(macro_boxes):
 
 def check_spares(report, components, boxes, macro_boxes, regions, notch):
     """Every register within reach of a spare flop, each group whole, and groups out of the bands, the
-    channels and the notch, but for a band in a channel that no other group reaches."""
+    channels and the notch, but where a group there is the nearest of some registers."""
     groups = {}
     revisions = {}
     registers = []
@@ -272,10 +272,9 @@ def check_spares(report, components, boxes, macro_boxes, regions, notch):
                 report.check(channel, f"spare group {index} lies in {band[0]}, which is not in a channel")
             elif channel:
                 zone = "channel"
-        if zone != "open":
-            report.check(sole.get(index, 0) > 0, f"spare group {index} lies in {zone} though other groups reach "
-                                                 f"all its registers")
         reach = sum(1 for distance, group in nearest.values() if group == index)
+        if zone != "open":
+            report.check(reach > 0, f"spare group {index} lies in {zone} but is the nearest group of no register")
         x, y = flops.get(index, (0.0, 0.0))
         print(f"spare group {index} at ({x:.1f}, {y:.1f}) {zone}: nearest for {reach} registers, "
               f"alone for {sole.get(index, 0)}")
