@@ -154,7 +154,7 @@ macro-pin-report: $(CLOCK_DEF)
 # sign-off's. A root net must stay below 0.40 ns, and a copy of the SPEF with three times the
 # root nets' capacitance must fail.
 RESET_ROOT_LIMIT ?= 0.40
-RESET_SPEF ?= $(HANDOFF_DIR)/swa_slow.spef
+RESET_SPEF ?= $(or $(HANDOFF_DIR),build/handoff)/swa_slow.spef
 
 define reset_report
 	env CORNER_LIBS="$(LAYOUT_LIBS_slow)" \
