@@ -16,7 +16,11 @@ testbench runs on the RTL, and the layout rows (16 to 18, 23 and 24) apply to
 release 1.1 only. Rows 27 to 35 come from a review of
 release 2.0 (LOOP_HOLD in the RTL, a clock gate on each SRAM port and the
 core reset tree) by a reviewer who had the specification, the plan and the
-three changes, before the changes were final. The plan and the specification were fixed for every row, and
+three changes, before the changes were final. Rows 36 to 51 come from a
+review of release 2.1 (spare cells, the metal-programmable revision byte, the
+core reset roots, the metal-only change method and the stand-alone hand-off
+constraints), read against the specification, the plan, the RTL and the
+flow scripts. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -383,6 +387,183 @@ with the run named in ``runs/``.
        sign-off has no such check.
      - the placement stage's log (no crosstalk warning), ``reset_tree.rpt``
      - passing, runs/023
+   * - 36
+     - Spare cells have open outputs, so synthesis and the floorplan's dead
+       logic removal take them out, with the ties of their inputs. A group
+       behind its wrapper leaves no spare cell in the floorplan database.
+     - high
+     - Synthesis keeps the spare and revision cells as ``dont_touch``, and
+       the first step of the floorplan (``flow/keep_spares.tcl``) marks them
+       again before dead logic removal and tie repair.
+     - floorplan check, which counts every group's contents on the placed
+       and the final DEF
+     - passing, runs/024
+   * - 37
+     - Synthesis can fold the constant of a ``conb_1`` into the read logic,
+       and tie repair replaces a tie with new cells named after its loads.
+       The tie of ID bit 3 then has no path to ``u_regs.read_data[3]``, or the
+       cell beside that flop carries another name.
+     - high
+     - The eight ``conb_1`` cells are kept in synthesis and in the flow, and
+       each is placed by query beside the read logic gate of its bit.
+     - floorplan check (lists the eight ties), ``make
+       release-equivalence-bad`` (revision bit 1 moved to HI ends
+       NOT-EQUIVALENT at ``u_regs.read_data[1]``)
+     - passing, runs/024
+   * - 38
+     - Both outputs of ``conb_1`` are li1 shapes, so a revision change moves
+       an mcon, and the frozen comparison, which compares cells and places,
+       cannot see a change below met1. The trial's move of bits 0 and 1
+       deletes an mcon on one pin of each cell and draws one 0.17 um away.
+     - high
+     - The metal set of a change is mcon and the layers above it. Every
+       layer from li1 down must equal the start's.
+     - ``make eco-base-check`` on the trial (GDS XOR, empty), ``make
+       eco-base-check-bad`` (one li1 or poly square added must fail)
+     - passing, runs/024
+   * - 39
+     - Every simple way of tying the spare flop's pins fails a check. With
+       CLK on ``clk`` and D and SCE tied low, D is an unconstrained endpoint
+       and the placed stage stops. A tied clock is an unclocked register,
+       and a flop on a chain lengthens every load and loses its free output.
+     - high
+     - D and SCD take the flop's own Q, SCE is on ``scan_en``, RESET_B on
+       the core reset and CLK on ``clk``. The flop is off the chains, which
+       stay 435 and 436 flops long.
+     - constrained and structure checks of the sign-off, with no
+       ``[[allow]]`` entry, and the floorplan check, which fails a spare flop
+       on a chain
+     - passing, runs/024
+   * - 40
+     - A spare flop on the free-running clock costs about 9 uW at tt
+       against the 1.94 mW left under 95 mW. Forty-four take about 0.40 mW, and
+       140 would take about 1.3 mW.
+     - low
+     - 44 spare flops, the about 40 groups that the 200 um reach needs and a
+       few more in the dense area. Power before and after is
+       Power went from 93.06 to 92.17 mW (runs/024).
+     - ``power_mw`` goal of the sign-off
+     - passing, runs/024
+   * - 41
+     - No place outside the bands and channels reaches the capture registers
+       of the bands inside bank channels. ``u_line_buffer_2.read_word[9]``
+       lies 482 um from the nearest allowed place.
+     - high
+     - A group is placed inside each such band and joins the band's region,
+       and a register that placement leaves deep in a channel gets a group
+       in that channel. A group may stand in a band or channel only where it
+       is the nearest group of some registers.
+     - floorplan check (spare measure and the listing of each group's place,
+       zone and registers reached)
+     - passing, runs/024
+   * - 42
+     - The outline is derived from the synthesized cell area, which the
+       spares raise, and a bad copy without an arbitrary group can still
+       pass. A copy without the group nearest the timing loop finds a second
+       group within 200 um of every loop register.
+     - low
+     - ``flow/floorplan.py`` gives release 2.0's outline, macro places and
+       pins (only the starting utilization moves from 44.4 to 44.5%). The
+       bad copy removes the group that alone reaches the most registers.
+     - ``make handoff-pins``, ``make floorplan-check-spares-bad`` (101
+       registers beyond 200 um, at up to 309.6 um, on a trial layout)
+     - passing, runs/024
+   * - 43
+     - Strict register-by-register equivalence finds no partner in release
+       2.0 for a spare flop and stops on the first one.
+     - medium
+     - The compared copy of release 2.1 has the spare cells removed by name,
+       and strict mode stays.
+     - ``make release-equivalence`` (3,524 registers paired)
+     - passing, runs/024
+   * - 44
+     - A wrapper of constants reaches no toggle coverage, and constants for
+       spare inputs written in ``swa.sv`` or ``swa_regs.sv`` become mutants
+       that no output sees. A revision wrapper fixed at 0x01 fails
+       coverage.
+     - medium
+     - The ties stay inside the kit wrappers, which hold no expression, so
+       ``swa.sv`` and ``swa_regs.sv`` gain no constant.
+     - coverage (100% lines, 99.5% branches) and mutant draw (29 of 30,
+       20 of 20, the same draw as release 2.0) of the sign-off on release
+       2.1's RTL
+     - passing, runs/024
+   * - 45
+     - A root moved to the trunks' centroid leaves the inverter a long
+       ``dont_touch`` wire that no repeater rule sees. With the root about
+       1 mm from the mux, ``reset_tree_source`` carries about 0.8 ns of slew
+       at ss.
+     - high
+     - Several roots of at most three trunks each stand beside the driver,
+       and every load more than 600 um from its buffer gets repeaters.
+       Root nets 0.153 to 0.357 ns at ss against 0.477 ns in release 2.0 (``make reset-report``).
+     - electrical check at ss, ``reset_tree.rpt``
+     - passing, runs/024
+   * - 46
+     - A second root in parallel with the first gives a net with two
+       drivers, a split by count can leave one root a lone far trunk, and a
+       faster tree takes removal margin at ff (+0.462 ns in release 2.0).
+     - medium
+     - Each root drives its own net, the trunks are split by place, and far
+       loads get repeaters. Worst removal at ff +0.157 ns, recovery at ss +8.459 ns.
+     - structure check (no net with two drivers), slack check (recovery and
+       removal) in both modes
+     - passing, runs/024
+   * - 47
+     - The flow's routed repair, diode insertion and filler placement add,
+       remove or resize cells, which a metal-only change may not. A spare
+       gate with 0.47 ns of slew would be resized and the rows refilled.
+     - high
+     - The change stage never runs repair, diode insertion or filler
+       placement. It starts before metal fill, cures antennas by the
+       router's bridging and writes its database only when cells added,
+       removed, moved and resized are all 0.
+     - ``metal_eco.rpt``, frozen check of the trial
+       (cells added, removed, moved and resized 0, 8 nets rerouted)
+     - passing, runs/024
+   * - 48
+     - The trial reads ID 0x5357_4102, so it fails the locked testbench, and
+       nothing shows what the change did. A spare nand2 used as an inverter
+       would flip its net unseen.
+     - medium
+     - The trial is judged by the frozen, slack, routing, antenna, DRC and
+       LVS checks only. Its spare gate is a mux2 with its select tied low,
+       so the net keeps its function.
+     - trial sign-off (``signoff/swa_eco_trial.toml``),
+       no simulation; the stage's report lists the moved connections
+     - passing, runs/024
+   * - 49
+     - An SDC written from the flow's session carries the constraint
+       source's layout branch, with no case analysis on ``scan_en``,
+       negative minimum input delays and the driving cell bound to the ss
+       library. Read at ff, it names a library that is not loaded.
+     - high
+     - Each file is written from a session that reads the constraint source
+       as the sign-off does.
+     - ``make handoff-sdc-check`` against the sign-off (0.0 ps in both
+       modes on release 2.0's layout)
+     - passing, runs/024
+   * - 50
+     - A reference pin picked over two corners differs from the one that the
+       sign-off picks at each corner, and the hand-off held no SRAM view.
+       Port slacks then differ by the pin's gap (up to 57 ps for a file read
+       at another corner) while the worst path agrees.
+     - medium
+     - One file for each mode and corner, each with its own reference pin,
+       and the SRAM view that the block was timed with in the hand-off.
+     - ``make handoff-sdc-check``, the hand-off file list
+     - passing, runs/024
+   * - 51
+     - IHP has no two-output tie cell, so the sky130 wrappers do not
+       elaborate there, and spare flops would add unconstrained endpoints to
+       a netlist that is never laid out. A kit comparison that reads ID
+       fails on the first sky130 metal revision.
+     - medium
+     - The IHP revision wrapper has an ``sg13g2_tiehi`` and an
+       ``sg13g2_tielo`` for each bit, the IHP spare wrapper is empty, and the
+       plan states that the kit comparison holds for revision 0x01 only.
+     - ``make ihp-checks``
+     - passing, runs/024
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin

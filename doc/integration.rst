@@ -125,9 +125,9 @@ Scan
      - outputs of the eight chains, each driven by a functional register
 
 Every flop is on one of eight chains, and all chains shift on ``clk`` at
-25 MHz with ``scan_en`` and ``test_mode`` high. In release 2.0 the chains
-are 435 or 436 flops long (3,481 flops, and two lockup latches on chain 7),
-so a scan load takes 436 shift cycles. ``build/pnr/sky130/scan_chains.txt``
+25 MHz with ``scan_en`` and ``test_mode`` high. The chains are 435 or 436
+flops long (3,481 flops, and two lockup latches on chain 7), so a scan load
+takes 436 shift cycles. The 44 spare flops of release 2.1 are on no chain. ``build/pnr/sky130/scan_chains.txt``
 lists the order. The SRAM port clocks run in shift, with the macros
 deselected, so a scan load leaves the memory content as it was. In shift mode
 every input and output is budgeted at 10 ns against ``clk``. In functional
@@ -162,7 +162,7 @@ met5, so the chip should not route over it.
      - the notch edges, near the inner corner
 
 The port budgets that the chip's timing must meet are listed in the
-Petworth-SWA plan, section Timing, and the hand-off SDC carries them.
+Petworth-SWA plan, section Timing, and the hand-off SDC files carry them.
 
 
 Power
@@ -177,18 +177,55 @@ The chip's own drop up to the feed points adds to it, so the chip must
 budget its share of the total.
 
 
+Spare cells and metal-only changes
+==================================
+
+Release 2.1 is laid out so that a later fix can be made in metal alone. The
+low byte of ID is the metal revision, 0x01 in release 2.1's base layers, and
+a metal-only change takes the next value. Firmware identifies the block by
+ID[31:8] = 0x535741 and reads ID[7:0] for the revision (Petworth-SWA ports
+and registers, section Registers).
+
+The layout holds 44 groups of 10 spare cells (``g_spare[0..43].u_spare``).
+Each has one scan flop with reset, two inverters, a nand2, a nor2, an
+a21oi, a mux2, a ``buf_4``, a delay buffer, and a tie cell whose LO output
+holds every gate input. The groups are spread so that every register lies
+within 200 um of a spare flop. They stay out of the macros, the capture
+bands, the channels between macros and the notch, except where nothing else
+reaches a register: a group stands in each capture band that lies in a bank
+channel, and one in the west bank's column channel. The
+spare flops run on ``clk`` and the core reset, hold their own value and are
+on no scan chain. ``build/pnr/sky130/reports/sky130hd/swa/base/spare_groups.rpt``
+lists every group with its place, and the output of ``make floorplan-check``
+gives each group's place, zone and the number of registers that it alone
+reaches.
+
+A metal-only change is made with ``make layout-eco`` on the release's routed
+layout and a change list of ``create``, ``disconnect`` and ``connect``
+lines (Petworth-SWA plan, section Release 2.1 changes). Every cell keeps its
+place, only the touched nets are routed again on met1 to met4, and the
+result is finished as any layout is. The changed layout is signed off with
+the trial configuration ``signoff/swa_eco_trial.toml``, whose frozen
+comparison keeps the base layers, pins, pin order and outline of the
+release. ``make eco-base-check`` compares every layer from li1 down with the
+release by GDS XOR, which must come out empty, so the masks of such a change
+are mcon and the layers above it.
+
+
 Hand-off views
 ==============
 
 ``make handoff`` builds the hand-off views from the routed sky130 database
-into ``build/handoff``, and copies the IHP reference beside them. Release 2.0
-is a new layout with the ports, pin shapes, pin order and outline of releases
-1.0 and 1.1, so the chip's floorplan and routing to the block stay as they
-are. Its LEF abstract has the pins of release 1.1, and differs from it in the
-obstruction rectangles that follow the new placement and routing (runs/023).
+into ``build/handoff``, and copies the IHP reference beside them. Release 2.1,
+like release 2.0, is a new layout with the ports, pin shapes, pin order and
+outline of releases 1.0 and 1.1, so the chip's floorplan and routing to the
+block stay as they are. Its LEF abstract has the pins of release 1.1, and
+differs from it in the obstruction rectangles that follow the new placement
+and routing (runs/023 for release 2.0, runs/024 for release 2.1).
 The timing models, parasitics, netlist, GDS and DEF are new. The workload
-power at tt is 93.1 mW, against 119.6 mW for release 1.1, an estimate that
-rests on the SRAM's typical-only view (runs/023).
+power at tt was 93.1 mW in release 2.0 (runs/023) and is
+92.17 mW in release 2.1, against 119.6 mW for
+release 1.1, an estimate that rests on the SRAM's typical-only view.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +251,7 @@ rests on the SRAM's typical-only view (runs/023).
        ``-to``
    * - ``swa_slow.spef``, ``swa_typical.spef``, ``swa_fast.spef``
      - parasitics extracted with the kit's max, nominal and min RC rules and
-       its via resistances
+       its nominal via resistance at every corner
      - coupling to the chip's wires over the block
    * - ``swa.v``
      - routed netlist with the scan chains stitched, the clock trees and
@@ -224,12 +261,16 @@ rests on the SRAM's typical-only view (runs/023).
      - routed DEF with placement, wiring and the power grid
      - the routing obstructions of the notch, which the flow held only
        until routing
-   * - ``swa.sdc``
-     - the constraint source for both modes, chosen by ``SIGNOFF_MODE``
-       (``func`` or ``shift``) with ``KIT`` set to ``sky130``
-     - the mean clock arrival itself: it sources the sign-off command's
-       helper (``/opt/signoff/sdc.tcl``), which must be installed where the
-       chip reads the file
+   * - ``swa_func_slow.sdc``, ``swa_func_typical.sdc``,
+       ``swa_func_fast.sdc``, ``swa_shift_slow.sdc``,
+       ``swa_shift_typical.sdc``, ``swa_shift_fast.sdc``
+     - stand-alone constraints of one mode at one corner, with the port
+       delays counted from a named register clock pin of that corner
+     - the other mode and corners, so each file fits its own corner only
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib``
+     - the SRAM view that the block was timed with, the kit's typical view
+       with every input held to 0.15 ns in place of its 0.04 ns limits
+     - other corners, which the kit does not provide
    * - ``swa_ihp.v``
      - IHP reference netlist of the same RTL, buffered for its Liberty
        limits
@@ -239,13 +280,36 @@ rests on the SRAM's typical-only view (runs/023).
        ideal clocks, and setup with the synthesis wire estimate
      - wires beyond that estimate
 
+The block's constraints come as six stand-alone SDC files,
+``swa_MODE_CORNER.sdc``, for the modes ``func`` and ``shift`` at the corners
+slow (ss 1.60 V 100 C), fast (ff 1.95 V -40 C) and typical (tt 1.80 V 25 C).
+Each is written from a timing session of the extracted layout at that corner,
+which reads the constraint source as the sign-off does. The port delays count
+from a named register clock pin, the one nearest the mean clock arrival at
+that corner, and the chip's timer works out that pin's latency itself. The
+pin differs by corner, so the chip must read the file of the corner that it
+times. A file read at another corner moved the port slacks by up to 57 ps.
+The files source nothing, name no library and use the Liberty's units. They
+hold the mode's clocks and the case analysis on ``scan_en`` and
+``test_mode`` (0 in ``func``, 1 in ``shift``), the uncertainties, the
+derates (the SRAM's included), the driving cell and load of every port, the
+0.5 ns transition limit, and the bounds on the resets and the register
+crossing. The hand-off also carries the SRAM view that the block was timed
+with. The SPEF files are extracted as the sign-off extracts them, with the
+kit's RC rules of each corner and its nominal via resistance at every
+corner. Timed alone, the netlist, SPEF and SDC give the sign-off's worst
+setup and hold (``make handoff-sdc-check`` showed a difference of 0.0 ps in
+both modes on release 2.0's layout). The SPEF names 18 antenna diodes that
+``swa.v`` leaves out, which a timer reports as unknown instances.
+
 The timing models are written without the driving cell of the constraints,
 so the chip's own drivers are not counted twice. The chip's timing must apply
 its own 5% derate to the block's arcs.
 
 Figures on the macros are estimates, because the sky130 SRAM has typical
 views only. Every SRAM input and clock pin is driven by a buffer placed at
-the pin, which holds its slew at ss to 0.128 ns or less (runs/015 and 017). Every
+the pin, which holds its slew at ss to 0.128 ns or less (runs/015 and 017,
+0.108 ns in release 2.1). Every
 table of the SRAM's view stops at 0.04 ns of input slew, so its setup, hold
 and clock-to-output at these pins are still an extrapolation of a
 typical-only view, and an estimate.

@@ -11,12 +11,13 @@ clock. This document gives everything that can be seen at the ports and in
 the registers, precisely enough for a testbench and a reference model to be
 written from it.
 
-This is release 2.0. Release 1.1 added the LOOP_HOLD register, which stops
+This is release 2.1. Release 1.1 added the LOOP_HOLD register, which stops
 the loop of single lines (see Loop update). With LOOP_HOLD = 0, its reset
 value, the block behaves exactly as release 1.0, which did not have the
 register. Release 2.0 changes nothing that the ports or registers show: it
 clocks each SRAM port only when it is selected and distributes the core
-reset through a buffer tree.
+reset through a buffer tree. Release 2.1 is a new layout of release 2.0 with
+the same ports and registers, and ID reads the same value.
 
 Numbers are two's complement unless said otherwise. A port cycle is the set
 of values sampled at one rising edge of ``clk``, and "cycle T + k" is the
@@ -546,7 +547,8 @@ are reset by the core reset only.
    * - 0x0000
      - ID
      - RO
-     - 0x5357_4101
+     - [31:8] block code 0x535741, [7:0] metal revision (0x01), 0x5357_4101
+       in all
    * - 0x0001
      - CTRL
      - RW
@@ -598,6 +600,12 @@ are reset by the core reset only.
      - INTEG[L]
      - RO
      - [23:0] integrator, same format (0)
+
+ID[7:0] is the metal revision. It is 0x01 in release 2.1's base layers,
+and a release that changes only metal layers takes the next value (0x02 for
+the first). Firmware identifies the block by ID[31:8] = 0x535741 and uses
+ID[7:0] to tell metal revisions apart, so a check on the whole word would
+reject a metal revision of the same block.
 
 Every access transfers all 32 bits. RW registers read back their written
 bits, and unused bits read 0. Writes to RO registers and to undefined

@@ -48,3 +48,8 @@ release-2.0-reset-repeaters,2026-12-23,539e557,signoff-partial,2.120,0.000,0.101
 release-2.0-final-signoff,2026-12-23,4033ac2,signoff,2.120,0.000,0.101,,,0,288285,27960,run 023; whole sign-off passed (29) with --record; 93.06 mW; clock slew 104.8 ps at tt; routed repair changed nothing
 release-2.0-final-clean-signoff,2026-12-23,6e2aead,signoff,2.120,0.000,0.101,,,0,288285,27960,run 023; make signoff from a clean clone; 13 of 13 steps in 20.5 minutes; SIGNOFF PASS with record 18 of 18; netlist byte-identical (851056371de8)
 ci-release-2.0-final,2026-12-23,52356b7,ci,,,,,,,,,run 023; .ci/run in a clean clone with an empty HOME; 16 of 16 steps in 6.4 minutes
+release-2.1-trial-t1,2026-12-23,470bc26,signoff-partial,2.268,0.000,0.113,,,,,28142,run 024; 40 spare groups; slack electrical clocks power structure constrained sdc passed; 93.16 mW; roots 0.164 to 0.247 ns
+release-2.1-final-signoff,2026-12-23,3c82b64,signoff,1.946,0.000,0.038,,,0,292100,28402,run 024; whole sign-off passed (29) with --record; 44 spare groups; 92.17 mW; farthest register 195.1 um from a spare flop; root 0.357 ns
+release-2.1-eco-trial,2026-12-23,3c82b64,signoff-partial,1.946,0.000,0.038,,,0,,,run 024; metal-only trial (revision 0x02 and a spare mux2); frozen slack routing antenna drc lvs passed; cells added removed moved resized 0; 34 base layers equal
+release-2.1-clean-signoff,2026-12-23,fbbbf3f,signoff,1.946,0.000,0.038,,,0,292100,28402,run 024; make signoff from a clean clone; final DEF byte-identical; SIGNOFF PASS 30 with record 18 of 18; later steps not awaited
+ci-release-2.1,2026-12-23,fbbbf3f,ci,,,,,,,,,run 024; .ci/run in a clean clone with an empty HOME; 16 of 16 steps

@@ -8,35 +8,63 @@ windows that open together on all lines. A time-shared second-order loop per lin
 offset on the chip's symbol tick. The core clock is 79.488 MHz and the register port runs on its
 own 50 MHz clock. IHP SG13G2 stays the reference and is synthesized only.
 
-![Routed block of release 2.0: west bank (lines 0-3) mirrored about X, south bank (lines 4-7) in R0, notch at the northeast](doc/layout.png)
+![Routed block of release 2.1: west bank (lines 0-3) mirrored about X, south bank (lines 4-7) in R0, notch at the northeast](doc/layout.png)
 
-## Status: release 2.0
+## Status: release 2.1
 
-Release 2.0 is a new layout of the block, with the outline, macro placement, pins and ports of
-releases 1.0 and 1.1. LOOP_HOLD, which release 1.1 added as an ECO, is now part of the RTL.
-Each SRAM port has its own clock gate, enabled by its select, so a macro clock pin sees two
-edges in nine cycles, and the workload power falls from 119.6 mW to 93.1 mW against the
-locked goal of 95 mW. The core reset reaches its 1,067 loads through a buffer tree built by
-query (root, 6 trunks, 10 branches, 37 leaves and 5 repeaters), in place of release 1.0's string of about 35
-repair buffers. A routed repair stage runs on every layout and reports what it changed. The
-plan's section "Release 2.0 changes" works out the gating and the tree, and its Power section
-derives the goal. `doc/trees.png` shows the reset tree and the port gates.
+Release 2.1 is a new layout of release 2.0's function, with the same outline, macro placement,
+pins, pin order and ports. It prepares the base layers for a change in metal alone. 44 groups
+of spare cells (440 cells: a scan flop with reset, inverters, nand2, nor2, a21oi, a mux2, a slew
+buffer and a hold delay cell, tied in metal to one tie cell each) stand so that every register
+lies within 200 um of a spare flop. ID[7:0], the revision, comes from eight tie cells that a
+metal change can reconnect, and ID still reads 0x5357_4101. The core reset tree has three roots
+and repeaters on its far loads, so no root net exceeds 0.40 ns of slew at ss. A scripted
+metal-only change stage was tried on a copy of the routed layout (revision 0x02 and one spare
+gate) and signed off with no cell added, removed, moved or resized. The hand-off now carries
+stand-alone SDC files for each mode and corner. The plan's section "Release 2.1 changes" works
+all of this out.
 
-The figures of release 2.0 come from commit 6e2aead: its whole sign-off (`signoff run
+The figures of release 2.1 come from commit 3c82b64: its whole sign-off (`signoff run
 signoff/swa.toml`, SIGNOFF PASS, 29 checks passed, figures recorded in `runs/signoff.csv`) and
-`make signoff` from a clean checkout, which rebuilt the same layout and passed every step
-(runs/023-release-2.0.rst). CI (`.ci/run` in a clean clone of 52356b7 with an empty HOME)
-passed 16 of 16 steps in 6.4 minutes; the commits after 6e2aead add records and documents
-only. Every figure that involves the SRAMs rests on their typical-only
-view with the derate of the plan's Timing section, and is an estimate.
+`make signoff` from a clean checkout of fbbbf3f, which rebuilt a byte-identical final DEF and gave
+SIGNOFF PASS (30 passed, record 18 of 18), with the hand-off, hand-off SDC, reset report and
+release comparison steps passed; its later steps were still running when this record landed
+(runs/024-release-2.1.rst). CI (`.ci/run` in a clean clone of fbbbf3f with an empty
+HOME) passed 16 of 16 steps. Every figure that
+involves the SRAMs rests on their typical-only view with the derate of the plan's Timing
+section, and is an estimate.
 
 | release | commit | what it is | how it is rebuilt |
 |---|---|---|---|
 | 1.0 | 4718bd0 (figures), 2c5364e (clean rebuild) | the block as first signed off | check out 2c5364e, `make signoff` |
 | 1.1 | dfa82da (figures), 9f43efd (clean rebuild) | LOOP_HOLD as an ECO on release 1.0's routed database | check out 9f43efd, `make signoff` (both releases) |
-| 2.0 | 6e2aead | new layout: LOOP_HOLD in the RTL, gated SRAM port clocks, core reset tree | this checkout, `make signoff` |
+| 2.0 | 6e2aead | new layout: LOOP_HOLD in the RTL, gated SRAM port clocks, core reset tree | check out 6e2aead, `make signoff` |
+| 2.1 | 3c82b64 | new layout: spare cells, metal-programmable revision, split reset root, stand-alone hand-off SDC | this checkout, `make signoff` |
 
 ## Targets and results
+
+Release 2.1 (sign-off of commit 3c82b64's layout, runs/024):
+
+| target | limit | release 2.1 | run |
+|---|---|---|---|
+| setup at ss, func and shift | met | +1.946 ns, +17.703 ns | sign-off |
+| hold at ff, func and shift | met | +0.120 ns, +0.038 ns | sign-off |
+| recovery at ss, removal at ff | met | +8.459 ns, +0.157 ns | sign-off |
+| workload power at tt (`power_mw`, estimate) | at most 95 mW | 92.17 mW (macros 55.94 mW) | sign-off |
+| clock slew at tt | 150 ps | 110.2 ps | sign-off |
+| clock port skew at ss, func | 0.5 ns | 0.207 ns | sign-off |
+| IR drop | 3% | 0.271% | sign-off |
+| DRC, LVS, antenna, routing | none | none | sign-off |
+| coverage, mutants | 90%, 85% and 70% | 100% and 99.5%, 29 of 30 and 20 of 20 | sign-off |
+| synthesized cells, placed cells | at most 54,000; about 36,000 planned | 15,811; 28,402, of which 440 spares and 8 revision ties | sign-off |
+| every register within 200 um of a spare flop | 200 um | 195.1 um at most, 44 groups | `make floorplan-check` |
+| reset root net slew at ss | below 0.40 ns | 0.357 ns (release 2.0: 0.477 ns) | `make reset-report` |
+| stand-alone hand-off timed alone against sign-off | within 10 ps | 0.0 ps in both modes | `make handoff-sdc-check` |
+| metal-only trial: cells added, removed, moved, resized | all 0 | 0, 0, 0, 0; slack, routing, antenna, DRC, LVS passed | `make eco-trial` |
+| netlist against release 2.0, spares aside | equivalent | EQUIVALENT | `make release-equivalence` |
+| abstract's pins against release 1.1's | equal | 266 pins equal | `make handoff-pins` |
+
+Release 2.0 and earlier:
 
 | target | limit | release 2.0 | release 1.1 | run |
 |---|---|---|---|---|
@@ -63,17 +91,18 @@ view with the derate of the plan's Timing section, and is an estimate.
 | abstract's pins against release 1.1's | equal | 266 pins equal | equal to 1.0's | `make handoff-pins`, runs/023 |
 | bit-identical outputs of the sky130 routed and IHP netlists | identical | identical in the workload, reset and loop_hold scenarios (scan_out left out) | identical | `make compare-kits-final`, runs/023 |
 
-Closed for this release: the lock of release 2.0, LOOP_HOLD in the RTL, the clock gate on
-each SRAM port in both wrappers with its checks (`make gate-checks`, `make shift-checks` and
-their planted faults), the review of the three changes (design review rows 27 to 35), the
-core reset tree with repeaters on its long lone wires, the port gates placed at the macro clock pins, the rebalanced chains and
-clock slew, the routed repair stage, the whole sign-off at 93.1 mW, the IHP checks, the kit
-comparison, the own checks, the hand-off views with the abstract's pins held to release 1.1's,
-and CI without the ECO steps. What stays open is listed under "Open items" below.
+Closed for this release: the lock of release 2.1 (no file changed), the review of the three
+changes (design review rows 36 to 51), the spare groups and their measure in the floorplan
+check with a copy that lacks one group, the revision ties with the release comparison against
+2.0 and its two planted faults, the split reset root with its slew report, the metal-only
+change stage and its trial, the stand-alone hand-off SDC with its check, the whole sign-off at
+92.17 mW, the IHP checks, the kit comparison, the own checks and CI. What stays open is listed
+under "Open items" below.
 
 Cell counts differ by what they count. `placed_cells` is every standard cell of the routed
 layout, taps and fill aside, with the clock trees, the reset tree, repair, hold and pin
-buffers and the antenna diodes. The placement stage counts fewer, since the tree and
+buffers, the antenna diodes, and in release 2.1 the 440 spare cells and 8 revision ties, which
+the tables give apart. The placement stage counts fewer, since the tree and
 repair cells come later.
 
 The IR target counts each SRAM at 6 mW (`power.macro_mw`), and the workload power now puts the
@@ -121,7 +150,11 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 
 | script | target | shows |
 |---|---|---|
-| `scripts/check_floorplan.py` | `make floorplan-check` | utilization of the L-shaped core, keep-outs, pin sides, macro orientation, chains and routing layers of the placed block |
+| `scripts/check_floorplan.py` | `make floorplan-check`, `make floorplan-check-spares-bad` | utilization of the L-shaped core, keep-outs, pin sides, macro orientation, chains and routing layers of the placed block; every register within 200 um of a spare flop, each spare group whole and placed, the revision ties (also on the final DEF with `FLOORPLAN_OPTIONS=--final`); a copy without the group that alone reaches most registers fails |
+| `scripts/reset_slew.tcl` | `make reset-report`, `make reset-report-bad` | slew of every reset tree net at ss on the sign-off's extraction; a root net at 0.40 ns or above fails, as a copy with three times the root nets' capacitance does |
+| `scripts/handoff_sdc_check.tcl` | `make handoff-sdc-check`, `make handoff-sdc-check-bad` | the hand-off netlist, SPEF and stand-alone SDC timed alone give the sign-off's worst setup at ss and hold at ff in both modes within 10 ps; a copy that sources a missing file fails |
+| `scripts/eco_base_layers.py` | `make eco-base-check`, `make eco-base-check-bad` | every base layer (li1 and below) of a metal-only change's stream equals the release's; copies with one li1 or poly square added fail |
+| `tools/release.mk` | `make release-equivalence`, `make release-equivalence-bad` | release 2.1's netlist without its spares equal to release 2.0's, rebuilt from its commit; a spare wired into a live net and a revision bit moved are found different |
 | `scripts/scan_flush.py` | `make scan-flush` | a pattern shifted through each of the eight chains of the final netlist |
 | `scripts/clock_report.tcl` | `make clock-report` | insertion delay and spread of both clock trees at ss and ff |
 | `scripts/macro_pins.tcl` | `make macro-pin-report` | slew, setup and hold at every SRAM pin and the sum stage's slack, at ss and ff in both modes; fails above 0.15 ns at an SRAM input |
@@ -139,7 +172,8 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 
 ## Open items and known weaknesses
 
-- The placed block has about 29,000 cells against the specification's estimate of 36,000.
+- The routed block has 28,402 placed cells (`placed_cells`, spares and revision ties
+  included) against the specification's estimate of 36,000.
   `TAPS` = 5 is the largest setting, and no unit can be enlarged honestly.
 - SRAM timing, power and IR figures are estimates from the typical-only view. Every SRAM input
   has a buffer at the pin and every clock pin its port gate, but 0.115 to 0.126 ns is still
@@ -149,6 +183,18 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
   to the constraint source's 0.5 ns. The macros are black boxes in DRC and LVS.
 - The power goal is met with 1.9 mW to spare (93.06 of 95 mW), and that figure rests on the
   view's clock-pin energy. A third edge per port access would miss it.
+- Spare cells (release 2.1): the 200 um reach is measured centre to centre and Manhattan on
+  the final layout (farthest register 195.1 um), and a change may need a longer wire around a
+  macro. Four capture bands and the west bank's column channel hold a group each, against the
+  rule of keeping groups out of bands and channels, because nothing else reaches their
+  registers. Every spare flop runs on `clk`, so a change on the register port side (`reg_clk`)
+  has no spare flop on its clock, and a spare flop put to use stays off the scan chains. The
+  IHP reference has no spare cells, and the kit comparison holds for revision 0x01 only.
+- The metal-only trial (runs/024) was judged by the frozen, slack, routing, antenna, DRC and LVS
+  checks and the base layer comparison. Its netlist was not simulated, so that ID reads
+  0x5357_4102 on it rests on the connections the stage reported. The router drew new li1 to
+  met1 contacts (mcon) on rerouted pins, which the plan counts in the metal set, and moved one
+  net that the change list does not touch.
 - With its clock stopped low after a selected edge, an OpenRAM port's row may stay open for
   about seven cycles instead of half a cycle. Neither the model nor the view covers that, so it
   lies outside the macro's characterization (design review row 30).
@@ -157,10 +203,6 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
   inside the design. The sign-off's mutant run set aside mutant 9 (write chip select tied low),
   which only the shift test sees; no run of the locked testbench shifts (design review row 34,
   runs/023). Both cover the sky130 wrapper only.
-- The reset tree's root net stands between 0.45 and 0.5 ns of slew at ss, which the routed
-  repair stage reports and leaves, since it is `dont_touch` with the largest buffer. Neither
-  the specification nor sign-off has a crosstalk limit; the repeaters on the tree's long lone
-  wires ended the place-and-route engine's own warning about them (design review row 35).
 - The routed repair stage judges the block with the flow's constraints, in which `scan_en` is
   free, and with one extraction at maximum RC for both corners; sign-off times each mode and
   corner apart.
@@ -195,7 +237,8 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 - The timing models carry no OCV derate on their output arcs, and leave out the exceptions
   given with `-through` or `-to` (the crossing bounds). The chip applies its own derate.
 - The constraint source reads the sign-off command's helper (`/opt/signoff/sdc.tcl`) for the
-  mean clock arrival, so chip integration needs it too.
+  mean clock arrival. The hand-off SDC files stand alone, but each holds the reference pin of
+  its own corner, so a file read at another corner moves port slacks by up to 57 ps.
 
 ## Using the repository
 
@@ -216,8 +259,10 @@ failed`.
 | `make layout-place` | floorplan, grid, scan flops and placement into `build/pnr/sky130/placed.def` |
 | `make placed-equivalence` | the placed netlist against the RTL, with `scan_en` held at 0 and `scan_out` left out (`placed-equivalence-bad` must find a changed gate) |
 | `make layout-final` | scan chains, clock trees, routing, the routed repair stage, fill and GDS into `build/pnr/sky130/final.*` |
-| `make handoff` | GDS, DEF, LEF, Liberty and SPEF at three corners, netlist and SDC into `build/handoff/`, with the IHP reference netlist and its timing summary (`make handoff-pins` compares the abstract's pins with release 1.1's) |
+| `make handoff` | GDS, DEF, LEF, Liberty and SPEF at three corners, netlist, stand-alone SDC for each mode and corner and the SRAM view into `build/handoff/`, with the IHP reference netlist and its timing summary (`make handoff-pins` compares the abstract's pins with release 1.1's) |
 | `make macro-pin-report` | slew, setup and hold at every SRAM pin and the sum stage's slack, at ss and ff in both modes |
+| `make layout-eco ECO_START=... ECO_CHANGES=... ECO_DIR=...` | a metal-only change from a change list on a copy of a routed layout (plan, "Metal-only changes") |
+| `make eco-trial` | the trial change on the release (revision 0x02 and a spare mux2), its frozen sign-off and the base layer comparison |
 | `make -f tools/mutant.mk mutant-proof` | mutants 32 and 28 and two planted faults against their units, from reset |
 | `make signoff` | everything from a clean checkout: the layout, its whole sign-off, views, IHP reference and own checks |
 | `make early`, `make early-ihp` | early sign-off of the placed sky130 block and the IHP netlist |
