@@ -531,7 +531,7 @@ with the run named in ``runs/``.
        so the net keeps its function.
      - trial sign-off (``signoff/swa_eco_trial.toml``),
        no simulation; the stage's report lists the moved connections
-     - passing, runs/024
+     - open, listed in README
    * - 49
      - An SDC written from the flow's session carries the constraint
        source's layout branch, with no case analysis on ``scan_en``,
