@@ -43,9 +43,16 @@ class Trace:
         return names, cycle
 
 
-def compare(first, second, ignored=()):
-    """Returns (message of the first difference or None, counts of what was compared)."""
+def compare(first, second, ignored=(), changed=None):
+    """Returns (message of the first difference or None, counts of what was compared).
+
+    changed, if given, is (reference value, changed value) of one register word: a reg_rdata
+    difference where the first trace reads the changed value and the second the reference value is
+    counted, not failed, and a read of the reference value in both traces is a difference."""
     counts = {"clk cycles": 0, "reg_clk cycles": 0, "output beats": 0, "register reads": 0}
+    if changed:
+        counts["changed reads"] = 0
+        old, new = (f"{value:08x}" for value in changed)
     if first.columns != second.columns:
         return f"the traces have different columns: {first.columns} and {second.columns}", counts
     for (number_a, kind_a, values_a), (number_b, kind_b, values_b) in zip(first.rows, second.rows):
@@ -56,6 +63,14 @@ def compare(first, second, ignored=()):
         for name, value_a, value_b in zip(names[1:], values_a[1:], values_b[1:]):
             if name in ignored:
                 continue
+            if changed and kind_a == "R" and name == "reg_rdata":
+                acknowledged = dict(zip(names, values_a))["reg_ack"] == "1"
+                if value_a.lower() == new and value_b.lower() == old:
+                    counts["changed reads"] += acknowledged
+                    continue
+                if acknowledged and value_a.lower() == old:
+                    return (f"{cycle}: reg_rdata reads the reference value {old} in {first.path.name}, "
+                            f"where the change reads {new}"), counts
             if value_a != value_b:
                 return (f"first difference in {cycle}: {name} is {value_a} in {first.path.name} "
                         f"and {value_b} in {second.path.name}"), counts
@@ -95,24 +110,27 @@ def simulate(kit, options, plusargs):
     return kit, trace, reasons, time.monotonic() - start
 
 
-def verdict(first, second, ignored=()):
+def verdict(first, second, ignored=(), changed=None):
     """Returns (True if the traces agree, lines that say why)."""
     try:
         traces = Trace(first), Trace(second)
     except (OSError, ValueError) as error:
         return False, [str(error)]
-    difference, counts = compare(*traces, ignored)
+    difference, counts = compare(*traces, ignored, changed)
     summary = ", ".join(f"{value} {name}" for name, value in counts.items())
     if difference:
         return False, [difference, f"identical before it: {summary}"]
     if counts["clk cycles"] == 0 or counts["output beats"] == 0 or counts["register reads"] == 0:
         return False, [f"too little was compared: {summary}"]
+    if changed and counts["changed reads"] == 0:
+        return False, [f"no acknowledged read gave the changed value {changed[1]:08x}: {summary}"]
     left_out = f", {' '.join(ignored)} left out" if ignored else ""
-    return True, [f"{summary} identical{left_out}"]
+    expected = f", reads of {changed[0]:08x} changed to {changed[1]:08x}" if changed else ""
+    return True, [f"{summary} identical{left_out}{expected}"]
 
 
-def report(first, second, ignored=()):
-    agree, lines = verdict(first, second, ignored)
+def report(first, second, ignored=(), changed=None):
+    agree, lines = verdict(first, second, ignored, changed)
     print(f"compare: {'PASS' if agree else 'FAIL'}, {lines[0]}")
     for line in lines[1:]:
         print(f"  {line}")
@@ -135,11 +153,14 @@ def main():
     parser.add_argument("--traces", nargs=2, metavar="TRACE", help="only compare two existing traces")
     parser.add_argument("--ignore", action="append", default=[], metavar="PORT",
                         help="an output port left out of the comparison")
+    parser.add_argument("--changed-read", nargs=2, type=lambda value: int(value, 0), metavar=("REFERENCE", "CHANGED"),
+                        help="a register word that reads CHANGED on the sky130 side where the IHP side reads "
+                             "REFERENCE; at least one such read must be seen")
     parser.add_argument("plusargs", nargs="*", help="more harness options for both runs")
     options = parser.parse_args()
 
     if options.traces:
-        return report(*options.traces, options.ignore)
+        return report(*options.traces, options.ignore, options.changed_read)
     if not options.simulator:
         parser.error("--simulator is needed unless --traces is given")
 
@@ -156,13 +177,13 @@ def main():
     if failed:
         # The traces of a failed run still show where the two kits first part.
         if all(trace.is_file() and trace.stat().st_size for _, trace, _, _ in results):
-            lines = verdict(results[0][1], results[1][1], options.ignore)[1]
+            lines = verdict(results[0][1], results[1][1], options.ignore, options.changed_read)[1]
             print(f"  traces: {lines[0]}")
             for line in lines[1:]:
                 print(f"    {line}")
         print("compare: FAIL, a run did not finish cleanly")
         return 1
-    return report(results[0][1], results[1][1], options.ignore)
+    return report(results[0][1], results[1][1], options.ignore, options.changed_read)
 
 
 if __name__ == "__main__":

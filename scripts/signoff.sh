@@ -19,9 +19,11 @@ step handoff_sdc make handoff-sdc-check handoff-sdc-check-bad
 step reset_root make reset-report reset-report-bad
 
 # Release 2.1 against release 2.0, spares aside, and the metal-only change tried on a copy of
-# the routed layout: frozen base layers, slack, routing, antenna, DRC and LVS of the trial
+# the routed layout: frozen base layers, slack, routing, antenna, DRC and LVS of the trial, and the
+# trial's routed netlist simulated against the reference, ID reading the new revision
 step release make release-equivalence release-equivalence-bad
 step eco_trial make eco-trial
+step eco_trial_function make eco-trial-function eco-trial-function-bad
 
 # IHP reference: timing at both corners and the checks that a netlist allows
 step ihp_timing make ihp-timing
