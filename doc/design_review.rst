@@ -527,11 +527,14 @@ with the run named in ``runs/``.
        would flip its net unseen.
      - medium
      - The trial is judged by the frozen, slack, routing, antenna, DRC and
-       LVS checks only. Its spare gate is a mux2 with its select tied low,
-       so the net keeps its function.
+       LVS checks, and its routed netlist is simulated against the IHP
+       netlist: every output equal in every cycle, ID reads 0x5357_4102
+       counted as the change, a read of 0x5357_4101 fails. Its spare gate
+       is a mux2 with its select tied low, so the net keeps its function.
      - trial sign-off (``signoff/swa_eco_trial.toml``),
-       no simulation; the stage's report lists the moved connections
-     - open, listed in README
+       ``make eco-trial-function`` (workload and resets, 80 ID reads
+       changed); ``eco-trial-function-bad`` fails on the release netlist
+     - passing, runs/024
    * - 49
      - An SDC written from the flow's session carries the constraint
        source's layout branch, with no case analysis on ``scan_en``,

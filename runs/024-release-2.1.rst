@@ -221,6 +221,14 @@ measured 0.477 ns at its far pin. The tree of release 2.1 has 3 roots, 8 trunks,
 tree is a leaf at 0.414 ns. A copy of the SPEF with three times the root nets' capacitance
 fails the check at 0.861 ns.
 
+The tree adds buffers, inverters and repeaters only, no register, and the reset synchronizer is
+release 2.0's (locked). Recovery at ss (+8.459 ns) and removal at ff (+0.157 ns) are met, so
+every register samples the release at the same ``clk`` edge as in release 2.0. ``make
+compare-kits-final`` (resets scenario: 8,000 workload lines, both resets asserted at the start and again
+in mid-traffic) found the routed netlist's outputs identical to the IHP netlist's in
+every cycle around each release, and ``make release-equivalence`` pairs every register of the
+two releases one to one.
+
 The trial metal-only change
 ---------------------------
 
@@ -252,9 +260,25 @@ eco-base-check`` found all 34 base layers equal (li1 and below), and 9 mcon shap
 (plan, "Metal-only changes"). Copies with one li1 or one poly square added failed it, and a
 change list with an unknown spare group stopped the stage before any change.
 
-The trial is not released. Its netlist was not simulated, so that ID reads 0x5357_4102 on it
-rests on the connections that the stage reported. The sign-off's bench, gate-level runs and
-equivalence were not run on it, since they hold the locked ID of 0x5357_4101.
+The trial is not released. ``make eco-trial-function`` simulated its routed netlist
+(``build/pnr/eco_trial/final.v``) against the synthesized IHP netlist, both four-state, and
+compared every output port in every cycle, ``scan_out`` aside as in ``make
+compare-kits-final``. A register read of 0x5357_4102 on the trial where the reference reads
+0x5357_4101 counts as the change, and any acknowledged read of 0x5357_4101 on the trial fails
+(``scripts/compare_kits.py --changed-read``). At commit 8d5cd13, on the trial of the main
+build::
+
+    compare: PASS, 42262 clk cycles, 26580 reg_clk cycles, 32768 output beats, 1766 register reads,
+      67 changed reads identical, scan_out left out, reads of 53574101 changed to 53574102   (workload)
+    compare: PASS, 8162 clk cycles, 5131 reg_clk cycles, 2617 output beats, 267 register reads,
+      13 changed reads identical, scan_out left out, reads of 53574101 changed to 53574102   (resets)
+
+``make eco-trial-function-bad`` runs the release's own routed netlist through the same
+comparison, which fails at reg_clk cycle 119, the first ID read (reference value 53574101).
+Once, by hand and not as a target, a copy of the trial netlist with the spare mux's A0 left on
+its tie net failed the workload at reg_clk cycle 139 (``kp_shift`` read back 0x802 against
+0x803), so the workload carries ``kp_shift[0]`` through the spare gate. The sign-off's bench
+and equivalence were not run on the trial, since they hold the locked ID of 0x5357_4101.
 
 Hand-off and other checks
 -------------------------
@@ -269,7 +293,8 @@ sign-off's settings (tools/README.rst).
 What failed or went unchecked
 -----------------------------
 
-- The trial's function (ID 0x5357_4102) was not simulated.
+- The trial's function was simulated against the reference netlist in the workload and
+  resets scenarios only, not in the sign-off's bench, which holds the locked ID.
 - The worst core removal at ff was not separated from the register side's; the sign-off gives
   the worst of both.
 - The 200 um reach is measured centre to centre and Manhattan; the wire a change needs may be
@@ -278,7 +303,28 @@ What failed or went unchecked
   groups out of bands and channels, because no allowed place reaches their registers.
 - On a trial layout the router moved one net that the change list did not touch, which the
   stage reports and does not fail on; on the release it moved none.
-- ``make signoff`` from a clean checkout of fbbbf3f rebuilt a byte-identical final DEF and gave
-  SIGNOFF PASS (30 passed, record 18 of 18); its hand-off, hand-off SDC, reset report and release
-  steps passed, and the metal-only trial and later steps were still running when this record
-  landed. CI (``.ci/run`` in a clean clone of fbbbf3f, empty HOME) passed 16 of 16 steps.
+- CI (``.ci/run`` in a clean clone of fbbbf3f, empty HOME) passed 16 of 16 steps.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` in a fresh clone of b35286e (build folder empty, 12 threads for the sign-off,
+4 for the trial) passed 18 of 18 steps in 51.7 minutes::
+
+    layout            133 s   final DEF byte-identical to the main build's (sha256 5b0f47ac8c33...)
+    signoff          1003 s   SIGNOFF PASS swa: 30 passed, record 18 of 18
+    handoff           157 s   handoff_pins 1 s, handoff_sdc 32 s, reset_root 21 s
+    release             7 s   EQUIVALENT, both bad copies NOT-EQUIVALENT
+    eco_trial        1577 s   antenna, slack, frozen, routing, LVS, DRC passed; 34 base layers
+                              equal; li1 and poly copies fail; trial DEF byte-identical
+    ihp_checks        127 s   ihp_timing 1 s (the summary, made by the hand-off step)
+    floorplan          10 s   spare measure, group 13 removed: 52 registers beyond 200 um
+    scan_flush          1 s   8 chains, 500 shift cycles
+    clocks, macro_pins 13 s   clk spread 0.116 ns at ss, reg_clk 0.011 ns
+    fourstate, kits,   19 s   workload, resets and loop_hold identical, synthesized and routed
+    kits_final
+
+The step ``eco_trial_function`` came in at 8d5cd13; after pulling that commit into the same
+clone, ``make eco-trial-function eco-trial-function-bad`` passed with the figures above (67 and
+13 changed reads, the release netlist failing at reg_clk cycle 119).
+

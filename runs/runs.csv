@@ -53,3 +53,5 @@ release-2.1-final-signoff,2026-12-23,3c82b64,signoff,1.946,0.000,0.038,,,0,29210
 release-2.1-eco-trial,2026-12-23,3c82b64,signoff-partial,1.946,0.000,0.038,,,0,,,run 024; metal-only trial (revision 0x02 and a spare mux2); frozen slack routing antenna drc lvs passed; cells added removed moved resized 0; 34 base layers equal
 release-2.1-clean-signoff,2026-12-23,fbbbf3f,signoff,1.946,0.000,0.038,,,0,292100,28402,run 024; make signoff from a clean clone; final DEF byte-identical; SIGNOFF PASS 30 with record 18 of 18; later steps not awaited
 ci-release-2.1,2026-12-23,fbbbf3f,ci,,,,,,,,,run 024; .ci/run in a clean clone with an empty HOME; 16 of 16 steps
+release-2.1-clean-signoff-b35286e,2026-12-23,b35286e,signoff,1.946,0.000,0.038,,,0,292100,28402,run 024; make signoff from a clean clone; 18 of 18 steps in 51.7 minutes; final and trial DEF byte-identical; SIGNOFF PASS 30 with record 18 of 18
+release-2.1-eco-trial-function,2026-12-23,8d5cd13,simulation,,,,,,,,,run 024; trial routed netlist against the IHP netlist; workload and resets identical but for 80 ID reads of 0x53574102; release netlist fails at the first ID read

@@ -25,12 +25,15 @@ stand-alone SDC files for each mode and corner. The plan's section "Release 2.1 
 all of this out.
 
 The figures of release 2.1 come from commit 3c82b64: its whole sign-off (`signoff run
-signoff/swa.toml`, SIGNOFF PASS, 29 checks passed, figures recorded in `runs/signoff.csv`) and
-`make signoff` from a clean checkout of fbbbf3f, which rebuilt a byte-identical final DEF and gave
-SIGNOFF PASS (30 passed, record 18 of 18), with the hand-off, hand-off SDC, reset report and
-release comparison steps passed; its later steps were still running when this record landed
-(runs/024-release-2.1.rst). CI (`.ci/run` in a clean clone of fbbbf3f with an empty
-HOME) passed 16 of 16 steps. Every figure that
+signoff/swa.toml`, SIGNOFF PASS, 29 checks passed, figures recorded in `runs/signoff.csv`).
+`make signoff` from a clean checkout of b35286e (inputs of 3c82b64, documents and the reset
+report's SPEF name changed) passed 18 of 18 steps in 51.7 minutes: a byte-identical final DEF,
+SIGNOFF PASS (30 passed, record 18 of 18), the hand-off and its checks, the release comparison,
+the metal-only trial (frozen, slack, routing, antenna, DRC and LVS passed, 34 base layers
+equal), the IHP checks, the floorplan check with the spare measure, scan flush, clock and SRAM
+pin reports, the four-state run and both kit comparisons. The trial's function step, added at
+8d5cd13, passed in the same clone (runs/024-release-2.1.rst). CI (`.ci/run` in a clean clone of
+fbbbf3f with an empty HOME) passed 16 of 16 steps. Every figure that
 involves the SRAMs rests on their typical-only view with the derate of the plan's Timing
 section, and is an estimate.
 
@@ -61,6 +64,7 @@ Release 2.1 (sign-off of commit 3c82b64's layout, runs/024):
 | reset root net slew at ss | below 0.40 ns | 0.357 ns (release 2.0: 0.477 ns) | `make reset-report` |
 | stand-alone hand-off timed alone against sign-off | within 10 ps | 0.0 ps in both modes | `make handoff-sdc-check` |
 | metal-only trial: cells added, removed, moved, resized | all 0 | 0, 0, 0, 0; slack, routing, antenna, DRC, LVS passed | `make eco-trial` |
+| metal-only trial's routed netlist against the IHP netlist | identical but for ID | identical; 80 ID reads give 0x5357_4102 | `make eco-trial-function` |
 | netlist against release 2.0, spares aside | equivalent | EQUIVALENT | `make release-equivalence` |
 | abstract's pins against release 1.1's | equal | 266 pins equal | `make handoff-pins` |
 
@@ -159,7 +163,7 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 | `scripts/clock_report.tcl` | `make clock-report` | insertion delay and spread of both clock trees at ss and ff |
 | `scripts/macro_pins.tcl` | `make macro-pin-report` | slew, setup and hold at every SRAM pin and the sum stage's slack, at ss and ff in both modes; fails above 0.15 ns at an SRAM input |
 | `scripts/fourstate.py` | `make fourstate` | no control output unknown after reset, in the four-state simulator |
-| `scripts/compare_kits.py` | `make compare-kits`, `make compare-kits-final` | the synthesized and the routed sky130 netlist give the IHP netlist's outputs on identical cycles, bit for bit (`scan_out` aside on the routed one, which the chains drive) |
+| `scripts/compare_kits.py` | `make compare-kits`, `make compare-kits-final`, `make eco-trial-function` | the synthesized and the routed sky130 netlist give the IHP netlist's outputs on identical cycles, bit for bit (`scan_out` aside on the routed one, which the chains drive); on the metal-only trial, ID reads must give the new revision (`eco-trial-function-bad` fails on the release netlist) |
 | `scripts/check_views.py` | `make handoff-check` | hand-off views agree with the netlist and with each other, and leave the notch open |
 | `tb/swa_reg_cdc_checks.sv` | `make -f tools/bench.mk bench-fourstate` | the twelve testbench runs in four states, with the register crossing's handshake rules as bound assertions |
 | `tb/swa_loop_hold_checks.sv` | `make checker`, `make checker-hold-late` | the twelve runs in four states with the crossing's assertions and the loop hold timing bound into the timing loop (each selection uses the hold bit of its own cycle); a copy that takes the bit a cycle late fires them |
@@ -181,8 +185,8 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
   extrapolation. The timer takes no slew limit on a pin, so the 0.15 ns figure is held by the
   layout's copy of the view and by `make macro-pin-report`, and sign-off holds the listed pins
   to the constraint source's 0.5 ns. The macros are black boxes in DRC and LVS.
-- The power goal is met with 1.9 mW to spare (93.06 of 95 mW), and that figure rests on the
-  view's clock-pin energy. A third edge per port access would miss it.
+- The power goal is met with 2.8 mW to spare (92.17 of 95 mW in release 2.1), and that figure
+  rests on the view's clock-pin energy. A third edge per port access would miss it.
 - Spare cells (release 2.1): the 200 um reach is measured centre to centre and Manhattan on
   the final layout (farthest register 195.1 um), and a change may need a longer wire around a
   macro. Four capture bands and the west bank's column channel hold a group each, against the
@@ -191,10 +195,11 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
   has no spare flop on its clock, and a spare flop put to use stays off the scan chains. The
   IHP reference has no spare cells, and the kit comparison holds for revision 0x01 only.
 - The metal-only trial (runs/024) was judged by the frozen, slack, routing, antenna, DRC and LVS
-  checks and the base layer comparison. Its netlist was not simulated, so that ID reads
-  0x5357_4102 on it rests on the connections the stage reported. The router drew new li1 to
-  met1 contacts (mcon) on rerouted pins, which the plan counts in the metal set, and moved one
-  net that the change list does not touch.
+  checks, the base layer comparison and a simulation of its routed netlist against the IHP
+  netlist in the workload and resets scenarios (`make eco-trial-function`); the sign-off's
+  bench was not run on it, since it holds the locked ID. The router drew new li1 to met1
+  contacts (mcon) on rerouted pins, which the plan counts in the metal set, and on an earlier
+  trial layout moved one net that the change list does not touch.
 - With its clock stopped low after a selected edge, an OpenRAM port's row may stay open for
   about seven cycles instead of half a cycle. Neither the model nor the view covers that, so it
   lies outside the macro's characterization (design review row 30).
@@ -263,6 +268,7 @@ failed`.
 | `make macro-pin-report` | slew, setup and hold at every SRAM pin and the sum stage's slack, at ss and ff in both modes |
 | `make layout-eco ECO_START=... ECO_CHANGES=... ECO_DIR=...` | a metal-only change from a change list on a copy of a routed layout (plan, "Metal-only changes") |
 | `make eco-trial` | the trial change on the release (revision 0x02 and a spare mux2), its frozen sign-off and the base layer comparison |
+| `make eco-trial-function` | the trial's routed netlist simulated against the IHP netlist, ID reading 0x5357_4102 |
 | `make -f tools/mutant.mk mutant-proof` | mutants 32 and 28 and two planted faults against their units, from reset |
 | `make signoff` | everything from a clean checkout: the layout, its whole sign-off, views, IHP reference and own checks |
 | `make early`, `make early-ihp` | early sign-off of the placed sky130 block and the IHP netlist |
