@@ -303,7 +303,8 @@ What failed or went unchecked
   groups out of bands and channels, because no allowed place reaches their registers.
 - On a trial layout the router moved one net that the change list did not touch, which the
   stage reports and does not fail on; on the release it moved none.
-- CI (``.ci/run`` in a clean clone of fbbbf3f, empty HOME) passed 16 of 16 steps.
+- CI (``.ci/run`` in a clean clone, empty HOME) passed 16 of 16 steps at fbbbf3f and again at
+  e6565a8 (7.9 minutes).
 
 Sign-off from a clean checkout
 ------------------------------
@@ -327,4 +328,8 @@ Sign-off from a clean checkout
 The step ``eco_trial_function`` came in at 8d5cd13; after pulling that commit into the same
 clone, ``make eco-trial-function eco-trial-function-bad`` passed with the figures above (67 and
 13 changed reads, the release netlist failing at reg_clk cycle 119).
+
+``make signoff`` in a fresh clone of e6565a8, which runs that step too, passed 19 of 19 steps in
+47.2 minutes, with the same final and trial DEFs (sha256 5b0f47ac8c33... and ce4b572efb73...),
+SIGNOFF PASS (30 passed, record 18 of 18), the trial in 1369 s and its function in 7 s.
 

@@ -55,3 +55,5 @@ release-2.1-clean-signoff,2026-12-23,fbbbf3f,signoff,1.946,0.000,0.038,,,0,29210
 ci-release-2.1,2026-12-23,fbbbf3f,ci,,,,,,,,,run 024; .ci/run in a clean clone with an empty HOME; 16 of 16 steps
 release-2.1-clean-signoff-b35286e,2026-12-23,b35286e,signoff,1.946,0.000,0.038,,,0,292100,28402,run 024; make signoff from a clean clone; 18 of 18 steps in 51.7 minutes; final and trial DEF byte-identical; SIGNOFF PASS 30 with record 18 of 18
 release-2.1-eco-trial-function,2026-12-23,8d5cd13,simulation,,,,,,,,,run 024; trial routed netlist against the IHP netlist; workload and resets identical but for 80 ID reads of 0x53574102; release netlist fails at the first ID read
+release-2.1-clean-signoff-e6565a8,2026-12-23,e6565a8,signoff,1.946,0.000,0.038,,,0,292100,28402,run 024; make signoff from a clean clone; 19 of 19 steps in 47.2 minutes; final and trial DEF byte-identical; SIGNOFF PASS 30 with record 18 of 18; trial function passed
+ci-release-2.1-e6565a8,2026-12-23,e6565a8,ci,,,,,,,,,run 024; .ci/run in a clean clone with an empty HOME; 16 of 16 steps in 7.9 minutes

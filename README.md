@@ -26,14 +26,14 @@ all of this out.
 
 The figures of release 2.1 come from commit 3c82b64: its whole sign-off (`signoff run
 signoff/swa.toml`, SIGNOFF PASS, 29 checks passed, figures recorded in `runs/signoff.csv`).
-`make signoff` from a clean checkout of b35286e (inputs of 3c82b64, documents and the reset
-report's SPEF name changed) passed 18 of 18 steps in 51.7 minutes: a byte-identical final DEF,
-SIGNOFF PASS (30 passed, record 18 of 18), the hand-off and its checks, the release comparison,
-the metal-only trial (frozen, slack, routing, antenna, DRC and LVS passed, 34 base layers
-equal), the IHP checks, the floorplan check with the spare measure, scan flush, clock and SRAM
-pin reports, the four-state run and both kit comparisons. The trial's function step, added at
-8d5cd13, passed in the same clone (runs/024-release-2.1.rst). CI (`.ci/run` in a clean clone of
-fbbbf3f with an empty HOME) passed 16 of 16 steps. Every figure that
+`make signoff` from a clean checkout of e6565a8 (inputs of 3c82b64; documents, the reset
+report's SPEF name and the trial's function step added) passed 19 of 19 steps in 47.2 minutes:
+a byte-identical final DEF, SIGNOFF PASS (30 passed, record 18 of 18), the hand-off and its
+checks, the release comparison, the metal-only trial (frozen, slack, routing, antenna, DRC and
+LVS passed, 34 base layers equal) and its simulated function, the IHP checks, the floorplan check
+with the spare measure, scan flush, clock and SRAM pin reports, the four-state run and both kit
+comparisons (runs/024-release-2.1.rst). CI (`.ci/run` in a clean clone of e6565a8 with an empty
+HOME) passed 16 of 16 steps in 7.9 minutes. Every figure that
 involves the SRAMs rests on their typical-only view with the derate of the plan's Timing
 section, and is an estimate.
 
