@@ -11,13 +11,20 @@ clock. This document gives everything that can be seen at the ports and in
 the registers, precisely enough for a testbench and a reference model to be
 written from it.
 
-This is release 2.1. Release 1.1 added the LOOP_HOLD register, which stops
+Release 1.1 added the LOOP_HOLD register, which stops
 the loop of single lines (see Loop update). With LOOP_HOLD = 0, its reset
 value, the block behaves exactly as release 1.0, which did not have the
 register. Release 2.0 changes nothing that the ports or registers show: it
 clocks each SRAM port only when it is selected and distributes the core
 reset through a buffer tree. Release 2.1 is a new layout of release 2.0 with
 the same ports and registers, and ID reads the same value.
+
+This is release 2.2. Release 2.2 is a change in metal alone on release 2.1's
+layout. It adds FLAGS.tick_dropped (bit 17), which records a ``sym_tick``
+that was ignored because an update window was running, and ID reads
+0x5357_4102 (metal revision 0x02). With no dropped tick the block behaves
+exactly as release 2.1, ID aside. In release 2.1 FLAGS[17] reads 0, a write
+to it does nothing and ID reads 0x5357_4101.
 
 Numbers are two's complement unless said otherwise. A port cycle is the set
 of values sampled at one rising edge of ``clk``, and "cycle T + k" is the
@@ -394,6 +401,24 @@ An accepted tick always starts a new symbol at the next frame. If it comes
 during a window, the rest of that window is not output, and the next
 ``out_sym_start`` comes 160 frames after the new frame 0.
 
+Dropped ticks
+-------------
+
+A tick that is ignored only because an update window runs is a dropped tick:
+``sym_tick`` = 1 in one of the cycles T+1 to T+12 after a tick accepted in
+cycle T, with no core reset since cycle T. FLAGS.tick_dropped is set at the
+end of every cycle with a dropped tick, so a read whose core cycle comes after
+that cycle returns 1. A tick in cycle T+12 is dropped and sets the flag; a
+tick in cycle T+13 is accepted, starts a new update window and sets nothing.
+Ticks ignored while the core is in reset, or before the slot pattern is locked
+(the first cycles after a core reset among them), are not dropped ticks and
+leave the flag as it is.
+
+The flag is cleared by a write of 1 to FLAGS[17] and by the core reset. The
+register-side reset alone leaves it. A dropped tick changes nothing else: the
+running update, ``te_ready``, the symbol frame counter and every output go
+on as in release 2.1.
+
 Fill and activity
 -----------------
 
@@ -547,8 +572,8 @@ are reset by the core reset only.
    * - 0x0000
      - ID
      - RO
-     - [31:8] block code 0x535741, [7:0] metal revision (0x01), 0x5357_4101
-       in all
+     - [31:8] block code 0x535741, [7:0] metal revision (0x02), 0x5357_4102
+       in all (0x01 and 0x5357_4101 in release 2.1)
    * - 0x0001
      - CTRL
      - RW
@@ -565,8 +590,8 @@ are reset by the core reset only.
    * - 0x0004
      - FLAGS
      - RW1C
-     - [7:0] tag_error per line, [15:8] overrun per line, [16] empty_slot
-       (all 0)
+     - [7:0] tag_error per line, [15:8] overrun per line, [16] empty_slot,
+       [17] tick_dropped from release 2.2 (all 0)
    * - 0x0005
      - TAG_ERRORS
      - RO
@@ -602,8 +627,8 @@ are reset by the core reset only.
      - [23:0] integrator, same format (0)
 
 ID[7:0] is the metal revision. It is 0x01 in release 2.1's base layers,
-and a release that changes only metal layers takes the next value (0x02 for
-the first). Firmware identifies the block by ID[31:8] = 0x535741 and uses
+and a release that changes only metal layers takes the next value: 0x02 for
+release 2.2, the first. Firmware identifies the block by ID[31:8] = 0x535741 and uses
 ID[7:0] to tell metal revisions apart, so a check on the whole word would
 reject a metal revision of the same block.
 
@@ -801,10 +826,31 @@ Where requests meet
      - It may be performed again after the reset.
    * - An access cut by a register-side reset.
      - It may complete once in the core, with no acknowledge.
-   * - ``sym_tick`` during an update window.
-     - The tick is ignored and not remembered.
+   * - ``sym_tick`` during an update window (cycles T+1 to T+12 after an
+       accepted tick in cycle T).
+     - The tick is ignored and not remembered for the loop. From release
+       2.2, FLAGS.tick_dropped is set at the end of its cycle.
+   * - ``sym_tick`` in cycle T+12 after an accepted tick in cycle T, against
+       one in cycle T+13.
+     - The tick in T+12 is dropped and sets FLAGS.tick_dropped. The tick in
+       T+13 is accepted and starts a new update window, and sets nothing.
    * - ``sym_tick`` before lock or while the core is in reset.
-     - The tick is ignored, and STATUS.framed stays 0.
+     - The tick is ignored, STATUS.framed stays 0 and FLAGS.tick_dropped is
+       left as it is.
+   * - ``sym_tick`` in the first cycle after a core reset ends.
+     - The slot pattern is not locked yet, so the tick is ignored and is no
+       dropped tick. FLAGS.tick_dropped, cleared by the reset, stays 0.
+   * - A dropped tick in the cycle in which a write of 1 to FLAGS[17] is
+       performed.
+     - The flag stays set, as for every FLAGS bit that the hardware sets in
+       the cycle of its clearing write.
+   * - A FLAGS read performed in the cycle in which a dropped tick sets
+       tick_dropped.
+     - The read returns bit 17 as it was at the start of the cycle (0 if it
+       was clear). The next read returns 1.
+   * - A register-side reset while FLAGS.tick_dropped is 1.
+     - The flag stays 1. Only a write of 1 to bit 17 or a core reset clears
+       it.
    * - ``sym_tick`` in the slot-0 cycle of a frame.
      - That frame stays in the old symbol, and the next frame is frame 0.
    * - ``sym_tick`` during a window.
