@@ -62,7 +62,7 @@ $(SYN_DIR)/count/counts.txt: $(COUNT_NETS)
 	done | { echo "taps cells flops clock_gates buffers inverters ties cell_area_um2 macros macro_area_um2 worst_slack_ns"; cat; } > $@
 	@cat $@
 
-.PHONY: synth synth-ihp count eqcheck equivalence placed-equivalence placed-equivalence-bad
+.PHONY: synth synth-ihp count equivalence placed-equivalence placed-equivalence-bad
 synth: $(SYN_DIR)/sky130/swa.v
 synth-ihp: $(SYN_DIR)/ihp/swa.v
 count: $(SYN_DIR)/count/counts.txt
@@ -90,7 +90,7 @@ $(SYN_DIR)/eqcheck/verdict.txt: $(SYN_DIR)/eqcheck/inputs.stamp
 	  grep -h "Verdict" run.log; test $$status -eq 0
 	grep -h "Verdict" $(EQ_DIR)/run.log > $@
 
-eqcheck: $(SYN_DIR)/eqcheck/verdict.txt
+equivalence: $(SYN_DIR)/eqcheck/verdict.txt
 
 # Equivalence of the placed netlist with the RTL. The scan chains are stitched in placement and
 # end on scan_out, so that port leaves the reference and the netlist, and scan_en is held at 0.
@@ -133,6 +133,3 @@ placed-equivalence-bad: $(SYN_DIR)/eqcheck_placed/verdict.txt
 	! cmp -s $(PLACED_EQ_DIR)/netlist/swa.v $(PLACED_EQ_DIR)_bad/netlist/swa.v
 	cd $(PLACED_EQ_DIR)_bad && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" run.log; test $$status -eq 1
-
-# The same under a neutral name, for the patched copy's make calls
-equivalence: eqcheck
