@@ -28,7 +28,7 @@ step shift_checks make shift-checks shift-checks-bad
 
 # Synthesis of both kits and equivalence of the sky130 netlist
 step synthesis make synth synth-ihp
-step equivalence make eqcheck release-equivalence release-equivalence-bad
+step equivalence make equivalence release-equivalence release-equivalence-bad
 
 # Mutant 32 against the pointers unit, mutant 28 against the timing loop, and two planted faults
 step mutant_proof make -f tools/mutant.mk mutant-proof

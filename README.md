@@ -260,7 +260,7 @@ failed`.
 |---|---|
 | `make synth`, `make synth-ihp` | synthesis of each kit into `build/syn/KIT/swa.v` |
 | `make count` | cell counts for TAPS 3, 4 and 5 |
-| `make eqcheck` | sky130 netlist against the RTL |
+| `make equivalence` | sky130 netlist against the RTL |
 | `make layout-place` | floorplan, grid, scan flops and placement into `build/pnr/sky130/placed.def` |
 | `make placed-equivalence` | the placed netlist against the RTL, with `scan_en` held at 0 and `scan_out` left out (`placed-equivalence-bad` must find a changed gate) |
 | `make layout-final` | scan chains, clock trees, routing, the routed repair stage, fill and GDS into `build/pnr/sky130/final.*` |
