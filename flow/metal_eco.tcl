@@ -10,9 +10,9 @@ proc eco_report { line } {
 }
 
 # Change list
-# Each line is "create NET", "disconnect INST/PIN" or "connect INST/PIN NET", and # starts a
-# comment. Every name is looked up before anything changes, so a list with one bad line
-# changes nothing.
+# Each line is "create NET", "delete NET", "disconnect INST/PIN" or "connect INST/PIN NET", and
+# # starts a comment. A deleted net must have no pin left once the list is done. Every name is
+# looked up before anything changes, so a list with one bad line changes nothing.
 set changes_file $::env(ECO_CHANGES)
 set handle [open $changes_file]
 set text [read $handle]
@@ -40,6 +40,7 @@ proc eco_pin { text number } {
 }
 
 set created {}
+set deleted {}
 set breaks {}
 set makes {}
 set freed {}
@@ -57,6 +58,16 @@ foreach line [split $text \n] {
       utl::error FLW 1135 "$changes_file line $number: net '$net_name' exists already"
     }
     dict set created $net_name $number
+  } elseif { $verb == "delete" && [llength $words] == 2 } {
+    set net_name [lindex $words 1]
+    set net [$block findNet $net_name]
+    if { $net == "NULL" || [dict exists $deleted $net_name] } {
+      utl::error FLW 1147 "$changes_file line $number: no net '$net_name' to delete, or deleted twice"
+    }
+    if { [$net isSpecial] } {
+      utl::error FLW 1141 "$changes_file line $number: '$net_name' is a supply net"
+    }
+    dict set deleted $net_name $net
   } elseif { $verb == "disconnect" && [llength $words] == 2 } {
     set iterm [eco_pin [lindex $words 1] $number]
     if { [$iterm getNet] == "NULL" } {
@@ -86,7 +97,7 @@ foreach line [split $text \n] {
     }
     lappend makes [list $pin_text $iterm $net_name]
   } else {
-    utl::error FLW 1142 "$changes_file line $number: '[string trim $line]' is not create NET, disconnect INST/PIN or connect INST/PIN NET"
+    utl::error FLW 1142 "$changes_file line $number: '[string trim $line]' is not create NET, delete NET, disconnect INST/PIN or connect INST/PIN NET"
   }
 }
 if { [llength $breaks] + [llength $makes] == 0 } {
@@ -154,6 +165,21 @@ foreach change $makes {
   $iterm connect $net
   dict set touched $net_name $net
   eco_report "made    $pin_text to $net_name"
+}
+
+# A deleted net must be empty now; it loses its wire and leaves the design
+dict for {net_name net} $deleted {
+  set pins [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
+  if { $pins > 0 } {
+    utl::error FLW 1148 "net '$net_name' still has $pins pins, so it cannot be deleted"
+  }
+  eco_lift $net
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbNet_destroy $net
+  dict unset touched $net_name
+  eco_report "deleted net $net_name"
 }
 
 # Only the touched nets lose their wires, and every other wire stays in the design
@@ -240,6 +266,7 @@ set figures [list \
   "connections broken" [llength $breaks] {} \
   "connections made" [llength $makes] {} \
   "nets created" [dict size $created] {} \
+  "nets deleted" [dict size $deleted] {} \
   "nets routed again" $rerouted {} \
   "cells added" $added 0 \
   "cells removed" $removed 0 \
