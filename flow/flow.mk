@@ -120,6 +120,8 @@ LAYOUT_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 LAYOUT_SRAM_LIB = $(LAYOUT_DIR)/views/$(LAYOUT_SRAM)_TT_1p8V_25C.lib
 LAYOUT_LIBS_slow = $(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(LAYOUT_SRAM_LIB)
 LAYOUT_LIBS_fast = $(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(LAYOUT_SRAM_LIB)
+# The reports read the layout's own constraint source, which a metal-only change may patch
+TIMING_SDC ?= $(LAYOUT_SDC)
 CLOCK_DEF ?= $(LAYOUT_FINISHED)
 CLOCK_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
 # A built tree spreads its register arrivals over well under a nanosecond, an unbuilt one over tens
@@ -130,7 +132,7 @@ CLOCK_SINKS ?=
 clock-report: $(CLOCK_DEF)
 	$(foreach corner,slow fast,env CORNER_LIBS="$(LAYOUT_LIBS_$(corner))" \
 	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
-	  DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) SDC=$(LAYOUT_SDC) KIT=sky130 SIGNOFF_MODE=func \
+	  DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) SDC=$(TIMING_SDC) KIT=sky130 SIGNOFF_MODE=func \
 	  REPORT=$(CLOCK_DIR)/clock_$(corner).rpt SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) SINKS='$(CLOCK_SINKS)' \
 	  $(LAYOUT_ENGINE) -no_splash -exit scripts/clock_report.tcl && head -4 $(CLOCK_DIR)/clock_$(corner).rpt &&) true
 
@@ -144,7 +146,7 @@ MACRO_PIN_DIR ?= $(LAYOUT_DIR)
 macro-pin-report: $(CLOCK_DEF)
 	$(foreach run,$(MACRO_PIN_RUNS),env CORNER_LIBS="$(LAYOUT_LIBS_$(firstword $(subst _, ,$(run))))" \
 	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
-	  DEF=$(CLOCK_DEF) SPEF=$(MACRO_PIN_SPEF_$(firstword $(subst _, ,$(run)))) SDC=$(LAYOUT_SDC) KIT=sky130 \
+	  DEF=$(CLOCK_DEF) SPEF=$(MACRO_PIN_SPEF_$(firstword $(subst _, ,$(run)))) SDC=$(TIMING_SDC) KIT=sky130 \
 	  SIGNOFF_MODE=$(lastword $(subst _, ,$(run))) REPORT=$(MACRO_PIN_DIR)/macro_pins_$(run).rpt SLEW_LIMIT=$(MACRO_PIN_SLEW) \
 	  $(LAYOUT_ENGINE) -no_splash -exit scripts/macro_pins.tcl > $(MACRO_PIN_DIR)/macro_pins_$(run).log 2>&1 \
 	  || { tail -20 $(MACRO_PIN_DIR)/macro_pins_$(run).log; exit 1; }; \
@@ -155,26 +157,28 @@ macro-pin-report: $(CLOCK_DEF)
 # root nets' capacitance must fail.
 RESET_ROOT_LIMIT ?= 0.40
 RESET_SPEF ?= $(or $(HANDOFF_DIR),build/handoff)/swa_slow.spef
+RESET_DEF ?= $(LAYOUT_DIR)/final.def
+RESET_DIR ?= $(LAYOUT_DIR)
 
 define reset_report
 	env CORNER_LIBS="$(LAYOUT_LIBS_slow)" \
 	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
-	  DEF=$(LAYOUT_DIR)/final.def SPEF=$1 SDC=$(LAYOUT_SDC) SIGNOFF_MODE=func ROOT_LIMIT=$(RESET_ROOT_LIMIT) REPORT=$2 \
+	  DEF=$(RESET_DEF) SPEF=$1 SDC=$(TIMING_SDC) SIGNOFF_MODE=func ROOT_LIMIT=$(RESET_ROOT_LIMIT) REPORT=$2 \
 	  openroad -no_splash -exit scripts/reset_slew.tcl > $2.log 2>&1
 endef
 
 .PHONY: reset-report reset-report-bad
-reset-report: $(RESET_SPEF) $(LAYOUT_DIR)/final.def
-	$(call reset_report,$(RESET_SPEF),$(LAYOUT_DIR)/reset_slew.rpt) || { tail -5 $(LAYOUT_DIR)/reset_slew.rpt.log; exit 1; }
-	sort -k3 -n -r $(LAYOUT_DIR)/reset_slew.rpt | head -5
-	grep " root$$" $(LAYOUT_DIR)/reset_slew.rpt
+reset-report: $(RESET_SPEF) $(RESET_DEF)
+	$(call reset_report,$(RESET_SPEF),$(RESET_DIR)/reset_slew.rpt) || { tail -5 $(RESET_DIR)/reset_slew.rpt.log; exit 1; }
+	sort -k3 -n -r $(RESET_DIR)/reset_slew.rpt | head -5
+	grep " root$$" $(RESET_DIR)/reset_slew.rpt
 
-reset-report-bad: $(RESET_SPEF) $(LAYOUT_DIR)/final.def
+reset-report-bad: $(RESET_SPEF) $(RESET_DEF)
 	awk '/^\*NAME_MAP/ { names = 1; print; next } names && /^\*[0-9]+ / { if ($$2 ~ /^reset_tree_root.*_net/) root[$$1] = 1; print; next } \
 	  /^\*D_NET/ { names = 0; heavy = ($$2 in root) } /^\*CAP/ { section = heavy } /^\*(RES|CONN|END)/ { section = 0 } \
-	  section && /^[0-9]+ / { $$NF = 3 * $$NF } { print }' $(RESET_SPEF) > $(LAYOUT_DIR)/reset_heavy.spef
-	! $(call reset_report,$(LAYOUT_DIR)/reset_heavy.spef,$(LAYOUT_DIR)/reset_slew_bad.rpt)
-	grep "^FAIL root net" $(LAYOUT_DIR)/reset_slew_bad.rpt
+	  section && /^[0-9]+ / { $$NF = 3 * $$NF } { print }' $(RESET_SPEF) > $(RESET_DIR)/reset_heavy.spef
+	! $(call reset_report,$(RESET_DIR)/reset_heavy.spef,$(RESET_DIR)/reset_slew_bad.rpt)
+	grep "^FAIL root net" $(RESET_DIR)/reset_slew_bad.rpt
 
 # A pattern shifted through every chain of the final netlist
 SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
@@ -235,6 +239,7 @@ layout-clean:
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)/final
+HANDOFF_SDC ?= $(LAYOUT_SDC)
 # Three threads and one session at a time, so that a sign-off run can share the machine
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS := slow fast typical
@@ -255,7 +260,7 @@ HANDOFF_TIMER ?= openroad
 HANDOFF_STA ?= sta
 HANDOFF_LEFS = $(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef
 HANDOFF_LIBS = $(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__$(HANDOFF_PVT_$1).lib $(LAYOUT_SRAM_LIB)
-HANDOFF_INPUTS = $(HANDOFF_LAYOUT).def $(LAYOUT_SDC) flow/views.tcl
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT).def $(HANDOFF_SDC) flow/views.tcl
 HANDOFF_SRAM_LIB = $(notdir $(LAYOUT_SRAM_LIB))
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),swa_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS = swa.gds swa.def swa.v swa.lef $(HANDOFF_SRAM_LIB) $(HANDOFF_SDCS) \
@@ -270,7 +275,7 @@ define handoff_corner
 	  $(HANDOFF_TIMER) -threads $(HANDOFF_THREADS) -no_splash -exit flow/views.tcl \
 	  > $(HANDOFF_DIR)/work/parasitics_$1.log 2>&1 || { tail -30 $(HANDOFF_DIR)/work/parasitics_$1.log; exit 1; }
 	env STEP=views CORNER=$1 CORNER_LIBS="$(call HANDOFF_LIBS,$1)" LEFS="$(HANDOFF_LEFS)" DEF=$(HANDOFF_LAYOUT).def \
-	  SDC=$(LAYOUT_SDC) KIT=sky130 SIGNOFF_MODE=func WORK_DIR=$(HANDOFF_DIR)/work \
+	  SDC=$(HANDOFF_SDC) KIT=sky130 SIGNOFF_MODE=func WORK_DIR=$(HANDOFF_DIR)/work \
 	  LIBRARY=swa_$(HANDOFF_PVT_$1) MODEL=$(HANDOFF_DIR)/swa_$1.lib SPEF=$(HANDOFF_DIR)/swa_$1.spef ABSTRACT=$2 \
 	  $(LAYOUT_ENGINE) -threads $(HANDOFF_THREADS) -no_splash -exit flow/views.tcl \
 	  > $(HANDOFF_DIR)/work/views_$1.log 2>&1 || { tail -30 $(HANDOFF_DIR)/work/views_$1.log; exit 1; }
@@ -289,10 +294,10 @@ $(HANDOFF_DIR)/swa_%.lib $(HANDOFF_DIR)/swa_%.spef: $(HANDOFF_INPUTS)
 # and one written at ff moves them at ss by up to 57 ps, so each corner has its own file.
 # $(call handoff_sdc,MODE,CORNER)
 define handoff_sdc
-$(HANDOFF_DIR)/swa_$1_$2.sdc: $(HANDOFF_DIR)/swa_$2.spef $(HANDOFF_LAYOUT).def $(LAYOUT_SDC) flow/handoff_sdc.tcl scripts/handoff_sdc.py
+$(HANDOFF_DIR)/swa_$1_$2.sdc: $(HANDOFF_DIR)/swa_$2.spef $(HANDOFF_LAYOUT).def $(HANDOFF_SDC) flow/handoff_sdc.tcl scripts/handoff_sdc.py
 	@mkdir -p $(HANDOFF_DIR)/work
 	env -u FLOW_SCAN_PATHS KIT=sky130 SIGNOFF_MODE=$1 CORNER_LIBS="$(call HANDOFF_LIBS,$2)" LEFS="$(HANDOFF_LEFS)" \
-	  DEF=$(HANDOFF_LAYOUT).def SPEF=$(HANDOFF_DIR)/swa_$2.spef SDC=$(LAYOUT_SDC) RAW_SDC=$(HANDOFF_DIR)/work/written_$1_$2.sdc \
+	  DEF=$(HANDOFF_LAYOUT).def SPEF=$(HANDOFF_DIR)/swa_$2.spef SDC=$(HANDOFF_SDC) RAW_SDC=$(HANDOFF_DIR)/work/written_$1_$2.sdc \
 	  $(HANDOFF_TIMER) -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff_sdc.tcl \
 	  > $(HANDOFF_DIR)/work/sdc_$1_$2.log 2>&1 || { tail -30 $(HANDOFF_DIR)/work/sdc_$1_$2.log; exit 1; }
 	python3 scripts/handoff_sdc.py finish $(HANDOFF_DIR)/work/written_$1_$2.sdc --mode $1 --corner $(HANDOFF_PVT_$2) --out $$@
@@ -368,7 +373,7 @@ PATHS_DIR ?= $(LAYOUT_DIR)
 paths-report: $(CLOCK_DEF)
 	$(foreach run,$(MACRO_PIN_RUNS),env CORNER_LIBS="$(LAYOUT_LIBS_$(firstword $(subst _, ,$(run))))" \
 	  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
-	  DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) SDC=$(LAYOUT_SDC) KIT=sky130 \
+	  DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) SDC=$(TIMING_SDC) KIT=sky130 \
 	  SIGNOFF_MODE=$(lastword $(subst _, ,$(run))) REPORT=$(PATHS_DIR)/paths_$(run).rpt CELLS='$(PATHS_CELLS)' \
 	  $(LAYOUT_ENGINE) -no_splash -exit scripts/paths_through.tcl > $(PATHS_DIR)/paths_$(run).log 2>&1 \
 	  || { tail -20 $(PATHS_DIR)/paths_$(run).log; exit 1; }; \
