@@ -203,7 +203,37 @@ def macro_channels(macro_boxes):
     return gaps + crossings
 
 
-def check_spares(report, components, boxes, macro_boxes, regions, notch):
+def read_spare_use(path):
+    """Spare cells that a metal-only change put to use: a gate with an input off its group's tie, a
+    flop whose data input is no longer its own output. Ties count as used when their high output
+    has a load."""
+    nets = {}
+    text = open(path, encoding="utf-8").read()
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        return None
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0]):
+            if SPARE_CELL.match(inst.replace("\\", "")):
+                nets[(inst.replace("\\", ""), pin)] = match.group(1)
+    used = set()
+    for (inst, pin), net in nets.items():
+        group, kind = SPARE_CELL.match(inst).groups()
+        tie = f"g_spare[{group}].u_spare.u_tie"
+        if kind == "u_tie":
+            continue
+        if kind == "u_flop":
+            if nets.get((inst, "D")) != nets.get((inst, "Q")):
+                used.add(inst)
+        elif pin not in ("X", "Y") and net != nets.get((tie, "LO")):
+            used.add(inst)
+    return used
+
+
+def check_spares(report, components, boxes, macro_boxes, regions, notch, used=None):
     """Every register within reach of a spare flop, each group whole, and groups out of the bands, the
     channels and the notch, but where a group there is the nearest of some registers."""
     groups = {}
@@ -236,6 +266,27 @@ def check_spares(report, components, boxes, macro_boxes, regions, notch):
         flop = [name for kind, _, name in cells if kind == "u_flop"]
         if report.check(len(flop) == 1 and flop[0] in boxes, f"spare group {index} has no placed flop"):
             flops[index] = center(flop[0])
+
+    # After a metal-only change: the spare flops put to use are registers now, and the reach of the
+    # flops still free is reported as a figure
+    if used is not None:
+        free_cells = {}
+        for index, cells in groups.items():
+            for kind, cell, name in cells:
+                if kind != "u_tie" and name not in used:
+                    free_cells[cell] = free_cells.get(cell, 0) + 1
+        whole = sum(1 for cells in groups.values() if not any(name in used for _, _, name in cells))
+        print(f"spare cells in use {len(used)}: {', '.join(sorted(used))}")
+        print(f"spare cells free {sum(free_cells.values())}: "
+              + ", ".join(f"{count} {cell}" for cell, count in sorted(free_cells.items()))
+              + f"; {whole} of {len(groups)} groups whole")
+        used_flops = [name for name in used if name.endswith(".u_flop")]
+        free_flops = {index: place for index, place in flops.items()
+                      if f"g_spare[{index}].u_spare.u_flop" not in used}
+        far_free = max((min(abs(center(name)[0] - fx) + abs(center(name)[1] - fy)
+                            for fx, fy in free_flops.values()), name)
+                       for name in registers + used_flops if name in boxes)
+        print(f"farthest register from a free spare flop: {far_free[1]} {far_free[0]:.1f} um")
 
     # Distance from each register to its nearest spare flop
     nearest = {}
@@ -300,6 +351,8 @@ def main():
     parser.add_argument("--chain-spread", type=int, default=1,
                         help="largest difference of chain lengths (an ECO adds its flops to one chain)")
     parser.add_argument("--final", action="store_true", help="the routed DEF, which keeps no routing obstruction")
+    parser.add_argument("--spare-use", action="store_true",
+                        help="report the spare cells that a metal-only change used and the reach of those left")
     options = parser.parse_args()
 
     report = Report()
@@ -422,7 +475,11 @@ def main():
                                   f"from its macro's read data edge, such as {far[:2]}")
 
     # Spare cells and revision ties
-    check_spares(report, components, boxes, [boxes[name] for name, _, _ in macros.values()], regions, notch)
+    used = None
+    if options.spare_use:
+        used = read_spare_use(options.def_file)
+        report.check(used is not None, f"no NETS section in {options.def_file}")
+    check_spares(report, components, boxes, [boxes[name] for name, _, _ in macros.values()], regions, notch, used)
 
     # Utilization on the L-shaped core: the rows' extent less the notch grown by the row margins
     if rows and notch:

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Compares two GDS files on every base layer (li1 and below), or plants one shape in a copy."""
+"""Compares two GDS files on every base layer (li1 and below), or plants one shape in a copy. With
+--masks it also counts the shapes that differ on each layer of the metal set, the masks that a metal
+re-spin orders."""
 
 import argparse
 import glob
@@ -47,8 +49,8 @@ def read(path):
     return layout
 
 
-def base_layers(layouts, names):
-    """The (layer, datatype) pairs below met1 found in any of the layouts."""
+def base_layers(layouts, names, upper=False):
+    """The (layer, datatype) pairs below met1 found in any of the layouts, or those from met1 up."""
     pairs = set()
     for layout in layouts:
         for index in layout.layer_indexes():
@@ -57,7 +59,7 @@ def base_layers(layouts, names):
     base = []
     for pair in sorted(pairs):
         name = names.get(pair, f"unnamed.{pair[0]}_{pair[1]}")
-        if name.split(".")[0] not in UPPER:
+        if (name.split(".")[0] in UPPER) == upper:
             base.append((pair, name))
     return base
 
@@ -76,6 +78,7 @@ def compare(arguments):
     if start.dbu != changed.dbu:
         sys.exit(f"database units differ: {start.dbu} and {changed.dbu}")
     layers = base_layers([start, changed], names)
+    metal = base_layers([start, changed], names, upper=True) if arguments.masks else []
     if not any(name.split(".")[0] == CONTACT for _, name in layers):
         sys.exit(f"no {CONTACT} layer in either file")
 
@@ -86,7 +89,7 @@ def compare(arguments):
     processor.threads = arguments.threads
     results = []
     script = []
-    for number, (pair, name) in enumerate(layers):
+    for number, (pair, name) in enumerate(layers + metal):
         processor.input(f"a{number}", shapes(start, pair))
         processor.input(f"b{number}", shapes(changed, pair))
         result = db.Region()
@@ -94,7 +97,7 @@ def compare(arguments):
         results.append(result)
         script.append(f"_output(o{number}, a{number} ^ b{number})")
     processor.queue(";".join(script))
-    processor.execute("XOR below met1")
+    processor.execute("XOR below met1" if not metal else "XOR of every layer")
 
     print(f"layers from {lyp}")
     print(f"start   {arguments.start}")
@@ -102,7 +105,7 @@ def compare(arguments):
     print(f"{'layer':<22} {'gds':>7} {'shapes a':>10} {'shapes b':>10} {'xor':>6} {'xor um2':>10}")
     failures = []
     contact_lines = []
-    for (pair, name), result in zip(layers, results):
+    for (pair, name), result in zip(layers, results[:len(layers)]):
         result.merge()
         counts = []
         for layout in (start, changed):
@@ -123,6 +126,17 @@ def compare(arguments):
     print(f"{CONTACT} (li1 to met1, part of the metal set)")
     for line in contact_lines:
         print(line)
+    if metal:
+        print("metal set (shapes that differ are the masks to order)")
+        changed_masks = []
+        for (pair, name), result in zip(metal, results[len(layers):]):
+            result.merge()
+            if not result.is_empty():
+                changed_masks.append(name)
+            print(f"{name:<22} {pair[0]:>3}/{pair[1]:<3} xor regions {result.count():>6} "
+                  f"area {result.area() * start.dbu * start.dbu:>10.4f} um2")
+        contact = [line.split()[0] for line in contact_lines if line.split()[-2] != "0"]
+        print(f"masks changed: {', '.join(contact + changed_masks) or 'none'}")
     print("texts are not compared; every other shape is")
 
     if failures:
@@ -163,6 +177,7 @@ def main():
     check.add_argument("--tile", type=float, default=400.0, help="tile edge in um")
     check.add_argument("--threads", type=int, default=4)
     check.add_argument("--show", type=int, default=5, help="differences listed per layer")
+    check.add_argument("--masks", action="store_true", help="also count the differences on the metal set")
     check.set_defaults(run=compare)
     bad = commands.add_parser("plant", help="write a copy with one shape added")
     bad.add_argument("start")
