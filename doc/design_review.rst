@@ -20,7 +20,11 @@ three changes, before the changes were final. Rows 36 to 51 come from a
 review of release 2.1 (spare cells, the metal-programmable revision byte, the
 core reset roots, the metal-only change method and the stand-alone hand-off
 constraints), read against the specification, the plan, the RTL and the
-flow scripts. The plan and the specification were fixed for every row, and
+flow scripts. Rows 52 to 57 come from a review of release 2.2 (FLAGS.tick_dropped
+and revision 0x02 in metal alone) by a reviewer who had the specification,
+the plan, the interface text of the change and the ECO plan with its change
+list, before the change was laid out; its timing figures are estimates from
+placement parasitics. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -568,6 +572,77 @@ with the run named in ``runs/``.
      - ``make ihp-checks``
      - passing, runs/024
 
+   * - 52
+     - The first change list taps ``sym_tick`` after a clkbuf_1 hold buffer,
+       ``te_ready`` at its sdfrtp_1 and ``read_value[17]`` at an or4_1, each
+       with a branch of 165 to 226 um, and drives about 1 mm with one buf_4.
+       The estimate puts those nets at 0.65 to 0.78 ns at ss against the
+       0.5 ns limit, so the sign-off's slew check fails.
+     - high
+     - ``sym_tick`` is taken ahead of the hold buffer (inv_4), ``te_ready``
+       from its inv_6 repeater and inverted again in the spare group, the read
+       term sits 24 um from the last repeater and takes ``~read_value[17]``
+       from an inv_4, a second spare buf_4 repeats the 1 mm net, and the flag
+       reaches the read term through its group's buf_4.
+     - ``make eco-estimate`` (no slew or capacitance miss that release 2.1
+       lacks) and ``eco-estimate-bad`` on the first draft; the sign-off of
+       ``signoff/swa_eco.toml``
+     - open
+   * - 53
+     - The frozen comparison counts metal fill as one net, and the change's
+       start is taken before fill, so a bound equal to the 41 nets of the
+       list fails with no net shifted.
+     - medium
+     - The bound is the nets that the list touches plus one for the fill (45
+       for the final list), set before the first ECO run.
+     - the sign-off of ``signoff/swa_eco.toml`` (goal ``nets_rerouted``)
+     - open
+   * - 54
+     - The three new registers stay off the scan chains, so a stuck-at fault
+       in the set term (for example the nor2 output stuck at 1) is not seen by
+       a scan test, and the floorplan check, which leaves spare flops out of
+       the chains by name, cannot show it.
+     - medium
+     - Not stitched: stitching in metal would move the chains that release
+       2.1's patterns assume and add shift hold paths across clock leaves,
+       where shift hold is the tightest check. The plan states the exception
+       to full scan, and the functional testbench covers the new logic.
+     - plan, Release 2.2 changes; ``make eco-bench-bad`` (ten planted faults
+       in the flag caught by the testbench)
+     - open, exception listed
+   * - 55
+     - The changed layout's own SDC comes from the release's flow, which
+       names the held registers by instance, so timed with it the held to
+       taken bit 17 path shows -1.016 ns of setup and -0.738 ns of hold.
+     - low
+     - The list's generator also writes the two exceptions for the spare
+       flop (``eco/changes.sdc``), which the stage appends to the release's
+       SDC; the reports and the hand-off read the patched constraint source.
+     - ``make eco-changes-check``; ``make handoff-eco-sdc`` against the
+       ECO's sign-off
+     - open
+   * - 56
+     - ``reg_wdata[17]`` runs about 340 um from its pin to the delay cell
+       with no input buffer or diode, so the router must keep the antenna
+       ratio by bridging, and the pin's load grows from the pin alone to
+       about 60 fF, which chip integration must know.
+     - low
+     - The stage requires no antenna violation and the sign-off checks
+       antennas; the integration notes give the new load and ask for
+       release 2.2's views.
+     - the stage's report and the sign-off of ``signoff/swa_eco.toml``;
+       doc/integration.rst
+     - open
+   * - 57
+     - The plan said that bits 0 to 16 each got two hold buffers; bit 16 has
+       an input buffer and a repeater, bit 0 one buffer and bit 5 one delay
+       cell. The estimate gives bit 17 +0.50 ns of hold in func and
+       +0.27 ns in shift, more than the other bits.
+     - low
+     - Text corrected. The sign-off's hold in both modes is the test.
+     - the sign-off of ``signoff/swa_eco.toml``
+     - open
+
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin
 counts on each edge, the frame and symbol counts (2,208 beats, 160 dropped,
@@ -581,3 +656,15 @@ hold with ``loop_clear`` and with an out-of-range candidate, reset of the
 hold flops with CTRL, the stage-0 path through the hold select (about 5 ns
 of 11.6), and that no lockup latch is needed since every chain shifts on
 ``clk``.
+
+The release 2.2 review also found these sound: the change list regenerated
+from release 2.1's DEF equals the committed one; the FLAGS read select is 1
+for address bits 5:0 = 0x04 alone and the old ``read_value[17]`` matches the
+RTL at all 64 low addresses, so only 0x0004 gains bit 17 (ID's bit 17 stays
+1); the FLAGS write decode fires only for a write to 0x0004; a tick in T+1 to
+T+12 sets the flag and ticks in T+13 and T+14 are accepted, with no set
+before lock, in reset or in the first cycle after reset; ``flags[17]`` resets
+with the core reset on the same tree as ``flags[16]`` and the held and taken
+bits have no reset on either kit; the held flop's move to the register clock
+leaf shifts that leaf's arrivals by +6 ps at ss and the old leaf's by -8 ps;
+and the patched constraint source finds the 17 held flops and the spare.
