@@ -64,3 +64,35 @@ eco-trial-function-bad: $(FINAL_NETLIST) $(SYN_DIR)/ihp/swa.v
 	! $(TRIAL_COMPARE) --scenario resets --cycles 8000 --build build/verify/eco_trial_bad --sky130-netlist $(FINAL_NETLIST) \
 	  > build/verify/eco_trial_bad/compare.log 2>&1
 	grep "reads the reference value 53574101" build/verify/eco_trial_bad/compare.log
+
+# Release 2.2: the ECO's routed netlist against the IHP netlist of the patched copy, bit for bit on
+# identical cycles, in the release's three scenarios and one with dropped ticks and clears. The
+# patched harness drives the new scenario.
+ECO_COMPARE = $(COMPARE) --view netlist --ignore scan_out --build build/verify/eco \
+  --harness build/eco/src/tb/fourstate_tb.sv --sky130-netlist build/pnr/eco/final.v \
+  --ihp-netlist build/eco/syn/ihp/swa.v
+
+.PHONY: compare-kits-eco
+compare-kits-eco: build/pnr/eco/final.v build/eco/syn/ihp/swa.v
+	$(ECO_COMPARE) --scenario workload
+	$(ECO_COMPARE) --scenario resets --cycles 8000
+	$(ECO_COMPARE) --scenario loop_hold
+	$(ECO_COMPARE) --scenario dropped_ticks
+
+# Release 2.2 in four states: the ECO's routed netlist and the IHP netlist of the patched copy,
+# driven by the patched harness
+ECO_FOURSTATE = $(FOURSTATE) --view netlist --harness build/eco/src/tb/fourstate_tb.sv --build build/verify/eco_fourstate
+
+.PHONY: fourstate-eco
+fourstate-eco: build/pnr/eco/final.v build/eco/syn/ihp/swa.v
+	$(ECO_FOURSTATE) --kit sky130 --netlist build/pnr/eco/final.v
+	$(ECO_FOURSTATE) --kit ihp --netlist build/eco/syn/ihp/swa.v
+
+# Release 2.1's routed netlist has no flag and reads revision 0x01, so the same comparison must fail
+.PHONY: compare-kits-eco-bad
+compare-kits-eco-bad: $(FINAL_NETLIST) build/eco/syn/ihp/swa.v
+	@mkdir -p build/verify/eco_bad
+	! $(COMPARE) --view netlist --ignore scan_out --build build/verify/eco_bad --harness build/eco/src/tb/fourstate_tb.sv \
+	  --sky130-netlist $(FINAL_NETLIST) --ihp-netlist build/eco/syn/ihp/swa.v --scenario dropped_ticks \
+	  > build/verify/eco_bad/compare.log 2>&1
+	grep "FAIL" build/verify/eco_bad/compare.log
