@@ -50,6 +50,8 @@ ifeq ($(filter %tools/pnr.mk,$(MAKEFILE_LIST)),)
 endif
 -include flow/ihp.mk
 -include tb/checks.mk
+-include eco/source.mk
+-include tools/eco.mk
 
 # The layout starts from the synthesized netlist, so a clean checkout synthesizes first
 $(LAYOUT_DIR)/inputs.stamp: $(SYN_DIR)/sky130/swa.v

@@ -4,6 +4,8 @@ ECO_START ?= $(LAYOUT_DIR)
 ECO_CHANGES ?= $(ECO_TRIAL_LIST)
 ECO_DIR ?= build/pnr/eco_trial
 ECO_THREADS ?= 4
+# Constraints that the change adds to the start's SDC, such as an exception for a spare flop
+ECO_SDC_LINES ?=
 ECO_WORK = $(abspath $(ECO_DIR))
 ECO_FROM = $(ECO_START)/results/sky130hd/swa/base
 ECO_RESULTS = $(ECO_DIR)/results/sky130hd/swa/base
@@ -27,7 +29,7 @@ $(ECO_DIR)/eco_start.stamp: FORCE
 
 $(ECO_DIR)/eco_changes.stamp: FORCE
 	@test -s $(ECO_CHANGES) || { echo "change list $(ECO_CHANGES) is missing" >&2; exit 1; }
-	$(call stamp,$@,$(ECO_CHANGES) flow/metal_eco.tcl,$(ECO_THREADS))
+	$(call stamp,$@,$(ECO_CHANGES) $(ECO_SDC_LINES) flow/metal_eco.tcl,$(ECO_THREADS))
 
 $(ECO_RESULTS)/5_eco_start.odb: $(ECO_DIR)/eco_start.stamp
 	rm -rf $(addprefix $(ECO_DIR)/,results logs reports objects views final.def final.gds final.v final.sdc eco_start.def)
@@ -45,6 +47,7 @@ $(ECO_DIR)/eco_start.def: $(ECO_RESULTS)/5_eco_start.odb
 # The stage writes its database only when every count is as required
 $(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/5_eco_start.odb $(ECO_DIR)/eco_changes.stamp
 	rm -f $@ $(ECO_RESULTS)/5_route.odb $(ECO_REPORTS)/metal_eco.rpt
+	cat $(ECO_FROM)/5_route.sdc $(ECO_SDC_LINES) > $(ECO_RESULTS)/5_route.sdc
 	$(ECO_MAKE) ECO_CHANGES=$(abspath $(ECO_CHANGES)) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_5_metal_eco run > /dev/null || true
 	@test -s $@ || { grep -h -E "^\[ERROR|^Error" $(ECO_LOGS)/5_5_metal_eco.log; test ! -f $(ECO_REPORTS)/metal_eco.rpt || cat $(ECO_REPORTS)/metal_eco.rpt; exit 1; }
@@ -89,9 +92,10 @@ eco-signoff: layout-eco
 # Every base layer of the changed stream (li1 and below) equals the start's, and a copy of the
 # start with one li1 or one poly square added must differ
 ECO_BASE_CHECK = $(PYTHON_EXE) scripts/eco_base_layers.py --kit $(PDK_ROOT)/sky130A
+ECO_BASE_OPTIONS ?=
 
 eco-base-check: $(ECO_DIR)/final.gds
-	$(ECO_BASE_CHECK) compare --threads $(ECO_THREADS) $(ECO_START)/final.gds $< > $(ECO_DIR)/eco_base_layers.txt \
+	$(ECO_BASE_CHECK) compare --threads $(ECO_THREADS) $(ECO_BASE_OPTIONS) $(ECO_START)/final.gds $< > $(ECO_DIR)/eco_base_layers.txt \
 	  || { cat $(ECO_DIR)/eco_base_layers.txt; exit 1; }
 	cat $(ECO_DIR)/eco_base_layers.txt
 
@@ -112,3 +116,104 @@ $(ECO_TRIAL_LIST): $(LAYOUT_DIR)/final.def scripts/eco_trial_list.py
 eco-trial: $(ECO_TRIAL_LIST)
 	$(MAKE) --no-print-directory eco-signoff eco-base-check eco-base-check-bad layout-eco-bad \
 	  ECO_START=$(LAYOUT_DIR) ECO_CHANGES=$(ECO_TRIAL_LIST) ECO_DIR=build/pnr/eco_trial
+
+# Release 2.2: FLAGS.tick_dropped and revision 0x02 in metal alone on release 2.1's routed layout.
+# The start must be release 2.1's layout as recorded, and the committed change list must be the
+# one that scripts/eco_changes.py derives from it.
+ECO_RELEASE_DIR := build/pnr/eco
+ECO_RELEASE_LIST := eco/changes.txt
+ECO_RELEASE_SDC_LINES := eco/changes.sdc
+RELEASE_2_1_DEF_SHA256 := 5b0f47ac8c33e70897b1157dff5ddb9607b8cf4d9c028c4342ca31bcddb4ac46
+
+.PHONY: eco-start-check eco-changes-check eco-changes-check-bad layout-eco-release eco-release-signoff
+
+eco-start-check: $(LAYOUT_DIR)/final.def
+	echo "$(RELEASE_2_1_DEF_SHA256)  $<" | sha256sum --check
+
+eco-changes-check: $(LAYOUT_DIR)/final.def scripts/eco_changes.py
+	@mkdir -p build/pnr/eco_list
+	python3 scripts/eco_changes.py $< --out build/pnr/eco_list/changes.txt --sdc build/pnr/eco_list/changes.sdc > /dev/null
+	diff $(ECO_RELEASE_LIST) build/pnr/eco_list/changes.txt && echo "$(ECO_RELEASE_LIST) is the list derived from $<"
+	diff $(ECO_RELEASE_SDC_LINES) build/pnr/eco_list/changes.sdc
+
+# The trial's layout already reads revision 0x02, so no list may be derived from it
+eco-changes-check-bad: build/pnr/eco_trial/final.def scripts/eco_changes.py
+	@mkdir -p build/pnr/eco_list
+	! python3 scripts/eco_changes.py $< --out build/pnr/eco_list/changes_bad.txt > build/pnr/eco_list/bad.log 2>&1
+	cat build/pnr/eco_list/bad.log
+
+ECO_RELEASE = $(MAKE) --no-print-directory ECO_START=$(LAYOUT_DIR) ECO_CHANGES=$(ECO_RELEASE_LIST) \
+  ECO_DIR=$(ECO_RELEASE_DIR) ECO_SDC_LINES=$(ECO_RELEASE_SDC_LINES)
+ECO_RELEASE_RESULTS = $(ECO_RELEASE_DIR)/results/sky130hd/swa/base
+ECO_RELEASE_SDC = $(ECO_SRC)/constraints/swa.sdc
+
+# The changed layout, and its base layers against release 2.1's with a count of the shapes that
+# differ on each mask of the metal set
+layout-eco-release: eco-start-check eco-changes-check eco-source
+	$(ECO_RELEASE) layout-eco eco-base-check eco-base-check-bad ECO_BASE_OPTIONS=--masks
+
+eco-release-signoff: layout-eco-release
+	signoff run signoff/swa_eco.toml -j 12
+
+# The release's own checks on the changed layout: floorplan with the spare cells left, clock trees,
+# SRAM pins, reset tree, scan flush and the hand-off, each on the ECO's files and constraints
+ECO_HANDOFF_DIR := build/handoff_eco
+ECO_CHECK = $(ECO_RELEASE) TIMING_SDC=$(ECO_RELEASE_SDC) CLOCK_DEF=$(ECO_RELEASE_RESULTS)/6_final.def \
+  CLOCK_SPEF=$(ECO_RELEASE_RESULTS)/6_final.spef CLOCK_DIR=$(ECO_RELEASE_DIR) MACRO_PIN_DIR=$(ECO_RELEASE_DIR) \
+  RESET_DEF=$(ECO_RELEASE_DIR)/final.def RESET_DIR=$(ECO_RELEASE_DIR) RESET_SPEF=$(ECO_HANDOFF_DIR)/swa_slow.spef \
+  SCAN_NETLIST=$(ECO_RELEASE_DIR)/final.v FLOORPLAN_DEF=$(ECO_RELEASE_DIR)/final.def \
+  HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_LAYOUT=$(ECO_RELEASE_DIR)/final HANDOFF_SDC=$(ECO_RELEASE_SDC) \
+  HANDOFF_SIGNOFF=build/signoff/swa_eco IHP_DIR=build/ihp_eco IHP_NETLIST=$(ECO_SYN_DIR)/ihp/swa.v
+
+.PHONY: eco-floorplan eco-clock-report eco-macro-pins eco-reset-report eco-scan-flush handoff-eco
+eco-floorplan:
+	$(ECO_CHECK) floorplan-check FLOORPLAN_OPTIONS="--final --spare-use"
+
+eco-clock-report:
+	$(ECO_CHECK) clock-report
+
+eco-macro-pins:
+	$(ECO_CHECK) macro-pin-report
+
+eco-reset-report: handoff-eco
+	$(ECO_CHECK) reset-report reset-report-bad
+
+eco-scan-flush:
+	$(ECO_CHECK) scan-flush
+
+# Release 2.2's hand-off: the views of release 2.1's hand-off from the changed layout, the IHP
+# netlist of the patched copy and its timing summary, checked as release 2.1's are
+handoff-eco: ihp-eco-timing
+	$(ECO_CHECK) handoff-check handoff-pins handoff-pins-bad
+
+# The stand-alone hand-off constraints timed against the ECO's sign-off
+.PHONY: handoff-eco-sdc
+handoff-eco-sdc: handoff-eco
+	$(ECO_CHECK) handoff-sdc-check handoff-sdc-check-bad
+
+# Slew and slack of the change list before routing, with wires estimated from placement: the
+# changed layout may show no slew or capacitance miss at ss that release 2.1 does not show too
+ECO_ESTIMATE = env FLOW_HOME=$(FLOW_HOME) KIT=sky130 SDC=$(ECO_RELEASE_SDC) DEF=$(LAYOUT_DIR)/final.def \
+  LEFS="$(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef" \
+  LIBS_SLOW="$(LAYOUT_LIBS_slow)" LIBS_FAST="$(LAYOUT_LIBS_fast)"
+
+.PHONY: eco-estimate
+eco-estimate: eco-source $(LAYOUT_DIR)/final.def
+	@mkdir -p build/pnr/eco_list
+	$(ECO_ESTIMATE) REPORT=build/pnr/eco_list/estimate_release.rpt openroad -no_splash -exit scripts/eco_estimate.tcl \
+	  > build/pnr/eco_list/estimate_release.log 2>&1 || { tail -5 build/pnr/eco_list/estimate_release.log; exit 1; }
+	$(ECO_ESTIMATE) REPORT=build/pnr/eco_list/estimate.rpt CHANGES=$(ECO_RELEASE_LIST) openroad -no_splash -exit \
+	  scripts/eco_estimate.tcl > build/pnr/eco_list/estimate.log 2>&1 || { tail -5 build/pnr/eco_list/estimate.log; exit 1; }
+	cat build/pnr/eco_list/estimate.rpt
+	grep -h "VIOLATED" build/pnr/eco_list/estimate_release.rpt | awk '{ print $$1 }' | sort > build/pnr/eco_list/misses_release.txt
+	grep -h "VIOLATED" build/pnr/eco_list/estimate.rpt | awk '{ print $$1 }' | sort > build/pnr/eco_list/misses.txt
+	grep -h "^worst slack" build/pnr/eco_list/estimate.rpt | grep -c . | grep -qx 2
+	! comm -13 build/pnr/eco_list/misses_release.txt build/pnr/eco_list/misses.txt | grep .
+
+# The first draft of the list taps weak drivers, so the estimate must find new misses
+.PHONY: eco-estimate-bad
+eco-estimate-bad: eco-estimate
+	$(ECO_ESTIMATE) REPORT=build/pnr/eco_list/estimate_bad.rpt CHANGES=tests/cases/eco_weak_drivers.txt openroad -no_splash \
+	  -exit scripts/eco_estimate.tcl > build/pnr/eco_list/estimate_bad.log 2>&1 || { tail -5 build/pnr/eco_list/estimate_bad.log; exit 1; }
+	grep -h "VIOLATED" build/pnr/eco_list/estimate_bad.rpt | awk '{ print $$1 }' | sort > build/pnr/eco_list/misses_bad.txt
+	comm -13 build/pnr/eco_list/misses_release.txt build/pnr/eco_list/misses_bad.txt | grep .

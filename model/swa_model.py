@@ -83,6 +83,13 @@ OFFSET_MIN = 128
 OFFSET_MAX = 32671
 OFFSET_RESET = 128
 
+# ID by release, and the FLAGS bits that the release has
+RELEASES = {
+    "2.1": (0x5357_4101, 0x1FFFF),
+    "2.2": (0x5357_4102, 0x3FFFF),
+}
+TICK_DROPPED_BIT = 17
+
 
 # Beat and sample formats
 
@@ -247,10 +254,12 @@ class TimingLoop:
 class Registers:
     """Register bank state that is not owned by another unit."""
 
-    ID = 0x5357_4101
     GAIN_RESET = 0x0A04
 
-    def __init__(self):
+    def __init__(self, release="2.1"):
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}")
+        self.id, self.flags_mask = RELEASES[release]
         self.ctrl = 0
         self.gain = self.GAIN_RESET
         self.base = [OFFSET_RESET] * LINES
@@ -278,6 +287,9 @@ class Registers:
         self.flags |= 1 << flag_bit
         self.tag_errors = min(self.tag_errors + 1, 0xFFFF)
 
+    def drop_tick(self):
+        self.flags |= (1 << TICK_DROPPED_BIT) & self.flags_mask
+
 
 class Outputs:
     __slots__ = ("out_valid", "out_line", "out_sym_start", "out_data", "te_ready")
@@ -297,7 +309,7 @@ class Outputs:
 class Aligner:
     """The whole aligner's clk domain, one call of step() per clk cycle after reset."""
 
-    def __init__(self, taps=4):
+    def __init__(self, taps=4, release="2.1"):
         if taps not in (3, 4, 5):
             raise ValueError("TAPS must be 3, 4 or 5")
         self.taps = taps
@@ -308,7 +320,7 @@ class Aligner:
         self.buffers = [LineBuffer() for _ in range(LINES)]
         self.fetch = Fetch(taps)
         self.loop = TimingLoop()
-        self.registers = Registers()
+        self.registers = Registers(release)
 
         self.applied_offset = [OFFSET_RESET] * LINES
         self.last_tick = None
@@ -325,7 +337,7 @@ class Aligner:
         address &= 0xFFFF
         registers = self.registers
         if address == 0x0000:
-            return Registers.ID
+            return registers.id
         if address == 0x0001:
             return registers.ctrl
         if address == 0x0002:
@@ -365,7 +377,7 @@ class Aligner:
         elif address == 0x0002:
             registers.gain = data & 0x0F0F
         elif address == 0x0004:
-            registers.flags &= ~data & 0x1FFFF
+            registers.flags &= ~data & registers.flags_mask
         elif address == 0x0008:
             registers.loop_hold = data & 0xFF
         elif 0x0010 <= address < 0x0018:
@@ -403,6 +415,8 @@ class Aligner:
         # start above must see the tick state of the previous cycle.
         if sym_tick and was_locked and not self.updating:
             self.accept_tick()
+        elif sym_tick and self.updating:
+            self.registers.drop_tick()
 
         self.cycle += 1
         return outputs

@@ -140,7 +140,7 @@ def report(first, second, ignored=(), changed=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--view", choices=["rtl", "netlist"], default="netlist")
-    parser.add_argument("--scenario", choices=["workload", "resets", "loop_hold"], default="workload")
+    parser.add_argument("--scenario", choices=["workload", "resets", "loop_hold", "dropped_ticks"], default="workload")
     parser.add_argument("--simulator", help="command that runs FILES.f TOP LOG [plusargs]")
     parser.add_argument("--cycles", type=int, default=0, help="workload lines to play (default: all)")
     parser.add_argument("--build", default="build/verify")

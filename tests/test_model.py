@@ -22,7 +22,7 @@ REFERENCE_TAP = {3: 1, 4: 1, 5: 2}
 
 SLOT_ORDER = [3, 0, 6, 1, 7, 2, 5, 4]
 IDLE_CYCLES = 16
-CTRL, GAIN, STATUS, FLAGS, ERROR_MEAN = 0x0001, 0x0002, 0x0003, 0x0004, 0x0006
+ID, CTRL, GAIN, STATUS, FLAGS, ERROR_MEAN = 0x0000, 0x0001, 0x0002, 0x0003, 0x0004, 0x0006
 LOOP_HOLD = 0x0008
 BASE, OFFSET, PHASE, INTEG = 0x0010, 0x0018, 0x0020, 0x0028
 
@@ -30,8 +30,8 @@ BASE, OFFSET, PHASE, INTEG = 0x0010, 0x0018, 0x0020, 0x0028
 class Bench:
     """Drives the model with back-to-back frames of random samples and records every beat."""
 
-    def __init__(self, taps=4, base=None, ctrl=1, gain=0x0803, seed=1):
-        self.model = Aligner(taps)
+    def __init__(self, taps=4, base=None, ctrl=1, gain=0x0803, seed=1, release="2.1"):
+        self.model = Aligner(taps, release)
         self.model.write(CTRL, ctrl)
         self.model.write(GAIN, gain)
         for line, value in enumerate(base or []):
@@ -414,3 +414,91 @@ def test_tag_error_writes_zeros_and_is_counted():
     halves = [half for _, line, _, _, beat in bench.beats if line == SLOT_ORDER[2]
               for half in (beat[:2], beat[2:])]
     assert [0, 0] in halves
+
+
+# Releases
+
+TICK_DROPPED = 1 << 17
+
+
+def ticks_in_window(release, late):
+    """A tick in T and another in T+late, with the outputs of every cycle."""
+    bench = Bench(base=[8192] * LINES, release=release)
+    bench.run_until(0, 2)
+    trace = [bench.step(sym_tick=1)]
+    for cycle in range(1, 2 * UPDATE_CYCLES):
+        trace.append(bench.step(sym_tick=int(cycle == late)))
+    return bench, [outputs.te_ready for outputs in trace]
+
+
+def test_id_by_release():
+    assert Aligner().read(ID) == 0x5357_4101
+    assert Aligner(release="2.1").read(ID) == 0x5357_4101
+    assert Aligner(release="2.2").read(ID) == 0x5357_4102
+    with pytest.raises(ValueError):
+        Aligner(release="2.3")
+
+
+@pytest.mark.parametrize("late", range(1, UPDATE_CYCLES + 2))
+def test_tick_in_the_update_window_is_dropped(late):
+    bench, te_ready = ticks_in_window("2.2", late)
+    dropped = late <= UPDATE_CYCLES
+    assert bench.model.read(FLAGS) == (TICK_DROPPED if dropped else 0)
+
+    # a dropped tick leaves the window as it was, the tick in T+13 starts a new one
+    busy = set(range(1, UPDATE_CYCLES + 1))
+    if not dropped:
+        busy |= set(range(late + 1, late + UPDATE_CYCLES + 1))
+    assert te_ready == [int(cycle not in busy) for cycle in range(len(te_ready))]
+
+
+@pytest.mark.parametrize("late", [1, 6, UPDATE_CYCLES])
+def test_release_2_1_has_no_tick_dropped(late):
+    bench, _ = ticks_in_window("2.1", late)
+    assert bench.model.read(FLAGS) == 0
+    bench.model.write(FLAGS, 0xFFFF_FFFF)
+    assert bench.model.read(FLAGS) == 0
+
+
+def test_tick_dropped_cleared_by_a_write_of_one_only():
+    bench, _ = ticks_in_window("2.2", 4)
+    bench.model.write(FLAGS, 1 << 3 | 1 << 16)
+    assert bench.model.read(FLAGS) == TICK_DROPPED
+    bench.model.write(FLAGS, 0xFFFC_0000)
+    assert bench.model.read(FLAGS) == TICK_DROPPED
+    bench.model.write(FLAGS, 0)
+    assert bench.model.read(FLAGS) == TICK_DROPPED
+    bench.model.write(FLAGS, TICK_DROPPED)
+    assert bench.model.read(FLAGS) == 0
+
+
+def test_ticks_before_lock_are_not_dropped():
+    # ticks in the learning frame, the one in slot 8 that locks among them
+    bench = Bench(release="2.2")
+    bench.step(sym_tick=1)
+    bench.run_until(-1, 3)
+    for _ in range(FRAME_CYCLES - 3):
+        bench.step(sym_tick=1)
+    assert bench.model.read(STATUS) & 0b11 == 0b01
+    assert bench.model.read(FLAGS) == 0
+
+
+def test_dropped_ticks_change_nothing_but_the_flag():
+    runs = {}
+    for release in ("2.1", "2.2"):
+        bench = Bench(base=[128 + 4000 * line for line in range(LINES)], release=release)
+        bench.run_until(FILL_FRAMES, 4)
+        ready = []
+        for late in range(1, UPDATE_CYCLES + 1):
+            bench.step(te_valid=1, te_line=late % LINES, te_error=8 * late - 40)
+            ready.append(bench.step(sym_tick=1).te_ready)
+            for cycle in range(1, UPDATE_CYCLES + 1):
+                ready.append(bench.step(sym_tick=int(cycle == late)).te_ready)
+        bench.run_until(bench.frame + 2 + EXTENSION_FRAMES + 3)
+        registers = [bench.model.read(address) for address in range(0x0030) if address not in (ID, FLAGS)]
+        runs[release] = (bench.beats, ready, registers, bench.model.read(FLAGS))
+
+    assert runs["2.1"][:3] == runs["2.2"][:3]
+    assert runs["2.1"][0]
+    assert runs["2.1"][3] == 0
+    assert runs["2.2"][3] == TICK_DROPPED
