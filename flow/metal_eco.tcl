@@ -174,6 +174,7 @@ dict for {net_name net} $deleted {
     utl::error FLW 1148 "net '$net_name' still has $pins pins, so it cannot be deleted"
   }
   eco_lift $net
+  set ::marked [lsearch -all -inline -not -exact $::marked $net]
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
