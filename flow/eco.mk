@@ -6,6 +6,8 @@ ECO_DIR ?= build/pnr/eco_trial
 ECO_THREADS ?= 4
 # Constraints that the change adds to the start's SDC, such as an exception for a spare flop
 ECO_SDC_LINES ?=
+# 1 holds every other routed net as fixed wiring while the touched nets are routed
+ECO_HOLD_WIRES ?= 0
 ECO_WORK = $(abspath $(ECO_DIR))
 ECO_FROM = $(ECO_START)/results/sky130hd/swa/base
 ECO_RESULTS = $(ECO_DIR)/results/sky130hd/swa/base
@@ -29,7 +31,7 @@ $(ECO_DIR)/eco_start.stamp: FORCE
 
 $(ECO_DIR)/eco_changes.stamp: FORCE
 	@test -s $(ECO_CHANGES) || { echo "change list $(ECO_CHANGES) is missing" >&2; exit 1; }
-	$(call stamp,$@,$(ECO_CHANGES) $(ECO_SDC_LINES) flow/metal_eco.tcl,$(ECO_THREADS))
+	$(call stamp,$@,$(ECO_CHANGES) $(ECO_SDC_LINES) flow/metal_eco.tcl,$(ECO_THREADS) $(ECO_HOLD_WIRES))
 
 $(ECO_RESULTS)/5_eco_start.odb: $(ECO_DIR)/eco_start.stamp
 	rm -rf $(addprefix $(ECO_DIR)/,results logs reports objects views final.def final.gds final.v final.sdc eco_start.def)
@@ -48,7 +50,7 @@ $(ECO_DIR)/eco_start.def: $(ECO_RESULTS)/5_eco_start.odb
 $(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/5_eco_start.odb $(ECO_DIR)/eco_changes.stamp
 	rm -f $@ $(ECO_RESULTS)/5_route.odb $(ECO_REPORTS)/metal_eco.rpt
 	cat $(ECO_FROM)/5_route.sdc $(ECO_SDC_LINES) > $(ECO_RESULTS)/5_route.sdc
-	$(ECO_MAKE) ECO_CHANGES=$(abspath $(ECO_CHANGES)) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
+	$(ECO_MAKE) ECO_CHANGES=$(abspath $(ECO_CHANGES)) ECO_HOLD_WIRES=$(ECO_HOLD_WIRES) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_5_metal_eco run > /dev/null || true
 	@test -s $@ || { grep -h -E "^\[ERROR|^Error" $(ECO_LOGS)/5_5_metal_eco.log; test ! -f $(ECO_REPORTS)/metal_eco.rpt || cat $(ECO_REPORTS)/metal_eco.rpt; exit 1; }
 	cat $(ECO_REPORTS)/metal_eco.rpt
@@ -143,7 +145,7 @@ eco-changes-check-bad: build/pnr/eco_trial/final.def scripts/eco_changes.py
 	cat build/pnr/eco_list/bad.log
 
 ECO_RELEASE = $(MAKE) --no-print-directory ECO_START=$(LAYOUT_DIR) ECO_CHANGES=$(ECO_RELEASE_LIST) \
-  ECO_DIR=$(ECO_RELEASE_DIR) ECO_SDC_LINES=$(ECO_RELEASE_SDC_LINES)
+  ECO_DIR=$(ECO_RELEASE_DIR) ECO_SDC_LINES=$(ECO_RELEASE_SDC_LINES) ECO_HOLD_WIRES=1
 ECO_RELEASE_RESULTS = $(ECO_RELEASE_DIR)/results/sky130hd/swa/base
 ECO_RELEASE_SDC = $(ECO_SRC)/constraints/swa.sdc
 

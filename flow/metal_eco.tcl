@@ -202,8 +202,51 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/metal_
 # The router cures antennas with metal bridges alone, so no diode or repeater is added
 set drc_file $::env(REPORTS_DIR)/metal_eco_drc.rpt
 file delete $drc_file
+
+# With ECO_HOLD_WIRES = 1 every other routed net is held: its wire is copied into special wiring,
+# which the detailed router takes as a fixed obstacle, and detached meanwhile, so the router reads
+# each shape once. After the route the net is regular again with its own wire attached, untouched.
+# Without it, the router may shift a neighbour to make way.
+set held {}
+if { [info exists ::env(ECO_HOLD_WIRES)] && $::env(ECO_HOLD_WIRES) } {
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] == "NULL" } {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin [$net getWire]
+    while { [$shapes next $shape] } {
+      if { [$shape isVia] } {
+        lassign [$shape getViaXY] x y
+        if { [$shape getTechVia] != "NULL" } {
+          odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+        }
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
+  }
+  eco_report "held    [expr { [llength $held] / 2 }] routed nets as fixed wiring"
+}
+
 detailed_route -output_drc $drc_file -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -bridge_antennas -verbose 1
+
+foreach {net wire} $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
 foreach object $marked {
   $object setDoNotTouch 1
 }
