@@ -212,6 +212,72 @@ release by GDS XOR, which must come out empty, so the masks of such a change
 are mcon and the layers above it.
 
 
+Release 2.2, a metal re-spin
+============================
+
+Release 2.2 keeps release 2.1's base layers and changes metal alone. ID
+reads 0x5357_4102 and FLAGS[17] is tick_dropped, which records a
+``sym_tick`` ignored because an update window ran (Petworth-SWA ports and
+registers, section Dropped ticks). Firmware that writes 1 to every FLAGS bit
+clears the new one too. ``reg_wdata[17]`` was an unread input in release 2.1
+and is now the data bit of that clear, so the chip must drive it and time it
+as the other write data bits. Its pin now carries a wire of about 340 um and
+a delay cell, which the release 2.2 timing views give.
+
+A metal re-spin orders the masks whose shapes differ from release 2.1's. The
+GDS comparison of the repaired layout with release 2.1's (``make
+eco-release-base-check``, run 025) finds every layer from li1 down equal and
+these masks changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Mask (kit layer name)
+     - GDS layer
+     - Regions that differ
+     - Note
+   * - mcon.drawing
+     - 67/44
+     - 77
+     - contacts from li1 up, drawn anew on every rerouted pin
+   * - met1.drawing, fill (cmm1.fill unchanged)
+     - 68/20
+     - 132
+     -
+   * - via.drawing
+     - 68/44
+     - 171
+     -
+   * - met2.drawing, fill (cmm2.fill 41/28)
+     - 69/20
+     - 127 (fill 3,988)
+     -
+   * - via2.drawing
+     - 69/44
+     - 68
+     -
+   * - met3.drawing, fill (cmm3.fill 34/28)
+     - 70/20
+     - 55 (fill 2,349)
+     -
+   * - via3.drawing
+     - 70/44
+     - 42
+     -
+   * - met4.drawing, fill (cmm4.fill 51/28)
+     - 71/20
+     - 23 (fill 3,162)
+     -
+
+via4, met5 and their fill are unchanged. The scan chains are release 2.1's,
+so its chain definitions and patterns still apply, and the three new
+registers (``hold_data[17]``, ``access_write_data[17]``, ``flags[17]``) are on
+no chain. ``make handoff-eco`` writes release 2.2's views into
+``build/handoff_eco`` as ``make handoff`` writes release 2.1's, with the
+abstract's pins equal to release 1.1's.
+
+
 Hand-off views
 ==============
 

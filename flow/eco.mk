@@ -154,17 +154,43 @@ ECO_RELEASE_SDC = $(ECO_SRC)/constraints/swa.sdc
 layout-eco-release: eco-start-check eco-changes-check eco-source
 	$(ECO_RELEASE) layout-eco eco-base-check eco-base-check-bad ECO_BASE_OPTIONS=--masks
 
-eco-release-signoff: layout-eco-release
+# Repair round: the sign-off of the first change found the FLAGS read select over the slew limit
+# (0.586 ns at ss), so a second list, derived from the changed layout, moves the select's long
+# branch onto a spare mux2 next to the flag register and frees the net that this costs. It runs
+# the same stage on the changed layout; the release's layout is release 2.1's start with both.
+ECO_REPAIR_DIR := build/pnr/eco_repair
+ECO_REPAIR_LIST := eco/repair.txt
+ECO_FINAL_DIR := $(ECO_REPAIR_DIR)
+
+.PHONY: eco-repair-check layout-eco-repair eco-release-base-check
+eco-repair-check: $(ECO_RELEASE_DIR)/final.def scripts/eco_repair.py
+	@mkdir -p build/pnr/eco_list
+	python3 scripts/eco_repair.py $< --out build/pnr/eco_list/repair.txt > /dev/null
+	diff $(ECO_REPAIR_LIST) build/pnr/eco_list/repair.txt && echo "$(ECO_REPAIR_LIST) is the list derived from $<"
+
+layout-eco-repair: layout-eco-release eco-repair-check
+	$(MAKE) --no-print-directory ECO_START=$(ECO_RELEASE_DIR) ECO_CHANGES=$(ECO_REPAIR_LIST) ECO_DIR=$(ECO_REPAIR_DIR) \
+	  ECO_HOLD_WIRES=1 layout-eco
+	$(MAKE) --no-print-directory eco-release-base-check
+
+# Base layers of the repaired layout against release 2.1's, with the masks that differ
+eco-release-base-check:
+	$(ECO_BASE_CHECK) compare --threads $(ECO_THREADS) --masks $(LAYOUT_DIR)/final.gds $(ECO_FINAL_DIR)/final.gds \
+	  > $(ECO_FINAL_DIR)/eco_base_layers.txt || { cat $(ECO_FINAL_DIR)/eco_base_layers.txt; exit 1; }
+	cat $(ECO_FINAL_DIR)/eco_base_layers.txt
+
+eco-release-signoff: layout-eco-repair
 	signoff run signoff/swa_eco.toml -j 12
 
 # The release's own checks on the changed layout: floorplan with the spare cells left, clock trees,
 # SRAM pins, reset tree, scan flush and the hand-off, each on the ECO's files and constraints
 ECO_HANDOFF_DIR := build/handoff_eco
-ECO_CHECK = $(ECO_RELEASE) TIMING_SDC=$(ECO_RELEASE_SDC) CLOCK_DEF=$(ECO_RELEASE_RESULTS)/6_final.def \
-  CLOCK_SPEF=$(ECO_RELEASE_RESULTS)/6_final.spef CLOCK_DIR=$(ECO_RELEASE_DIR) MACRO_PIN_DIR=$(ECO_RELEASE_DIR) \
-  RESET_DEF=$(ECO_RELEASE_DIR)/final.def RESET_DIR=$(ECO_RELEASE_DIR) RESET_SPEF=$(ECO_HANDOFF_DIR)/swa_slow.spef \
-  SCAN_NETLIST=$(ECO_RELEASE_DIR)/final.v FLOORPLAN_DEF=$(ECO_RELEASE_DIR)/final.def \
-  HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_LAYOUT=$(ECO_RELEASE_DIR)/final HANDOFF_SDC=$(ECO_RELEASE_SDC) \
+ECO_CHECK = $(MAKE) --no-print-directory ECO_START=$(ECO_RELEASE_DIR) ECO_CHANGES=$(ECO_REPAIR_LIST) \
+  ECO_DIR=$(ECO_REPAIR_DIR) ECO_HOLD_WIRES=1 TIMING_SDC=$(ECO_RELEASE_SDC) CLOCK_DEF=$(ECO_FINAL_DIR)/results/sky130hd/swa/base/6_final.def \
+  CLOCK_SPEF=$(ECO_FINAL_DIR)/results/sky130hd/swa/base/6_final.spef CLOCK_DIR=$(ECO_FINAL_DIR) MACRO_PIN_DIR=$(ECO_FINAL_DIR) \
+  RESET_DEF=$(ECO_FINAL_DIR)/final.def RESET_DIR=$(ECO_FINAL_DIR) RESET_SPEF=$(ECO_HANDOFF_DIR)/swa_slow.spef \
+  SCAN_NETLIST=$(ECO_FINAL_DIR)/final.v FLOORPLAN_DEF=$(ECO_FINAL_DIR)/final.def \
+  HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_LAYOUT=$(ECO_FINAL_DIR)/final HANDOFF_SDC=$(ECO_RELEASE_SDC) \
   HANDOFF_SIGNOFF=build/signoff/swa_eco IHP_DIR=build/ihp_eco IHP_NETLIST=$(ECO_SYN_DIR)/ihp/swa.v
 
 .PHONY: eco-floorplan eco-clock-report eco-macro-pins eco-reset-report eco-scan-flush handoff-eco

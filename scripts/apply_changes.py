@@ -95,7 +95,7 @@ def main():
     for name in sorted(changed):
         index, cell, pins, indent = instances[name]
         connections = ",\n    ".join(f".{pin}({verilog_name(net) if net else ''})" for pin, net in pins.items())
-        statements[index] = f"{indent}{cell} {verilog_name(name)}({connections});"
+        statements[index] = f"{indent}{cell} {verilog_name(name)} ({connections});"
     out = "\n".join(statements)
     for net in deleted:
         out = out.replace(f"\n wire {verilog_name(net)};", "")

@@ -33,8 +33,8 @@ step ihp_checks make ihp-checks
 # Release 2.2: the patched copy and its proofs, the change in metal on release 2.1's routed
 # layout, its whole sign-off, its hand-off and the release's own checks on it
 step eco_source make eco-synth eco-equivalence eco-bench-bad
-step eco_list make eco-changes-check eco-changes-check-bad eco-list-equivalence eco-list-equivalence-bad
-step eco_layout make layout-eco-release
+step eco_list make eco-changes-check eco-changes-check-bad eco-estimate eco-estimate-bad eco-list-equivalence eco-list-equivalence-bad
+step eco_layout make layout-eco-repair
 step eco_signoff signoff run signoff/swa_eco.toml -j 12
 step eco_equivalence make eco-final-equivalence
 step eco_handoff make handoff-eco handoff-eco-sdc

@@ -1,10 +1,10 @@
 # Release 2.2: FLAGS.tick_dropped and revision 0x02 as a change in metal alone on release 2.1's
-# routed block (make layout-eco-release, doc/plan.rst section "Release 2.2 changes").
+# routed block (make layout-eco-repair, doc/plan.rst section "Release 2.2 changes").
 include = "signoff/swa_eco.limits.toml"
 design = "build/eco/src/design.json"
 
 [vars]
-layout = "build/pnr/eco"
+layout = "build/pnr/eco_repair"
 synth = "build/eco/syn/sky130"
 
 [files]
@@ -12,9 +12,10 @@ synth = "$synth/swa.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The start is release 2.1's routed database, written as DEF by the change stage from its copy
+# The start is release 2.1's routed database, written as DEF by the first change stage from its copy;
+# the layout is the repaired one (doc/plan.rst, Release 2.2 changes)
 [frozen]
-start = "$layout/eco_start.def"
+start = "build/pnr/eco/eco_start.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a change after tape-out may rewire connections on met1 to met4 only, so every cell and filler keeps its master and place, and the pins, their order and the outline stay those of release 2.1"
 
