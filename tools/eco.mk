@@ -6,7 +6,7 @@
 ECO_EQ_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_EQ_VIEW = $(ECO_SYN_DIR)/kit/sky130/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 ECO_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
-ECO_FINAL_NETLIST ?= $(ECO_RELEASE_DIR)/final.v
+ECO_FINAL_NETLIST ?= $(ECO_FINAL_DIR)/final.v
 
 # $(call eco_equivalence,FOLDER,REFERENCE INPUTS,NETLIST,STAGES,EXPECTED EXIT)
 define eco_equivalence

@@ -69,11 +69,11 @@ eco-trial-function-bad: $(FINAL_NETLIST) $(SYN_DIR)/ihp/swa.v
 # identical cycles, in the release's three scenarios and one with dropped ticks and clears. The
 # patched harness drives the new scenario.
 ECO_COMPARE = $(COMPARE) --view netlist --ignore scan_out --build build/verify/eco \
-  --harness build/eco/src/tb/fourstate_tb.sv --sky130-netlist build/pnr/eco/final.v \
+  --harness build/eco/src/tb/fourstate_tb.sv --sky130-netlist build/pnr/eco_repair/final.v \
   --ihp-netlist build/eco/syn/ihp/swa.v
 
 .PHONY: compare-kits-eco
-compare-kits-eco: build/pnr/eco/final.v build/eco/syn/ihp/swa.v
+compare-kits-eco: build/pnr/eco_repair/final.v build/eco/syn/ihp/swa.v
 	$(ECO_COMPARE) --scenario workload
 	$(ECO_COMPARE) --scenario resets --cycles 8000
 	$(ECO_COMPARE) --scenario loop_hold
@@ -84,8 +84,8 @@ compare-kits-eco: build/pnr/eco/final.v build/eco/syn/ihp/swa.v
 ECO_FOURSTATE = $(FOURSTATE) --view netlist --harness build/eco/src/tb/fourstate_tb.sv --build build/verify/eco_fourstate
 
 .PHONY: fourstate-eco
-fourstate-eco: build/pnr/eco/final.v build/eco/syn/ihp/swa.v
-	$(ECO_FOURSTATE) --kit sky130 --netlist build/pnr/eco/final.v
+fourstate-eco: build/pnr/eco_repair/final.v build/eco/syn/ihp/swa.v
+	$(ECO_FOURSTATE) --kit sky130 --netlist build/pnr/eco_repair/final.v
 	$(ECO_FOURSTATE) --kit ihp --netlist build/eco/syn/ihp/swa.v
 
 # Release 2.1's routed netlist has no flag and reads revision 0x01, so the same comparison must fail
