@@ -241,33 +241,33 @@ these masks changed:
      - 67/44
      - 77
      - contacts from li1 up, drawn anew on every rerouted pin
-   * - met1.drawing, fill (cmm1.fill unchanged)
+   * - met1.drawing
      - 68/20
-     - 132
-     -
+     - 129
+     - its fill (cmm1.fill, 36/28) unchanged
    * - via.drawing
      - 68/44
-     - 171
+     - 161
      -
-   * - met2.drawing, fill (cmm2.fill 41/28)
-     - 69/20
-     - 127 (fill 3,988)
+   * - met2.drawing and fill (cmm2.fill)
+     - 69/20, 41/28
+     - 124, fill 3,988
      -
    * - via2.drawing
      - 69/44
-     - 68
+     - 70
      -
-   * - met3.drawing, fill (cmm3.fill 34/28)
-     - 70/20
-     - 55 (fill 2,349)
+   * - met3.drawing and fill (cmm3.fill)
+     - 70/20, 34/28
+     - 60, fill 2,349
      -
    * - via3.drawing
      - 70/44
-     - 42
+     - 50
      -
-   * - met4.drawing, fill (cmm4.fill 51/28)
-     - 71/20
-     - 23 (fill 3,162)
+   * - met4.drawing and fill (cmm4.fill)
+     - 71/20, 51/28
+     - 27, fill 3,162
      -
 
 via4, met5 and their fill are unchanged. The scan chains are release 2.1's,

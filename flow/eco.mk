@@ -165,7 +165,7 @@ ECO_FINAL_DIR := $(ECO_REPAIR_DIR)
 .PHONY: eco-repair-check layout-eco-repair eco-release-base-check
 eco-repair-check: $(ECO_RELEASE_DIR)/final.def scripts/eco_repair.py
 	@mkdir -p build/pnr/eco_list
-	python3 scripts/eco_repair.py $< --out build/pnr/eco_list/repair.txt > /dev/null
+	python3 scripts/eco_repair.py $< --start $(LAYOUT_DIR)/final.def --out build/pnr/eco_list/repair.txt > /dev/null
 	diff $(ECO_REPAIR_LIST) build/pnr/eco_list/repair.txt && echo "$(ECO_REPAIR_LIST) is the list derived from $<"
 
 layout-eco-repair: layout-eco-release eco-repair-check
@@ -245,3 +245,8 @@ eco-estimate-bad: eco-estimate
 	  -exit scripts/eco_estimate.tcl > build/pnr/eco_list/estimate_bad.log 2>&1 || { tail -5 build/pnr/eco_list/estimate_bad.log; exit 1; }
 	grep -h "VIOLATED" build/pnr/eco_list/estimate_bad.rpt | awk '{ print $$1 }' | sort > build/pnr/eco_list/misses_bad.txt
 	comm -13 build/pnr/eco_list/misses_release.txt build/pnr/eco_list/misses_bad.txt | grep .
+
+# Worst setup and hold paths through the spare cells that the change put to use
+.PHONY: eco-paths-report
+eco-paths-report:
+	$(ECO_CHECK) paths-report PATHS_CELLS='g_spare*' PATHS_DIR=$(ECO_FINAL_DIR)

@@ -26,9 +26,11 @@ def cell(group, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_file")
+    parser.add_argument("--start", required=True, help="release 2.1's routed DEF, for the spare flop's old net")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     layout = Layout(args.def_file)
+    start = Layout(args.start)
     groups = sorted({int(name.split("[")[1].split("\\")[0]) for name in layout.components
                      if name.startswith("g_spare\\[") and name.endswith(".u_flop")})
     lines = []
@@ -46,12 +48,14 @@ def main():
     set_group = [g for g in groups if layout.pin(cell(g, "u_buffer"), "A") == layout.pin(cell(g, "u_nor"), "Y")]
     expect(len(flag_group) == 1 and len(set_group) == 1, "the flag and set groups are not found once each")
     flag_group, set_group = flag_group[0], set_group[0]
+    old_loop_net = start.pin(cell(flag_group, "u_flop"), "Q")
+    expect(old_loop_net not in layout.nets, f"{old_loop_net} is still in the changed layout")
     flag_buffer = layout.pin(cell(flag_group, "u_buffer"), "X")
     read_gates = [inst for inst, pin in layout.loads(flag_buffer) if pin == "A2" and inst.endswith(".u_and_or")]
     expect(len(read_gates) == 1, "the flag's buffer feeds no single read term")
     read_gate = read_gates[0]
     select = layout.pin(read_gate, "A1")
-    read_group = read_gate.split("\\[")[1].split("\\]")[0]
+    read_group = int(read_gate.split("\\[")[1].split("\\]")[0])
     for name in ("u_mux",):
         for group in (flag_group, set_group, read_group):
             expect(all(layout.pin(cell(group, name), pin) == tie_low(group) for pin in ("A0", "A1", "S")),
@@ -69,12 +73,36 @@ def main():
                      f"{cell(set_group, 'u_nor')}/B"):
         move(pin_text, tie_low(set_group), "tied low again")
 
+    # The flag's output net takes back the name that it had as a spare, which the first change
+    # deleted and created anew: that gives back one of the two nets that the repeater below costs
+    old_name = old_loop_net
+    lines.append(f"# Group {flag_group}: the flag register's output net under its old name again")
+    lines.append(f"create {old_name}")
+    for inst, pin in [(cell(flag_group, "u_flop"), "Q"), (cell(flag_group, "u_flop"), "SCD"),
+                      (cell(flag_group, "u_and_or"), "A1")]:
+        expect(layout.pin(inst, pin) == flags17, f"{inst}/{pin} is not on {flags17}")
+        move(f"{inst}/{pin}", old_name, "the flag, under the net's old name")
+
     # Read term: the select ANDed with the flag beside the flag register
     lines.append(f"# Group {flag_group}: select & flags[17] in the mux2, driven by the buf_4 to the read term")
     mux = cell(flag_group, "u_mux")
     move(f"{mux}/S", select, "FLAGS read select, now on a short branch")
-    move(f"{mux}/A1", flags17, "the flag; A0 stays tied low")
+    move(f"{mux}/A1", old_name, "the flag; A0 stays tied low")
     move(f"{cell(flag_group, 'u_buffer')}/A", layout.pin(mux, "X"), "buf_4 drives select & flag")
+    expect(len(layout.loads(flags17)) == 3, f"{flags17} has loads that the repair does not move")
+    lines.append(f"delete {flags17}  # empty now")
+
+    # The product's net of about 440 um reached 0.507 ns at ss on a single select pin, so a free buf_4
+    # midway repeats it
+    far_end = cell(read_group, "u_mux")
+    free = [g for g in groups if g not in (flag_group, set_group, read_group)
+            and layout.pin(cell(g, "u_buffer"), "A") == tie_low(g)]
+    midway = min(free, key=lambda g: layout.distance(cell(g, "u_buffer"), cell(flag_group, "u_buffer"))
+                 + layout.distance(cell(g, "u_buffer"), far_end))
+    repeater = cell(midway, "u_buffer")
+    lines.append(f"# Group {midway}: buf_4 midway on select & flag")
+    move(f"{repeater}/A", flag_buffer, f"select & flag from group {flag_group}'s buf_4")
+
     # Read term: ~read_value[17] passed when the product is 0, else 0, in the read group's mux2
     inverted = layout.pin(cell(read_group, "u_inverter_0"), "A")
     last_repeater = [inst for inst, pin in layout.loads(layout.pin(read_gate, "Y")) if pin == "A"]
@@ -82,7 +110,7 @@ def main():
     lines.append(f"# Group {read_group}: the read term in the mux2, product ? 0 : ~read_value[17]; "
                  "inverter and a21oi free again")
     mux = cell(read_group, "u_mux")
-    move(f"{mux}/S", flag_buffer, "select & flag, on one pin at the end of the long net")
+    move(f"{mux}/S", layout.pin(repeater, "X"), "select & flag, repeated, on one pin")
     move(f"{mux}/A0", inverted, "~read_value[17]; A1 stays tied low")
     move(f"{last_repeater[0]}/A", layout.pin(mux, "X"), "the last repeater inverts the new ~read_value[17]")
     for pin_text in (f"{read_gate}/A1", f"{read_gate}/A2", f"{read_gate}/B1",
