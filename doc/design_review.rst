@@ -586,17 +586,20 @@ with the run named in ``runs/``.
        reaches the read term through its group's buf_4.
      - ``make eco-estimate`` (no slew or capacitance miss that release 2.1
        lacks) and ``eco-estimate-bad`` on the first draft; the sign-off of
-       ``signoff/swa_eco.toml``
-     - open
+       ``signoff/swa_eco.toml``, which still found the read select at
+       0.586 ns, repaired in a second list (runs/025)
+     - passing, runs/025
    * - 53
      - The frozen comparison counts metal fill as one net, and the change's
        start is taken before fill, so a bound equal to the 41 nets of the
        list fails with no net shifted.
      - medium
      - The bound is the nets that the list touches plus one for the fill (45
-       for the final list), set before the first ECO run.
+       for the list), set before the first ECO run. The router then shifted
+       five neighbours (50), so the stage now holds every other net as fixed
+       wiring; the repaired change touches 44 nets and counts 45.
      - the sign-off of ``signoff/swa_eco.toml`` (goal ``nets_rerouted``)
-     - open
+     - passing, runs/025
    * - 54
      - The three new registers stay off the scan chains, so a stuck-at fault
        in the set term (for example the nor2 output stuck at 1) is not seen by
@@ -609,7 +612,7 @@ with the run named in ``runs/``.
        to full scan, and the functional testbench covers the new logic.
      - plan, Release 2.2 changes; ``make eco-bench-bad`` (ten planted faults
        in the flag caught by the testbench)
-     - open, exception listed
+     - open, exception listed (runs/025)
    * - 55
      - The changed layout's own SDC comes from the release's flow, which
        names the held registers by instance, so timed with it the held to
@@ -620,7 +623,7 @@ with the run named in ``runs/``.
        SDC; the reports and the hand-off read the patched constraint source.
      - ``make eco-changes-check``; ``make handoff-eco-sdc`` against the
        ECO's sign-off
-     - open
+     - passing, runs/025
    * - 56
      - ``reg_wdata[17]`` runs about 340 um from its pin to the delay cell
        with no input buffer or diode, so the router must keep the antenna
@@ -632,7 +635,7 @@ with the run named in ``runs/``.
        release 2.2's views.
      - the stage's report and the sign-off of ``signoff/swa_eco.toml``;
        doc/integration.rst
-     - open
+     - passing, runs/025
    * - 57
      - The plan said that bits 0 to 16 each got two hold buffers; bit 16 has
        an input buffer and a repeater, bit 0 one buffer and bit 5 one delay
@@ -641,7 +644,7 @@ with the run named in ``runs/``.
      - low
      - Text corrected. The sign-off's hold in both modes is the test.
      - the sign-off of ``signoff/swa_eco.toml``
-     - open
+     - passing, runs/025
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin

@@ -222,7 +222,8 @@ registers, section Dropped ticks). Firmware that writes 1 to every FLAGS bit
 clears the new one too. ``reg_wdata[17]`` was an unread input in release 2.1
 and is now the data bit of that clear, so the chip must drive it and time it
 as the other write data bits. Its pin now carries a wire of about 340 um and
-a delay cell, which the release 2.2 timing views give.
+a delay cell, 48 fF in release 2.2's slow timing view against none in
+release 2.1's.
 
 A metal re-spin orders the masks whose shapes differ from release 2.1's. The
 GDS comparison of the repaired layout with release 2.1's (``make

@@ -57,3 +57,9 @@ release-2.1-clean-signoff-b35286e,2026-12-23,b35286e,signoff,1.946,0.000,0.038,,
 release-2.1-eco-trial-function,2026-12-23,8d5cd13,simulation,,,,,,,,,run 024; trial routed netlist against the IHP netlist; workload and resets identical but for 80 ID reads of 0x53574102; release netlist fails at the first ID read
 release-2.1-clean-signoff-e6565a8,2026-12-23,e6565a8,signoff,1.946,0.000,0.038,,,0,292100,28402,run 024; make signoff from a clean clone; 19 of 19 steps in 47.2 minutes; final and trial DEF byte-identical; SIGNOFF PASS 30 with record 18 of 18; trial function passed
 ci-release-2.1-e6565a8,2026-12-23,e6565a8,ci,,,,,,,,,run 024; .ci/run in a clean clone with an empty HOME; 16 of 16 steps in 7.9 minutes
+release-2.2-eco-first,2026-12-23,6cd2138,eco,,,,,,0,,28402,run 025; first change list on release 2.1's routed database; cells added removed moved resized 0; router shifted 5 other nets; frozen counted 50 rerouted against 45
+release-2.2-eco-held,2026-12-23,9a22bbc,signoff,,,,,,0,,28402,run 025; other nets held as fixed wiring; 45 rerouted; SIGNOFF FAIL on electrical: FLAGS read select 0.586 ns at ss
+release-2.2-repair-1,2026-12-23,2ec580f,signoff,,,,,,0,,28402,run 025; repair with the product on both a21oi inputs; electrical failed at 0.516 ns on the product net
+release-2.2-repair-2,2026-12-23,2ec580f,signoff,,,,,,0,,28402,run 025; read term as mux2; electrical failed at 0.507 ns on the product net
+release-2.2-signoff,2026-12-23,b0bef91,signoff,1.943,0.000,0.038,,,0,292100,28402,run 025; repair with a midway buf_4; SIGNOFF PASS swa_eco 30 passed with record; 45 rerouted; 34 base layers equal; 92.17 mW
+ci-release-2.2-b0bef91,2026-12-23,b0bef91,ci,,,,,,,,,run 025; .ci/run in a clean clone with an empty HOME; 18 of 18 steps in 11.7 minutes

@@ -15,3 +15,19 @@ swa,setup_slack_ns,1.94556
 swa,synth_cells,15811
 swa,timed_endpoints,16838
 swa,wire_length_um,2.09453e+06
+swa_eco,bench_beats_per_cycle,0.8889
+swa_eco,bench_cycles,42737
+swa_eco,bench_latency_cycles,10
+swa_eco,cell_area_um2,292100
+swa_eco,core_area_um2,6.75262e+06
+swa_eco,die_area_um2,6.81816e+06
+swa_eco,excepted_endpoints,2468
+swa_eco,exceptions,16
+swa_eco,hold_slack_ns,0.038829
+swa_eco,max_delays_ns,72.58
+swa_eco,period_ns,12.58
+swa_eco,power_mw,92.1703
+swa_eco,setup_slack_ns,1.94274
+swa_eco,synth_cells,15872
+swa_eco,timed_endpoints,16834
+swa_eco,wire_length_um,2.09762e+06

@@ -10,7 +10,38 @@ own 50 MHz clock. IHP SG13G2 stays the reference and is synthesized only.
 
 ![Routed block of release 2.1: west bank (lines 0-3) mirrored about X, south bank (lines 4-7) in R0, notch at the northeast](doc/layout.png)
 
-## Status: release 2.1
+## Status: release 2.2
+
+Release 2.2 is a change in metal alone on release 2.1's routed layout. FLAGS[17]
+(tick_dropped) records a `sym_tick` ignored because an update window ran, and ID reads
+0x5357_4102. No cell is added, removed, moved or resized, and all 34 layers from li1 down equal
+release 2.1's. The RTL, testbench and constraint changes are patches in `eco/`, applied to a
+copy under `build/eco/src`; the change in metal is two lists derived by query from the layouts
+(`eco/changes.txt`, and `eco/repair.txt` after the first sign-off found a slew miss). The
+plan's section "Release 2.2 changes" and runs/025 work it out.
+
+The figures of release 2.2 come from commit b0bef91's files: the whole sign-off of the repaired
+layout (`signoff run signoff/swa_eco.toml`, SIGNOFF PASS, 30 checks passed, figures recorded in
+`runs/signoff.csv`), the IHP ECO reference's checks, the project's own checks on the repaired
+layout, and CI (`.ci/run` in a clean clone of b0bef91 with an empty HOME, 18 of 18 steps in
+11.7 minutes). `make signoff` from a clean checkout, which now rebuilds release 2.1 and then the
+change, was not run end to end for release 2.2; each of its release 2.2 steps was run on its
+own (runs/025). Release 2.1's figures below still stand for release 2.1.
+
+| target (release 2.2) | limit | release 2.2 | run |
+|---|---|---|---|
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | sign-off (frozen) |
+| nets rerouted | at most 45 (44 touched and the fill) | 45 | sign-off (frozen) |
+| base layers (li1 and below) equal to release 2.1 | all | 34 of 34 | `make eco-release-base-check` |
+| setup at ss, func and shift | met | +1.943 ns, +17.703 ns | sign-off |
+| hold at ff, func and shift | met | +0.119 ns, +0.038 ns | sign-off |
+| workload power at tt (estimate) | at most 95 mW | 92.17 mW | sign-off |
+| routed netlist against the patched RTL's synthesized netlist | equivalent | EQUIVALENT | `make eco-final-equivalence` |
+| routed netlist against the IHP ECO netlist, four scenarios | identical | identical in every cycle | `make compare-kits-eco` |
+| masks changed | | mcon, met1, via, met2, via2, met3, via3, met4 and fill on met2 to met4 | doc/integration.rst |
+| spare cells left, farthest register from a free spare flop | reported | 379 cells, 39 of 44 groups whole; 293.0 um | `make eco-floorplan` |
+
+## Release 2.1
 
 Release 2.1 is a new layout of release 2.0's function, with the same outline, macro placement,
 pins, pin order and ports. It prepares the base layers for a change in metal alone. 44 groups
@@ -42,7 +73,8 @@ section, and is an estimate.
 | 1.0 | 4718bd0 (figures), 2c5364e (clean rebuild) | the block as first signed off | check out 2c5364e, `make signoff` |
 | 1.1 | dfa82da (figures), 9f43efd (clean rebuild) | LOOP_HOLD as an ECO on release 1.0's routed database | check out 9f43efd, `make signoff` (both releases) |
 | 2.0 | 6e2aead | new layout: LOOP_HOLD in the RTL, gated SRAM port clocks, core reset tree | check out 6e2aead, `make signoff` |
-| 2.1 | 3c82b64 | new layout: spare cells, metal-programmable revision, split reset root, stand-alone hand-off SDC | this checkout, `make signoff` |
+| 2.1 | 3c82b64 | new layout: spare cells, metal-programmable revision, split reset root, stand-alone hand-off SDC | this checkout, `make layout-final`, then the release 2.1 steps of `make signoff` |
+| 2.2 | b0bef91 | metal-only change on 2.1: FLAGS.tick_dropped, revision 0x02 | this checkout, `make signoff` (release 2.1, then `make layout-eco-repair` and `signoff run signoff/swa_eco.toml`) |
 
 ## Targets and results
 
@@ -173,9 +205,24 @@ them, and each was seen to fail once on a bad input (the records in `runs/` say 
 | `tools/mutant.mk` | `make -f tools/mutant.mk mutant-proof` | mutant 32 equivalent to the pointers unit and mutant 28 to the timing loop unit from reset, and two planted faults found different |
 | `scripts/placed_netlist.tcl` | `make placed-equivalence` | the placed netlist, the last of the flow that CI runs, equal to the RTL with `scan_en` held at 0 and registers compared free (the two lockup latches have no partner); a copy with the `out_valid` driver inverted is found different (`placed-equivalence-bad`) |
 | `scripts/paths_through.tcl` | `make paths-report` | the worst setup and hold path through named cells (by default the routed repair stage's), at ss and ff in both modes |
+| `scripts/eco_changes.py`, `scripts/eco_repair.py` | `make eco-changes-check`, `eco-changes-check-bad`, `eco-repair-check` | release 2.2's lists are the ones derived from release 2.1's and the changed layout; the trial's layout, which reads revision 0x02 already, yields no list |
+| `scripts/eco_estimate.tcl` | `make eco-estimate`, `make eco-estimate-bad` | the change list on release 2.1's database with placement wires shows no slew or capacitance miss that the release lacks; the first draft's weak taps are found |
+| `scripts/apply_changes.py`, `tools/eco.mk` | `make eco-list-equivalence`, `-bad`, `eco-final-equivalence` | the change list on release 2.1's netlist, and the routed ECO netlist, equal to the patched RTL; a list without te_ready on the set term is found different |
+| `eco/source.mk` | `make eco-bench-bad` | ten planted faults in the flag (tests/cases/mutant_dropped_*.patch) fail the testbench |
+| `scripts/compare_kits.py` | `make compare-kits-eco`, `compare-kits-eco-bad` | the repaired routed netlist gives the IHP ECO netlist's outputs on identical cycles in the workload, resets, loop_hold and dropped_ticks scenarios; release 2.1's netlist fails |
+| `scripts/check_floorplan.py --spare-use` | `make eco-floorplan` | the spare cells in use and free, whole groups, and the farthest register from a free spare flop |
 
 ## Open items and known weaknesses
 
+- Release 2.2: the three new registers (`hold_data[17]`, `access_write_data[17]`,
+  `flags[17]`) are spare flops off the scan chains, so scan neither loads nor observes them
+  (design review row 54). The flag register's output net keeps its spare name `_00579_`,
+  because the repair needed its rename to stay within the 45 rerouted nets. The placement
+  estimate of the change list did not show the slew miss that the sign-off found, and two
+  repair forms missed by 16 and 7 ps before the third passed. The locked bench of release 2.1,
+  which expects ID 0x5357_4101, was not run on the ECO netlist. `make signoff` was not run
+  end to end from a clean checkout for release 2.2. A register-side change still has no spare
+  flop on its own clock: release 2.2 moved one spare flop's clock pin to a register clock leaf.
 - The routed block has 28,402 placed cells (`placed_cells`, spares and revision ties
   included) against the specification's estimate of 36,000.
   `TAPS` = 5 is the largest setting, and no unit can be enlarged honestly.
