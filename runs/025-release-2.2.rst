@@ -6,7 +6,8 @@ alone on release 2.1's routed layout. The layout of release 2.1 was rebuilt by `
 layout-final`` from commit cab57e4 (the lock) with its recorded final DEF (sha256
 5b0f47ac8c33...), and every ECO run started from its routed database. The whole sign-off of
 the repaired layout (``signoff run signoff/swa_eco.toml --record``, run on commit b0bef91's
-files) gave ``SIGNOFF PASS swa_eco: 30 passed`` and recorded its figures in ``runs/signoff.csv``. Timing figures that involve the SRAMs rest on their typical-only view and
+files) gave ``SIGNOFF PASS swa_eco: 30 passed`` and recorded its figures in ``runs/signoff.csv``; a
+second whole run without ``--record`` gave ``SIGNOFF PASS swa_eco: 31 passed``, record included. Timing figures that involve the SRAMs rest on their typical-only view and
 are estimates.
 
 The change
