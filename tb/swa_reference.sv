@@ -16,7 +16,7 @@ package swa_reference_pkg;
   localparam int HISTORY = 4096;
   localparam int RING = 16;
 
-  localparam logic [31:0] ID_VALUE = 32'h5357_4101;
+  localparam logic [31:0] ID_VALUE = 32'h5357_4102;
 
   localparam int STATE_SEARCH = 0;
   localparam int STATE_LEARN = 1;
@@ -71,6 +71,7 @@ package swa_reference_pkg;
     bit [7:0] tag_flag;
     bit [7:0] overrun_flag;
     bit empty_flag;
+    bit tick_dropped;
     int tag_errors;
 
     // reset and framing
@@ -205,6 +206,7 @@ package swa_reference_pkg;
       tag_flag = 0;
       overrun_flag = 0;
       empty_flag = 0;
+      tick_dropped = 0;
       tag_errors = 0;
       in_reset = 1;
       first_cycle = 0;
@@ -431,6 +433,9 @@ package swa_reference_pkg;
         pending_error[te_line] = int'(signed'(te_error));
       end
 
+      // update_end falls back to -1 with a core reset, so a tick after one is never dropped
+      if (sym_tick && cycle <= update_end) tick_dropped = 1;
+
       if (sym_tick && was_locked && cycle > update_end) begin
         framed = 1;
         frame0_pending = 1;
@@ -450,7 +455,7 @@ package swa_reference_pkg;
       else if (address == 16'h0002) value = {20'b0, 4'(ki_shift), 4'b0, 4'(kp_shift)};
       else if (address == 16'h0003) value = {8'b0, active && running ? 8'hFF : 8'h00,
                                              filled() ? 8'hFF : 8'h00, 6'b0, framed, locked()};
-      else if (address == 16'h0004) value = {15'b0, empty_flag, overrun_flag, tag_flag};
+      else if (address == 16'h0004) value = {14'b0, tick_dropped, empty_flag, overrun_flag, tag_flag};
       else if (address == 16'h0005) value = 32'(tag_errors);
       else if (address == 16'h0006) value = {12'b0, 4'(mean_count), 16'(mean)};
       else if (address == 16'h0007) begin
@@ -476,6 +481,7 @@ package swa_reference_pkg;
         tag_flag &= ~data[7:0];
         overrun_flag &= ~data[15:8];
         empty_flag &= ~data[16];
+        tick_dropped &= ~data[17];
       end else if (address == 16'h0008) begin
         loop_hold = data[7:0];
       end else if (address >= 16'h0010 && address < 16'h0018) begin
