@@ -23,6 +23,19 @@ if {$mode ni {func shift}} {
     error "swa.sdc: unknown mode $mode"
 }
 
+# Speed grade: the core clock's period in ns, 12.58 (79.488 MHz) unless CORE_PERIOD asks for
+# the 100 MHz grade. Nothing else in this file depends on the grade.
+if {[info exists ::CORE_PERIOD]} {
+    set grade_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set grade_period $::env(CORE_PERIOD)
+} else {
+    set grade_period 12.58
+}
+if {$grade_period != 12.58 && $grade_period != 10.0} {
+    error "swa.sdc: CORE_PERIOD is 12.58 or 10.00, not $grade_period"
+}
+
 switch -- $kit {
     sky130 {
         set driver sky130_fd_sc_hd__buf_4
@@ -37,7 +50,7 @@ switch -- $kit {
 
 # Clocks
 if {$mode eq "func"} {
-    create_clock -name clk -period 12.58 [get_ports clk]
+    create_clock -name clk -period $grade_period [get_ports clk]
     create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 } else {
     create_clock -name clk -period 40.0 [get_ports clk]
@@ -115,7 +128,7 @@ if {$mode eq "func"} {
 
     if {$scan_paths} {
         # Free scan_en in the layout flow: the shift budget, a quarter of the period
-        set_input_delay {*}$core -max 3.1 [get_ports scan_en]
+        set_input_delay {*}$core -max [expr {$grade_period / 4.0}] [get_ports scan_en]
         set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
         # The register side runs on clk in shift, so scan paths between it and clk are no
@@ -139,7 +152,7 @@ if {$mode eq "func"} {
     # flop's hold in shift, where both sides run on clk. One clk period bounds them in func.
     set lockups [get_cells -quiet scan_lockup_*]
     if {[llength $lockups]} {
-        set_max_delay 12.58 -ignore_clock_latency -from $lockups
+        set_max_delay $grade_period -ignore_clock_latency -from $lockups
         set_false_path -hold -from $lockups
     }
 } else {
@@ -154,7 +167,7 @@ if {$mode eq "func"} {
 
 # Resets
 if {$mode eq "func"} {
-    set core_period 12.58
+    set core_period $grade_period
     set register_period 20.0
 } else {
     set core_period 40.0
@@ -178,14 +191,14 @@ if {$mode eq "func"} {
     # period so that the first stage sees a settled level one cycle after it moves; reg_clk and
     # clk have no phase relation, so there is no hold check.
     set request_sync [get_cells u_reg_cdc.u_request_sync.stage1*]
-    set_max_delay 12.58 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
+    set_max_delay $grade_period -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
     set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
 
     # The held write flag, address and data are loaded at the reg_clk edge that raises the request
     # and stay until the acknowledge is seen. The core takes them one clk edge after the request
     # has passed both synchronizer stages, so one clk period bounds them with room to spare.
     set held [get_cells {u_reg_cdc.hold_write* u_reg_cdc.hold_address* u_reg_cdc.hold_data*}]
-    set_max_delay 12.58 -ignore_clock_latency -from $held -to [get_clocks clk]
+    set_max_delay $grade_period -ignore_clock_latency -from $held -to [get_clocks clk]
     set_false_path -hold -from $held -to [get_clocks clk]
 
     # The acknowledge and flush acknowledge levels enter two-flop synchronizers on the register

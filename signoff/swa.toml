@@ -33,12 +33,12 @@ reason = "lockup latches where a scan chain passes from the clk tree to the regi
 [[mode]]
 name = "func"
 sdc = ["constraints/swa.sdc"]
-vars = { KIT = "sky130" }
+vars = { KIT = "sky130", CORE_PERIOD = "12.58" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/swa.sdc"]
-vars = { KIT = "sky130" }
+vars = { KIT = "sky130", CORE_PERIOD = "12.58" }
 
 # Shift-mode budgets: a quarter of the 40 ns scan clock on every data port.
 [[timing.port]]
