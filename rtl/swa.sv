@@ -97,6 +97,7 @@ module swa #(
   // Timing loop
 
   logic             accept;
+  logic             tick_dropped;
   logic [7:0][16:0] offset;
   logic [7:0][23:0] phase;
   logic [7:0][23:0] integ;
@@ -128,6 +129,7 @@ module swa #(
     .base       (base),
     .loop_hold  (loop_hold),
     .accept     (accept),
+    .tick_dropped(tick_dropped),
     .offset     (offset),
     .phase      (phase),
     .integ      (integ),
@@ -409,10 +411,10 @@ module swa #(
   logic        access;
   logic        access_write;
   logic [15:0] access_address;
-  logic [16:0] access_write_data;
+  logic [17:0] access_write_data;
   logic [31:0] read_data;
 
-  // No register holds bits above 16, so the crossing carries only those
+  // No register holds bits above 17 (FLAGS.tick_dropped), so the crossing carries only those
   swa_reg_cdc u_reg_cdc (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -421,7 +423,7 @@ module swa #(
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata[16:0]),
+    .reg_wdata        (reg_wdata[17:0]),
     .reg_ack          (reg_ack),
     .reg_rdata        (reg_rdata),
     .access           (access),
@@ -447,6 +449,7 @@ module swa #(
     .slot_map         (slot_map),
     .tag_error        (tag_error),
     .empty_slot       (empty_slot),
+    .tick_dropped     (tick_dropped),
     .tag_error_count  (tag_error_count),
     .overrun          (overrun),
     .error_mean       (error_mean),

@@ -15,14 +15,14 @@ module swa_reg_cdc (
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
-  input  logic [16:0] reg_wdata,
+  input  logic [17:0] reg_wdata,
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
 
   output logic        access,
   output logic        access_write,
   output logic [15:0] access_address,
-  output logic [16:0] access_write_data,
+  output logic [17:0] access_write_data,
   input  logic [31:0] read_data
 );
 
@@ -39,7 +39,7 @@ module swa_reg_cdc (
   logic        flush;
   logic        hold_write;
   logic [15:0] hold_address;
-  logic [16:0] hold_data;
+  logic [17:0] hold_data;
   logic        acknowledge;
   logic        flush_acknowledge;
   logic        acknowledge_sync;

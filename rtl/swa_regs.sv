@@ -13,7 +13,7 @@ module swa_regs (
   input  logic             access,
   input  logic             access_write,
   input  logic [15:0]      access_address,
-  input  logic [16:0]      access_write_data,
+  input  logic [17:0]      access_write_data,
   output logic [31:0]      read_data,
 
   input  logic             locked,
@@ -23,6 +23,7 @@ module swa_regs (
   input  logic [23:0]      slot_map,
   input  logic [7:0]       tag_error,
   input  logic             empty_slot,
+  input  logic             tick_dropped,
   input  logic [15:0]      tag_error_count,
   input  logic [7:0]       overrun,
   input  logic [15:0]      error_mean,
@@ -40,7 +41,7 @@ module swa_regs (
 );
 
   localparam logic [23:0] ID_PREFIX         = 24'h5357_41;
-  localparam logic [7:0]  REVISION          = 8'h01;
+  localparam logic [7:0]  REVISION          = 8'h02;
   localparam logic [15:0] ADDRESS_CTRL      = 16'h0001;
   localparam logic [15:0] ADDRESS_GAIN      = 16'h0002;
   localparam logic [15:0] ADDRESS_FLAGS     = 16'h0004;
@@ -107,24 +108,25 @@ module swa_regs (
 
   // Sticky flags, write 1 to clear
 
-  logic [16:0] flags;
-  logic [16:0] flags_clear;
+  logic [17:0] flags;
+  logic [17:0] flags_clear;
+  logic [17:0] flags_set;
 
-  assign flags_clear = (register_write && access_address == ADDRESS_FLAGS) ? access_write_data[16:0] : 17'd0;
+  assign flags_clear = (register_write && access_address == ADDRESS_FLAGS) ? access_write_data[17:0] : 18'd0;
+  assign flags_set = {tick_dropped, empty_slot, overrun, tag_error};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flags <= 17'd0;
+      flags <= 18'd0;
     end else begin
-      flags <= (flags & ~flags_clear) | {empty_slot, overrun, tag_error};
+      flags <= (flags & ~flags_clear) | flags_set;
     end
   end
 
   // A flag raised in the cycle of its clearing write stays set. The crossing fixes no
   // core cycle for an access, so the ports cannot show this rule.
   assert property (@(posedge clk) disable iff (!rst_n)
-    (flags & $past(flags_clear & {empty_slot, overrun, tag_error}))
-      == $past(flags_clear & {empty_slot, overrun, tag_error}));
+    (flags & $past(flags_clear & flags_set)) == $past(flags_clear & flags_set));
 
   // Read mux
 
@@ -140,7 +142,7 @@ module swa_regs (
             3'd1: read_value = {30'd0, loop_clear, loop_enable};
             3'd2: read_value = {20'd0, ki_shift, 4'd0, kp_shift};
             3'd3: read_value = {8'd0, {8{active}}, {8{filled}}, 6'd0, framed, locked};
-            3'd4: read_value = {15'd0, flags};
+            3'd4: read_value = {14'd0, flags};
             3'd5: read_value = {16'd0, tag_error_count};
             3'd6: read_value = {12'd0, error_count, error_mean};
             default: read_value = {8'd0, slot_map};

@@ -29,6 +29,7 @@ module swa_timing_loop (
   input  logic [7:0]       loop_hold,
 
   output logic             accept,
+  output logic             tick_dropped,
   output logic [7:0][16:0] offset,
   output logic [7:0][23:0] phase,
   output logic [7:0][23:0] integ,
@@ -51,6 +52,10 @@ module swa_timing_loop (
 
   // Ticks count from the slot-0 cycle of frame 0, right after the learning frame
   assign tick_accept = sym_tick & locked_next & te_ready;
+
+  // Release 2.2: a tick that only the update window refuses is dropped. Once locked, te_ready
+  // is 0 only in the window (cycles T+1 to T+12), since lock ends with the core reset alone.
+  assign tick_dropped = sym_tick & locked_next & ~te_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

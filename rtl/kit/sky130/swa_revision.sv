@@ -1,6 +1,6 @@
 // Metal-programmable revision on sky130 tie cells
 module swa_revision #(
-  parameter logic [7:0] REVISION = 8'h01
+  parameter logic [7:0] REVISION = 8'h02
 ) (
   output logic [7:0] revision
 );
