@@ -83,11 +83,14 @@ OFFSET_MIN = 128
 OFFSET_MAX = 32671
 OFFSET_RESET = 128
 
-# ID by release, and the FLAGS bits that the release has
+# ID by release, and the FLAGS bits that the release has. Release 3.0 is a new layout of
+# release 2.2's function, so it reads the same ID.
 RELEASES = {
     "2.1": (0x5357_4101, 0x1FFFF),
     "2.2": (0x5357_4102, 0x3FFFF),
+    "3.0": (0x5357_4102, 0x3FFFF),
 }
+RELEASE = "3.0"
 TICK_DROPPED_BIT = 17
 
 
@@ -256,7 +259,7 @@ class Registers:
 
     GAIN_RESET = 0x0A04
 
-    def __init__(self, release="2.1"):
+    def __init__(self, release=RELEASE):
         if release not in RELEASES:
             raise ValueError(f"release must be one of {', '.join(RELEASES)}")
         self.id, self.flags_mask = RELEASES[release]
@@ -309,7 +312,7 @@ class Outputs:
 class Aligner:
     """The whole aligner's clk domain, one call of step() per clk cycle after reset."""
 
-    def __init__(self, taps=4, release="2.1"):
+    def __init__(self, taps=4, release=RELEASE):
         if taps not in (3, 4, 5):
             raise ValueError("TAPS must be 3, 4 or 5")
         self.taps = taps

@@ -30,7 +30,7 @@ BASE, OFFSET, PHASE, INTEG = 0x0010, 0x0018, 0x0020, 0x0028
 class Bench:
     """Drives the model with back-to-back frames of random samples and records every beat."""
 
-    def __init__(self, taps=4, base=None, ctrl=1, gain=0x0803, seed=1, release="2.1"):
+    def __init__(self, taps=4, base=None, ctrl=1, gain=0x0803, seed=1, release="3.0"):
         self.model = Aligner(taps, release)
         self.model.write(CTRL, ctrl)
         self.model.write(GAIN, gain)
@@ -432,9 +432,10 @@ def ticks_in_window(release, late):
 
 
 def test_id_by_release():
-    assert Aligner().read(ID) == 0x5357_4101
+    assert Aligner().read(ID) == 0x5357_4102
     assert Aligner(release="2.1").read(ID) == 0x5357_4101
     assert Aligner(release="2.2").read(ID) == 0x5357_4102
+    assert Aligner(release="3.0").read(ID) == 0x5357_4102
     with pytest.raises(ValueError):
         Aligner(release="2.3")
 
