@@ -14,3 +14,5 @@ cyclic extension. These documents specify the sky130 block.
   provides and receives.
 * `Petworth-SWA design review <design_review.rst>`_ lists the review findings
   and the tests that cover them.
+* `Petworth-SWA releases <releases.rst>`_ keeps the figures of each release
+  with the commit and run record that they come from.
