@@ -79,8 +79,8 @@ reason = "in shift test_mode bypasses both reset synchronizers, so each reset po
 
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no writable register field lies above bit 16 (FLAGS), so these write data bits are never stored"
+names = ["reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 17 (FLAGS.tick_dropped), so these write data bits are never stored"
 
 # Functional-mode budgets of the scan ports: scan_in feeds only scan inputs, held off by
 # scan_en = 0, and scan_out is driven by the functional register at the end of each chain.
