@@ -85,3 +85,48 @@ $(addprefix shift-checks-bad-,$(SHIFT_MUTANTS)): shift-checks-bad-%:
 	@grep -h -m 3 'port selected in scan shift\|changed in scan shift' $(SHIFT_DIR)/$*/fourstate/shift.log
 	@grep -h '^test shift\|^BENCH ' $(SHIFT_DIR)/$*/fourstate/shift.log
 	grep -q 'u_shift_checks.*port selected in scan shift' $(SHIFT_DIR)/$*/fourstate/shift.log
+
+# Testbench in four states on copies of rtl/, each with one fault in FLAGS.tick_dropped
+# make -f tb/checks.mk flag-bench-bad [BENCH_THREADS=4]
+
+FLAG_DIR := build/tb/flag_bench_bad
+FLAG_MUTANTS := dropped_unlocked dropped_ignored dropped_late dropped_window_late dropped_clear_ignored \
+  dropped_clear_any dropped_clear_wins dropped_read_next dropped_reset_swapped dropped_reg_reset
+FLAG_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk bench-fourstate
+
+# Runs that each copy must fail, every one of them, and a line that one of their logs must hold
+runs_dropped_unlocked := core_reset
+runs_dropped_ignored := early_tick core_reset
+runs_dropped_late := te_port registers
+runs_dropped_window_late := te_port
+runs_dropped_clear_ignored := te_port registers
+runs_dropped_clear_any := registers
+runs_dropped_clear_wins := registers
+runs_dropped_read_next := te_port
+runs_dropped_reset_swapped := core_reset reg_reset
+runs_dropped_reg_reset := reg_reset
+
+message_dropped_unlocked := through a core reset until lock: FLAGS expected 00000000
+message_dropped_ignored := tick in the learning frame: FLAGS expected 00000000
+message_dropped_late := read as 0
+message_dropped_window_late := ticks in T and T+13: FLAGS expected 00000000
+message_dropped_clear_ignored := a write of 1 to bit 17 after the ticks
+message_dropped_clear_any := read of 0004 expected 0003
+message_dropped_clear_wins := was cleared
+message_dropped_read_next := read as 1
+message_dropped_reset_swapped := through a core reset until lock: FLAGS expected 00000000
+message_dropped_reg_reset := read of 0004 expected 00020000, seen 00000000
+
+.PHONY: flag-bench-bad $(addprefix flag-bench-bad-,$(FLAG_MUTANTS))
+flag-bench-bad: $(addprefix flag-bench-bad-,$(FLAG_MUTANTS))
+
+$(addprefix flag-bench-bad-,$(FLAG_MUTANTS)): flag-bench-bad-%:
+	rm -rf $(FLAG_DIR)/$*
+	mkdir -p $(FLAG_DIR)/$*
+	cp -r rtl $(FLAG_DIR)/$*/
+	patch -d $(FLAG_DIR)/$* -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < tests/cases/mutant_$*.patch
+	sed 's|"rtl/|"$(FLAG_DIR)/$*/rtl/|' design.json > $(FLAG_DIR)/$*/design.json
+	$(FLAG_BENCH) BENCH_DESIGN=$(FLAG_DIR)/$*/design.json BENCH_DIR=$(FLAG_DIR)/$*/fourstate BENCH_TESTS="$(runs_$*)" \
+	  > $(FLAG_DIR)/$*/runs.txt; status=$$?; cat $(FLAG_DIR)/$*/runs.txt; test $$status -ne 0
+	$(foreach run,$(runs_$*),grep -q '^FAIL  $(run) ' $(FLAG_DIR)/$*/runs.txt &&) true
+	grep -h -m 1 -F '$(message_$*)' $(FLAG_DIR)/$*/fourstate/*.log
