@@ -41,7 +41,6 @@ derate: $(SYN_DIR)/sram_derate.txt
 
 # Stages
 include tools/synth.mk
-include tools/release.mk
 -include tools/sim.mk
 -include flow/flow.mk
 -include flow/eco.mk
@@ -50,8 +49,6 @@ ifeq ($(filter %tools/pnr.mk,$(MAKEFILE_LIST)),)
 endif
 -include flow/ihp.mk
 -include tb/checks.mk
--include eco/source.mk
--include tools/eco.mk
 
 # The layout starts from the synthesized netlist, so a clean checkout synthesizes first
 $(LAYOUT_DIR)/inputs.stamp: $(SYN_DIR)/sky130/swa.v

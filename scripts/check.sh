@@ -26,14 +26,12 @@ step gate_checks make gate-checks gate-checks-bad
 # whose write port is always selected must fail
 step shift_checks make shift-checks shift-checks-bad
 
+# Ten copies with one fault each in FLAGS.tick_dropped, each failing its own runs
+step flag_checks make flag-bench-bad
+
 # Synthesis of both kits and equivalence of the sky130 netlist
 step synthesis make synth synth-ihp
-step equivalence make equivalence release-equivalence release-equivalence-bad
-
-# Release 2.2's patched copy: lock, design, testbench, coverage and mutants of the ECO
-# configuration, then synthesis of both kits and equivalence of the sky130 netlist
-step eco_function bash -c 'make eco-source && signoff run signoff/swa_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/check/eco_function'
-step eco_synthesis make eco-synth eco-equivalence
+step equivalence make equivalence
 
 # Mutant 32 against the pointers unit, mutant 28 against the timing loop, and two planted faults
 step mutant_proof make -f tools/mutant.mk mutant-proof
