@@ -27,6 +27,7 @@ compare-kits: $(SYN_DIR)/sky130/swa.v $(SYN_DIR)/ihp/swa.v
 	$(COMPARE) --view netlist --scenario workload $(NETLISTS)
 	$(COMPARE) --view netlist --scenario resets --cycles 8000 $(NETLISTS)
 	$(COMPARE) --view netlist --scenario loop_hold $(NETLISTS)
+	$(COMPARE) --view netlist --scenario dropped_ticks $(NETLISTS)
 
 # The routed sky130 netlist against the IHP one. scan_out is left out, because the sky130 chains
 # end on functional registers there, some without a reset, while the IHP netlist has no chains
@@ -40,11 +41,14 @@ compare-kits-final: $(FINAL_NETLIST) $(SYN_DIR)/ihp/swa.v
 	  --sky130-netlist $(FINAL_NETLIST) --ihp-netlist $(SYN_DIR)/ihp/swa.v
 	$(COMPARE) --view netlist --scenario loop_hold --ignore scan_out --build build/verify/final \
 	  --sky130-netlist $(FINAL_NETLIST) --ihp-netlist $(SYN_DIR)/ihp/swa.v
+	$(COMPARE) --view netlist --scenario dropped_ticks --ignore scan_out --build build/verify/final \
+	  --sky130-netlist $(FINAL_NETLIST) --ihp-netlist $(SYN_DIR)/ihp/swa.v
 
 compare-kits-rtl:
 	$(COMPARE) --view rtl --scenario workload
 	$(COMPARE) --view rtl --scenario resets --cycles 8000
 	$(COMPARE) --view rtl --scenario loop_hold
+	$(COMPARE) --view rtl --scenario dropped_ticks
 
 # The metal-only trial's routed netlist against the IHP netlist: every output port equal in every
 # cycle, except that each ID read gives the trial's revision 0x02 where the reference gives 0x01
@@ -64,35 +68,3 @@ eco-trial-function-bad: $(FINAL_NETLIST) $(SYN_DIR)/ihp/swa.v
 	! $(TRIAL_COMPARE) --scenario resets --cycles 8000 --build build/verify/eco_trial_bad --sky130-netlist $(FINAL_NETLIST) \
 	  > build/verify/eco_trial_bad/compare.log 2>&1
 	grep "reads the reference value 53574101" build/verify/eco_trial_bad/compare.log
-
-# Release 2.2: the ECO's routed netlist against the IHP netlist of the patched copy, bit for bit on
-# identical cycles, in the release's three scenarios and one with dropped ticks and clears. The
-# patched harness drives the new scenario.
-ECO_COMPARE = $(COMPARE) --view netlist --ignore scan_out --build build/verify/eco \
-  --harness build/eco/src/tb/fourstate_tb.sv --sky130-netlist build/pnr/eco_repair/final.v \
-  --ihp-netlist build/eco/syn/ihp/swa.v
-
-.PHONY: compare-kits-eco
-compare-kits-eco: build/pnr/eco_repair/final.v build/eco/syn/ihp/swa.v
-	$(ECO_COMPARE) --scenario workload
-	$(ECO_COMPARE) --scenario resets --cycles 8000
-	$(ECO_COMPARE) --scenario loop_hold
-	$(ECO_COMPARE) --scenario dropped_ticks
-
-# Release 2.2 in four states: the ECO's routed netlist and the IHP netlist of the patched copy,
-# driven by the patched harness
-ECO_FOURSTATE = $(FOURSTATE) --view netlist --harness build/eco/src/tb/fourstate_tb.sv --build build/verify/eco_fourstate
-
-.PHONY: fourstate-eco
-fourstate-eco: build/pnr/eco_repair/final.v build/eco/syn/ihp/swa.v
-	$(ECO_FOURSTATE) --kit sky130 --netlist build/pnr/eco_repair/final.v
-	$(ECO_FOURSTATE) --kit ihp --netlist build/eco/syn/ihp/swa.v
-
-# Release 2.1's routed netlist has no flag and reads revision 0x01, so the same comparison must fail
-.PHONY: compare-kits-eco-bad
-compare-kits-eco-bad: $(FINAL_NETLIST) build/eco/syn/ihp/swa.v
-	@mkdir -p build/verify/eco_bad
-	! $(COMPARE) --view netlist --ignore scan_out --build build/verify/eco_bad --harness build/eco/src/tb/fourstate_tb.sv \
-	  --sky130-netlist $(FINAL_NETLIST) --ihp-netlist build/eco/syn/ihp/swa.v --scenario dropped_ticks \
-	  > build/verify/eco_bad/compare.log 2>&1
-	grep "FAIL" build/verify/eco_bad/compare.log
