@@ -19,12 +19,14 @@ clocks each SRAM port only when it is selected and distributes the core
 reset through a buffer tree. Release 2.1 is a new layout of release 2.0 with
 the same ports and registers, and ID reads the same value.
 
-This is release 2.2. Release 2.2 is a change in metal alone on release 2.1's
-layout. It adds FLAGS.tick_dropped (bit 17), which records a ``sym_tick``
-that was ignored because an update window was running, and ID reads
-0x5357_4102 (metal revision 0x02). With no dropped tick the block behaves
-exactly as release 2.1, ID aside. In release 2.1 FLAGS[17] reads 0, a write
-to it does nothing and ID reads 0x5357_4101.
+This is release 3.0, a new layout with the function of release 2.2. Release
+2.2 was a change in metal alone on release 2.1's layout. It added
+FLAGS.tick_dropped (bit 17), which records a ``sym_tick`` that was ignored
+because an update window was running, and ID reads 0x5357_4102 (revision
+0x02). Release 3.0 reads the same ID, and its latency stays 10 cycles. With
+no dropped tick the block behaves exactly as release 2.1, ID aside. In
+release 2.1 FLAGS[17] reads 0, a write to it does nothing and ID reads
+0x5357_4101.
 
 Numbers are two's complement unless said otherwise. A port cycle is the set
 of values sampled at one rising edge of ``clk``, and "cycle T + k" is the
@@ -572,7 +574,7 @@ are reset by the core reset only.
    * - 0x0000
      - ID
      - RO
-     - [31:8] block code 0x535741, [7:0] metal revision (0x02), 0x5357_4102
+     - [31:8] block code 0x535741, [7:0] revision (0x02), 0x5357_4102
        in all (0x01 and 0x5357_4101 in release 2.1)
    * - 0x0001
      - CTRL
@@ -626,11 +628,12 @@ are reset by the core reset only.
      - RO
      - [23:0] integrator, same format (0)
 
-ID[7:0] is the metal revision. It is 0x01 in release 2.1's base layers,
-and a release that changes only metal layers takes the next value: 0x02 for
-release 2.2, the first. Firmware identifies the block by ID[31:8] = 0x535741 and uses
-ID[7:0] to tell metal revisions apart, so a check on the whole word would
-reject a metal revision of the same block.
+ID[7:0] names the function, not the mask set. It was 0x01 in release 2.1
+and 0x02 from release 2.2's change in metal on. Release 3.0 is a new layout
+of that function and keeps 0x02, and a later change in metal alone on
+release 3.0 would read 0x03. Firmware identifies the block by ID[31:8] =
+0x535741 and uses ID[7:0] to tell revisions apart, so a check on the whole
+word would reject a revision of the same block.
 
 Every access transfers all 32 bits. RW registers read back their written
 bits, and unused bits read 0. Writes to RO registers and to undefined
