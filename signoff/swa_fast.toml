@@ -93,3 +93,7 @@ input_ns = [0.0, 5.0]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 5.7]
+
+# The workload runs the core clock at the grade's period
+[power]
+workload = "test=workload +period_ns=10.0"
