@@ -24,7 +24,10 @@ flow scripts. Rows 52 to 57 come from a review of release 2.2 (FLAGS.tick_droppe
 and revision 0x02 in metal alone) by a reviewer who had the specification,
 the plan, the interface text of the change and the ECO plan with its change
 list, before the change was laid out; its timing figures are estimates from
-placement parasitics. The plan and the specification were fixed for every row, and
+placement parasitics. Rows 58 to 67 come from a review of release 3.0 (release
+2.2's function in the RTL and the 100 MHz speed grade on a new layout) by a
+reviewer who had the specification, the plan and the plan of the changes,
+before the RTL changed. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -610,9 +613,11 @@ with the run named in ``runs/``.
        2.1's patterns assume and add shift hold paths across clock leaves,
        where shift hold is the tightest check. The plan states the exception
        to full scan, and the functional testbench covers the new logic.
-     - plan, Release 2.2 changes; ``make eco-bench-bad`` (ten planted faults
-       in the flag caught by the testbench)
-     - open, exception listed (runs/025)
+     - plan, Release 2.2 and 3.0 changes; ``make flag-bench-bad`` (ten
+       planted faults in the flag caught by the testbench); ``make
+       scan-flush`` on release 3.0
+     - closed in release 3.0, whose RTL holds the three registers as ordinary
+       scan registers (runs/028)
    * - 55
      - The changed layout's own SDC comes from the release's flow, which
        names the held registers by instance, so timed with it the held to
@@ -645,6 +650,109 @@ with the run named in ``runs/``.
      - Text corrected. The sign-off's hold in both modes is the test.
      - the sign-off of ``signoff/swa_eco.toml``
      - passing, runs/025
+   * - 58
+     - The flow-only minimum delay for shift hold is overridden by the
+       source's hold false path from ``clk`` into the acknowledge
+       synchronizer, and ``u_regs.read_data`` into ``reg_rdata`` (32
+       endpoints, bit 17 among them) has the same hazard: one gate from a
+       ``clk`` flop to a register side flop whose clock lags by about
+       0.215 ns at ff in shift, never repaired by the flow.
+     - medium
+     - Under ``FLOW_SCAN_PATHS`` alone both groups lose the hold false path
+       and get ``set_min_delay 0.45 -ignore_clock_latency`` (lag 0.22 ns,
+       hold time, 0.05 ns of uncertainty and 0.13 ns to spare); the sign-off
+       source keeps its bound and hold false path. Every trial reports shift
+       hold at ff.
+     - shift hold at ff in the sign-off of ``signoff/swa.toml``
+     - open, runs/028
+   * - 59
+     - "Write data per bank" does not say what loads the registers. Keyed on
+       the port tag, a tag error in a west slot writes the previous west
+       beat where four zero samples are due; with the high word loaded on
+       arrival, two lines of one bank in adjacent slots get each other's
+       high word.
+     - medium
+     - The low register of a bank loads on ``beat_valid`` with
+       ``beat_line[2]`` naming the bank, the same term that sets
+       ``write_lo_enable``; the high register loads from ``high_data`` on
+       the registered term, the one that sets ``write_hi_enable``. Each is
+       used in the next cycle. Assertions in ``swa_pointers`` check that a
+       bank's word equals the beat's word whenever a write of that bank is
+       enabled. The power figure is measured with the change.
+     - the testbench (workload, slot_change, bounds with tag errors) with the
+       assertions bound in; power in the sign-off of both grades
+     - open, runs/028
+   * - 60
+     - ``signoff/swa_fast.toml`` still allowed ``reg_wdata[17]`` as an unread
+       input with release 2.1's reason, while release 3.0 stores it.
+     - medium
+     - Both grades' configurations include one shared file for everything
+       but the locked limits, the modes' period and the workload.
+     - ``signoff validate``; the sign-off of both grades
+     - open, runs/028
+   * - 61
+     - The 100 MHz grade has no defined use at the ports: eight lines at
+       35.328 Msps fill 70.656 M of the 88.9 M slots a second that nine-cycle
+       frames offer at 100 MHz, and every empty slot after lock is a tag
+       error.
+     - medium
+     - The interface and the plan state that the frame format is the same at
+       either grade, so at 100 MHz the source must deliver one beat a cycle
+       in eight cycles of nine (44.44 Msps a line); in the VDSL2 chip the
+       block runs at 79.488 MHz and the faster grade is margin.
+     - doc/interface.rst, Clocks; the power workload at 10 ns
+     - passing
+   * - 62
+     - Density 0.70 was adopted on power and slack alone, with no routing
+       figure near the L's inner corner, where about 25 um of uncapped rows
+       lie between line 4 and 5's capture bands and the notch.
+     - medium
+     - The trial is routed in full and its global route overflow and the
+       router's checks are recorded before adoption.
+     - the routing and drc checks of the sign-off of both grades
+     - open, runs/028
+   * - 63
+     - Static IR drop at 100 MHz is not derived; the logic current grows by
+       about 26% and density 0.70 concentrates it.
+     - medium
+     - The sign-off of the 100 MHz grade judges the drop at its own power;
+       the record gives the drop at both grades.
+     - the ir check of both grades
+     - open, runs/028
+   * - 64
+     - The claim that moving a carry-save level between cycles 8 and 9 gains
+       nothing contradicts the budget: with one level moved the worst stage
+       would have about 0.5 ns more.
+     - low
+     - The split stays for its cost: registering after four levels keeps 6
+       rows instead of 4, about 216 more flops and 2.2 mW at 100 MHz against
+       the 3.5 mW left under 107 mW. Text corrected.
+     - plan, Release 3.0 changes
+     - passing
+   * - 65
+     - The floorplan section still gives the bank spans and gaps of the
+       estimate (south bank to x = 3,271 um), outside the frozen
+       3,197.92 x 2,132.06 um box.
+     - low
+     - The section refers to the frozen outline and its floorplan report for
+       the placed figures.
+     - ``make layout-plan`` (floorplan report)
+     - passing
+   * - 66
+     - Release 2.1 at 100 MHz is (92.17 - 48 - 0.14) / 0.79488 + 48 + 0.14 =
+       103.53 mW, not 103.7 mW, which leaves 3.47 mW.
+     - low
+     - Text corrected.
+     - plan, Release 3.0 changes
+     - passing
+   * - 67
+     - "Pipeline and latency" still keeps the eleventh cycle for a bus
+       register, which release 3.0 cannot use.
+     - low
+     - Text corrected: a register on a bus must come out of an existing
+       stage, and none is needed.
+     - plan, Pipeline and latency
+     - passing
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin
@@ -671,3 +779,15 @@ with the core reset on the same tree as ``flags[16]`` and the held and taken
 bits have no reset on either kit; the held flop's move to the register clock
 leaf shifts that leaf's arrivals by +6 ps at ss and the old leaf's by -8 ps;
 and the patched constraint source finds the 17 held flops and the spare.
+
+The release 3.0 review also found these sound: the half-cycle read at 10 ns
+(4.62 ns for a derated macro arc of 0.54 to 0.75 ns, with the port and capture
+gates in both clocks), the word wire (at least 2.0 ns to spare), the clock
+gate enables (3.8 ns), the crossing's one-period bounds at 10 ns with the
+held data taken at least two core periods after the request's first stage,
+both reset releases, func hold at ff after upsizing, the power limits and the
+rule that gives both grades from one figure (within 0.1 mW, leakage and the
+register side at 50 MHz apart), the three release 2.2 registers on the chains
+and the lockup latches' bound, the scan enable's flow budget of a quarter
+period, the port budgets at 10 ns with the new ``sym_tick`` to ``flags[17]``
+path, and the 10-cycle latency with ID 0x5357_4102.

@@ -28,6 +28,12 @@ no dropped tick the block behaves exactly as release 2.1, ID aside. In
 release 2.1 FLAGS[17] reads 0, a write to it does nothing and ID reads
 0x5357_4101.
 
+Release 3.0 comes in two speed grades, with the core clock at 79.488 MHz or
+at 100 MHz. Every cycle count in this document holds at either grade,
+including the frame of nine cycles, so at 100 MHz a source must deliver one
+beat a cycle in eight cycles of nine (44.44 Msps a line). In the VDSL2 chip
+the lines run at 35.328 Msps and the core clock at 79.488 MHz.
+
 Numbers are two's complement unless said otherwise. A port cycle is the set
 of values sampled at one rising edge of ``clk``, and "cycle T + k" is the
 port cycle k cycles after cycle T. ``>>>`` is an arithmetic shift right
@@ -55,7 +61,8 @@ Ports
      - 1
      - in
      -
-     - core clock, 79.488 MHz (12.58 ns), or 25 MHz in scan shift
+     - core clock, 79.488 MHz (12.58 ns) or, in the faster grade, 100 MHz
+       (10.00 ns); 25 MHz in scan shift
    * - ``rst_n``
      - 1
      - in
