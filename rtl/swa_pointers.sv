@@ -10,6 +10,7 @@ module swa_pointers #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             beat_valid,
   input  logic [2:0]       beat_line,
@@ -20,10 +21,10 @@ module swa_pointers #(
 
   output logic [7:0]       write_lo_enable,
   output logic [8:0]       write_lo_address,
-  output logic [31:0]      write_lo_data,
+  output logic [1:0][31:0] write_lo_data,
   output logic [7:0]       write_hi_enable,
   output logic [8:0]       write_hi_address,
-  output logic [31:0]      write_hi_data,
+  output logic [1:0][31:0] write_hi_data,
   output logic [7:0]       read_a_enable,
   output logic [8:0]       read_a_address,
   output logic [7:0]       read_b_enable,
@@ -135,10 +136,39 @@ module swa_pointers #(
   // Accepted offsets stay within 128 to 32671, so bits 16:15 are never needed
   always_ff @(posedge clk) begin
     write_lo_address <= {frame, 1'b0};
-    write_lo_data <= beat_data[31:0];
     high_data <= beat_data[63:32];
     stage2_delay <= offset[beat_line][14:5];
     stage2_phase <= offset[beat_line][4:0];
+  end
+
+  // Write data of each bank. Lines 0 to 3 sit in the west bank and 4 to 7 in the south bank. Each
+  // bank's words load only for a beat of its own lines, so a bus toggles for half the beats and
+  // reaches four macros, and both stay still in idle cycles.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic lo_clk;
+    logic hi_clk;
+
+    swa_clock_gate u_lo_gate (
+      .clk         (clk),
+      .enable      (beat_valid && beat_line[2] == 1'(bank)),
+      .test_enable (scan_en),
+      .gated_clk   (lo_clk)
+    );
+
+    swa_clock_gate u_hi_gate (
+      .clk         (clk),
+      .enable      (stage2_valid && stage2_line[2] == 1'(bank)),
+      .test_enable (scan_en),
+      .gated_clk   (hi_clk)
+    );
+
+    always_ff @(posedge lo_clk) begin
+      write_lo_data[bank] <= beat_data[31:0];
+    end
+
+    always_ff @(posedge hi_clk) begin
+      write_hi_data[bank] <= high_data;
+    end
   end
 
   // Newest sample that the beat needs, in its line's 1,024-sample ring
@@ -184,7 +214,6 @@ module swa_pointers #(
 
   always_ff @(posedge clk) begin
     write_hi_address <= {write_lo_address[8:1], 1'b1};
-    write_hi_data <= high_data;
     read_a_address <= newest[9:1] - 9'd1;
     stage3_read_b_address <= newest[9:1];
   end
@@ -257,5 +286,16 @@ module swa_pointers #(
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !((|(read_b_enable & write_lo_enable)) && read_b_address == write_lo_address));
+
+  // A bank's words are the beat's words whenever one of its macros writes
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      |write_lo_enable[4*bank +: 4] |-> write_lo_data[bank] == $past(beat_data[31:0]))
+      else $error("bank %0d writes a low word that is not the beat's", bank);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      |write_hi_enable[4*bank +: 4] |-> write_hi_data[bank] == $past(high_data))
+      else $error("bank %0d writes a high word that is not the beat's", bank);
+  end
 
 endmodule

@@ -86,12 +86,14 @@ $(addprefix shift-checks-bad-,$(SHIFT_MUTANTS)): shift-checks-bad-%:
 	@grep -h '^test shift\|^BENCH ' $(SHIFT_DIR)/$*/fourstate/shift.log
 	grep -q 'u_shift_checks.*port selected in scan shift' $(SHIFT_DIR)/$*/fourstate/shift.log
 
-# Testbench in four states on copies of rtl/, each with one fault in FLAGS.tick_dropped
+# Testbench in four states on copies of rtl/, each with one fault in FLAGS.tick_dropped or in
+# the banks' write data
 # make -f tb/checks.mk flag-bench-bad [BENCH_THREADS=4]
 
 FLAG_DIR := build/tb/flag_bench_bad
 FLAG_MUTANTS := dropped_unlocked dropped_ignored dropped_late dropped_window_late dropped_clear_ignored \
-  dropped_clear_any dropped_clear_wins dropped_read_next dropped_reset_swapped dropped_reg_reset
+  dropped_clear_any dropped_clear_wins dropped_read_next dropped_reset_swapped dropped_reg_reset \
+  bank_high_early
 FLAG_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk bench-fourstate
 
 # Runs that each copy must fail, every one of them, and a line that one of their logs must hold
@@ -105,6 +107,7 @@ runs_dropped_clear_wins := registers
 runs_dropped_read_next := te_port
 runs_dropped_reset_swapped := core_reset reg_reset
 runs_dropped_reg_reset := reg_reset
+runs_bank_high_early := workload
 
 message_dropped_unlocked := through a core reset until lock: FLAGS expected 00000000
 message_dropped_ignored := tick in the learning frame: FLAGS expected 00000000
@@ -116,6 +119,7 @@ message_dropped_clear_wins := was cleared
 message_dropped_read_next := read as 1
 message_dropped_reset_swapped := through a core reset until lock: FLAGS expected 00000000
 message_dropped_reg_reset := read of 0004 expected 00020000, seen 00000000
+message_bank_high_early := writes a high word that is not the beat
 
 .PHONY: flag-bench-bad $(addprefix flag-bench-bad-,$(FLAG_MUTANTS))
 flag-bench-bad: $(addprefix flag-bench-bad-,$(FLAG_MUTANTS))
