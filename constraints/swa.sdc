@@ -205,7 +205,14 @@ if {$mode eq "func"} {
     # side, bounded to one reg_clk period for the same reason.
     set acknowledge_sync [get_cells u_reg_cdc.u_acknowledge_sync.stage1*]
     set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
-    set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
+    if {$scan_paths} {
+        # In shift these paths run on clk alone, and the register side's leaves lag the core's
+        # by up to 0.22 ns at ff, behind the clock mux. Func has no hold check here, so the flow
+        # asks for 0.45 ns of data delay (lag, hold time and uncertainty, with 0.13 ns to spare).
+        set_min_delay 0.45 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+    } else {
+        set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
+    }
 
     # The read data register is loaded at the clk edge that raises the acknowledge and holds
     # until the next access, which cannot start before the acknowledge has fallen. The register
@@ -213,5 +220,10 @@ if {$mode eq "func"} {
     # acknowledge, so one reg_clk period bounds it with room to spare.
     set read_data [get_cells u_regs.read_data*]
     set_max_delay 20.0 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
-    set_false_path -hold -from $read_data -to [get_clocks reg_clk]
+    if {$scan_paths} {
+        # The same shift hold as the acknowledge's
+        set_min_delay 0.45 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
+    } else {
+        set_false_path -hold -from $read_data -to [get_clocks reg_clk]
+    }
 }

@@ -42,8 +42,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_power.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
-# Placement
-export PLACE_DENSITY = 0.50
+# Placement. At a density of 0.50 the logic spread, and its buffer and clock trees with it,
+# which cost 1.7 mW at 100 MHz.
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
