@@ -3,6 +3,11 @@
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 THREADS := 4
+
+# Core period of synthesis and layout: the 100 MHz grade, on a layout that the 79.488 MHz
+# grade's sign-off judges too. The IHP reference keeps 12.58 ns.
+CORE_PERIOD ?= 10.0
+export CORE_PERIOD
 .DELETE_ON_ERROR:
 SYN_DIR := build/syn
 

@@ -106,13 +106,13 @@ eco-base-check-bad: $(ECO_DIR)/final.gds
 	  ! $(ECO_BASE_CHECK) compare --threads $(ECO_THREADS) $(ECO_START)/final.gds $(ECO_DIR)/bad_$(layer).gds \
 	  > $(ECO_DIR)/bad_$(layer).txt && grep "^FAIL: .*$(layer)\.drawing" $(ECO_DIR)/bad_$(layer).txt &&) true
 
-# Trial of the method on the release, which is not released: revision 0x02, and the spare mux2
+# Trial of the method on the release, which is not released: revision 0x03, and the spare mux2
 # nearest a static control register put into that register's output net, its select tied low
 ECO_TRIAL_LIST = build/pnr/eco_trial_changes.txt
 ECO_TRIAL_NET := u_regs.kp_shift\[0\]
 
 $(ECO_TRIAL_LIST): $(LAYOUT_DIR)/final.def scripts/eco_trial_list.py
-	python3 scripts/eco_trial_list.py $< --revision 0x01 0x02 --net '$(ECO_TRIAL_NET)' --out $@
+	python3 scripts/eco_trial_list.py $< --revision 0x02 0x03 --net '$(ECO_TRIAL_NET)' --out $@
 
 .PHONY: eco-trial
 eco-trial: $(ECO_TRIAL_LIST)

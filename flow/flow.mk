@@ -48,7 +48,7 @@ layout-floorplan: layout-plan
 # The placed layout is made again when the content of an input, or the netlist chosen, changes
 $(LAYOUT_DIR)/inputs.stamp: FORCE_LAYOUT
 	@mkdir -p $(dir $@)
-	@{ echo $(abspath $(LAYOUT_NETLIST) $(LAYOUT_SDC)) $(MACRO_PIN_SLEW); sha256sum $(LAYOUT_INPUTS); } | sha256sum > $@.new
+	@{ echo $(abspath $(LAYOUT_NETLIST) $(LAYOUT_SDC)) $(MACRO_PIN_SLEW) $(CORE_PERIOD); sha256sum $(LAYOUT_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE_LAYOUT

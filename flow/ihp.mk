@@ -10,7 +10,7 @@ IHP_LEFS := $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(IHP_KIT)/sg13g2_stdc
 IHP_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 IHP_MODES := func shift
 IHP_RUNS := $(foreach corner,$(IHP_CORNERS),$(foreach mode,$(IHP_MODES),$(corner)/$(mode)))
-IHP_SETTINGS = LEFS="$(IHP_LEFS)" TOP=swa KIT=ihp SDC=$(SDC)
+IHP_SETTINGS = LEFS="$(IHP_LEFS)" TOP=swa KIT=ihp SDC=$(SDC) CORE_PERIOD=12.58
 STA ?= sta
 
 # The SRAM has no view at -40 C, so the fast corner takes its -55 C view
