@@ -51,9 +51,9 @@ compare-kits-rtl:
 	$(COMPARE) --view rtl --scenario dropped_ticks
 
 # The metal-only trial's routed netlist against the IHP netlist: every output port equal in every
-# cycle, except that each ID read gives the trial's revision 0x02 where the reference gives 0x01
+# cycle, except that each ID read gives the trial's revision 0x03 where the reference gives 0x02
 ECO_TRIAL_NETLIST ?= build/pnr/eco_trial/final.v
-TRIAL_COMPARE = $(COMPARE) --view netlist --ignore scan_out --changed-read 0x53574101 0x53574102 \
+TRIAL_COMPARE = $(COMPARE) --view netlist --ignore scan_out --changed-read 0x53574102 0x53574103 \
   --ihp-netlist $(SYN_DIR)/ihp/swa.v
 
 .PHONY: eco-trial-function eco-trial-function-bad
@@ -62,9 +62,9 @@ eco-trial-function: $(ECO_TRIAL_NETLIST) $(SYN_DIR)/ihp/swa.v
 	$(TRIAL_COMPARE) --scenario workload --build build/verify/eco_trial --sky130-netlist $(ECO_TRIAL_NETLIST)
 	$(TRIAL_COMPARE) --scenario resets --cycles 8000 --build build/verify/eco_trial --sky130-netlist $(ECO_TRIAL_NETLIST)
 
-# The release's routed netlist, which still reads 0x01, must fail the same comparison
+# The release's routed netlist, which still reads 0x02, must fail the same comparison
 eco-trial-function-bad: $(FINAL_NETLIST) $(SYN_DIR)/ihp/swa.v
 	@mkdir -p build/verify/eco_trial_bad
 	! $(TRIAL_COMPARE) --scenario resets --cycles 8000 --build build/verify/eco_trial_bad --sky130-netlist $(FINAL_NETLIST) \
 	  > build/verify/eco_trial_bad/compare.log 2>&1
-	grep "reads the reference value 53574101" build/verify/eco_trial_bad/compare.log
+	grep "reads the reference value 53574102" build/verify/eco_trial_bad/compare.log

@@ -29,7 +29,7 @@ define refuse_relaxed_clock
 endef
 
 $(SYN_NETS:swa.v=inputs.stamp): $(SYN_DIR)/%/inputs.stamp: FORCE
-	$(call stamp,$@,$(SYN_INPUTS) $(DESIGN_$*) $(SOURCES_$*),$* rtl "$(SYN_VERSION)")
+	$(call stamp,$@,$(SYN_INPUTS) $(DESIGN_$*) $(SOURCES_$*),$* rtl "$(SYN_VERSION)" $(CORE_PERIOD))
 
 $(SYN_NETS): $(SYN_DIR)/%/swa.v: $(SYN_DIR)/%/inputs.stamp
 	$(call synthesize,$*,rtl,$(SYN_DIR)/$*)

@@ -71,9 +71,15 @@ if {$taps eq "rtl"} {
     read_rtl -top swa -parameter TAPS=$taps {*}$files
 }
 
-# Constraints of the functional mode
+# Constraints of the functional mode, at the layout's core period on sky130 and at 79.488 MHz
+# for the IHP reference
 set KIT $kit
 set SIGNOFF_MODE func
+if {$kit eq "ihp"} {
+    set CORE_PERIOD 12.58
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set CORE_PERIOD $::env(CORE_PERIOD)
+}
 
 # With no port buffers, synthesis gives a port that case analysis holds constant no tree,
 # which left scan_en on 30 pins against the fan-out limit of 8. The IHP reference leaves it
