@@ -59,12 +59,15 @@ endif
 $(LAYOUT_DIR)/inputs.stamp: $(SYN_DIR)/sky130/swa.v
 
 # Early sign-off: constraints on the IHP netlist, constraints and taps on the placed sky130 block
-.PHONY: early-ihp early
+.PHONY: early-ihp early early-fast
 early-ihp: $(SYN_DIR)/ihp/swa.v
 	signoff run signoff/swa_ihp.toml -j $(THREADS) --early $< --out $(SYN_DIR)/early_ihp
 
 early: build/pnr/sky130/placed.def
 	signoff run signoff/swa.toml -j $(THREADS) --early $< --out $(SYN_DIR)/early
+
+early-fast: build/pnr/sky130/placed.def
+	signoff run signoff/swa_fast.toml -j $(THREADS) --early $< --out $(SYN_DIR)/early_fast
 
 # Everything that CI runs
 .PHONY: check

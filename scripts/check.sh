@@ -26,7 +26,8 @@ step gate_checks make gate-checks gate-checks-bad
 # whose write port is always selected must fail
 step shift_checks make shift-checks shift-checks-bad
 
-# Ten copies with one fault each in FLAGS.tick_dropped, each failing its own runs
+# Copies with one fault each in FLAGS.tick_dropped or the banks' write data, each failing its
+# own runs
 step flag_checks make flag-bench-bad
 
 # Synthesis of both kits and equivalence of the sky130 netlist
@@ -36,11 +37,12 @@ step equivalence make equivalence
 # Mutant 32 against the pointers unit, mutant 28 against the timing loop, and two planted faults
 step mutant_proof make -f tools/mutant.mk mutant-proof
 
-# Layout through global placement and its netlist against the RTL, then constraints, taps and
-# floorplan
+# Layout through global placement at 10.00 ns and its netlist against the RTL, then constraints,
+# taps and floorplan at both grades
 step placement make layout-place
 step placed_equivalence make placed-equivalence placed-equivalence-bad
 step early make early
+step early_fast make early-fast
 step early_ihp make early-ihp
 step floorplan make floorplan-check floorplan-check-spares-bad
 

@@ -8,9 +8,10 @@ cd "$(dirname "$0")/.."
 LOG_DIR=build/signoff_all
 source scripts/steps.sh
 
-# Layout to GDS and the whole sign-off of the block, in both modes at every corner
+# Layout to GDS and the whole sign-off of the block at both grades, in both modes at every corner
 step layout make layout-final
 step signoff signoff run signoff/swa.toml -j 12
+step signoff_fast signoff run signoff/swa_fast.toml -j 12
 
 # Hand-off views of the signed layout: abstract, timing models and parasitics at three corners
 step handoff make handoff-check
