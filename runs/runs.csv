@@ -63,3 +63,7 @@ release-2.2-repair-1,2026-12-23,2ec580f,signoff,,,,,,0,,28402,run 025; repair wi
 release-2.2-repair-2,2026-12-23,2ec580f,signoff,,,,,,0,,28402,run 025; read term as mux2; electrical failed at 0.507 ns on the product net
 release-2.2-signoff,2026-12-23,b0bef91,signoff,1.943,0.000,0.038,,,0,292100,28402,run 025; repair with a midway buf_4; SIGNOFF PASS swa_eco 30 passed with record; 45 rerouted; 34 base layers equal; 92.17 mW
 ci-release-2.2-b0bef91,2026-12-23,b0bef91,ci,,,,,,,,,run 025; .ci/run in a clean clone with an empty HOME; 18 of 18 steps in 11.7 minutes
+release-2.1-at-10ns,2026-12-24,c9820d9,classification,-0.634,,,,,,,,run 027; release 2.1's routed layout timed at 10.00 ns with the sign-off's ss extraction; 133 of 8834 endpoints fail: timing loop 44 (-0.634); multiply stage 2 59 (-0.347); sum stage 30 (-0.253)
+release-3.0-trial-synth10-d50,2026-12-24,892a082,signoff-partial,0.746,0.000,0.107,,,,,,run 027; synthesis at 10 ns; density 0.50; placed +0.267; 107.01 mW at 100 MHz (over 107); 10553 placement buffers hold 18.7 mW
+release-3.0-trial-keep-overflow-0,2026-12-24,892a082,signoff-partial,-0.526,,0.110,,,,,,run 027; placement's buffers not kept; read capture of line 2 missed by 0.526 ns; 108.74 mW at 100 MHz; dropped
+release-3.0-trial-synth10-d70,2026-12-24,892a082,signoff-partial,0.655,0.000,0.125,,,0,,,run 027; density 0.70; 105.27 mW at 100 MHz and 93.66 mW at 79.488 MHz (setup +3.235 at 12.58); routed with no router violation
