@@ -239,6 +239,8 @@ layout-clean:
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)/final
+# The SRAM abstract and timing view that the layout was built with
+HANDOFF_MACRO_VIEWS ?= $(LAYOUT_DIR)/views
 HANDOFF_SDC ?= $(LAYOUT_SDC)
 # Three threads and one session at a time, so that a sign-off run can share the machine
 HANDOFF_THREADS ?= 3
@@ -250,6 +252,10 @@ HANDOFF_PVT_typical := tt_025C_1v80
 HANDOFF_RC_slow := max
 HANDOFF_RC_fast := min
 HANDOFF_RC_typical := nom
+# Speed grades, each with the core clock period that its sign-off gives CORE_PERIOD
+HANDOFF_GRADES := 79mhz 100mhz
+HANDOFF_PERIOD_79mhz := 12.58
+HANDOFF_PERIOD_100mhz := 10.0
 HANDOFF_KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef
 HANDOFF_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane
 # The sign-off's extraction takes the nominal cut resistance at every corner
@@ -258,15 +264,18 @@ HANDOFF_VIA_LEF := $(HANDOFF_KIT_LEFS)/sky130_fd_sc_hd__nom.tlef
 # check reads the hand-off in the open timer alone
 HANDOFF_TIMER ?= openroad
 HANDOFF_STA ?= sta
-HANDOFF_LEFS = $(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef
-HANDOFF_LIBS = $(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__$(HANDOFF_PVT_$1).lib $(LAYOUT_SRAM_LIB)
-HANDOFF_INPUTS = $(HANDOFF_LAYOUT).def $(HANDOFF_SDC) flow/views.tcl
 HANDOFF_SRAM_LIB = $(notdir $(LAYOUT_SRAM_LIB))
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),swa_$(mode)_$(corner).sdc))
+HANDOFF_LEFS = $(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef $(HANDOFF_MACRO_VIEWS)/$(LAYOUT_SRAM).lef
+HANDOFF_LIBS = $(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__$(HANDOFF_PVT_$1).lib $(HANDOFF_MACRO_VIEWS)/$(HANDOFF_SRAM_LIB)
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT).def $(HANDOFF_SDC) flow/views.tcl
+HANDOFF_SDCS := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),swa_$(grade)_$(mode)_$(corner).sdc)))
 HANDOFF_VIEWS = swa.gds swa.def swa.v swa.lef $(HANDOFF_SRAM_LIB) $(HANDOFF_SDCS) \
   $(foreach corner,$(HANDOFF_CORNERS),swa_$(corner).lib swa_$(corner).spef)
 
 # $(call handoff_corner,CORNER,ABSTRACT): parasitics in one session, then the model and abstract in another
+# The model follows no clock period: its arcs are measured from the clock edges with the port
+# constraints set aside, and the minimum period that it gives clk is the block's own. Written at
+# 10.00 ns it was the same file as at 12.58 ns at every corner, so one set serves both grades.
 define handoff_corner
 	@mkdir -p $(HANDOFF_DIR)/work
 	env STEP=parasitics CORNER=$1 CORNER_LIBS="$(call HANDOFF_LIBS,$1)" LEFS="$(HANDOFF_LEFS)" \
@@ -275,7 +284,7 @@ define handoff_corner
 	  $(HANDOFF_TIMER) -threads $(HANDOFF_THREADS) -no_splash -exit flow/views.tcl \
 	  > $(HANDOFF_DIR)/work/parasitics_$1.log 2>&1 || { tail -30 $(HANDOFF_DIR)/work/parasitics_$1.log; exit 1; }
 	env STEP=views CORNER=$1 CORNER_LIBS="$(call HANDOFF_LIBS,$1)" LEFS="$(HANDOFF_LEFS)" DEF=$(HANDOFF_LAYOUT).def \
-	  SDC=$(HANDOFF_SDC) KIT=sky130 SIGNOFF_MODE=func WORK_DIR=$(HANDOFF_DIR)/work \
+	  SDC=$(HANDOFF_SDC) KIT=sky130 SIGNOFF_MODE=func CORE_PERIOD=$(HANDOFF_PERIOD_79mhz) WORK_DIR=$(HANDOFF_DIR)/work \
 	  LIBRARY=swa_$(HANDOFF_PVT_$1) MODEL=$(HANDOFF_DIR)/swa_$1.lib SPEF=$(HANDOFF_DIR)/swa_$1.spef ABSTRACT=$2 \
 	  $(LAYOUT_ENGINE) -threads $(HANDOFF_THREADS) -no_splash -exit flow/views.tcl \
 	  > $(HANDOFF_DIR)/work/views_$1.log 2>&1 || { tail -30 $(HANDOFF_DIR)/work/views_$1.log; exit 1; }
@@ -287,25 +296,30 @@ $(HANDOFF_DIR)/swa_slow.lib $(HANDOFF_DIR)/swa_slow.spef $(HANDOFF_DIR)/swa.lef 
 $(HANDOFF_DIR)/swa_%.lib $(HANDOFF_DIR)/swa_%.spef: $(HANDOFF_INPUTS)
 	$(call handoff_corner,$*,)
 
-# Stand-alone constraints, one file a mode and corner
+# Stand-alone constraints, one file a grade, mode and corner
 # Each is written from a session that reads the constraint source as the sign-off does: one mode,
-# no FLOW_SCAN_PATHS, the corner's parasitics, and the reference pins its helper picks at that corner.
-# The helper's pin differs by corner: a file written at ss moves the port slacks at ff by 4 to 8 ps,
-# and one written at ff moves them at ss by up to 57 ps, so each corner has its own file.
-# $(call handoff_sdc,MODE,CORNER)
+# the grade's CORE_PERIOD, no FLOW_SCAN_PATHS, the corner's parasitics, and the reference pins its
+# helper picks at that corner. The helper's pin differs by corner: a file written at ss moves the
+# port slacks at ff by 4 to 8 ps, and one written at ff moves them at ss by up to 57 ps, so each
+# corner has its own file. The shift files of the two grades are the same, and both are written so
+# that the chip reads one set per grade.
+# $(call handoff_sdc,GRADE,MODE,CORNER)
 define handoff_sdc
-$(HANDOFF_DIR)/swa_$1_$2.sdc: $(HANDOFF_DIR)/swa_$2.spef $(HANDOFF_LAYOUT).def $(HANDOFF_SDC) flow/handoff_sdc.tcl scripts/handoff_sdc.py
+$(HANDOFF_DIR)/swa_$1_$2_$3.sdc: $(HANDOFF_DIR)/swa_$3.spef $(HANDOFF_LAYOUT).def $(HANDOFF_SDC) flow/handoff_sdc.tcl scripts/handoff_sdc.py
 	@mkdir -p $(HANDOFF_DIR)/work
-	env -u FLOW_SCAN_PATHS KIT=sky130 SIGNOFF_MODE=$1 CORNER_LIBS="$(call HANDOFF_LIBS,$2)" LEFS="$(HANDOFF_LEFS)" \
-	  DEF=$(HANDOFF_LAYOUT).def SPEF=$(HANDOFF_DIR)/swa_$2.spef SDC=$(HANDOFF_SDC) RAW_SDC=$(HANDOFF_DIR)/work/written_$1_$2.sdc \
+	env -u FLOW_SCAN_PATHS KIT=sky130 SIGNOFF_MODE=$2 CORE_PERIOD=$(HANDOFF_PERIOD_$1) \
+	  CORNER_LIBS="$(call HANDOFF_LIBS,$3)" LEFS="$(HANDOFF_LEFS)" DEF=$(HANDOFF_LAYOUT).def SPEF=$(HANDOFF_DIR)/swa_$3.spef \
+	  SDC=$(HANDOFF_SDC) RAW_SDC=$(HANDOFF_DIR)/work/written_$1_$2_$3.sdc \
 	  $(HANDOFF_TIMER) -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff_sdc.tcl \
-	  > $(HANDOFF_DIR)/work/sdc_$1_$2.log 2>&1 || { tail -30 $(HANDOFF_DIR)/work/sdc_$1_$2.log; exit 1; }
-	python3 scripts/handoff_sdc.py finish $(HANDOFF_DIR)/work/written_$1_$2.sdc --mode $1 --corner $(HANDOFF_PVT_$2) --out $$@
+	  > $(HANDOFF_DIR)/work/sdc_$1_$2_$3.log 2>&1 || { tail -30 $(HANDOFF_DIR)/work/sdc_$1_$2_$3.log; exit 1; }
+	python3 scripts/handoff_sdc.py finish $(HANDOFF_DIR)/work/written_$1_$2_$3.sdc --grade $1 --mode $2 \
+	  --corner $(HANDOFF_PVT_$3) --out $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(grade),$(mode),$(corner))))))
 
 # The SRAM view that the layout and its timing read
-$(HANDOFF_DIR)/$(HANDOFF_SRAM_LIB): $(LAYOUT_SRAM_LIB)
+$(HANDOFF_DIR)/$(HANDOFF_SRAM_LIB): $(HANDOFF_MACRO_VIEWS)/$(HANDOFF_SRAM_LIB)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -328,31 +342,50 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 handoff-check: handoff
 	python3 scripts/check_views.py --folder $(HANDOFF_DIR)
 
-# The hand-off timed alone: netlist, parasitics, constraints, the SRAM view and the kit's cells, each
-# mode at ss and ff in its own session, against the sign-off's worst setup at ss and hold at ff
-HANDOFF_SIGNOFF ?= build/signoff/swa
-HANDOFF_CHECK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(mode)_slow $(mode)_fast)
-HANDOFF_CHECK_VIEWS = swa.v swa.def $(HANDOFF_SRAM_LIB) $(HANDOFF_SDCS) swa_slow.spef swa_fast.spef
+# The hand-off timed alone: netlist, parasitics, one grade's constraints, the SRAM view and the kit's
+# cells, each mode at ss and ff in its own session, against that grade's sign-off: worst setup at ss
+# and hold at ff, the port groups, and the constraints as the sign-off read them
+HANDOFF_SIGNOFF_79mhz ?= build/signoff/swa
+HANDOFF_SIGNOFF_100mhz ?= build/signoff/swa_fast
+HANDOFF_CHECK_RUNS := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(grade)_$(mode)_slow $(grade)_$(mode)_fast))
+HANDOFF_CHECK_FIGURES = $(HANDOFF_CHECK_RUNS:%=$(HANDOFF_DIR)/work/check_%.tsv)
 
 # $(call handoff_alone,CORNER,SDC,FIGURES): one stand-alone session
 handoff_alone = env LIBS="$(LAYOUT_CELL_LIBS)/sky130_fd_sc_hd__$(HANDOFF_PVT_$1).lib $(HANDOFF_DIR)/$(HANDOFF_SRAM_LIB)" \
   NETLIST=$(HANDOFF_DIR)/swa.v SPEF=$(HANDOFF_DIR)/swa_$1.spef SDC=$2 FIGURES=$3.tsv \
   $(HANDOFF_STA) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_sdc_check.tcl > $3.log 2>&1
 
-handoff-sdc-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_CHECK_VIEWS))
+# $(call handoff_check_run,GRADE,MODE,CORNER)
+define handoff_check_run
+$(HANDOFF_DIR)/work/check_$1_$2_$3.tsv: $(addprefix $(HANDOFF_DIR)/,swa.v $(HANDOFF_SRAM_LIB) swa_$3.spef swa_$1_$2_$3.sdc) \
+  scripts/handoff_sdc_check.tcl
 	@mkdir -p $(HANDOFF_DIR)/work
-	$(foreach run,$(HANDOFF_CHECK_RUNS),$(call handoff_alone,$(lastword $(subst _, ,$(run))),$(HANDOFF_DIR)/swa_$(run).sdc,$(HANDOFF_DIR)/work/check_$(run)) \
-	  || { tail -20 $(HANDOFF_DIR)/work/check_$(run).log; exit 1; };)
-	python3 scripts/handoff_sdc.py check --folder $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF)
+	$(call handoff_alone,$3,$(HANDOFF_DIR)/swa_$1_$2_$3.sdc,$(HANDOFF_DIR)/work/check_$1_$2_$3) \
+	  || { rm -f $$@; tail -20 $(HANDOFF_DIR)/work/check_$1_$2_$3.log; exit 1; }
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+  $(eval $(call handoff_check_run,$(grade),$(mode),$(corner))))))
 
-# A copy that sources a file outside the hand-off must stop the stand-alone session there
-handoff-sdc-check-bad: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_CHECK_VIEWS))
-	@mkdir -p $(HANDOFF_DIR)/work
-	{ echo "source $(HANDOFF_DIR)/work/missing_helper.tcl"; cat $(HANDOFF_DIR)/swa_func_slow.sdc; } > $(HANDOFF_DIR)/work/sourcing.sdc
+handoff-sdc-check: $(HANDOFF_CHECK_FIGURES) $(addprefix $(HANDOFF_DIR)/,swa.def $(HANDOFF_SDCS))
+	python3 scripts/handoff_sdc.py check --folder $(HANDOFF_DIR) \
+	  $(foreach grade,$(HANDOFF_GRADES),--grade $(grade) $(HANDOFF_SIGNOFF_$(grade)))
+
+# A copy that sources a file outside the hand-off must stop the stand-alone session there, and the
+# 100 MHz files held against the 79.488 MHz sign-off must fail on the clock
+HANDOFF_BAD_GRADE := 100mhz
+HANDOFF_OTHER_SIGNOFF = $(HANDOFF_SIGNOFF_79mhz)
+
+handoff-sdc-check-bad: $(filter $(HANDOFF_DIR)/work/check_$(HANDOFF_BAD_GRADE)_%,$(HANDOFF_CHECK_FIGURES)) \
+  $(addprefix $(HANDOFF_DIR)/,swa.def $(filter swa_$(HANDOFF_BAD_GRADE)_%,$(HANDOFF_SDCS)))
+	{ echo "source $(HANDOFF_DIR)/work/missing_helper.tcl"; cat $(HANDOFF_DIR)/swa_$(HANDOFF_BAD_GRADE)_func_slow.sdc; } \
+	  > $(HANDOFF_DIR)/work/sourcing.sdc
 	! $(call handoff_alone,slow,$(HANDOFF_DIR)/work/sourcing.sdc,$(HANDOFF_DIR)/work/check_sourcing)
 	grep -F "missing_helper.tcl" $(HANDOFF_DIR)/work/check_sourcing.log
-	! python3 scripts/handoff_sdc.py finish $(HANDOFF_DIR)/work/sourcing.sdc --mode func --corner $(HANDOFF_PVT_slow) \
-	  --out $(HANDOFF_DIR)/work/sourcing_finished.sdc
+	! python3 scripts/handoff_sdc.py finish $(HANDOFF_DIR)/work/sourcing.sdc --grade $(HANDOFF_BAD_GRADE) --mode func \
+	  --corner $(HANDOFF_PVT_slow) --out $(HANDOFF_DIR)/work/sourcing_finished.sdc
+	! python3 scripts/handoff_sdc.py check --folder $(HANDOFF_DIR) --grade $(HANDOFF_BAD_GRADE) $(HANDOFF_OTHER_SIGNOFF) \
+	  > $(HANDOFF_DIR)/work/check_other_grade.txt 2>&1
+	grep "clk at .* ns, the sign-off's at" $(HANDOFF_DIR)/work/check_other_grade.txt
 
 # The abstract's pins against those of release 1.1, and a copy with one pin shape moved,
 # which must differ

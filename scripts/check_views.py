@@ -14,6 +14,9 @@ CORE_CLOCK = "clk"
 RESETS = {"rst_n": CORE_CLOCK, "reg_rst_n": REGISTER_CLOCK}
 
 MODES = ["func", "shift"]
+# Speed grades by the period of clk in func (ns), and the period of clk in shift
+GRADES = {"79mhz": 12.58, "100mhz": 10.0}
+SHIFT_PERIOD = 40.0
 SRAM_VIEW = "sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 # Held by case analysis in func, the mode of the timing views, so they have no checks
@@ -345,11 +348,15 @@ def check_arcs(path, ports, used, pins, templates):
     return clock_to_output, setup
 
 
-def check_constraints(path):
+def check_constraints(path, period):
     # The chip reads the constraints without the sign-off's helper, so they source nothing
-    for number, line in enumerate(open(need(path)), 1):
+    text = open(need(path)).read()
+    for number, line in enumerate(text.splitlines(), 1):
         if re.match(r"\s*(source|read_sdc|include)\b", line):
             raise Miss(f"{path} line {number} reads another file: {line.strip()}")
+    periods = re.findall(r"^\s*create_clock\s+-name\s+clk\s+-period\s+(\S+)", text.replace("\\\n", " "), re.M)
+    if len(periods) != 1 or abs(float(periods[0]) - period) > 1e-6:
+        raise Miss(f"{path} sets clk to {' and '.join(periods) or 'no period'}, not {period} ns")
 
 
 def check_spef(path):
@@ -375,9 +382,13 @@ def main():
 
     ports, used = netlist_ports(os.path.join(folder, f"{TOP}.v"))
     need(os.path.join(folder, f"{TOP}.gds"))
-    for mode in MODES:
-        for corner in CORNERS:
-            check_constraints(os.path.join(folder, f"{TOP}_{mode}_{corner}.sdc"))
+    constraints = 0
+    for grade, period in GRADES.items():
+        for mode in MODES:
+            for corner in CORNERS:
+                check_constraints(os.path.join(folder, f"{TOP}_{grade}_{mode}_{corner}.sdc"),
+                                  period if mode == "func" else SHIFT_PERIOD)
+                constraints += 1
     need(os.path.join(folder, SRAM_VIEW))
 
     width, height = def_die(os.path.join(folder, f"{TOP}.def"))
@@ -408,6 +419,8 @@ def main():
     unused = sorted(port for port, direction in ports.items() if direction == "input" and port not in used)
     print(f"views of {TOP}: {len(ports)} ports, LEF {lef_width} x {lef_height} um, "
           f"{len(unused)} unloaded inputs ({' '.join(unused[:2])}{' ...' if len(unused) > 2 else ''})")
+    grades = ", ".join(f"clk at {period:.2f} ns in func for {grade}" for grade, period in GRADES.items())
+    print(f"constraints: {constraints} files, one a grade, mode and corner ({grades}, {SHIFT_PERIOD:.0f} ns in shift)")
     for corner in reversed(CORNERS):
         name, clock_to_output, setup = figures[corner]
         print(f"{corner:8s}{name:20s} clock to out_valid {clock_to_output['out_valid']:.3f} ns, "

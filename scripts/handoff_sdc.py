@@ -6,11 +6,16 @@ import json
 import os
 import re
 import sys
+import textwrap
 
 TOP = "swa"
 MODES = ("func", "shift")
 CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95", "typical": "tt_025C_1v80"}
 LIMIT_NS = 0.010
+
+# Speed grades by the period of clk in func (ns), and the period of clk in shift
+GRADES = {"79mhz": 12.58, "100mhz": 10.0}
+SHIFT_PERIOD = 40.0
 
 # What each mode's file must hold, whatever else write_sdc puts in it
 CLOCKS = {"func": {"clk", "reg_clk"}, "shift": {"clk"}}
@@ -54,7 +59,12 @@ def commands(text):
     return found
 
 
-def required(lines, mode, where):
+def clock_period(lines, clock):
+    periods = re.findall(r"^create_clock -name " + clock + r" -period (\S+)", "\n".join(lines), re.M)
+    return float(periods[0]) if len(periods) == 1 else None
+
+
+def required(lines, mode, where, grade):
     names = {line.split()[0] for line in lines}
     missing = [name for name in REQUIRED if name not in names]
     if missing:
@@ -62,6 +72,10 @@ def required(lines, mode, where):
     clocks = set(re.findall(r"^create_clock -name (\S+)", "\n".join(lines), re.M))
     if clocks != CLOCKS[mode]:
         raise Miss(f"{where} creates clocks {sorted(clocks)}, the {mode} mode has {sorted(CLOCKS[mode])}")
+    period = GRADES[grade] if mode == "func" else SHIFT_PERIOD
+    found = clock_period(lines, "clk")
+    if found is None or abs(found - period) > 1e-6:
+        raise Miss(f"{where} has clk at {found} ns, the {grade} grade's {mode} mode at {period} ns")
     for port in ("scan_en", "test_mode"):
         wanted = f"set_case_analysis {CASE_VALUE[mode]} [get_ports {{{port}}}]"
         if wanted not in lines:
@@ -89,10 +103,19 @@ def finish(options):
             line = re.sub(r" -library \S+", "", line)
         line = re.sub(r"get_lib_cells \{[^{}/]+/([^{}/]+)\}", r"get_lib_cells {*/\1}", line)
         finished.append(line)
-    required(commands("\n".join(finished)), options.mode, options.written)
+    required(commands("\n".join(finished)), options.mode, options.written, options.grade)
 
-    header = [f"# {TOP} constraints, {options.mode} mode at {options.corner}, with the reference pins chosen",
-              "# from the extracted layout at this corner. Units are those of the kit's Liberty (ns, pF)."]
+    period = GRADES[options.grade] if options.mode == "func" else SHIFT_PERIOD
+    grades = " and ".join(f"{name} ({value:.2f} ns)" for name, value in GRADES.items())
+    corners = " and ".join((", ".join(list(CORNERS)[:-1]), list(CORNERS)[-1]))
+    naming = (f"The hand-off has one file per grade, mode and corner, named {TOP}_GRADE_MODE_CORNER.sdc: the "
+              f"grades {grades} by the period of clk in func, the modes func and shift (clk at "
+              f"{SHIFT_PERIOD:.0f} ns, the same in both grades), and the corners {corners}. The port delays "
+              "count from register clock pins chosen from the extracted layout at this corner, so the file "
+              "fits this corner only. Units are those of the kit's Liberty (ns, pF).")
+    header = [f"# {TOP} constraints of the {options.grade} grade, {options.mode} mode at {options.corner}, "
+              f"clk at {period:.2f} ns"]
+    header += ["# " + line for line in textwrap.wrap(naming, 96)]
     with open(options.out + ".new", "w", encoding="utf-8") as handle:
         handle.write("\n".join(header + finished) + "\n")
     os.replace(options.out + ".new", options.out)
@@ -128,7 +151,7 @@ def compare_constraints(ours_path, signoff_path, mode):
     theirs = scaled_loads(theirs, 0.001)
     extra = sorted(set(ours) - set(theirs))
     lost = sorted(set(theirs) - set(ours))
-    return ours, extra, lost
+    return ours, theirs, extra, lost
 
 
 def figures_of(path):
@@ -213,66 +236,66 @@ def unmatched_parasitics(log_path, def_path):
     return names, masters
 
 
-def check(options):
-    report_path = os.path.join(options.signoff, "report.json")
+def check_grade(folder, work, grade, signoff, rows, notes, failures):
+    report_path = os.path.join(signoff, "report.json")
     try:
         figures = json.loads(read(report_path))["figures"]
     except (ValueError, KeyError) as error:
         raise Miss(f"{report_path} has no figures ({error})")
 
-    failures = []
-    rows = []
-    notes = []
     for mode in MODES:
         for corner, side, kind in (("slow", "max", "setup"), ("fast", "min", "hold")):
             pvt = CORNERS[corner]
-            run = os.path.join(options.work, f"check_{mode}_{corner}")
+            run = os.path.join(work, f"check_{grade}_{mode}_{corner}")
             worst, groups, counts, unannotated = figures_of(run + ".tsv")
             if unannotated:
-                failures.append(f"{mode} {corner}: {unannotated} loaded nets have no parasitics")
+                failures.append(f"{grade} {mode} {corner}: {unannotated} loaded nets have no parasitics")
 
             # Names that the netlist lacks but the SPEF holds
-            names, masters = unmatched_parasitics(run + ".log", os.path.join(options.folder, f"{TOP}.def"))
+            names, masters = unmatched_parasitics(run + ".log", os.path.join(folder, f"{TOP}.def"))
             strangers = sorted(name for name in names if not masters.get(name, "").startswith("sky130_fd_sc_hd__diode"))
             if strangers:
-                failures.append(f"{mode} {corner}: the SPEF names {len(strangers)} objects that are in neither "
-                                f"netlist nor layout as antenna diodes: {' '.join(strangers[:4])}")
+                failures.append(f"{grade} {mode} {corner}: the SPEF names {len(strangers)} objects that are in "
+                                f"neither netlist nor layout as antenna diodes: {' '.join(strangers[:4])}")
             elif names:
-                notes.append(f"{mode} {corner}: the SPEF names {len(names)} antenna diodes that {TOP}.v leaves out")
+                notes.append(f"{grade} {mode} {corner}: the SPEF names {len(names)} antenna diodes that "
+                             f"{TOP}.v leaves out")
 
             name = f"{kind}_slack_{mode}_{pvt}_ns"
             if name not in figures or figures[name] is None:
                 failures.append(f"{report_path} has no figure {name}")
                 continue
             reference = float(figures[name])
-            rows.append((mode, pvt, kind, "design", worst[side], reference, ""))
+            rows.append((grade, mode, pvt, kind, "design", worst[side], reference, ""))
 
             # Port groups, each from the worst path at every endpoint
-            timing = os.path.join(options.signoff, "timing", mode, pvt)
+            timing = os.path.join(signoff, "timing", mode, pvt)
             theirs, their_counts = signoff_groups(os.path.join(timing, "sta.tsv"))
             if their_counts[side] != counts.get(side):
-                notes.append(f"{mode} {pvt} {kind}: {counts.get(side)} endpoints here, {their_counts[side]} in the sign-off")
+                notes.append(f"{grade} {mode} {pvt} {kind}: {counts.get(side)} endpoints here, "
+                             f"{their_counts[side]} in the sign-off")
             for port_group in ("inputs", "outputs"):
                 key = (side, port_group)
                 if key not in groups or key not in theirs:
-                    failures.append(f"{mode} {pvt}: no {kind} path of the {port_group}")
+                    failures.append(f"{grade} {mode} {pvt}: no {kind} path of the {port_group}")
                     continue
-                rows.append((mode, pvt, kind, port_group, groups[key][0], theirs[key][0], groups[key][1]))
-
-    for mode, pvt, kind, what, ours, theirs, path in rows:
-        if abs(ours - theirs) > LIMIT_NS:
-            failures.append(f"{mode} {pvt} {kind} of the {what}: {ours:+.6f} ns stand-alone, {theirs:+.6f} ns signed off")
+                rows.append((grade, mode, pvt, kind, port_group, groups[key][0], theirs[key][0], groups[key][1]))
 
     # Constraints against the sign-off's as read, at every corner of the hand-off
     for mode in MODES:
         for corner, pvt in CORNERS.items():
-            ours_path = os.path.join(options.folder, f"{TOP}_{mode}_{corner}.sdc")
-            signoff_path = os.path.join(options.signoff, "timing", mode, pvt, "effective.sdc")
-            lines, extra, lost = compare_constraints(ours_path, signoff_path, mode)
+            ours_path = os.path.join(folder, f"{TOP}_{grade}_{mode}_{corner}.sdc")
+            signoff_path = os.path.join(signoff, "timing", mode, pvt, "effective.sdc")
+            lines, their_lines, extra, lost = compare_constraints(ours_path, signoff_path, mode)
             try:
-                required(lines, mode, ours_path)
+                required(lines, mode, ours_path, grade)
             except Miss as miss:
                 failures.append(str(miss))
+            ours_period = clock_period(lines, "clk")
+            their_period = clock_period(their_lines, "clk")
+            if ours_period is None or their_period is None or abs(ours_period - their_period) > 1e-6:
+                failures.append(f"{ours_path}: clk at {ours_period} ns, the sign-off's at {their_period} ns "
+                                f"in {signoff_path}")
             outside = [line for line in read(ours_path).splitlines() if OUTSIDE.match(line)]
             if outside:
                 failures.append(f"{ours_path} reads another file: {outside[0]}")
@@ -281,18 +304,40 @@ def check(options):
                 failures.append(f"{ours_path} has {len(extra)} commands that {signoff_path} lacks, and lacks "
                                 f"{len(lost)} of its commands:\n    " + "\n    ".join(sample))
             notes.append(f"{os.path.basename(ours_path)}: {len(lines)} commands as the sign-off read them, "
-                         f"reference pins {' '.join(references(lines))}")
+                         f"clk at {ours_period} ns, reference pins {' '.join(references(lines))}")
 
-    print(f"{'mode':6s} {'corner':13s} {'check':6s} {'paths':8s} {'stand-alone':>12s} {'sign-off':>10s} {'diff ps':>8s}  worst path here")
-    for mode, pvt, kind, what, ours, theirs, path in rows:
-        print(f"{mode:6s} {pvt:13s} {kind:6s} {what:8s} {ours:+12.6f} {theirs:+10.6f} {(ours - theirs) * 1000:+8.1f}  {path}")
+
+def check(options):
+    failures = []
+    rows = []
+    notes = []
+    for grade, signoff in options.grade:
+        if grade not in GRADES:
+            raise Miss(f"unknown grade {grade}, not one of {' '.join(GRADES)}")
+        try:
+            check_grade(options.folder, options.work, grade, signoff, rows, notes, failures)
+        except Miss as miss:
+            failures.append(f"{grade}: {miss}")
+
+    for grade, mode, pvt, kind, what, ours, theirs, path in rows:
+        if abs(ours - theirs) > LIMIT_NS:
+            failures.append(f"{grade} {mode} {pvt} {kind} of the {what}: {ours:+.6f} ns stand-alone, "
+                            f"{theirs:+.6f} ns signed off")
+
+    print(f"{'grade':6s} {'mode':6s} {'corner':13s} {'check':6s} {'paths':8s} {'stand-alone':>12s} {'sign-off':>10s} "
+          f"{'diff ps':>8s}  worst path here")
+    for grade, mode, pvt, kind, what, ours, theirs, path in rows:
+        print(f"{grade:6s} {mode:6s} {pvt:13s} {kind:6s} {what:8s} {ours:+12.6f} {theirs:+10.6f} "
+              f"{(ours - theirs) * 1000:+8.1f}  {path}")
     for note in notes:
         print(f"note: {note}")
     if failures:
         for failure in failures:
             print(f"handoff_sdc: {failure}", file=sys.stderr)
         return 1
-    print(f"handoff_sdc: stand-alone timing within {LIMIT_NS * 1000:.0f} ps of the sign-off in {len(rows)} comparisons")
+    grades = " and ".join(f"{grade} against {signoff}" for grade, signoff in options.grade)
+    print(f"handoff_sdc: stand-alone timing within {LIMIT_NS * 1000:.0f} ps of the sign-off in {len(rows)} "
+          f"comparisons, {grades}")
     return 0
 
 
@@ -301,13 +346,15 @@ def main():
     commands_parser = parser.add_subparsers(dest="command", required=True)
     finishing = commands_parser.add_parser("finish", help="make the hand-off file from the one write_sdc wrote")
     finishing.add_argument("written")
+    finishing.add_argument("--grade", choices=GRADES, required=True)
     finishing.add_argument("--mode", choices=MODES, required=True)
     finishing.add_argument("--corner", required=True)
     finishing.add_argument("--out", required=True)
     checking = commands_parser.add_parser("check", help="compare stand-alone figures with the sign-off's")
     checking.add_argument("--folder", default="build/handoff")
     checking.add_argument("--work", help="folder of the stand-alone sessions' figures and logs")
-    checking.add_argument("--signoff", default="build/signoff/swa")
+    checking.add_argument("--grade", nargs=2, action="append", required=True, metavar=("GRADE", "SIGNOFF"),
+                          help="a grade and the folder of its sign-off's reports")
     options = parser.parse_args()
     if options.command == "finish":
         finish(options)
