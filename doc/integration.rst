@@ -21,8 +21,9 @@ Clocks and resets
      - What the chip provides
    * - ``clk``
      - 79.488 MHz (9/4 of the 35.328 Msps sample rate) in functional mode,
-       25 MHz in scan shift. The sample source, the pilot tracker, the symbol
-       tick and the FFT all run on it.
+       or up to 100 MHz in the faster speed grade, and 25 MHz in scan shift.
+       The sample source, the pilot tracker, the symbol tick and the FFT all
+       run on it.
    * - ``reg_clk``
      - 50 MHz, with no phase relation to ``clk``. It is not used in scan
        shift.
@@ -279,14 +280,32 @@ no chain. ``make handoff-eco`` writes release 2.2's views into
 abstract's pins equal to release 1.1's.
 
 
+Speed grades
+============
+
+Release 3.0 is one layout signed off at two speed grades: the core clock at
+79.488 MHz (12.58 ns) and at 100 MHz (10.00 ns), both at ss 1.60 V 100 C.
+Everything else is the same in both grades, the register clock, the scan
+clock, the uncertainty, the derates and the port budgets in nanoseconds
+included, so each port leaves the chip the same time in either grade. At
+100 MHz the frame of nine cycles is shorter, and the sample source must fill
+it (see Petworth-SWA ports and registers). The workload power is limited to
+95 mW at 79.488 MHz and 107 mW at 100 MHz.
+
+A chip that clocks the block at 79.488 MHz reads the ``swa_79mhz_*`` files,
+and one that clocks it at 100 MHz reads the ``swa_100mhz_*`` files. The
+timing models, parasitics, netlist and layout are the same for both. The
+constraint source itself takes the grade from ``CORE_PERIOD`` (12.58 or
+10.0).
+
 Hand-off views
 ==============
 
 ``make handoff`` builds the hand-off views from the routed sky130 database
-into ``build/handoff``, and copies the IHP reference beside them. Release 2.1,
-like release 2.0, is a new layout with the ports, pin shapes, pin order and
-outline of releases 1.0 and 1.1, so the chip's floorplan and routing to the
-block stay as they are. Its LEF abstract has the pins of release 1.1, and
+into ``build/handoff``, and copies the IHP reference beside them. Release 3.0,
+like releases 2.0 and 2.1, is a new layout with the ports, pin shapes, pin
+order and outline of releases 1.0 and 1.1, so the chip's floorplan and routing
+to the block stay as they are. Its LEF abstract has the pins of release 1.1, and
 differs from it in the obstruction rectangles that follow the new placement
 and routing (runs/023 for release 2.0, runs/024 for release 2.1).
 The timing models, parasitics, netlist, GDS and DEF are new. The workload
@@ -328,12 +347,14 @@ release 1.1, an estimate that rests on the SRAM's typical-only view.
      - routed DEF with placement, wiring and the power grid
      - the routing obstructions of the notch, which the flow held only
        until routing
-   * - ``swa_func_slow.sdc``, ``swa_func_typical.sdc``,
-       ``swa_func_fast.sdc``, ``swa_shift_slow.sdc``,
-       ``swa_shift_typical.sdc``, ``swa_shift_fast.sdc``
-     - stand-alone constraints of one mode at one corner, with the port
-       delays counted from a named register clock pin of that corner
-     - the other mode and corners, so each file fits its own corner only
+   * - ``swa_GRADE_MODE_CORNER.sdc`` for the grades ``79mhz`` and
+       ``100mhz``, the modes ``func`` and ``shift`` and the corners
+       ``slow``, ``typical`` and ``fast``
+     - stand-alone constraints of one grade and mode at one corner, with
+       the port delays counted from a named register clock pin of that
+       corner
+     - the other grade, mode and corners, so each file fits its own corner
+       only
    * - ``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib``
      - the SRAM view that the block was timed with, the kit's typical view
        with every input held to 0.15 ns in place of its 0.04 ns limits
@@ -347,9 +368,10 @@ release 1.1, an estimate that rests on the SRAM's typical-only view.
        ideal clocks, and setup with the synthesis wire estimate
      - wires beyond that estimate
 
-The block's constraints come as six stand-alone SDC files,
-``swa_MODE_CORNER.sdc``, for the modes ``func`` and ``shift`` at the corners
-slow (ss 1.60 V 100 C), fast (ff 1.95 V -40 C) and typical (tt 1.80 V 25 C).
+The block's constraints come as twelve stand-alone SDC files,
+``swa_GRADE_MODE_CORNER.sdc``, six for each grade, for the modes ``func`` and
+``shift`` at the corners slow (ss 1.60 V 100 C), fast (ff 1.95 V -40 C) and
+typical (tt 1.80 V 25 C). The shift files of the two grades are the same.
 Each is written from a timing session of the extracted layout at that corner,
 which reads the constraint source as the sign-off does. The port delays count
 from a named register clock pin, the one nearest the mean clock arrival at
