@@ -29,6 +29,7 @@ UNIT_clear_stuck := swa_timing_loop
 unit = $(or $(UNIT_$1),swa_pointers)
 source = rtl
 EXTRA_swa_timing_loop := kit/sky130/swa_clock_gate.sv
+EXTRA_swa_pointers := kit/sky130/swa_clock_gate.sv
 PARAMETERS_swa_pointers = TAPS=$(MUTANT_TAPS)
 
 # Mutant 28 is compared with mutant 28_held, which is proved against the design, because the
@@ -36,6 +37,13 @@ PARAMETERS_swa_pointers = TAPS=$(MUTANT_TAPS)
 AGAINST_28 := 28_held
 golden = $(if $(AGAINST_$1),$(MUTANT_DIR)/$(AGAINST_$1)/rtl,$(call source,$1))
 $(MUTANT_DIR)/28/verdict.txt: $(MUTANT_DIR)/28_held/verdict.txt
+
+# The timing loop's proofs leave out tick_dropped, which is sym_tick & locked_next & ~te_ready in
+# the design and in every mutant (a patch may not touch it), while te_ready stays compared. With
+# that output the unit's netlist came out slightly different, and the relation search gave up
+# without an answer on 28_held; without it the netlists are those of the unit before the flag.
+PORTS_OFF_swa_timing_loop := tick_dropped
+ports_off = $(PORTS_OFF_$(call unit,$1))
 
 # The timing loop's proof from reset has to search for a relation between the registers, which
 # takes long enough on 4 threads to weigh on CI.
@@ -79,17 +87,18 @@ $(MUTANT_DIR)/%/verdict.txt: tests/cases/mutant_%.patch FORCE
 	cp $(call source,$*)/$(call unit,$*).sv $(MUTANT_DIR)/$*/rtl/
 	patch --forward --fuzz=0 --no-backup-if-mismatch -r - -p1 -d $(MUTANT_DIR)/$* < $<
 	! cmp -s $(call source,$*)/$(call unit,$*).sv $(MUTANT_DIR)/$*/rtl/$(call unit,$*).sv
+	$(foreach port,$(call ports_off,$*),! grep -q '^[-+].*\<$(port)\>' $< &&) true
 
 	$(GATESYN) ref --top $(call unit,$*) $(addprefix -G ,$(PARAMETERS_$(call unit,$*))) --lib $(MUTANT_LIB) \
-	  --findings $(MUTANT_DIR)/$*/check/reference/design.findings -o $(MUTANT_DIR)/$*/check/reference/design.v \
+	  $(addprefix --remove-port ,$(call ports_off,$*)) --findings $(MUTANT_DIR)/$*/check/reference/design.findings -o $(MUTANT_DIR)/$*/check/reference/design.v \
 	  $(call golden,$*)/$(call unit,$*).sv $(addprefix $(call source,$*)/,$(EXTRA_$(call unit,$*))) \
 	  > $(MUTANT_DIR)/$*/check/reference/design.log 2>&1
 	$(GATESYN) ref --top $(call unit,$*) $(addprefix -G ,$(PARAMETERS_$(call unit,$*))) --lib $(MUTANT_LIB) \
-	  --findings $(MUTANT_DIR)/$*/check/reference/mutant.findings -o $(MUTANT_DIR)/$*/check/reference/mutant.v \
+	  $(addprefix --remove-port ,$(call ports_off,$*)) --findings $(MUTANT_DIR)/$*/check/reference/mutant.findings -o $(MUTANT_DIR)/$*/check/reference/mutant.v \
 	  $(MUTANT_DIR)/$*/rtl/$(call unit,$*).sv $(addprefix $(call source,$*)/,$(EXTRA_$(call unit,$*))) \
 	  > $(MUTANT_DIR)/$*/check/reference/mutant.log 2>&1
 
-	$(GATESYN) tools/mutant_unit.tcl $(call unit,$*) $(MUTANT_DIR)/$*/check $(MUTANT_DIR)/$*/rtl/$(call unit,$*).sv \
+	PORTS_OFF="$(call ports_off,$*)" $(GATESYN) tools/mutant_unit.tcl $(call unit,$*) $(MUTANT_DIR)/$*/check $(MUTANT_DIR)/$*/rtl/$(call unit,$*).sv \
 	  $(addprefix $(call source,$*)/,$(EXTRA_$(call unit,$*))) $(PARAMETERS_$(call unit,$*)) \
 	  > $(MUTANT_DIR)/$*/check/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/$*/check/synth.log; exit 1; }
 	mv $(MUTANT_DIR)/$*/check/$(call unit,$*).v $(MUTANT_DIR)/$*/check/netlist/

@@ -25,5 +25,11 @@ foreach word [lrange $argv 2 end] {
   }
 }
 read_rtl -top $top {*}$options {*}$sources
+
+# Outputs that the proof leaves out (PORTS_OFF in mutant.mk), with the logic that only they need
+if {[info exists ::env(PORTS_OFF)] && $::env(PORTS_OFF) ne ""} {
+  remove_ports $::env(PORTS_OFF)
+}
+
 synthesize -period 12.58 -stages $out/stages
 write_netlist $out/$top.v
