@@ -26,9 +26,9 @@ runs/025-release-2.2.rst. They are the whole sign-off of the repaired layout (``
 signoff/swa_eco.toml``, SIGNOFF PASS, 30 checks passed, figures recorded in
 ``runs/signoff.csv``), the IHP ECO reference's checks, our own checks on the repaired layout,
 and CI (``.ci/run`` in a clean clone of b0bef91 with an empty HOME, 18 of 18 steps in 11.7
-minutes). ``make signoff`` from a clean checkout, which rebuilds release 2.1 and then the
-change, was not run end to end for release 2.2. Each of its release 2.2 steps was run on its
-own (runs/025).
+minutes). ``make signoff`` from a clean checkout of commit 11670ec, which rebuilds release
+2.1 and then the change, passed all 33 steps, with SIGNOFF PASS on ``swa`` and ``swa_eco`` and
+release 2.1's layout and trial byte-identical (runs/026).
 
 .. list-table:: Release 2.2 against its limits
    :header-rows: 1
@@ -90,7 +90,8 @@ Open items of release 2.2:
   found, and two repair forms missed by 16 and 7 ps before the third passed.
 - The locked bench of release 2.1, which expects ID 0x5357_4101, was not run on the ECO
   netlist.
-- ``make signoff`` was not run end to end from a clean checkout for release 2.2.
+- ``make signoff`` from a clean checkout ran end to end for release 2.2 only after release
+  3.0 had started (runs/026), and it passed.
 - A register-side change still has no spare flop on its own clock. Release 2.2 moved one spare
   flop's clock pin to a register clock leaf.
 

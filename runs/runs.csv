@@ -67,3 +67,4 @@ release-2.1-at-10ns,2026-12-24,c9820d9,classification,-0.634,,,,,,,,run 027; rel
 release-3.0-trial-synth10-d50,2026-12-24,892a082,signoff-partial,0.746,0.000,0.107,,,,,,run 027; synthesis at 10 ns; density 0.50; placed +0.267; 107.01 mW at 100 MHz (over 107); 10553 placement buffers hold 18.7 mW
 release-3.0-trial-keep-overflow-0,2026-12-24,892a082,signoff-partial,-0.526,,0.110,,,,,,run 027; placement's buffers not kept; read capture of line 2 missed by 0.526 ns; 108.74 mW at 100 MHz; dropped
 release-3.0-trial-synth10-d70,2026-12-24,892a082,signoff-partial,0.655,0.000,0.125,,,0,,,run 027; density 0.70; 105.27 mW at 100 MHz and 93.66 mW at 79.488 MHz (setup +3.235 at 12.58); routed with no router violation
+release-2.2-clean-signoff,2026-12-24,11670ec,signoff,1.943,0.000,0.038,,,0,,28402,run 026; make signoff in a clean clone; 33 of 33 steps in 127 minutes; SIGNOFF PASS swa 29 and swa_eco 30; release 2.1 final and trial DEF byte-identical (5b0f47ac8c33 and ce4b572efb73); release 2.2 final DEF 70d9e50313c5
