@@ -31,3 +31,19 @@ swa_eco,setup_slack_ns,1.94274
 swa_eco,synth_cells,15872
 swa_eco,timed_endpoints,16834
 swa_eco,wire_length_um,2.09762e+06
+swa_fast,bench_beats_per_cycle,0.8889
+swa_fast,bench_cycles,42737
+swa_fast,bench_latency_cycles,10
+swa_fast,cell_area_um2,305739
+swa_fast,core_area_um2,6.75262e+06
+swa_fast,die_area_um2,6.81816e+06
+swa_fast,excepted_endpoints,2474
+swa_fast,exceptions,16
+swa_fast,hold_slack_ns,0.105082
+swa_fast,max_delays_ns,70
+swa_fast,period_ns,10
+swa_fast,power_mw,102.481
+swa_fast,setup_slack_ns,0.839674
+swa_fast,synth_cells,16414
+swa_fast,timed_endpoints,17116
+swa_fast,wire_length_um,2.06013e+06
