@@ -68,3 +68,5 @@ release-3.0-trial-synth10-d50,2026-12-24,892a082,signoff-partial,0.746,0.000,0.1
 release-3.0-trial-keep-overflow-0,2026-12-24,892a082,signoff-partial,-0.526,,0.110,,,,,,run 027; placement's buffers not kept; read capture of line 2 missed by 0.526 ns; 108.74 mW at 100 MHz; dropped
 release-3.0-trial-synth10-d70,2026-12-24,892a082,signoff-partial,0.655,0.000,0.125,,,0,,,run 027; density 0.70; 105.27 mW at 100 MHz and 93.66 mW at 79.488 MHz (setup +3.235 at 12.58); routed with no router violation
 release-2.2-clean-signoff,2026-12-24,11670ec,signoff,1.943,0.000,0.038,,,0,,28402,run 026; make signoff in a clean clone; 33 of 33 steps in 127 minutes; SIGNOFF PASS swa 29 and swa_eco 30; release 2.1 final and trial DEF byte-identical (5b0f47ac8c33 and ce4b572efb73); release 2.2 final DEF 70d9e50313c5
+release-3.0-signoff,2026-12-24,aceeb9e,signoff,3.420,0.000,0.105,,,0,305739,29057,run 028; whole sign-off of swa (79.488 MHz) passed (29) with --record; 91.44 mW; IR 0.284%; final DEF e51284358740
+release-3.0-fast-signoff,2026-12-24,19c5d6d,signoff,0.840,0.000,0.105,,,0,305739,29057,run 028; whole sign-off of swa_fast (100 MHz) passed (29) with --record; 102.48 mW; IR 0.336%; worst path te_error[10] to transfer_error[10]
