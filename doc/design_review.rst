@@ -664,7 +664,7 @@ with the run named in ``runs/``.
        source keeps its bound and hold false path. Every trial reports shift
        hold at ff.
      - shift hold at ff in the sign-off of ``signoff/swa.toml``
-     - open, runs/028
+     - passing: shift hold at ff +0.257 ns into the synchronizer and +0.254 ns into ``reg_rdata`` (runs/028)
    * - 59
      - "Write data per bank" does not say what loads the registers. Keyed on
        the port tag, a tag error in a west slot writes the previous west
@@ -681,7 +681,7 @@ with the run named in ``runs/``.
        enabled. The power figure is measured with the change.
      - the testbench (workload, slot_change, bounds with tag errors) with the
        assertions bound in; power in the sign-off of both grades
-     - open, runs/028
+     - passing, and the planted fault ``bank_high_early`` fails on the assertions (runs/028)
    * - 60
      - ``signoff/swa_fast.toml`` still allowed ``reg_wdata[17]`` as an unread
        input with release 2.1's reason, while release 3.0 stores it.
@@ -689,7 +689,7 @@ with the run named in ``runs/``.
      - Both grades' configurations include one shared file for everything
        but the locked limits, the modes' period and the workload.
      - ``signoff validate``; the sign-off of both grades
-     - open, runs/028
+     - passing: SIGNOFF PASS on both grades (runs/028)
    * - 61
      - The 100 MHz grade has no defined use at the ports: eight lines at
        35.328 Msps fill 70.656 M of the 88.9 M slots a second that nine-cycle
@@ -710,7 +710,7 @@ with the run named in ``runs/``.
      - The trial is routed in full and its global route overflow and the
        router's checks are recorded before adoption.
      - the routing and drc checks of the sign-off of both grades
-     - open, runs/028
+     - passing: global route 0.1% of the die above 100%, tightest in the west bank's column channel, not at the inner corner; no router, DRC or antenna violation at either grade (runs/028)
    * - 63
      - Static IR drop at 100 MHz is not derived; the logic current grows by
        about 26% and density 0.70 concentrates it.
@@ -718,7 +718,7 @@ with the run named in ``runs/``.
      - The sign-off of the 100 MHz grade judges the drop at its own power;
        the record gives the drop at both grades.
      - the ir check of both grades
-     - open, runs/028
+     - passing: 0.284% at 79.488 MHz and 0.336% at 100 MHz (runs/028)
    * - 64
      - The claim that moving a carry-save level between cycles 8 and 9 gains
        nothing contradicts the budget: with one level moved the worst stage

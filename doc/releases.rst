@@ -4,7 +4,8 @@ Petworth-SWA releases
 
 The sky130 block was first signed off as release 1.0, took LOOP_HOLD as an ECO on that routed
 database in release 1.1, was laid out again for releases 2.0 and 2.1, and took a dropped-tick
-flag and revision 0x02 as a change in metal alone in release 2.2. Each section below keeps the
+flag and revision 0x02 as a change in metal alone in release 2.2, and was laid out again for
+release 3.0 with a 100 MHz grade, whose figures the README and runs/028 give. Each section below keeps the
 figures of one release, with the commit that they come from and its run record. Every figure
 that involves the SRAMs rests on their typical-only view with the derate of Petworth-SWA plan,
 section "Timing", and is an estimate.

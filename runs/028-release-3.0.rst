@@ -143,6 +143,11 @@ of the timing loop is now ``stage2_integ[0]`` to ``stage3_phase[9]`` (+1.104 ns)
 path that failed in release 2.1, ``stage1_phase`` to ``stage2_phase_partial``, is no longer
 the class's worst.
 
+Global route at density 0.70 left 261 gcell edges over their adjusted capacity by 512 tracks,
+all with free tracks, 0.1% of the die above 100%; the tightest gcell is in the west bank's
+column channel at (704, 1532) um, not at the notch's inner corner. Detailed routing ended with
+no violation, and 19 diodes were inserted for 184 antenna faults at global route.
+
 Power by group
 --------------
 
