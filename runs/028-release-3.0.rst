@@ -227,6 +227,15 @@ again.
      - setup +5.110 ns at slow; hold -0.630 ns at slow and -0.255 ns at fast in func,
        unrepaired without a layout; 9 and 4 checks passed
 
+CI
+--
+
+``.ci/run`` in a clean clone of commit 19c5d6d with an empty HOME passed 18 of 18 steps in 12.1
+minutes: documents, model, the locked bench with coverage and mutants, the bound checkers, the
+shift test, the eleven planted faults, synthesis of both kits, equivalence, the mutant proofs,
+placement at 10.00 ns with its netlist's proof, the early sign-off of both grades and of the
+IHP reference, the floorplan check, the four-state run and the kit comparison.
+
 What failed or went unchecked
 -----------------------------
 

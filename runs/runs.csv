@@ -70,3 +70,4 @@ release-3.0-trial-synth10-d70,2026-12-24,892a082,signoff-partial,0.655,0.000,0.1
 release-2.2-clean-signoff,2026-12-24,11670ec,signoff,1.943,0.000,0.038,,,0,,28402,run 026; make signoff in a clean clone; 33 of 33 steps in 127 minutes; SIGNOFF PASS swa 29 and swa_eco 30; release 2.1 final and trial DEF byte-identical (5b0f47ac8c33 and ce4b572efb73); release 2.2 final DEF 70d9e50313c5
 release-3.0-signoff,2026-12-24,aceeb9e,signoff,3.420,0.000,0.105,,,0,305739,29057,run 028; whole sign-off of swa (79.488 MHz) passed (29) with --record; 91.44 mW; IR 0.284%; final DEF e51284358740
 release-3.0-fast-signoff,2026-12-24,19c5d6d,signoff,0.840,0.000,0.105,,,0,305739,29057,run 028; whole sign-off of swa_fast (100 MHz) passed (29) with --record; 102.48 mW; IR 0.336%; worst path te_error[10] to transfer_error[10]
+ci-release-3.0,2026-12-24,19c5d6d,ci,,,,,,,,,run 028; .ci/run in a clean clone with an empty HOME; 18 of 18 steps in 12.1 minutes; placement at 10.00 ns and the early sign-off of both grades passed
