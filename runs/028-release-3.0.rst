@@ -9,8 +9,8 @@ its own write data registers. The flow packs the logic at a density of 0.70 and 
 section "Release 3.0 changes"; run 027 for the classification and the first trials).
 
 The layout was built by ``make layout-final`` in the main checkout and again by ``make
-signoff`` in a clean clone of commit ccd22b0. Both final DEFs have sha256 e51284358740...,
-and every figure here comes from that layout. Timing and power that involve the SRAMs rest on their typical-only
+signoff`` in clean clones of commits ccd22b0 and 9f84a65. The final DEFs have sha256
+e51284358740..., and every figure here comes from that layout. Timing and power that involve the SRAMs rest on their typical-only
 view and are estimates.
 
 Sign-off
@@ -235,6 +235,20 @@ minutes: documents, model, the locked bench with coverage and mutants, the bound
 shift test, the eleven planted faults, synthesis of both kits, equivalence, the mutant proofs,
 placement at 10.00 ns with its netlist's proof, the early sign-off of both grades and of the
 IHP reference, the floorplan check, the four-state run and the kit comparison.
+
+Clean checkout
+--------------
+
+The first ``make signoff`` in a clean clone, of commit ccd22b0, rebuilt the layout byte for
+byte (167 s) and gave SIGNOFF PASS on ``swa`` (1,911 s, of which 8 minutes held). Its
+``swa_fast`` step failed on one item alone::
+
+    error run: runs/signoff.csv has no row for swa_fast: run once with --record, and commit it
+    SIGNOFF FAIL swa_fast (not signed off): 28 passed; failed: record
+
+Commit ccd22b0 came before the fast grade's recorded figures (19c5d6d), so the run was
+stopped at its hand-off step and ``make signoff`` was started again in a clean clone of
+commit 9f84a65, which holds both grades' records.
 
 What failed or went unchecked
 -----------------------------
