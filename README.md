@@ -98,6 +98,6 @@ something. `build/` is made by the build and never committed.
 | 1.0 | 4718bd0, 2c5364e | the block as first signed off | check out 2c5364e, `make signoff` |
 | 1.1 | dfa82da, 9f43efd | LOOP_HOLD as an ECO on release 1.0 | check out 9f43efd, `make signoff` |
 | 2.0 | 6e2aead | new layout: LOOP_HOLD in the RTL, gated SRAM port clocks, reset tree | check out 6e2aead, `make signoff` |
-| 2.1 | 3c82b64, e6565a8 | new layout: spare cells, metal revision, reset roots, hand-off SDC | check out e6565a8, `make signoff` (release 2.1 steps) |
+| 2.1 | 3c82b64, e6565a8 | new layout: spare cells, metal revision, reset roots, hand-off SDC | check out e6565a8, `make signoff` |
 | 2.2 | b0bef91, 11670ec | change in metal on 2.1: FLAGS.tick_dropped, revision 0x02 | check out 11670ec, `make signoff` (runs/026) |
 | 3.0 | ccd22b0 | new layout at 100 MHz and 79.488 MHz with release 2.2's function | this checkout, `make signoff` |
