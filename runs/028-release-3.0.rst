@@ -250,11 +250,110 @@ Commit ccd22b0 came before the fast grade's recorded figures (19c5d6d), so the r
 stopped at its hand-off step and ``make signoff`` was started again in a clean clone of
 commit 9f84a65, which holds both grades' records.
 
+``make signoff`` in a clean clone of commit 9f84a65 then passed all 19 steps in 88.7 minutes,
+with nothing else running on the machine but short commands. The layout rebuilt byte for
+byte (e51284358740...), and both whole sign-offs ended::
+
+    SIGNOFF PASS swa: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS swa_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone with no locked copy beside it; ``signoff lock`` passes
+in the main checkout (15 locked files equal).
+
+.. list-table:: Steps of ``scripts/signoff.sh`` at commit 9f84a65
+   :header-rows: 1
+   :widths: 18 56 12 14
+
+   * - Step
+     - Command
+     - Verdict
+     - Time
+   * - layout
+     - ``make layout-final``
+     - passed
+     - 170 s
+   * - signoff
+     - ``signoff run signoff/swa.toml -j 12``
+     - passed
+     - 1392 s
+   * - signoff_fast
+     - ``signoff run signoff/swa_fast.toml -j 12``
+     - passed
+     - 1378 s
+   * - handoff
+     - ``make handoff-check``
+     - passed
+     - 355 s
+   * - handoff_pins
+     - ``make handoff-pins handoff-pins-bad``
+     - passed
+     - 2 s
+   * - handoff_sdc
+     - ``make handoff-sdc-check handoff-sdc-check-bad``
+     - passed
+     - 83 s
+   * - reset_root
+     - ``make reset-report reset-report-bad``
+     - passed
+     - 26 s
+   * - eco_trial
+     - ``make eco-trial``
+     - passed
+     - 1720 s
+   * - eco_trial_function
+     - ``make eco-trial-function eco-trial-function-bad``
+     - passed
+     - 6 s
+   * - ihp_timing
+     - ``make ihp-timing``
+     - passed
+     - 0 s
+   * - ihp_checks
+     - ``make ihp-checks``
+     - passed
+     - 138 s
+   * - floorplan
+     - ``make floorplan-check floorplan-check-spares-bad``
+     - passed
+     - 4 s
+   * - floorplan_final
+     - ``make floorplan-check FLOORPLAN_DEF=build/pnr/sky130/final.def FLOORPLAN_OPTIONS=--final``
+     - passed
+     - 6 s
+   * - scan_flush
+     - ``make scan-flush``
+     - passed
+     - 2 s
+   * - clocks
+     - ``make clock-report``
+     - passed
+     - 5 s
+   * - macro_pins
+     - ``make macro-pin-report``
+     - passed
+     - 9 s
+   * - fourstate
+     - ``make fourstate``
+     - passed
+     - 3 s
+   * - kits
+     - ``make compare-kits``
+     - passed
+     - 12 s
+   * - kits_final
+     - ``make compare-kits-final``
+     - passed
+     - 12 s
+
+The hand-off in that run timed each grade's stand-alone SDC files alone within 1.3 ps of that
+grade's sign-off in 24 comparisons (worst setup at ss +3.420 ns at 79.488 MHz and +0.840 ns at
+100 MHz, hold at ff +0.105 ns), and the abstract's 266 pins equal release 1.1's.
+
 What failed or went unchecked
 -----------------------------
 
 - Nothing failed on the adopted layout. The trials that failed are in run 027.
 - Two whole sign-offs overlapped: the clean clone's ``swa`` run was held for 8 minutes while
   the main checkout's ``swa_fast`` run went on, and then ran beside its last 9 minutes of DRC.
-- The hand-off views of release 3.0 are checked by ``make signoff`` in the clean clone (see
-  the closing lines of this record, added with its result).
+- Nothing else of the hand-off is checked beyond what ``make handoff-check``,
+  ``handoff-pins`` and ``handoff-sdc-check`` compare.

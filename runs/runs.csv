@@ -72,3 +72,4 @@ release-3.0-signoff,2026-12-24,aceeb9e,signoff,3.420,0.000,0.105,,,0,305739,2905
 release-3.0-fast-signoff,2026-12-24,19c5d6d,signoff,0.840,0.000,0.105,,,0,305739,29057,run 028; whole sign-off of swa_fast (100 MHz) passed (29) with --record; 102.48 mW; IR 0.336%; worst path te_error[10] to transfer_error[10]
 ci-release-3.0,2026-12-24,19c5d6d,ci,,,,,,,,,run 028; .ci/run in a clean clone with an empty HOME; 18 of 18 steps in 12.1 minutes; placement at 10.00 ns and the early sign-off of both grades passed
 release-3.0-clean-signoff-ccd22b0,2026-12-24,ccd22b0,signoff,,,,,,,,,run 028; make signoff in a clean clone; layout byte-identical (e51284358740); SIGNOFF PASS swa; swa_fast failed on record alone (the commit came before its recorded figures); stopped at the hand-off step
+release-3.0-clean-signoff,2026-12-24,9f84a65,signoff,0.840,0.000,0.105,,,0,305739,29057,run 028; make signoff in a clean clone; 19 of 19 steps in 88.7 minutes; SIGNOFF PASS swa 29 and swa_fast 29; layout byte-identical (e51284358740); hand-off within 1.3 ps of each grade in 24 comparisons; 266 pins equal release 1.1

@@ -16,10 +16,10 @@ right, the logic between them and the notch at the top right.*
 
 Release 3.0 is a new layout of release 2.2's function, closed with the core clock at 100 MHz
 (10.00 ns at ss 1.60 V 100 C) and signed off at both 79.488 MHz and 100 MHz on the same layout.
-Its figures come from commit ccd22b0 (run record runs/028-release-3.0.rst): `signoff run
+Its figures come from the layout of commit ccd22b0, rebuilt unchanged at 9f84a65 (run record runs/028-release-3.0.rst): `signoff run
 signoff/swa.toml` gave SIGNOFF PASS (29 passed) and `signoff run signoff/swa_fast.toml` gave
 SIGNOFF PASS (29 passed), both with their figures recorded in `runs/signoff.csv`.
-`make signoff` from a clean checkout of ccd22b0 rebuilt the layout byte for byte and is recorded in runs/028 with each step's verdict.
+`make signoff` from a clean checkout of 9f84a65 passed all 19 steps in 89 minutes, with SIGNOFF PASS on both grades and the layout rebuilt byte for byte (runs/028).
 
 ## Targets and results
 
@@ -100,4 +100,4 @@ something. `build/` is made by the build and never committed.
 | 2.0 | 6e2aead | new layout: LOOP_HOLD in the RTL, gated SRAM port clocks, reset tree | check out 6e2aead, `make signoff` |
 | 2.1 | 3c82b64, e6565a8 | new layout: spare cells, metal revision, reset roots, hand-off SDC | check out e6565a8, `make signoff` |
 | 2.2 | b0bef91, 11670ec | change in metal on 2.1: FLAGS.tick_dropped, revision 0x02 | check out 11670ec, `make signoff` (runs/026) |
-| 3.0 | ccd22b0 | new layout at 100 MHz and 79.488 MHz with release 2.2's function | this checkout, `make signoff` |
+| 3.0 | ccd22b0, 9f84a65 | new layout at 100 MHz and 79.488 MHz with release 2.2's function | this checkout, `make signoff` |
