@@ -493,20 +493,24 @@ def main():
         met5_pitch = STRAPS["met5"][1] * lef.layers["met5"]["pitch"]
         met5_width = STRAPS["met5"][0]
         bars = {}
+        upper_bars = {}
         for orientation in orientations:
             for net, pin in (("VDD", "vccd1"), ("VSS", "vssd1")):
                 flat = [turned(rect, orientation, (macro_width, macro_height)) for layer, rect in shapes.get(pin, [])
                         if layer == "met4"]
                 flat = [rect for rect in flat if rect[2] - rect[0] > rect[3] - rect[1]]
-                if not flat:
-                    fail(f"{macro_master} has no met4 {pin} bar across it when turned {orientation}")
-                lowest = min(flat, key=lambda rect: rect[1])
-                if lowest[3] - lowest[1] < met5_width:
-                    fail(f"the {pin} bar of {macro_master} is narrower than a met5 strap")
+                if len(flat) != 2:
+                    fail(f"{macro_master} has {len(flat)} met4 {pin} bars across it when turned {orientation}, not 2")
+                lowest, highest = sorted(flat, key=lambda rect: rect[1])
+                for bar in (lowest, highest):
+                    if bar[3] - bar[1] < met5_width:
+                        fail(f"a {pin} bar of {macro_master} is narrower than a met5 strap")
                 bars.setdefault(net, set()).add(round((lowest[1] + lowest[3]) / 2, 4))
-        if any(len(centres) != 1 for centres in bars.values()):
-            fail(f"the macro's supply bars move with its orientation: {bars}")
+                upper_bars.setdefault(net, set()).add(round((highest[1] + highest[3]) / 2, 4))
+        if any(len(centres) != 1 for centres in list(bars.values()) + list(upper_bars.values())):
+            fail(f"the macro's supply bars move with its orientation: {bars}, {upper_bars}")
         vdd_bar, vss_bar = bars["VDD"].pop(), bars["VSS"].pop()
+        vdd_upper, vss_upper = upper_bars["VDD"].pop(), upper_bars["VSS"].pop()
 
         # The grid lays a pair of straps in each pitch, the first of them at the offset, so the pair
         # starts with the supply whose bar lies lower within half a pitch
@@ -524,6 +528,30 @@ def main():
         if round(met5_pitch / row_height, 6) % 1:
             fail("the met5 pitch is not a whole number of rows")
         met5_offset = round((bottom_y + first_bar - core[1]) % met5_pitch, 4)
+
+        # The upper bars lie off that pattern, and in the other order. A strap pair of its own lies on
+        # them, repeated at the rows' distance, and the grid lays it before the regular straps, so
+        # that a regular strap within twice the met5 spacing of it gives way.
+        if vdd_upper < vss_upper:
+            upper_first, upper_low, upper_high = "POWER", vdd_upper, vss_upper
+        else:
+            upper_first, upper_low, upper_high = "GROUND", vss_upper, vdd_upper
+        upper_spacing = round(upper_high - upper_low - met5_width, 4)
+        if upper_spacing < lef.layers["met5"]["spacing"]:
+            fail(f"met5 straps on the macro's upper bars would stand {upper_spacing} um apart")
+        upper_pitch = round(top_y - bottom_y, 4)
+        upper_offset = round(bottom_y + upper_low - core[1], 4)
+        if top_y + upper_high + met5_width / 2 > core[3]:
+            fail("the top row's upper bars lie above the core")
+        given_way = []
+        clearance = 2 * lef.layers["met5"]["spacing"]
+        regular = core[1] + met5_offset
+        while regular < core[3]:
+            for position in (regular, regular + met5_width + met5_spacing):
+                if any(row_y + upper_low - met5_width - clearance < position < row_y + upper_high + met5_width + clearance
+                       for row_y in (bottom_y, top_y)):
+                    given_way.append(round(position, 4))
+            regular += met5_pitch
 
         # Columns: the bottom row from the east margin westwards, the top row from the west margin
         # eastwards, each channel as wide as the edges that face it need
@@ -596,7 +624,9 @@ def main():
         south_pins = (core[0] + PIN_KEEPOUT, bottom_x[0] - MACRO_MARGIN)
         layout_extras = {"channels": CHANNELS, "channel_kinds": gaps, "capture_depth": CAPTURE_DEPTH,
                          "rows": {"bottom": round_grid(bottom_y, grid), "top": round_grid(top_y, grid)},
-                         "supply_bars": {"VDD": vdd_bar, "VSS": vss_bar}}
+                         "supply_bars": {"VDD": vdd_bar, "VSS": vss_bar},
+                         "upper_supply_bars": {"VDD": vdd_upper, "VSS": vss_upper},
+                         "regular_straps_given_way": given_way}
 
     # Supply straps, as offsets from the core's lower left corner
     straps = {}
@@ -605,6 +635,8 @@ def main():
         straps[layer] = {"width": strap_width, "pitch": round(pitch, 4), "offset": round(pitch / 2, 4)}
     if options.outline == "compact":
         straps["met5"].update(offset=met5_offset, spacing=met5_spacing, starts_with=met5_first)
+        straps["met5_upper"] = {"width": met5_width, "pitch": upper_pitch, "offset": upper_offset,
+                                "spacing": upper_spacing, "starts_with": upper_first}
     met4 = lef.layers["met4"]
     met3 = lef.layers["met3"]
     strap_clearance = straps["met4"]["width"] / 2 + 2 * met4["pitch"]

@@ -258,6 +258,20 @@ floorplan-check-turned-bad: $(FLOORPLAN_DEF)
 	  --netlist $(LAYOUT_NETLIST) --outline $(OUTLINE) > $(LAYOUT_DIR)/turned_macro.txt
 	grep "FAIL macro u_line_buffer_0.u_sram.u_macro is" $(LAYOUT_DIR)/turned_macro.txt
 
+# A copy of the compact layout with line 4's upper supply straps cut away over its macro must fail
+# the check that every supply bar is joined to met5
+UPPER_BAD_DEF = $(LAYOUT_DIR)/without_upper_straps.def
+
+.PHONY: floorplan-check-upper-bad
+floorplan-check-upper-bad: $(FLOORPLAN_DEF)
+	python3 scripts/strip_upper_straps.py --def $(FLOORPLAN_DEF) --floorplan $(LAYOUT_DIR)/floorplan.json --line 4 \
+	  --out $(UPPER_BAD_DEF)
+	! python3 scripts/check_floorplan.py --def $(UPPER_BAD_DEF) --config $(LAYOUT_CONFIG) \
+	  --lef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef --lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef \
+	  --netlist $(LAYOUT_NETLIST) --outline $(OUTLINE) $(FLOORPLAN_OPTIONS) > $(LAYOUT_DIR)/without_upper_straps.txt
+	grep "FAIL line 4's upper VDD bar" $(LAYOUT_DIR)/without_upper_straps.txt
+	grep "FAIL line 4's upper VSS bar" $(LAYOUT_DIR)/without_upper_straps.txt
+
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects $(LAYOUT_DEF)
 

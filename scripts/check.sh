@@ -49,7 +49,7 @@ step floorplan make floorplan-check floorplan-check-spares-bad
 # The compact outline through placement, its floorplan check and its constraints and taps at
 # 79.488 MHz
 step placement_compact make layout-place OUTLINE=compact
-step floorplan_compact make floorplan-check floorplan-check-turned-bad OUTLINE=compact
+step floorplan_compact make floorplan-check floorplan-check-turned-bad floorplan-check-upper-bad OUTLINE=compact
 step early_compact make early-compact
 
 # Four-state run after reset and the cycle comparison of the two kits

@@ -20,6 +20,8 @@ ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90",
                 "FE": "MYR90"}
 CHAINS = 8
+SUPPLY_NETS = {"POWER": "VDD", "GROUND": "VSS"}
+VIA4_PITCH = 1.6
 
 # Compact derivative: the same L on at most 75% of the standard box, turned macros in two rows
 COMPACT_UTILIZATION = 0.60
@@ -128,6 +130,138 @@ def read_def(path):
         values = [float(value) / units for value in re.findall(r"-?\d+", boxes)]
         regions[name] = tuple(values[:4])
     return die, rows, components, pins, blockages, regions
+
+
+def read_supply_bars(paths, master):
+    """The met4 shapes of a macro's supply pins, by the plan's net for the pin's use."""
+    bars = {}
+    for path in paths:
+        text = open(path, encoding="utf-8", errors="replace").read()
+        found = re.search(rf"^MACRO\s+{re.escape(master)}\b(.*?)^END\s+{re.escape(master)}", text, re.S | re.M)
+        if not found:
+            continue
+        for pin, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", found.group(1), re.S | re.M):
+            use = re.search(r"USE\s+(POWER|GROUND)", body)
+            if not use:
+                continue
+            net = SUPPLY_NETS[use.group(1)]
+            layer = None
+            for line in body.splitlines():
+                words = line.replace(";", " ").split()
+                if words[:1] == ["LAYER"]:
+                    layer = words[1]
+                elif words[:1] == ["RECT"] and layer == "met4":
+                    bars.setdefault(net, []).append(tuple(float(value) for value in words[1:5]))
+    return bars
+
+
+def place_rect(rect, orientation, size, origin):
+    """A macro's rectangle as it lies in the layout, for a DEF orientation and placed corner."""
+    x0, y0, x1, y1 = rect
+    width, height = size
+    turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (width - x, height - y),
+            "W": lambda x, y: (height - y, x), "E": lambda x, y: (y, width - x),
+            "FN": lambda x, y: (width - x, y), "FS": lambda x, y: (x, height - y),
+            "FW": lambda x, y: (y, x), "FE": lambda x, y: (height - y, width - x)}[orientation]
+    points = [turn(x, y) for x, y in ((x0, y0), (x1, y1))]
+    return (origin[0] + min(p[0] for p in points), origin[1] + min(p[1] for p in points),
+            origin[0] + max(p[0] for p in points), origin[1] + max(p[1] for p in points))
+
+
+def read_supply_vias(path):
+    """The met4 extent of every via4 in the supply wiring, by net, or an error message."""
+    text = open(path, encoding="utf-8", errors="replace").read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    vias_section = re.search(r"^VIAS\s+\d+\s*;(.*?)^END\s+VIAS", text, re.S | re.M)
+    nets_section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.S | re.M)
+    if not vias_section or not nets_section:
+        return None, f"{path} has no VIAS or SPECIALNETS section"
+    shapes = {}
+    for entry in vias_section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", rest)
+        if layers:
+            if layers.groups() != ("met4", "via4", "met5"):
+                continue
+            numbers = {}
+            for key, count in (("CUTSIZE", 2), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2),
+                               ("ORIGIN", 2), ("OFFSET", 4)):
+                field = re.search(rf"\+\s*{key}((?:\s+-?\d+){{{count}}})", rest)
+                numbers[key] = [int(value) for value in field.group(1).split()] if field else None
+            if not numbers["CUTSIZE"] or not numbers["CUTSPACING"] or not numbers["ENCLOSURE"]:
+                return None, f"via {name} in {path} could not be read"
+            rows, columns = numbers["ROWCOL"] or (1, 1)
+            half_x = (columns * numbers["CUTSIZE"][0] + (columns - 1) * numbers["CUTSPACING"][0]) / 2 + \
+                numbers["ENCLOSURE"][0]
+            half_y = (rows * numbers["CUTSIZE"][1] + (rows - 1) * numbers["CUTSPACING"][1]) / 2 + numbers["ENCLOSURE"][1]
+            shift_x, shift_y = numbers["ORIGIN"] or (0, 0)
+            offset = numbers["OFFSET"] or (0, 0, 0, 0)
+            shift_x, shift_y = shift_x + offset[0], shift_y + offset[1]
+            shapes[name] = tuple(value / units for value in
+                                 (shift_x - half_x, shift_y - half_y, shift_x + half_x, shift_y + half_y))
+        else:
+            rects = re.findall(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+            if not rects:
+                return None, f"via {name} in {path} could not be read"
+            if {layer for layer, *_ in rects} >= {"met4", "via4"}:
+                boxes = [[int(value) / units for value in box] for layer, *box in rects if layer == "met4"]
+                shapes[name] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                max(b[2] for b in boxes), max(b[3] for b in boxes))
+    vias = {}
+    for entry in nets_section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        net, rest = match.groups()
+        for x, y, name in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+(\w+)", rest):
+            if name in shapes:
+                x0, y0, x1, y1 = shapes[name]
+                px, py = int(x) / units, int(y) / units
+                vias.setdefault(net, []).append((px + x0, py + y0, px + x1, py + y1))
+    return vias, None
+
+
+def check_supply_bars(report, path, lef_paths, macros, sizes):
+    """Each turned macro's met4 supply bars, two of each supply, joined by via4 to a met5 strap of
+    their own net along the bar's length, less one via pitch at each end."""
+    vias, error = read_supply_vias(path)
+    if not report.check(vias is not None, error):
+        return
+    joined_bars = 0
+    shortest = None
+    for line, (name, master, location) in sorted(macros.items()):
+        bars = read_supply_bars(lef_paths, master)
+        if not report.check(set(bars) == {"VDD", "VSS"}, f"no supply bars of {master} in the LEF files"):
+            return
+        size = sizes[master][:2]
+        for net in ("VDD", "VSS"):
+            placed = [place_rect(rect, location[3], size, location[1:3]) for rect in bars[net]]
+            across = sorted((bar for bar in placed if bar[2] - bar[0] > bar[3] - bar[1]), key=lambda bar: bar[1])
+            if not report.check(len(across) == 2, f"macro {name} has {len(across)} {net} bars east to west, not 2"):
+                continue
+            for bar, where in zip(across, ("lower", "upper")):
+                spans = sorted((max(via[0], bar[0]), min(via[2], bar[2])) for via in vias.get(net, [])
+                               if via[1] >= bar[1] - 0.005 and via[3] <= bar[3] + 0.005
+                               and via[0] < bar[2] and via[2] > bar[0])
+                joined = 0.0
+                reach = bar[0]
+                for low, high in spans:
+                    low = max(low, reach)
+                    if high > low:
+                        joined += high - low
+                        reach = high
+                length = bar[2] - bar[0]
+                share = joined / length
+                shortest = share if shortest is None else min(shortest, share)
+                if report.check(joined >= length - 2 * VIA4_PITCH - 0.005,
+                                f"line {line}'s {where} {net} bar at y {bar[1]:.2f} is joined to met5 along "
+                                f"{joined:.2f} of {length:.2f} um"):
+                    joined_bars += 1
+    print(f"supply bars joined to met5 along their length: {joined_bars} of {4 * len(macros)}"
+          f" (least share {100 * (shortest or 0):.2f}%)")
 
 
 def read_settings(path):
@@ -512,6 +646,9 @@ def main():
             band = min(boxes[macros[line][0]][1] for line in COMPACT_ROWS["top"]) - \
                 max(boxes[macros[line][0]][3] for line in COMPACT_ROWS["bottom"])
             print(f"logic band between the rows {band:.2f} um")
+
+    if options.outline == "compact" and sorted(macros) == list(range(8)):
+        check_supply_bars(report, options.def_file, options.lef, macros, sizes)
 
     if options.outline == "standard":
         # Capture registers near their macro's read data edge, which faces south when mirrored about X

@@ -50,9 +50,10 @@ step handoff_sdc_compact make handoff-sdc-check handoff-sdc-check-bad OUTLINE=co
 step reset_root_compact make reset-report reset-report-bad OUTLINE=compact
 step eco_trial_compact make eco-trial OUTLINE=compact
 step eco_trial_function_compact make eco-trial-function eco-trial-function-bad OUTLINE=compact
-step floorplan_compact make floorplan-check floorplan-check-spares-bad floorplan-check-turned-bad OUTLINE=compact
-step floorplan_final_compact make floorplan-check OUTLINE=compact FLOORPLAN_DEF=build/pnr/compact/final.def \
-  FLOORPLAN_OPTIONS=--final
+step floorplan_compact make floorplan-check floorplan-check-spares-bad floorplan-check-turned-bad \
+  floorplan-check-upper-bad OUTLINE=compact
+step floorplan_final_compact make floorplan-check floorplan-check-upper-bad OUTLINE=compact \
+  FLOORPLAN_DEF=build/pnr/compact/final.def FLOORPLAN_OPTIONS=--final
 step scan_flush_compact make scan-flush OUTLINE=compact
 step clocks_compact make clock-report OUTLINE=compact
 step macro_pins_compact make macro-pin-report OUTLINE=compact
