@@ -33,6 +33,10 @@ AREA_SHARE = 0.75
 CAPTURE_DEPTH = 40.0        # capture band beside a read edge, past the halo
 CHANNELS = {"read": 2 * (HALO + CAPTURE_DEPTH), "write": 90.0, "mixed": 2 * HALO + CAPTURE_DEPTH + 50.0}
 COMPACT_DENSITY_BAND = 60.0
+COMPACT_LOGIC_DENSITY = 60   # percent, over the logic band between the rows west of the notch
+MOUTH_OUT = 40.0             # channel mouth: reach into the logic band
+MOUTH_IN = 60.0              # and into the channel
+MOUTH_DENSITY = 15           # percent
 # Line and orientation of each macro, west to east: the bottom row along the south edge and the
 # top row in the north part of the west arm
 COMPACT_BOTTOM = [(3, "R270"), (4, "R90"), (5, "R270"), (6, "R90"), (7, "R90")]
@@ -620,6 +624,18 @@ def main():
             captures.append({"line": entry["line"], "box": [round_grid(value, grid) for value in box],
                              "read_edge": round_grid(read_edge, grid), "read_side": READ_SIDE[orientation]})
 
+        # Density caps: the logic band between the rows, and the mouths where each channel (and the
+        # strips beside the outer macros) opens onto it, at the notch band's density
+        logic_band = [core[0], bottom_y + tall + MOUTH_OUT, notch_x - margin_x - density_band, top_y - MOUTH_OUT]
+        mouths = []
+        for row_x, edge, inward in ((bottom_x, bottom_y + tall, -1), (top_x, top_y, 1)):
+            lefts = [core[0]] + [x + across for x in row_x]
+            rights = row_x + [notch_x - margin_x - density_band if inward > 0 else core[2]]
+            for left, right in zip(lefts, rights):
+                if right - left <= 2 * HALO:
+                    continue
+                low, high = sorted((edge - inward * MOUTH_OUT, edge + inward * MOUTH_IN))
+                mouths.append([left, low, right, high])
         west_pins = (bottom_y + tall, top_y - MACRO_MARGIN)
         south_pins = (core[0] + PIN_KEEPOUT, bottom_x[0] - MACRO_MARGIN)
         layout_extras = {"channels": CHANNELS, "channel_kinds": gaps, "capture_depth": CAPTURE_DEPTH,
@@ -741,6 +757,9 @@ def main():
         {"box": [notch_x - margin_x, notch_cut - density_band, core[2], notch_cut],
          "max_density": BAND_DENSITY},
     ]
+    if options.outline == "compact":
+        bands.append({"box": logic_band, "max_density": COMPACT_LOGIC_DENSITY})
+        bands += [{"box": mouth, "max_density": MOUTH_DENSITY} for mouth in mouths]
 
     plan = {
         "outline": options.outline,
