@@ -168,14 +168,15 @@ def place_rect(rect, orientation, size, origin):
             origin[0] + max(p[0] for p in points), origin[1] + max(p[1] for p in points))
 
 
-def read_supply_vias(path):
-    """The met4 extent of every via4 in the supply wiring, by net, or an error message."""
+def read_supply_wiring(path):
+    """The via4 cut arrays of the supply wiring with their met4 extent, and the met5 wires, by net,
+    or an error message. A via that the check cannot read exactly is an error, not a skip."""
     text = open(path, encoding="utf-8", errors="replace").read()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     vias_section = re.search(r"^VIAS\s+\d+\s*;(.*?)^END\s+VIAS", text, re.S | re.M)
     nets_section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.S | re.M)
     if not vias_section or not nets_section:
-        return None, f"{path} has no VIAS or SPECIALNETS section"
+        return None, None, f"{path} has no VIAS or SPECIALNETS section"
     shapes = {}
     for entry in vias_section.group(1).split(";"):
         match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
@@ -183,51 +184,73 @@ def read_supply_vias(path):
             continue
         name, rest = match.groups()
         layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", rest)
+        rects = re.findall(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
         if layers:
             if layers.groups() != ("met4", "via4", "met5"):
                 continue
+            if re.search(r"\+\s*PATTERN", rest):
+                return None, None, f"via {name} in {path} has a cut pattern, which the check does not read"
             numbers = {}
             for key, count in (("CUTSIZE", 2), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2),
                                ("ORIGIN", 2), ("OFFSET", 4)):
                 field = re.search(rf"\+\s*{key}((?:\s+-?\d+){{{count}}})", rest)
                 numbers[key] = [int(value) for value in field.group(1).split()] if field else None
             if not numbers["CUTSIZE"] or not numbers["CUTSPACING"] or not numbers["ENCLOSURE"]:
-                return None, f"via {name} in {path} could not be read"
+                return None, None, f"via {name} in {path} could not be read"
             rows, columns = numbers["ROWCOL"] or (1, 1)
-            half_x = (columns * numbers["CUTSIZE"][0] + (columns - 1) * numbers["CUTSPACING"][0]) / 2 + \
-                numbers["ENCLOSURE"][0]
-            half_y = (rows * numbers["CUTSIZE"][1] + (rows - 1) * numbers["CUTSPACING"][1]) / 2 + numbers["ENCLOSURE"][1]
-            shift_x, shift_y = numbers["ORIGIN"] or (0, 0)
+            cut_x = (columns * numbers["CUTSIZE"][0] + (columns - 1) * numbers["CUTSPACING"][0]) / 2
+            cut_y = (rows * numbers["CUTSIZE"][1] + (rows - 1) * numbers["CUTSPACING"][1]) / 2
+            origin_x, origin_y = numbers["ORIGIN"] or (0, 0)
             offset = numbers["OFFSET"] or (0, 0, 0, 0)
-            shift_x, shift_y = shift_x + offset[0], shift_y + offset[1]
-            shapes[name] = tuple(value / units for value in
-                                 (shift_x - half_x, shift_y - half_y, shift_x + half_x, shift_y + half_y))
-        else:
-            rects = re.findall(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
-            if not rects:
-                return None, f"via {name} in {path} could not be read"
-            if {layer for layer, *_ in rects} >= {"met4", "via4"}:
-                boxes = [[int(value) / units for value in box] for layer, *box in rects if layer == "met4"]
-                shapes[name] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
-                                max(b[2] for b in boxes), max(b[3] for b in boxes))
+            low_x, low_y = origin_x + offset[0], origin_y + offset[1]
+            cuts = (origin_x - cut_x, origin_y - cut_y, origin_x + cut_x, origin_y + cut_y)
+            metal = (low_x - cut_x - numbers["ENCLOSURE"][0], low_y - cut_y - numbers["ENCLOSURE"][1],
+                     low_x + cut_x + numbers["ENCLOSURE"][0], low_y + cut_y + numbers["ENCLOSURE"][1])
+            shapes[name] = (tuple(value / units for value in cuts), tuple(value / units for value in metal))
+        elif rects and {layer for layer, *_ in rects} >= {"met4", "via4"}:
+            def extent(wanted):
+                boxes = [[int(value) / units for value in box] for layer, *box in rects if layer == wanted]
+                return (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                        max(b[2] for b in boxes), max(b[3] for b in boxes))
+            shapes[name] = (extent("via4"), extent("met4"))
+        elif not layers and not rects:
+            return None, None, f"via {name} in {path} could not be read"
     vias = {}
+    straps = {}
     for entry in nets_section.group(1).split(";"):
         match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
         if not match:
             continue
         net, rest = match.groups()
-        for x, y, name in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+(\w+)", rest):
-            if name in shapes:
-                x0, y0, x1, y1 = shapes[name]
-                px, py = int(x) / units, int(y) / units
-                vias.setdefault(net, []).append((px + x0, py + y0, px + x1, py + y1))
-    return vias, None
+        for x, y, name, after in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+(\w+)([^\n]*)", rest):
+            if name not in shapes:
+                continue
+            if after.split()[:1] and after.split()[0] not in ("N", "NEW", "+"):
+                return None, None, f"via {name} at ({x}, {y}) in {path} is turned or repeated, which the check does not read"
+            px, py = int(x) / units, int(y) / units
+            cuts, metal = shapes[name]
+            vias.setdefault(net, []).append(((px + cuts[0], py + cuts[1], px + cuts[2], py + cuts[3]),
+                                             (px + metal[0], py + metal[1], px + metal[2], py + metal[3])))
+        for width, x0, y0, x1, y1 in re.findall(r"met5\s+(\d+)(?:\s+\+\s+SHAPE\s+\w+)?\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+                                                r"\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", rest):
+            x1, y1 = (x0 if x1 == "*" else x1), (y0 if y1 == "*" else y1)
+            half = int(width) / 2
+            x0, y0, x1, y1 = (int(value) for value in (x0, y0, x1, y1))
+            if y0 == y1:
+                box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            elif x0 == x1:
+                box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            else:
+                return None, None, f"a met5 wire of {net} in {path} is neither across nor upright"
+            straps.setdefault(net, []).append(tuple(value / units for value in box))
+    return vias, straps, None
 
 
 def check_supply_bars(report, path, lef_paths, macros, sizes):
-    """Each turned macro's met4 supply bars, two of each supply, joined by via4 to a met5 strap of
-    their own net along the bar's length, less one via pitch at each end."""
-    vias, error = read_supply_vias(path)
+    """Each turned macro's met4 supply bars, two of each supply, joined to a met5 strap of their
+    own net by via4 cuts under that strap along the bar's length, with no gap over one via pitch
+    at either end or between arrays."""
+    vias, straps, error = read_supply_wiring(path)
     if not report.check(vias is not None, error):
         return
     joined_bars = 0
@@ -243,25 +266,33 @@ def check_supply_bars(report, path, lef_paths, macros, sizes):
             if not report.check(len(across) == 2, f"macro {name} has {len(across)} {net} bars east to west, not 2"):
                 continue
             for bar, where in zip(across, ("lower", "upper")):
-                spans = sorted((max(via[0], bar[0]), min(via[2], bar[2])) for via in vias.get(net, [])
-                               if via[1] >= bar[1] - 0.005 and via[3] <= bar[3] + 0.005
-                               and via[0] < bar[2] and via[2] > bar[0])
-                joined = 0.0
-                reach = bar[0]
+                spans = []
+                for cuts, metal in vias.get(net, []):
+                    if metal[1] < bar[1] - 0.005 or metal[3] > bar[3] + 0.005 or cuts[0] >= bar[2] or cuts[2] <= bar[0]:
+                        continue
+                    for strap in straps.get(net, []):
+                        if strap[1] <= cuts[1] + 0.005 and strap[3] >= cuts[3] - 0.005:
+                            low, high = max(cuts[0], strap[0], bar[0]), min(cuts[2], strap[2], bar[2])
+                            if high > low:
+                                spans.append((low, high))
+                spans.sort()
+                joined, gap, reach = 0.0, 0.0, bar[0]
                 for low, high in spans:
-                    low = max(low, reach)
-                    if high > low:
-                        joined += high - low
+                    if low > reach:
+                        gap = max(gap, low - reach)
+                    if high > reach:
+                        joined += high - max(low, reach)
                         reach = high
+                gap = max(gap, bar[2] - reach)
                 length = bar[2] - bar[0]
                 share = joined / length
                 shortest = share if shortest is None else min(shortest, share)
-                if report.check(joined >= length - 2 * VIA4_PITCH - 0.005,
+                if report.check(gap <= VIA4_PITCH + 0.005,
                                 f"line {line}'s {where} {net} bar at y {bar[1]:.2f} is joined to met5 along "
-                                f"{joined:.2f} of {length:.2f} um"):
+                                f"{joined:.2f} of {length:.2f} um, with a gap of {gap:.2f} um"):
                     joined_bars += 1
     print(f"supply bars joined to met5 along their length: {joined_bars} of {4 * len(macros)}"
-          f" (least share {100 * (shortest or 0):.2f}%)")
+          f" (least share of cuts under a strap {100 * (shortest or 0):.2f}%)")
 
 
 def read_settings(path):
