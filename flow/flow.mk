@@ -440,7 +440,10 @@ handoff-sdc-check-bad: $(filter $(HANDOFF_DIR)/work/check_$(HANDOFF_BAD_GRADE)_%
 # and only their places differ.
 HANDOFF_PINS := tests/fixtures/release_1.1_pins.txt
 HANDOFF_PIN_OPTIONS_standard :=
-HANDOFF_PIN_OPTIONS_compact := --order-only
+# The compact outline's signal pins keep release 1.1's order on new edges; its supply pins are held
+# to their own list, since they lie at the ends of its met5 straps
+HANDOFF_SUPPLY_PINS_compact := tests/cases/compact_supply_pins.txt
+HANDOFF_PIN_OPTIONS_compact := --order-only --supply-like $(HANDOFF_SUPPLY_PINS_compact)
 HANDOFF_PIN_OPTIONS := $(HANDOFF_PIN_OPTIONS_$(OUTLINE))
 
 .PHONY: handoff-pins handoff-pins-bad
@@ -450,6 +453,10 @@ handoff-pins: $(HANDOFF_DIR)/swa.lef
 handoff-pins-bad: $(HANDOFF_DIR)/swa.lef
 	awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$2 = $$2 + 0.46; pin = 0 } { print }' $< > $(HANDOFF_DIR)/work/moved_pin.lef
 	! python3 scripts/lef_pins.py $(HANDOFF_DIR)/work/moved_pin.lef --like $(HANDOFF_PINS) $(HANDOFF_PIN_OPTIONS)
+	$(if $(HANDOFF_SUPPLY_PINS_$(OUTLINE)),awk '/^  PIN VDD$$/ { pin = 1 } pin && /^ *RECT / { $$3 = $$3 + 8.16; \
+	  $$5 = $$5 + 8.16; pin = 0 } { print }' $< > $(HANDOFF_DIR)/work/moved_supply.lef && \
+	  ! cmp -s $< $(HANDOFF_DIR)/work/moved_supply.lef && \
+	  ! python3 scripts/lef_pins.py $(HANDOFF_DIR)/work/moved_supply.lef --like $(HANDOFF_PINS) $(HANDOFF_PIN_OPTIONS))
 
 # Worst setup and hold path through named cells, each corner and mode in its own session
 PATHS_CELLS ?= routed_repair_*

@@ -64,14 +64,36 @@ def main():
     parser.add_argument("--like", help="pin list to compare with; any difference fails")
     parser.add_argument("--order-only", action="store_true",
                         help="compare the pins' layers, sizes, edges and order, and not their places")
+    parser.add_argument("--supply-like", help="supply pin list to compare with, shapes and places included")
+    parser.add_argument("--supply-only", action="store_true", help="list the supply pins alone")
     options = parser.parse_args()
     found = pins(open(options.lef).read())
     if not found:
         sys.exit(f"{options.lef}: no pins")
+    supply = [line for line in found if line.split()[2] in ("POWER", "GROUND")]
+    if options.supply_only:
+        print("# Made by scripts/lef_pins.py --supply-only from the hand-off LEF: supply pin, direction, use, "
+              "port shapes")
+        print("\n".join(supply))
+        return
     if not options.like:
         print("# Made by scripts/lef_pins.py from the hand-off LEF: pin, direction, use, port shapes")
         print("\n".join(found))
         return
+    if options.supply_like:
+        wanted = [line for line in open(options.supply_like).read().splitlines() if line and not line.startswith("#")]
+        if not wanted:
+            sys.exit(f"{options.supply_like}: no supply pins")
+        missing = sorted(set(wanted) - set(supply))
+        extra = sorted(set(supply) - set(wanted))
+        for line in missing + extra:
+            source = options.supply_like if line in missing else options.lef
+            shapes = line.split()[3:]
+            print(f"only in {source}: {' '.join(line.split()[:3])}, {len(shapes) // 5} shapes")
+        if missing or extra:
+            sys.exit(f"lef pins: FAIL, supply pins differ from {options.supply_like}")
+        print(f"lef pins: supply pins and their {sum(len(line.split()[3:]) // 5 for line in supply)} shapes "
+              f"as in {options.supply_like}")
     wanted = [line for line in open(options.like).read().splitlines() if line and not line.startswith("#")]
     if options.order_only:
         wanted, found = placeless(wanted), placeless(found)
