@@ -1,5 +1,5 @@
-# Every setup endpoint at one corner and mode with its worst slack, startpoint and endpoint,
-# for scripts/path_classes.py to sort by unit and path class
+# Every setup endpoint (or hold endpoint, with PATH_DELAY=min) at one corner and mode with its
+# worst slack, startpoint and endpoint, for scripts/path_classes.py to sort by unit and path class
 # Environment: CORNER_LIBS, LEFS, DEF, SPEF (or empty for a placed layout), SDC, KIT,
 # SIGNOFF_MODE, CORE_PERIOD, SLACK_MAX (the largest slack listed, ns) and REPORT
 foreach lef $::env(LEFS) {
@@ -26,7 +26,8 @@ if { $::env(SPEF) != "" } {
 set report [open $::env(REPORT) w]
 puts $report "slack,startpoint,endpoint,clock"
 set count 0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
+set path_delay [expr { [info exists ::env(PATH_DELAY)] ? $::env(PATH_DELAY) : "max" }]
+foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1000000 \
                     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $::env(SLACK_MAX)] {
   set start [get_full_name [get_property $path_end startpoint]]
   set end [get_full_name [get_property $path_end endpoint]]
@@ -38,4 +39,4 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
 }
 close $report
 puts "path_classes: $count endpoints at or under $::env(SLACK_MAX) ns written to $::env(REPORT)"
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
+report_checks -path_delay $path_delay -group_path_count 5 -fields {slew cap fanout} -digits 3
