@@ -18,19 +18,19 @@ swa,wire_length_um,2.06013e+06
 swa_compact,bench_beats_per_cycle,0.8889
 swa_compact,bench_cycles,42737
 swa_compact,bench_latency_cycles,10
-swa_compact,cell_area_um2,305512
+swa_compact,cell_area_um2,302997
 swa_compact,core_area_um2,5.05648e+06
 swa_compact,die_area_um2,5.11308e+06
-swa_compact,excepted_endpoints,2478
+swa_compact,excepted_endpoints,2474
 swa_compact,exceptions,16
-swa_compact,hold_slack_ns,0.120955
+swa_compact,hold_slack_ns,0.104173
 swa_compact,max_delays_ns,72.58
 swa_compact,period_ns,12.58
-swa_compact,power_mw,91.7961
-swa_compact,setup_slack_ns,2.91131
+swa_compact,power_mw,92.1754
+swa_compact,setup_slack_ns,3.15631
 swa_compact,synth_cells,16414
 swa_compact,timed_endpoints,17116
-swa_compact,wire_length_um,2.06521e+06
+swa_compact,wire_length_um,2.17951e+06
 swa_eco,bench_beats_per_cycle,0.8889
 swa_eco,bench_cycles,42737
 swa_eco,bench_latency_cycles,10
