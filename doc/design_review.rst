@@ -27,7 +27,12 @@ list, before the change was laid out; its timing figures are estimates from
 placement parasitics. Rows 58 to 67 come from a review of release 3.0 (release
 2.2's function in the RTL and the 100 MHz speed grade on a new layout) by a
 reviewer who had the specification, the plan and the plan of the changes,
-before the RTL changed. The plan and the specification were fixed for every row, and
+before the RTL changed. Rows 68 to 74 come from a review of the compact
+derivative (release 3.1) by a reviewer who had the specification and the
+plan, before its layout was routed. Rows 75 to 81 come from a review of
+release 3.2's supply change by a reviewer who had the specification, the plan
+and the change, with the grid generator's output at the floorplan stage,
+while the placement trials ran and before the layout was signed off. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -767,10 +772,14 @@ with the run named in ``runs/``.
        only, so current for its upper half crosses about 9 ohm of its own
        ring (about 15 mV), which static IR analysis cannot see.
      - medium
-     - A strap pair on the upper bars in the macro grid was tried and the
-       grid generator laid no shape. Left open with the estimate.
-     - runs/029
-     - open
+     - Release 3.2 lays a strap pair of the core grid on the upper bars of
+       each row, and the floorplan check finds all 32 bars joined along
+       their length. With both ends of the ring fed, the estimate falls from
+       15 mV (0.8%) to 3.8 mV (0.2%). A pair in the macro grid lays no
+       shape in any position tried.
+     - ``make floorplan-check floorplan-check-upper-bad OUTLINE=compact``,
+       runs/030
+     - passing: 32 of 32 bars joined (runs/030)
    * - 70
      - Compact: the plan expected the standard's 0.284% drop, but 30 of the
        67 straps north of the inner corner are fed from the west alone and
@@ -813,6 +822,68 @@ with the run named in ``runs/``.
      - Plan states it: the derivative's limits fix its area, and the
        standard block keeps 45%.
      - plan, Compact derivative
+     - passing
+   * - 75
+     - Compact 3.2: the upper-bar straps move six met5 feed pins of the
+       hand-off abstract (VDD 8.16 um and VSS 1.36 um lower at y 718 and
+       1,779 um), and the pin comparison reduces supply pins to their names,
+       so a chip grid on the regular 27.2 um pattern would miss them unseen.
+     - medium
+     - The supply pins are held to their own list, the integration notes and
+       the release table name the moved pins, and a copy with one VDD pin
+       moved must fail.
+     - ``make handoff-pins handoff-pins-bad OUTLINE=compact``
+     - passing
+   * - 76
+     - Compact 3.2: the supply bar check measured the vias' met4 outline and
+       never read met5, so one cut with a wide enclosure, a patterned or
+       turned array, or vias kept under removed straps passed.
+     - low
+     - The check counts cuts of the bar's net under a met5 strap of that net,
+       allows no gap over 1.6 um at an end or between arrays, and fails a
+       via that it cannot read exactly. The review's altered copies now
+       fail.
+     - ``make floorplan-check-upper-bad OUTLINE=compact``
+     - passing
+   * - 77
+     - Compact 3.2: the plan gave 6.8 um as the largest common divisor of the
+       same-net bar distances (678.64 and 671.84 um); it is 1.36 um.
+     - low
+     - Plan corrected; the conclusion stands.
+     - plan, Rows and supply grid
+     - passing
+   * - 78
+     - Compact 3.2: the plan gave 0.71 um of met4 at the ends of every
+       array; the VSS arrays have 0.91 um.
+     - low
+     - Plan corrected; both meet the kit's 0.19 um.
+     - plan, Rows and supply grid
+     - passing
+   * - 79
+     - Compact 3.2: the plan still said each macro row draws through a
+       single strap pair, gave release 3.1's 0.929% drop as current and
+       counted 30 of 67 straps for both supplies (VSS has 31 of 68).
+     - low
+     - Plan corrected; the drop is measured again by the sign-off of the
+       new layout.
+     - the ir check of ``swa_compact``
+     - passing
+   * - 80
+     - Compact 3.2: the plan cited run 030 before it existed, and the grid
+       that the review read came from a hand-written grid script rather
+       than the flow's floorplan data.
+     - low
+     - runs/030 records every try, and the layout that was signed off was
+       built by the flow from the committed scripts.
+     - runs/030
+     - passing
+   * - 81
+     - Compact 3.2: density caps on the logic band and channel mouths came
+       in the same change with no text.
+     - low
+     - Landed in a commit of their own, with the plan's table of caps and
+       the global route figures.
+     - plan, Arrangements judged; runs/030
      - passing
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
@@ -860,3 +931,12 @@ lower bars, the pin counts and spacing on every edge, the bus lengths, the
 half-cycle budget, the logic area at density 0.70 and the scan chains. It did
 not judge pin access to the turned macros, which the detailed route then
 showed clean.
+
+The release 3.2 review also found these sound: a strap of its own net on each
+of the 32 bars, inside the bar by 0.07 um on each side, with one via4 array the
+bar's length; the met5 gaps of 17.44, 1.80 and 26.96 um around the upper
+pair; the via4 enclosures against the kit's 0.19 and 0.31 um; the top row's
+feed from the west ends and the met4 straps in its channels and beside the
+notch; the abstract's obstructions and signal pins unchanged; and the ring
+drop of 15.2 and 3.8 mV. It did not judge DRC, LVS, static drop or timing,
+which the sign-off of the new layout covers.

@@ -312,14 +312,21 @@ edge between 824.5 and 961.2 um, outputs leave on the south edge between 26.2
 and 205.6 um, the timing error, tick and scan ports lie on the notch's west
 edge between 1,034.6 and 1,619.4 um, and the register port on its south edge
 between 1,682.2 and 2,459.6 um. ``make handoff-pins OUTLINE=compact`` holds
-the abstract's pins to release 1.1's in everything but their places.
+the abstract's signal pins to release 1.1's in everything but their places.
 
 ``make handoff OUTLINE=compact`` writes its views into
 ``build/handoff_compact``: GDS, DEF, LEF, Liberty and SPEF at three corners,
 the netlist, the SRAM view and the six ``swa_79mhz_*`` stand-alone SDC files.
 The block is fed at the met5 strap ends on its west and east edges, as the
-standard one is. Its static drop is 0.929% of the 3% that the chip shares out
-(runs/029).
+standard one is. From release 3.2 a met5 strap pair lies on the upper supply
+bars of each row of macros, and six feed pins move against release 3.1
+(strap centres): VDD from 726.43 to 718.27 um on both edges and from 1,787.23
+to 1,779.07 um on the west edge, and VSS from 723.03 to 721.67 um on both
+edges and from 1,783.83 to 1,782.47 um on the west edge. A chip grid that
+met release 3.1's pins must meet these. ``make handoff-pins OUTLINE=compact``
+holds the abstract's supply pins to ``tests/cases/compact_supply_pins.txt``.
+Its static drop is 0.535% of the 3% that the chip shares out (runs/030;
+0.929% in release 3.1).
 
 Hand-off views
 ==============

@@ -5,10 +5,25 @@ Petworth-SWA releases
 The sky130 block was first signed off as release 1.0, took LOOP_HOLD as an ECO on that routed
 database in release 1.1, was laid out again for releases 2.0 and 2.1, and took a dropped-tick
 flag and revision 0x02 as a change in metal alone in release 2.2, and was laid out again for
-release 3.0 with a 100 MHz grade, whose figures the README and runs/028 give. Each section below keeps the
+release 3.0 with a 100 MHz grade, whose figures the README and runs/028 give, and took a
+compact derivative in release 3.1, whose supply grid release 3.2 completed (README, runs/030). Each section below keeps the
 figures of one release, with the commit that they come from and its run record. Every figure
 that involves the SRAMs rests on their typical-only view with the derate of Petworth-SWA plan,
 section "Timing", and is an estimate.
+
+
+Release 3.1
+===========
+
+Release 3.1 added the compact derivative: release 3.0's netlist, constraint source and pins on an
+L of 75% of the standard area (``OUTLINE=compact``), signed off at 79.488 MHz with
+``signoff/swa_compact.toml``. The figures come from the layout of commit 24d3e13, and the run
+record is runs/029-compact-derivative.rst: SIGNOFF PASS (29 passed, recorded), setup +2.911 ns
+at ss, hold +0.121 ns at ff, workload power 91.80 mW at tt, static IR drop 0.929%, 30,195 placed
+cells and 2.065 m of wire, with no router, DRC, LVS or antenna violation. Each turned SRAM was
+joined to the grid at its lower supply bars only, which release 3.2 corrected (runs/030). The
+standard block kept release 3.0's layout and sign-offs. ``make signoff`` from a clean checkout
+of commit a6a0f23 is run 031.
 
 
 Release 2.2

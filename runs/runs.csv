@@ -78,3 +78,16 @@ compact-a-d60,2026-12-24,24d3e13,global route,,,,570,,,,,run 029; arrangement A 
 compact-b,2026-12-24,24d3e13,route,0.224,0.000,0.091,125,,0,,,run 029; arrangement B (write channels 90 um; mixed 110 um; density 0.70); routed at 10.00 ns with no violation; the release
 compact-n1258,2026-12-24,24d3e13,route,1.682,0.000,0.109,,,,,,run 029; netlist synthesized at 12.58 ns and laid out at 12.58 ns on arrangement B; 89.33 mW; not kept
 release-3.1-compact-signoff,2026-12-24,24d3e13,signoff,2.911,0.000,0.121,125,,0,305512,30195,run 029; signoff run signoff/swa_compact.toml --record in the work tree; SIGNOFF PASS 29; 91.80 mW; IR 0.929%
+compact-32-grid-macro,2026-12-24,a6a0f23,floorplan,,,,,,,,,run 030; upper-bar strap pair in the macro grid (tries 0 to 0e: upper bars; lower bars; mid-macro; without core met5; to the boundary); PDN-0232 on all 8 macro grids each time; not kept
+compact-32-grid-core,2026-12-24,a6a0f23,floorplan,,,,,,,,,run 030; upper-bar strap pair in the core grid laid before the regular straps (try 1); no warning; 32 of 32 bars joined; the release
+compact-32-band60,2026-12-24,ac42569,global route,,,,270,,,,,run 030; density cap 60% on the logic band; top row's channel mouths overflowed on met2; work tree
+compact-32-band50,2026-12-24,ac42569,global route,,,,819,,,,,run 030; density cap 50% on the logic band; mouths and channels overflowed; not kept
+compact-32-band60-mouth30,2026-12-24,ac42569,global route,,,,102,,,,,run 030; band 60% and mouths 30%; not kept
+compact-32-band60-mouth15,2026-12-24,ac42569,global route,,,,86,,,,,run 030; band 60% and mouths 15%; all with free tracks; the same with routability-driven placement; taken
+compact-32-band55-mouth15,2026-12-24,ac42569,global route,,,,337,,,,,run 030; band 55% and mouths 15%; top write channel mouth; not kept
+compact-32-wide-mouths,2026-12-24,ac42569,global route,,,,213,,,,,run 030; mouths 15% over the macros' corners and 60 um into the band; not kept
+compact-32-mouths-only,2026-12-24,ac42569,global route,,,,1111,,,,,run 030; mouths 15% without the band cap; band's west half overflowed; not kept
+compact-32-route,2026-12-24,b26d0e2,route,0.437,0.000,0.101,86,,0,,,run 030; routed at 10.00 ns; detailed route 831 to 0 violations; 0.1% of the wire off the tracks
+standard-32-rebuild,2026-12-24,b26d0e2,route,,,,,,,,,run 030; standard layout rebuilt with release 3.2's scripts in a clone; final DEF byte-identical (e51284358740)
+release-3.2-compact-signoff,2026-12-24,ab8da16,signoff,3.156,0.000,0.104,86,,0,302997,29536,run 030; signoff run signoff/swa_compact.toml --record in the work tree; SIGNOFF PASS 29; 92.18 mW; IR 0.535% (release 3.1: 0.929%)
+ci-release-3.2-ab8da16,2026-12-24,ab8da16,ci,,,,,,,,,run 030; .ci/run in a clean clone with an empty HOME; 21 of 21 steps in 13.8 minutes; the compact outline's upper-strap check and its bad copy included
