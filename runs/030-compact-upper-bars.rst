@@ -78,6 +78,12 @@ FLOORPLAN_OPTIONS=--final``)::
 Release 3.1's routed DEF gives 16 of 32 on the same check, failing on each of
 the 16 upper bars.
 
+The drop inside each macro's ring, which static analysis cannot see, is
+estimated in the plan with the macro's 3.3 mA drawn evenly along its height
+and 9.1 ohm for the ring's two met3 sides in parallel: 15.2 mV (0.84%) with
+only the lower bars joined (release 3.1, design review row 69) and 3.8 mV
+(0.21%) with both pairs joined (release 3.2).
+
 Density caps at global route
 ----------------------------
 
