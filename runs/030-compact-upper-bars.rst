@@ -164,7 +164,8 @@ ahead of b26d0e2 only)::
     PASS  drc          3 of 3 items passed
     SIGNOFF PASS swa_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The figures are written to ``runs/signoff.csv``. Release 3.1's come from its
+The routed layout's final DEF has sha256 814ad4eacc7f... (release 3.1's:
+0303f6069bbf...). The figures are written to ``runs/signoff.csv``. Release 3.1's come from its
 sign-off's ``report.json`` (runs/029), kept before this run replaced the
 folder.
 
