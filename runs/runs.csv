@@ -92,3 +92,4 @@ standard-32-rebuild,2026-12-24,b26d0e2,route,,,,,,,,,run 030; standard layout re
 release-3.2-compact-signoff,2026-12-24,ab8da16,signoff,3.156,0.000,0.104,86,,0,302997,29536,run 030; signoff run signoff/swa_compact.toml --record in the work tree; SIGNOFF PASS 29; 92.18 mW; IR 0.535% (release 3.1: 0.929%)
 ci-release-3.2-ab8da16,2026-12-24,ab8da16,ci,,,,,,,,,run 030; .ci/run in a clean clone with an empty HOME; 21 of 21 steps in 13.8 minutes; the compact outline's upper-strap check and its bad copy included
 release-3.1-clean-signoff-a6a0f23,2026-12-24,a6a0f23,signoff,,,,,,0,,,run 031; make signoff in a clean clone beside the lock; 34 of 34 steps in 142 minutes; SIGNOFF PASS swa 30; swa_fast 30 and swa_compact 30 (lock and record applied); final DEFs as recorded (e51284358740; 0303f6069bbf)
+release-3.2-clean-signoff-3646e52,2026-12-24,3646e52,signoff,,,,,,0,,,run 032; make signoff in a clean clone beside the lock; 34 of 34 steps in 141 minutes; SIGNOFF PASS swa 30; swa_fast 30 and swa_compact 30 (lock and record applied); final DEFs byte-identical (e51284358740; 814ad4eacc7f)

@@ -13,41 +13,42 @@ tick. IHP SG13G2 stays the reference and is synthesized only.
 
 ## Status
 
-Release 3.1 adds a compact derivative: release 3.0's netlist, constraint source and pins on an
-L of 75% of the area (`OUTLINE=compact`, picture `doc/layout_compact.png`), signed off at
-79.488 MHz with `signoff/swa_compact.toml`: SIGNOFF PASS (29 passed, recorded) on the layout of
-commit 24d3e13 (runs/029). The standard block of release 3.0 stays the product: rebuilt with
-the shared scripts to the same final DEF (e51284358740...), it keeps SIGNOFF PASS on `swa` and
-`swa_fast` (runs/028). `make signoff` from a clean checkout has not been run for release 3.1.
+Release 3.2 completes release 3.1's compact derivative (release 3.0's netlist, constraints and
+pins on an L of 75% of the area, `OUTLINE=compact`, `doc/layout_compact.png`): each turned SRAM
+is joined to the grid at its upper supply bars too, and density caps take global route from
+533 to 86 tracks, all with free tracks (runs/030). `signoff/swa_compact.toml` gives SIGNOFF PASS
+(recorded) on the layout of commit b26d0e2's scripts. The standard block stays the product: its
+final DEF is unchanged (e51284358740...) with SIGNOFF PASS on `swa` and `swa_fast`. `make
+signoff` from clean checkouts of 3.1 (a6a0f23) and 3.2 (3646e52) passed all 34 steps with
+SIGNOFF PASS on all three and both final DEFs as recorded (runs/031, 032).
 
 ## Targets and results
 
 | target | limit | standard, 79.488 MHz | standard, 100 MHz | compact, 79.488 MHz |
 |---|---|---|---|---|
-| setup at ss, func | met | +3.420 ns | +0.840 ns | +2.911 ns |
-| hold at ff, func and shift | met | +0.105 ns | +0.105 ns | +0.121 ns |
-| workload power at tt (estimate) | 95 mW; 107 mW; 95 mW | 91.44 mW | 102.48 mW | 91.80 mW |
-| static IR drop per rail (estimate) | 3% | 0.284% | 0.336% | 0.929% |
-| clock port skew at ss, func | 2% of the period or 0.5 ns | 0.172 ns | 0.172 ns | passed |
+| setup at ss, func | met | +3.420 ns | +0.840 ns | +3.156 ns |
+| hold at ff, func and shift | met | +0.105 ns | +0.105 ns | +0.104 ns |
+| workload power at tt (estimate) | 95 mW; 107 mW; 95 mW | 91.44 mW | 102.48 mW | 92.18 mW |
+| static IR drop per rail (estimate) | 3% | 0.284% | 0.336% | 0.535% |
+| clock port skew at ss, func | 2% of the period or 0.5 ns | 0.172 ns | 0.172 ns | 0.155 ns |
 | throughput; latency | at least 0.888; at most 11 cycles | 0.8889; 10 | 0.8889; 10 | 0.8889; 10 |
 | die area | 6.82e6 um2; 5.12e6 um2 | 6.81816e6 um2 | same layout | 5.11308e6 um2 |
-| synthesized, placed cells | at most 54,000; about 36,000 | 16,414; 29,057 | same layout | 16,414; 30,195 |
+| synthesized, placed cells | at most 54,000; about 36,000 | 16,414; 29,057 | same layout | 16,414; 29,536 |
 | coverage; mutants | 90%; 85% and 70% | 100% and 99.5%; 29/30 and 20/20 | same RTL | same RTL |
 | DRC, LVS, antennas, router | none | none | none | none |
 
-Figures from each sign-off's `report.json` (runs/028, runs/029). SRAM figures rest on the
+Figures from each sign-off's `report.json` (runs/028, runs/030). SRAM figures rest on the
 kit's typical-only view and are estimates. Earlier releases are in doc/releases.rst.
 
 ## Build and test
 
 The test command is `make check`, and `.ci/run` installs what it needs and runs it. It covers
 the documents, model, testbench with coverage and mutants, planted faults, synthesis,
-equivalence, the layout through global placement at 10.00 ns with its netlist's proof, the
-early sign-off of both grades, the compact outline's placement, floorplan check and early
-sign-off, and the kit comparison, and prints `N passed, N failed`.
+equivalence, both outlines' placement with their floorplan checks and early sign-offs, and
+the kit comparison, and prints `N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout: both outlines, their sign-offs, the hand-off views and our own checks in `scripts/` and `tb/`. Only SIGNOFF PASS counts
-as signed off. `make handoff` writes GDS, DEF, LEF, Liberty and SPEF at three corners, the
+`make signoff` rebuilds both outlines from a clean checkout, with their sign-offs, hand-off
+views and our own checks in `scripts/` and `tb/`. Only SIGNOFF PASS counts as signed off. `make handoff` writes GDS, DEF, LEF, Liberty and SPEF at three corners, the
 netlist, stand-alone SDC files for each grade, mode and corner, and the IHP reference netlist
 into `build/handoff/` (`build/handoff_compact/` with `OUTLINE=compact`). The constraint source takes the grade from `CORE_PERIOD` (12.58 or 10.0).
 
@@ -71,8 +72,7 @@ something. `build/` is made by the build and never committed.
 
 ## Open items
 
-- Release 3.1 has no clean-checkout `make signoff` yet; the compact hand-off, metal-only trial and own checks passed in the work tree (runs/029).
-- Each turned SRAM of the compact layout is joined to the grid at its lower supply bars only (design review row 69).
+- Compact global route leaves 86 tracks over the adjusted capacity, one to three an edge with free tracks; detailed routing ends clean (runs/030).
 
 - 29,057 placed cells against the specification's estimate of 36,000, with `TAPS` = 5 as the largest setting.
 - At 100 MHz the nine-cycle frame needs a source of 44.44 Msps a line; at the VDSL2 rate the faster grade is timing margin.
@@ -100,4 +100,5 @@ something. `build/` is made by the build and never committed.
 | 2.1 | 3c82b64, e6565a8 | new layout: spare cells, metal revision, reset roots, hand-off SDC | check out e6565a8, `make signoff` |
 | 2.2 | b0bef91, 11670ec | change in metal on 2.1: FLAGS.tick_dropped, revision 0x02 | check out 11670ec, `make signoff` (runs/026) |
 | 3.0 | ccd22b0, 9f84a65 | new layout at 100 MHz and 79.488 MHz with release 2.2's function | check out 9f84a65, `make signoff` (runs/028) |
-| 3.1 | 24d3e13 | release 3.0 and its compact derivative at 79.488 MHz | this checkout, `make signoff` |
+| 3.1 | 24d3e13, a6a0f23 | release 3.0 and its compact derivative at 79.488 MHz | check out a6a0f23, `make signoff` (runs/031) |
+| 3.2 | b26d0e2, 3646e52 | compact: upper supply bars joined, density caps; standard unchanged | check out 3646e52, `make signoff` (runs/032) |
