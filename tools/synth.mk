@@ -4,11 +4,22 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 SYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null | head -1)
 EQ_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -1)
-SYN_KITS := sky130 ihp
+SYN_KITS := sky130 ihp short short_ihp
 COUNT_TAPS := 3 4 5
 SYN_NETS := $(foreach kit,$(SYN_KITS),$(SYN_DIR)/$(kit)/swa.v)
 COUNT_NETS := $(foreach taps,$(COUNT_TAPS),$(SYN_DIR)/count/taps$(taps)/swa.v)
 SRAM_VIEW := $(SYN_DIR)/kit/sky130/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SHORT_SRAM_VIEW := $(SYN_DIR)/kit/sky130/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# The short-reach derivative: the same sources at 256 words a line, on each kit
+KIT_sky130 := sky130
+KIT_ihp := ihp
+KIT_short := sky130
+KIT_short_ihp := ihp
+DEPTH_sky130 := 512
+DEPTH_ihp := 512
+DEPTH_short := 256
+DEPTH_short_ihp := 256
 SYN_INPUTS = $(SDC) tools/synth.tcl constraints/sram_liberty.py
 
 # $(call synthesize,KIT,TAPS or rtl,FOLDER)
@@ -16,9 +27,10 @@ define synthesize
 	@test -n "$(SYN_VERSION)" || { echo "synthesis: $(GATESYN) not found"; exit 1; }
 	@mkdir -p $3
 	python3 constraints/sram_liberty.py $(SYN_DIR)/kit/sky130 > /dev/null
-	printf '%s\n' $(SOURCES_$1) > $3/files.f
+	python3 constraints/sram_liberty.py --macro sky130_sram_1kbyte_1rw1r_32x256_8 $(SYN_DIR)/kit/sky130 > /dev/null
+	printf '%s\n' $(SOURCES_$(KIT_$1)) > $3/files.f
 	rm -rf $3/stages
-	$(GATESYN) tools/synth.tcl $1 $2 $3 $3/files.f $(SYN_DIR)/kit/sky130 > $3/synth.log 2>&1 || { tail -30 $3/synth.log; exit 1; }
+	$(GATESYN) tools/synth.tcl $(KIT_$1) $2 $3 $3/files.f $(SYN_DIR)/kit/sky130 $(DEPTH_$1) > $3/synth.log 2>&1 || { tail -30 $3/synth.log; exit 1; }
 	@grep -h "FLOW-04[012]" $3/synth.log || true
 endef
 
@@ -29,13 +41,13 @@ define refuse_relaxed_clock
 endef
 
 $(SYN_NETS:swa.v=inputs.stamp): $(SYN_DIR)/%/inputs.stamp: FORCE
-	$(call stamp,$@,$(SYN_INPUTS) $(DESIGN_$*) $(SOURCES_$*),$* rtl "$(SYN_VERSION)" $(CORE_PERIOD))
+	$(call stamp,$@,$(SYN_INPUTS) $(DESIGN_$(KIT_$*)) $(SOURCES_$(KIT_$*)),$* rtl "$(SYN_VERSION)" $(CORE_PERIOD))
 
 $(SYN_NETS): $(SYN_DIR)/%/swa.v: $(SYN_DIR)/%/inputs.stamp
 	$(call synthesize,$*,rtl,$(SYN_DIR)/$*)
 	$(call refuse_relaxed_clock,$(SYN_DIR)/$*)
 
-$(SYN_DIR)/sky130/swa.v: $(SYN_DIR)/sram_derate.txt
+$(SYN_DIR)/sky130/swa.v $(SYN_DIR)/short/swa.v: $(SYN_DIR)/sram_derate.txt
 
 # TAPS trials for the cell count
 $(COUNT_NETS:swa.v=inputs.stamp): $(SYN_DIR)/count/taps%/inputs.stamp: FORCE
@@ -62,9 +74,11 @@ $(SYN_DIR)/count/counts.txt: $(COUNT_NETS)
 	done | { echo "taps cells flops clock_gates buffers inverters ties cell_area_um2 macros macro_area_um2 worst_slack_ns"; cat; } > $@
 	@cat $@
 
-.PHONY: synth synth-ihp count equivalence placed-equivalence placed-equivalence-bad
+.PHONY: synth synth-ihp synth-short synth-short-ihp count equivalence placed-equivalence placed-equivalence-bad
 synth: $(SYN_DIR)/sky130/swa.v
 synth-ihp: $(SYN_DIR)/ihp/swa.v
+synth-short: $(SYN_DIR)/short/swa.v
+synth-short-ihp: $(SYN_DIR)/short_ihp/swa.v
 count: $(SYN_DIR)/count/counts.txt
 
 # Equivalence of the sky130 netlist with the RTL. eqcheck refuses paths through links and

@@ -1,5 +1,8 @@
-# gatesyn tools/synth.tcl KIT TAPS|rtl OUT FILELIST VIEWS
-lassign $argv kit taps out file_list views
+# gatesyn tools/synth.tcl KIT TAPS|rtl OUT FILELIST VIEWS [DEPTH]
+lassign $argv kit taps out file_list views depth
+if {$depth eq ""} {
+    set depth 512
+}
 set pdk $::env(PDK_ROOT)
 set_thread_count 4
 
@@ -9,10 +12,11 @@ switch -- $kit {
         set cells $pdk/sky130A/libs.ref/sky130_fd_sc_hd
         set macros $pdk/sky130A/libs.ref/sky130_sram_macros
         read_liberty $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-        read_liberty $views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+        set sram [dict get {512 sky130_sram_2kbyte_1rw1r_32x512_8 256 sky130_sram_1kbyte_1rw1r_32x256_8} $depth]
+        read_liberty $views/${sram}_TT_1p8V_25C.lib
         read_lef $cells/techlef/sky130_fd_sc_hd__nom.tlef
         read_lef $cells/lef/sky130_fd_sc_hd.lef
-        read_lef $macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+        read_lef $macros/lef/$sram.lef
 
         # Scan flops come in after the floorplan, and enable flops would become the slower
         # sedfxtp there.
@@ -28,10 +32,11 @@ switch -- $kit {
         set cells $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell
         set macros $pdk/ihp-sg13g2/libs.ref/sg13g2_sram
         read_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-        read_liberty $macros/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+        set sram RM_IHPSG13_2P_${depth}x32_c2_bm_bist
+        read_liberty $macros/lib/${sram}_slow_1p08V_125C.lib
         read_lef $cells/lef/sg13g2_tech.lef
         read_lef $cells/lef/sg13g2_stdcell.lef
-        read_lef $macros/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+        read_lef $macros/lef/$sram.lef
 
         set_dont_use {
             sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -65,11 +70,14 @@ set_design_rules -same_polarity
 set handle [open $file_list]
 set files [split [string trim [read $handle]] "\n"]
 close $handle
-if {$taps eq "rtl"} {
-    read_rtl -top swa {*}$files
-} else {
-    read_rtl -top swa -parameter TAPS=$taps {*}$files
+set options {}
+if {$taps ne "rtl"} {
+    lappend options -parameter TAPS=$taps
 }
+if {$depth != 512} {
+    lappend options -define SWA_DEPTH=$depth
+}
+read_rtl -top swa {*}$options {*}$files
 
 # Constraints of the functional mode, at the layout's core period on sky130 and at 79.488 MHz
 # for the IHP reference
