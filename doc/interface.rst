@@ -880,3 +880,52 @@ Where requests meet
    * - A write to BASE[L] that puts the candidate out of range.
      - BASE[L] reads back the written value. The next update refuses the
        offset, keeps the old one and sets FLAGS.overrun[L].
+
+
+Short-reach derivative
+======================
+
+The short-reach derivative has the same ports, clocks, modes, registers and
+pipeline as the standard block, and each line's buffer is one 256x32 macro.
+It is built from the same RTL with ``SWA_DEPTH`` defined as 256, which sets
+the top's ``DEPTH`` parameter (512 words by default). A line then holds 512
+samples, and every rule above holds with these figures in place of the
+standard ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Standard (512 words)
+     - Derivative (256 words)
+   * - Samples a line holds
+     - 1,024 (29.0 us at 35.328 Msps)
+     - 512 (14.5 us)
+   * - Accepted integer delay d
+     - 4 to 1020
+     - 4 to 508
+   * - Accepted offset D, in 1/32 sample
+     - 128 to 32671
+     - 128 to 16287
+   * - Skew range between lines (largest D less smallest)
+     - 1,016 31/32 samples (28.79 us)
+     - 504 31/32 samples (14.29 us)
+   * - Words of frame m
+     - 2 x (m mod 256) and the word after it
+     - 2 x (m mod 128) and the word after it
+   * - Newest sample e, and words A and B
+     - e mod 1024, words mod 512
+     - e mod 512, words mod 256
+   * - Buffers filled once
+     - m >= 257 (1,028 samples)
+     - m >= 129 (516 samples)
+   * - ID
+     - 0x5357_4102 (block code 0x535741)
+     - 0x5357_5302 (block code 0x535753)
+
+An offset one step outside the range (D = 16288, or 127) is refused as in
+the standard block. The line keeps its old offset, integrator and phase, and
+FLAGS.overrun[L] is set. BASE keeps its 15 bits and OFFSET its 17, so a value
+that only the standard block accepts can still be written and read back, and
+the next update refuses it. Software tells the two apart by ID[31:8].

@@ -1,6 +1,13 @@
 // Petworth-SWA symbol window aligner, top level
+
+// The short-reach derivative is built with SWA_DEPTH defined as 256
+`ifndef SWA_DEPTH
+`define SWA_DEPTH 512
+`endif
+
 module swa #(
-  parameter int TAPS = 5
+  parameter int TAPS = 5,
+  parameter int DEPTH = `SWA_DEPTH
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,6 +42,9 @@ module swa #(
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out
 );
+
+  // Words of each line's buffer: 512, or 256 in the short-reach derivative
+  localparam int ADDRESS_BITS = $clog2(DEPTH);
 
   // Clocks and resets
 
@@ -111,7 +121,9 @@ module swa #(
   logic [7:0][14:0] base;
   logic [7:0]       loop_hold;
 
-  swa_timing_loop u_timing_loop (
+  swa_timing_loop #(
+    .DEPTH(DEPTH)
+  ) u_timing_loop (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -141,15 +153,15 @@ module swa #(
   // Pointers
 
   logic [7:0]  write_lo_enable;
-  logic [8:0]  write_lo_address;
+  logic [ADDRESS_BITS-1:0] write_lo_address;
   logic [1:0][31:0] write_lo_data;
   logic [7:0]  write_hi_enable;
-  logic [8:0]  write_hi_address;
+  logic [ADDRESS_BITS-1:0] write_hi_address;
   logic [1:0][31:0] write_hi_data;
   logic [7:0]  read_a_enable;
-  logic [8:0]  read_a_address;
+  logic [ADDRESS_BITS-1:0] read_a_address;
   logic [7:0]  read_b_enable;
-  logic [8:0]  read_b_address;
+  logic [ADDRESS_BITS-1:0] read_b_address;
   logic        tag_valid;
   logic [2:0]  tag_line;
   logic        tag_parity;
@@ -162,7 +174,8 @@ module swa #(
   logic        active;
 
   swa_pointers #(
-    .TAPS(TAPS)
+    .TAPS (TAPS),
+    .DEPTH(DEPTH)
   ) u_pointers (
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -199,7 +212,9 @@ module swa #(
 
   logic [8*32-1:0] read_words;
 
-  swa_line_buffer u_line_buffer_0 (
+  swa_line_buffer #(
+    .DEPTH(DEPTH)
+  ) u_line_buffer_0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -216,7 +231,9 @@ module swa #(
     .read_word       (read_words[0*32 +: 32])
   );
 
-  swa_line_buffer u_line_buffer_1 (
+  swa_line_buffer #(
+    .DEPTH(DEPTH)
+  ) u_line_buffer_1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -233,7 +250,9 @@ module swa #(
     .read_word       (read_words[1*32 +: 32])
   );
 
-  swa_line_buffer u_line_buffer_2 (
+  swa_line_buffer #(
+    .DEPTH(DEPTH)
+  ) u_line_buffer_2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -250,7 +269,9 @@ module swa #(
     .read_word       (read_words[2*32 +: 32])
   );
 
-  swa_line_buffer u_line_buffer_3 (
+  swa_line_buffer #(
+    .DEPTH(DEPTH)
+  ) u_line_buffer_3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -267,7 +288,9 @@ module swa #(
     .read_word       (read_words[3*32 +: 32])
   );
 
-  swa_line_buffer u_line_buffer_4 (
+  swa_line_buffer #(
+    .DEPTH(DEPTH)
+  ) u_line_buffer_4 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -284,7 +307,9 @@ module swa #(
     .read_word       (read_words[4*32 +: 32])
   );
 
-  swa_line_buffer u_line_buffer_5 (
+  swa_line_buffer #(
+    .DEPTH(DEPTH)
+  ) u_line_buffer_5 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -301,7 +326,9 @@ module swa #(
     .read_word       (read_words[5*32 +: 32])
   );
 
-  swa_line_buffer u_line_buffer_6 (
+  swa_line_buffer #(
+    .DEPTH(DEPTH)
+  ) u_line_buffer_6 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -318,7 +345,9 @@ module swa #(
     .read_word       (read_words[6*32 +: 32])
   );
 
-  swa_line_buffer u_line_buffer_7 (
+  swa_line_buffer #(
+    .DEPTH(DEPTH)
+  ) u_line_buffer_7 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -434,7 +463,9 @@ module swa #(
     .read_data        (read_data)
   );
 
-  swa_regs u_regs (
+  swa_regs #(
+    .DEPTH(DEPTH)
+  ) u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),

@@ -1,12 +1,13 @@
 // Buffer pointers and symbol framing
 //
 // Every locked beat is written to its line's buffer as two words, at the frame
-// counter modulo 256, and the same beat's two read words are addressed from
+// counter modulo DEPTH/2, and the same beat's two read words are addressed from
 // the line's current offset. The symbol frame counter restarts at the first
 // frame that begins after an accepted tick, and the flags that decide output
 // (fill, window, symbol start) travel with the beat to the fetch unit.
 module swa_pointers #(
-  parameter int TAPS = 4
+  parameter int TAPS  = 4,
+  parameter int DEPTH = 512
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,15 +21,15 @@ module swa_pointers #(
   input  logic [7:0][16:0] offset,
 
   output logic [7:0]       write_lo_enable,
-  output logic [8:0]       write_lo_address,
+  output logic [$clog2(DEPTH)-1:0] write_lo_address,
   output logic [1:0][31:0] write_lo_data,
   output logic [7:0]       write_hi_enable,
-  output logic [8:0]       write_hi_address,
+  output logic [$clog2(DEPTH)-1:0] write_hi_address,
   output logic [1:0][31:0] write_hi_data,
   output logic [7:0]       read_a_enable,
-  output logic [8:0]       read_a_address,
+  output logic [$clog2(DEPTH)-1:0] read_a_address,
   output logic [7:0]       read_b_enable,
-  output logic [8:0]       read_b_address,
+  output logic [$clog2(DEPTH)-1:0] read_b_address,
 
   output logic             tag_valid,
   output logic [2:0]       tag_line,
@@ -47,22 +48,28 @@ module swa_pointers #(
   localparam logic [11:0] SYMBOL_LAST   = 12'd2207;
   localparam logic [11:0] WINDOW_FIRST  = 12'd160;
 
+  // A frame writes two words a line, and a line's ring holds two samples a word
+  localparam int ADDRESS_BITS = $clog2(DEPTH);
+  localparam int FRAME_BITS   = ADDRESS_BITS - 1;
+  localparam int RING_BITS    = ADDRESS_BITS + 1;
+
   // Frame and symbol counters
 
-  logic [7:0]  frame;
+  logic [FRAME_BITS-1:0] frame;
   logic        wrapped;
   logic        filled_next;
   logic        tick_pending;
   logic        restart;
   logic [11:0] symbol_frame;
 
-  // Frame 257, the first with 1,028 samples written, follows counter value 0 after one wrap
-  assign filled_next = filled | (wrapped & (frame == 8'd0));
+  // The first frame with 2*DEPTH+4 samples written follows counter value 0 after one wrap.
+  // That is frame 257 at 512 words and frame 129 at 256.
+  assign filled_next = filled | (wrapped & (frame == '0));
   assign restart = tick_pending | accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame <= 8'd0;
+      frame <= '0;
       wrapped <= 1'b0;
       filled <= 1'b0;
       framed <= 1'b0;
@@ -75,10 +82,10 @@ module swa_pointers #(
       end
 
       if (frame_end) begin
-        frame <= frame + 8'd1;
+        frame <= frame + 1'b1;
         filled <= filled_next;
         tick_pending <= 1'b0;
-        if (frame == 8'd255) begin
+        if (frame == '1) begin
           wrapped <= 1'b1;
         end
         if (restart) begin
@@ -107,7 +114,7 @@ module swa_pointers #(
   // Cycle 2: low word, offset of the line
 
   logic [31:0] high_data;
-  logic [9:0]  stage2_delay;
+  logic [RING_BITS-1:0] stage2_delay;
   logic [4:0]  stage2_phase;
   logic        stage2_valid;
   logic [2:0]  stage2_line;
@@ -133,11 +140,11 @@ module swa_pointers #(
     end
   end
 
-  // Accepted offsets stay within 128 to 32671, so bits 16:15 are never needed
+  // Accepted offsets stay within 128 to 64*DEPTH-97, so the bits above the ring's are never needed
   always_ff @(posedge clk) begin
     write_lo_address <= {frame, 1'b0};
     high_data <= beat_data[63:32];
-    stage2_delay <= offset[beat_line][14:5];
+    stage2_delay <= offset[beat_line][RING_BITS+4:5];
     stage2_phase <= offset[beat_line][4:0];
   end
 
@@ -171,15 +178,15 @@ module swa_pointers #(
     end
   end
 
-  // Newest sample that the beat needs, in its line's 1,024-sample ring
+  // Newest sample that the beat needs, in its line's ring of 2*DEPTH samples
 
-  logic [9:0] newest;
+  logic [RING_BITS-1:0] newest;
 
-  assign newest = {write_lo_address[8:1], 2'b11} + 10'(REFERENCE_TAP) - stage2_delay;
+  assign newest = {write_lo_address[ADDRESS_BITS-1:1], 2'b11} + RING_BITS'(REFERENCE_TAP) - stage2_delay;
 
   // Cycle 3: high word, read A
 
-  logic [8:0] stage3_read_b_address;
+  logic [ADDRESS_BITS-1:0] stage3_read_b_address;
   logic       stage3_valid;
   logic [2:0] stage3_line;
   logic       stage3_parity;
@@ -213,9 +220,9 @@ module swa_pointers #(
   end
 
   always_ff @(posedge clk) begin
-    write_hi_address <= {write_lo_address[8:1], 1'b1};
-    read_a_address <= newest[9:1] - 9'd1;
-    stage3_read_b_address <= newest[9:1];
+    write_hi_address <= {write_lo_address[ADDRESS_BITS-1:1], 1'b1};
+    read_a_address <= newest[RING_BITS-1:1] - 1'b1;
+    stage3_read_b_address <= newest[RING_BITS-1:1];
   end
 
   // Cycle 4: read B

@@ -5,7 +5,9 @@
 // write clock gate, and a read is registered at the same edge, so read data is
 // valid from the next cycle until the next read. FLAGS bits are set by the
 // hardware pulses and cleared by writing 1.
-module swa_regs (
+module swa_regs #(
+  parameter int DEPTH = 512
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -40,7 +42,8 @@ module swa_regs (
   output logic [7:0]       loop_hold
 );
 
-  localparam logic [23:0] ID_PREFIX         = 24'h5357_41;
+  // ID tells the short-reach derivative ("SWS") from the standard block ("SWA")
+  localparam logic [23:0] ID_PREFIX         = (DEPTH == 512) ? 24'h5357_41 : 24'h5357_53;
   localparam logic [7:0]  REVISION          = 8'h02;
   localparam logic [15:0] ADDRESS_CTRL      = 16'h0001;
   localparam logic [15:0] ADDRESS_GAIN      = 16'h0002;

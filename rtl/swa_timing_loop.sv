@@ -8,7 +8,9 @@
 // symbol and no later than its beat in frame 1 of the new one. The sum and
 // count of the pending errors are kept as errors arrive, so ERROR_MEAN can be
 // divided out serially within the same 12 cycles.
-module swa_timing_loop (
+module swa_timing_loop #(
+  parameter int DEPTH = 512
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -41,7 +43,8 @@ module swa_timing_loop (
   localparam logic [3:0]         WINDOW_CYCLES = 4'd12;
   localparam logic [3:0]         DIVIDE_LAST   = 4'd10;
   localparam logic signed [16:0] OFFSET_MIN    = 17'sd128;
-  localparam logic signed [16:0] OFFSET_MAX    = 17'sd32671;
+  // Four samples short of the ring, less one fraction: 32671 at 512 words, 16287 at 256
+  localparam logic signed [16:0] OFFSET_MAX    = 17'(64 * DEPTH - 97);
   localparam logic signed [23:0] SAT_MAX       = 24'sh7FFFFF;
   localparam logic signed [23:0] SAT_MIN       = -24'sh800000;
 

@@ -165,14 +165,14 @@ module swa_shift_tb;
 
   function automatic logic [31:0] macro_word(int line, int address);
     case (line)
-      0: return dut.u_line_buffer_0.u_sram.u_macro.mem[address];
-      1: return dut.u_line_buffer_1.u_sram.u_macro.mem[address];
-      2: return dut.u_line_buffer_2.u_sram.u_macro.mem[address];
-      3: return dut.u_line_buffer_3.u_sram.u_macro.mem[address];
-      4: return dut.u_line_buffer_4.u_sram.u_macro.mem[address];
-      5: return dut.u_line_buffer_5.u_sram.u_macro.mem[address];
-      6: return dut.u_line_buffer_6.u_sram.u_macro.mem[address];
-      7: return dut.u_line_buffer_7.u_sram.u_macro.mem[address];
+      0: return dut.u_line_buffer_0.u_sram.g_512x32.u_macro.mem[address];
+      1: return dut.u_line_buffer_1.u_sram.g_512x32.u_macro.mem[address];
+      2: return dut.u_line_buffer_2.u_sram.g_512x32.u_macro.mem[address];
+      3: return dut.u_line_buffer_3.u_sram.g_512x32.u_macro.mem[address];
+      4: return dut.u_line_buffer_4.u_sram.g_512x32.u_macro.mem[address];
+      5: return dut.u_line_buffer_5.u_sram.g_512x32.u_macro.mem[address];
+      6: return dut.u_line_buffer_6.u_sram.g_512x32.u_macro.mem[address];
+      7: return dut.u_line_buffer_7.u_sram.g_512x32.u_macro.mem[address];
       default: return 'x;
     endcase
   endfunction
