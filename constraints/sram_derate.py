@@ -10,7 +10,7 @@ import statistics
 import sys
 
 SIBLING = "sram_1rw1r_32_256_8_sky130"
-MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
+MACRO = "sky130_sram_*_1rw1r_32x*_8"
 FLOOR = 0.10
 
 TOKEN = re.compile(r'/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+', re.S)
@@ -190,7 +190,7 @@ def main():
             source = handle.read()
         found = {}
         for line in source.splitlines():
-            match = re.match(r"\s*set_timing_derate\s+(.*)\[get_lib_cells\s+\S*" + MACRO + r"\]", line)
+            match = re.match(r"\s*set_timing_derate\s+(.*)\[get_lib_cells\s+\S*" + re.escape(MACRO) + r"\]", line)
             if not match:
                 continue
             words = match.group(1).split()

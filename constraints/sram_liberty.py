@@ -7,17 +7,18 @@ import os
 import re
 import sys
 
-MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
+MACROS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", help="folder for the copy")
+    parser.add_argument("--macro", choices=MACROS, default=MACROS[0])
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--pin-slew", type=float, help="slew limit in ns for every input pin")
     options = parser.parse_args()
 
-    name = f"{MACRO}_TT_1p8V_25C.lib"
+    name = f"{options.macro}_TT_1p8V_25C.lib"
     source = os.path.join(options.pdk_root, "sky130A/libs.ref/sky130_sram_macros/lib", name)
     with open(source, encoding="utf-8") as handle:
         lines = handle.readlines()

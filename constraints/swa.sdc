@@ -81,16 +81,16 @@ if {$mode eq "func" && $scan_paths} {
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# The sky130 SRAM has a typical view only. Its derates come from the kit's corner views
-# (constraints/sram_derate.py): the sibling sram_1rw1r_32_256_8's largest SS/TT delay ratio,
+# The sky130 SRAMs of 512 and 256 words have a typical view only. Their derates come from the
+# kit's corner views (constraints/sram_derate.py): the sibling sram_1rw1r_32_256_8's largest SS/TT delay ratio,
 # 1.100, times the cells' ss delay ratio from 1.76 V to 1.60 V at -40 C, 1.289, gives 1.419 late;
 # its smallest FF/TT ratio, 0.899, times the ff ratio from 1.76 V to 1.95 V, 0.840, gives 0.755 early.
 # Setup and hold times both grow by the late figure, so neither check gains from the derate.
 if {$kit eq "sky130"} {
-    set_timing_derate -cell_delay -late 1.42 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-    set_timing_derate -cell_delay -early 0.75 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-    set_timing_derate -cell_check -late 1.42 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-    set_timing_derate -cell_check -early 1.42 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+    set_timing_derate -cell_delay -late 1.42 [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
+    set_timing_derate -cell_delay -early 0.75 [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
+    set_timing_derate -cell_check -late 1.42 [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
+    set_timing_derate -cell_check -early 1.42 [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
 }
 
 # Ports

@@ -251,12 +251,12 @@ TURNED_BAD_DEF = $(LAYOUT_DIR)/turned_macro.def
 
 .PHONY: floorplan-check-turned-bad
 floorplan-check-turned-bad: $(FLOORPLAN_DEF)
-	sed -E '/^ *- u_line_buffer_0\.u_sram\.u_macro /{s/ E ;/ W ;/;t;s/ FS ;/ N ;/}' $(FLOORPLAN_DEF) > $(TURNED_BAD_DEF)
+	sed -E '/^ *- u_line_buffer_0\.u_sram\.g_[0-9x]+\.u_macro /{s/ E ;/ W ;/;t;s/ FS ;/ N ;/}' $(FLOORPLAN_DEF) > $(TURNED_BAD_DEF)
 	! cmp -s $(FLOORPLAN_DEF) $(TURNED_BAD_DEF)
 	! python3 scripts/check_floorplan.py --def $(TURNED_BAD_DEF) --config $(LAYOUT_CONFIG) \
 	  --lef $(LAYOUT_LEFS)/sky130_fd_sc_hd_merged.lef --lef $(LAYOUT_DIR)/views/$(LAYOUT_SRAM).lef \
 	  --netlist $(LAYOUT_NETLIST) --outline $(OUTLINE) > $(LAYOUT_DIR)/turned_macro.txt
-	grep "FAIL macro u_line_buffer_0.u_sram.u_macro is" $(LAYOUT_DIR)/turned_macro.txt
+	grep -E "FAIL macro u_line_buffer_0\.u_sram\.g_[0-9x]+\.u_macro is" $(LAYOUT_DIR)/turned_macro.txt
 
 # A copy of the compact layout with line 4's upper supply straps cut away over its macro must fail
 # the check that every supply bar is joined to met5

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
+MACROS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 
 # The kit's LEF gives no gate area, so the antenna check would pass any wire on these inputs.
 # Each input pin gets the area of a small gate, which lets the router's repair see them.
@@ -16,10 +16,11 @@ GATE_AREA = 0.06
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", help="folder for the copy")
+    parser.add_argument("--macro", choices=MACROS, default=MACROS[0])
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     options = parser.parse_args()
 
-    source = os.path.join(options.pdk_root, "sky130A/libs.ref/sky130_sram_macros/lef", f"{MACRO}.lef")
+    source = os.path.join(options.pdk_root, "sky130A/libs.ref/sky130_sram_macros/lef", f"{options.macro}.lef")
     with open(source, encoding="utf-8") as handle:
         text = handle.read()
 
@@ -38,7 +39,7 @@ def main():
         return 1
 
     os.makedirs(options.out, exist_ok=True)
-    target = os.path.join(options.out, f"{MACRO}.lef")
+    target = os.path.join(options.out, f"{options.macro}.lef")
     with open(target + ".new", "w", encoding="utf-8") as handle:
         handle.write(f"# Made by flow/platform.py from {source}: gate area on {inputs} input pins\n")
         handle.write(text)

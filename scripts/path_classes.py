@@ -11,14 +11,14 @@ CLASSES = [
     ("clock gate enable", lambda s, e: re.search(r"(_gate|clock_mux)\b.*/GATE$|/GATE$", e)),
     ("input port", lambda s, e: "/" not in s),
     ("output port", lambda s, e: "/" not in e),
-    ("read capture (half cycle)", lambda s, e: "u_sram.u_macro" in s and e.startswith("u_line_buffer_")),
+    ("read capture (half cycle)", lambda s, e: ".u_macro" in s and e.startswith("u_line_buffer_")),
     ("captured word wire", lambda s, e: s.startswith("u_line_buffer_") and e.startswith("u_fetch")),
     ("multiply stage 1 (cycle 7)", lambda s, e: e.startswith("u_interp.") and "g_stage8" not in e and "g_lane" not in e),
     ("multiply stage 2 (cycle 8)", lambda s, e: e.startswith("u_interp.") and "g_stage8" in e),
     ("sum stage (cycle 9)", lambda s, e: "g_stage8" in s and e.startswith("u_framer")),
     ("register crossing", lambda s, e: e.startswith(("u_reg_cdc", "u_regs")) or s.startswith(("u_reg_cdc", "u_regs"))),
     ("timing loop", lambda s, e: e.startswith("u_timing_loop") or s.startswith("u_timing_loop")),
-    ("SRAM inputs", lambda s, e: "u_sram.u_macro" in e),
+    ("SRAM inputs", lambda s, e: ".u_macro" in e),
 ]
 
 

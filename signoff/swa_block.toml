@@ -1,6 +1,5 @@
-# Settings of the block that both speed grades share: the layout, its macro, the scan ports,
-# the crossings and the budgets beyond the locked limits
-design = "design.json"
+# Settings that every level of the block shares: the scan ports, the crossings and the budgets
+# beyond the locked limits.
 
 # Each configuration sets the layout folder ($layout) and the netlist's folder ($synth) in its
 # [vars]. Another layout or netlist for a trial: -D layout=build/pnr/NAME -D synth=build/syn_NAME/sky130
@@ -8,12 +7,6 @@ design = "design.json"
 synth = "$synth/swa.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-# The layout used a run-time copy of the SRAM's LEF with an antenna gate area on every input
-# pin (flow/platform.py), so antenna checks see the macro's inputs.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Scan chains are stitched after placement; the functional comparison holds them off.
 [[inserted]]
@@ -36,7 +29,7 @@ output_ns = [0.0, 10.0]
 
 # The SRAM's address and mask pins carry a 0.04 ns slew limit that no cell of the kit meets.
 [[timing.macro_pin]]
-name = ["u_line_buffer_*.u_sram.u_macro/addr0*", "u_line_buffer_*.u_sram.u_macro/addr1*", "u_line_buffer_*.u_sram.u_macro/wmask0*"]
+name = ["u_line_buffer_*.u_sram.g_*.u_macro/addr0*", "u_line_buffer_*.u_sram.g_*.u_macro/addr1*", "u_line_buffer_*.u_sram.g_*.u_macro/wmask0*"]
 reason = "the macro's view limits address and mask slew to 0.04 ns, which no cell of the kit meets; each driven pin has a buffer at the pin, the layout holds every SRAM input to 0.15 ns and the worst is 0.129 ns at ss, while the constraint source's 0.5 ns stands here because the timer takes no limit on a pin"
 
 # Register port crossing: request/acknowledge levels through two-flop synchronizers, and the

@@ -1,4 +1,4 @@
-include = ["signoff/swa_compact.limits.toml", "signoff/swa_block.toml"]
+include = ["signoff/swa_compact.limits.toml", "signoff/swa_standard.toml", "signoff/swa_block.toml"]
 
 # The compact derivative: the standard block's netlist and constraint source on an outline of
 # 75% of its area (make layout-final OUTLINE=compact), at 79.488 MHz in both modes

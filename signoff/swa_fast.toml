@@ -1,4 +1,4 @@
-include = ["signoff/swa_fast.limits.toml", "signoff/swa_block.toml"]
+include = ["signoff/swa_fast.limits.toml", "signoff/swa_standard.toml", "signoff/swa_block.toml"]
 
 # The standard outline
 [vars]
