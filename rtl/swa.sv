@@ -499,7 +499,9 @@ module swa #(
 
   // Spare cells for metal-only changes, placed by the layout flow near the registers
 
-  localparam int SPARE_GROUPS = 44;
+  // The derivative's rows of macros spread its registers further, and 45 groups were needed to
+  // keep a spare flop within reach of every register there
+  localparam int SPARE_GROUPS = (DEPTH == 512) ? 44 : 48;
 
   for (genvar group = 0; group < SPARE_GROUPS; group++) begin : g_spare
     swa_spare_group u_spare (
