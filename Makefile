@@ -56,7 +56,7 @@ endif
 -include tb/checks.mk
 
 # The layout starts from the synthesized netlist, so a clean checkout synthesizes first
-$(LAYOUT_DIR)/inputs.stamp: $(SYN_DIR)/sky130/swa.v
+$(LAYOUT_DIR)/inputs.stamp: $(LAYOUT_NETLIST)
 
 # The depth parameter moved the macro instances of the standard configuration into a generate
 # block (u_sram.u_macro became u_sram.g_512x32.u_macro). Release 3.2's netlists are synthesized
@@ -92,6 +92,12 @@ early: build/pnr/sky130/placed.def
 
 early-fast: build/pnr/sky130/placed.def
 	signoff run signoff/swa_fast.toml -j $(THREADS) --early $< --out $(SYN_DIR)/early_fast
+
+# The short-reach derivative, placed from its own netlist in its own folder, at 79.488 MHz
+.PHONY: early-short
+early-short:
+	$(MAKE) --no-print-directory layout-place OUTLINE=short
+	signoff run signoff/swa_short.toml -j $(THREADS) --early build/pnr/short/placed.def --out $(SYN_DIR)/early_short
 
 # The compact outline, placed in its own folder, at its 79.488 MHz grade
 .PHONY: early-compact

@@ -300,7 +300,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
     parser.add_argument("--site", default="unithd")
-    parser.add_argument("--outline", choices=("standard", "compact"), default="standard")
+    parser.add_argument("--outline", choices=("standard", "compact", "short", "short_banks"), default="standard",
+                        help="short is the short-reach derivative in turned rows, short_banks the same in two banks")
     parser.add_argument("--out", required=True, help="folder for floorplan.mk, floorplan.tcl and floorplan.json")
     options = parser.parse_args()
 
@@ -345,6 +346,12 @@ def main():
 
     # Outline: a 3:2 rectangle on the site grid whose L-shaped core reaches the target. The global
     # router's tiles are 15 met2 tracks, and a macro's top edge must sit a little above a tile edge.
+    # The 256x32 macro's height meets the top edge window on no row within the margin's reach, so the
+    # derivative's banks sit on the margin and its rows follow the met5 pitch, as the compact ones do
+    if options.outline in ("short", "short_banks"):
+        global TOP_EDGE_WINDOW
+        TOP_EDGE_WINDOW = (0.0, 15 * lef.layers["met2"]["pitch"])
+
     margin_y = CORE_MARGIN_ROWS * row_height
     margin_x = snap_up(margin_y, site_width)
     gcell = 15 * lef.layers["met2"]["pitch"]
@@ -396,7 +403,10 @@ def main():
     notch_x, notch_y = round_grid(notch_x, grid), round_grid(notch_y, grid)
     outline_l = width * height - (width - notch_x) * (height - notch_y)
 
-    if options.outline == "standard":
+    # The short-reach derivative takes its outline from its own area. Its rows follow the
+    # compact arrangement, and its banks (a trial) the standard one.
+    banked = options.outline in ("standard", "short_banks")
+    if banked:
         # Macro banks
         west_columns = [snap_up(MACRO_MARGIN, site_width)]
         west_columns.append(snap_up(west_columns[0] + macro_width + COLUMN_CHANNEL, site_width))
@@ -434,8 +444,12 @@ def main():
             fail("the west bank reaches into the notch's density band")
         if south_top + MACRO_MARGIN > notch_y:
             fail("the south bank reaches the notch")
+        density_band = DENSITY_BAND
         if south_top + HALO > notch_cut - DENSITY_BAND:
-            fail(f"the south bank reaches into the notch's density band ({south_top:.2f}, {notch_y:.2f})")
+            if options.outline == "standard":
+                fail(f"the south bank reaches into the notch's density band ({south_top:.2f}, {notch_y:.2f})")
+            density_band = snap_down(notch_cut - south_top - HALO, row_height)
+            print(f"the notch's density band narrows to {density_band:.2f} um above the south bank")
         for gap, name in ((west_outer - west_inner - macro_height, "west bank channel"),
                           (south_inner - south_outer - macro_height, "south bank channel")):
             if not -gcell <= gap - BANK_CHANNEL <= 3 * gcell:
@@ -472,15 +486,20 @@ def main():
                              "read_edge": round_grid(read_edge, grid)})
         west_pins = (core[1] + PIN_KEEPOUT, west_inner - MACRO_MARGIN)
         south_pins = (core[0] + PIN_KEEPOUT, south_columns[0] - MACRO_MARGIN)
-        density_band = DENSITY_BAND
         layout_extras = {"bank_channel": BANK_CHANNEL, "column_channel": COLUMN_CHANNEL, "gcell": gcell,
                          "top_edge_window": list(TOP_EDGE_WINDOW)}
     else:
-        # Outline: the standard one scaled in both directions, down to the site and manufacturing grids
-        scale = math.sqrt(AREA_SHARE)
-        width, notch_x, notch_cut, core, core_l = outline(snap_down(height * scale, 2 * grid), row_origin,
-                                                          snap_down(width * scale, site_width))
-        height = snap_down(height * scale, 2 * grid)
+        # Outline: the compact one is the standard one scaled in both directions, down to the site and
+        # manufacturing grids. The derivative's is the least 3:2 outline that reaches its own target.
+        if options.outline == "compact":
+            scale = math.sqrt(AREA_SHARE)
+            height = snap_down(height * scale, 2 * grid)
+            width, notch_x, notch_cut, core, core_l = outline(height, row_origin, snap_down(width * scale, site_width))
+        else:
+            height = snap_up(least_height, 2 * grid)
+            while outline(height, row_origin)[4] < target:
+                height += 2 * grid
+            width, notch_x, notch_cut, core, core_l = outline(height, row_origin)
         notch_y = notch_cut + margin_y
         width, height = round_grid(width, grid), round_grid(height, grid)
         notch_x, notch_y = round_grid(notch_x, grid), round_grid(notch_y, grid)
@@ -649,7 +668,7 @@ def main():
     for layer, (strap_width, tracks) in STRAPS.items():
         pitch = tracks * lef.layers[layer]["pitch"]
         straps[layer] = {"width": strap_width, "pitch": round(pitch, 4), "offset": round(pitch / 2, 4)}
-    if options.outline == "compact":
+    if not banked:
         straps["met5"].update(offset=met5_offset, spacing=met5_spacing, starts_with=met5_first)
         straps["met5_upper"] = {"width": met5_width, "pitch": upper_pitch, "offset": upper_offset,
                                 "spacing": upper_spacing, "starts_with": upper_first}
@@ -705,7 +724,7 @@ def main():
 
     used = set()
     low, high = south_pins
-    if options.outline == "standard":
+    if banked:
         positions = spread(len(sides["south"]), low, high, met4_pitch, met4_offset)
         positions = tracks_avoiding(positions, met4_pitch, met4_offset, forbidden, used)
     else:
@@ -757,7 +776,7 @@ def main():
         {"box": [notch_x - margin_x, notch_cut - density_band, core[2], notch_cut],
          "max_density": BAND_DENSITY},
     ]
-    if options.outline == "compact":
+    if not banked:
         bands.append({"box": logic_band, "max_density": COMPACT_LOGIC_DENSITY})
         bands += [{"box": mouth, "max_density": MOUTH_DENSITY} for mouth in mouths]
 

@@ -1,25 +1,29 @@
 # Layout of swa on sky130hd
 FLOW_HOME ?= /opt/orfs/flow
 
-# Outline: the specification's L (standard) or the same L on 75% of its area (compact). It chooses
-# the outline, the macro arrangement and the sizes derived from them, and each outline has its own
-# layout, hand-off and sign-off folders.
+# Outline: the specification's L (standard), the same L on 75% of its area (compact), or the
+# short-reach derivative's L on its own netlist (short, and short_banks for its trial in two banks).
+# It chooses the outline, the macro arrangement and the sizes derived from them, and each outline
+# has its own layout, hand-off and sign-off folders.
 OUTLINE ?= standard
 export OUTLINE
 LAYOUT_DIR_standard := build/pnr/sky130
 LAYOUT_DIR_compact := build/pnr/compact
+LAYOUT_DIR_short := build/pnr/short
+LAYOUT_DIR_short_banks := build/pnr/short_banks
 ifeq ($(LAYOUT_DIR_$(OUTLINE)),)
-$(error OUTLINE is standard or compact, not '$(OUTLINE)')
+$(error OUTLINE is standard, compact, short or short_banks, not '$(OUTLINE)')
 endif
 LAYOUT_DIR ?= $(LAYOUT_DIR_$(OUTLINE))
 LAYOUT_CONFIG := $(CURDIR)/flow/sky130/config.mk
-LAYOUT_NETLIST ?= build/syn/sky130/swa.v
+SHORT_OUTLINES := short short_banks
+LAYOUT_NETLIST ?= build/syn/$(if $(filter $(SHORT_OUTLINES),$(OUTLINE)),short,sky130)/swa.v
 LAYOUT_SDC ?= constraints/swa.sdc
 LAYOUT_WORK = $(abspath $(LAYOUT_DIR))
 PYTHON_EXE ?= python3
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/sky130hd/swa/base
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef
-LAYOUT_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+LAYOUT_SRAM := $(if $(filter $(SHORT_OUTLINES),$(OUTLINE)),sky130_sram_1kbyte_1rw1r_32x256_8,sky130_sram_2kbyte_1rw1r_32x512_8)
 LAYOUT_DEF = $(LAYOUT_DIR)/placed.def
 # Hooks of the later stages start their own stage again, not the placement
 LAYOUT_LATER := flow/layout_image.tcl flow/clock_prepare.tcl flow/clock_built.tcl flow/route_prepare.tcl flow/antennas.tcl \
@@ -32,15 +36,15 @@ include $(CURDIR)/tools/pnr.mk
 
 LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) LAYOUT_DIR=$(LAYOUT_WORK) \
-  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) $(LAYOUT_TOOL)
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) SRAM=$(LAYOUT_SRAM) $(LAYOUT_TOOL)
 
 .PHONY: layout-views layout-plan layout-floorplan layout-place layout-images floorplan-check layout-clean \
   layout-cts layout-grt layout-route layout-final clock-report scan-flush floorplan-check-spares-bad \
   macro-pin-report paths-report
 
 layout-views: layout-engine
-	python3 flow/platform.py $(LAYOUT_DIR)/views
-	python3 constraints/sram_liberty.py $(LAYOUT_DIR)/views --pin-slew $(MACRO_PIN_SLEW)
+	python3 flow/platform.py --macro $(LAYOUT_SRAM) $(LAYOUT_DIR)/views
+	python3 constraints/sram_liberty.py --macro $(LAYOUT_SRAM) $(LAYOUT_DIR)/views --pin-slew $(MACRO_PIN_SLEW)
 
 layout-plan: layout-views
 	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) --tech-lef $(LAYOUT_LEFS)/sky130_fd_sc_hd.tlef \
@@ -200,19 +204,20 @@ scan-flush: $(SCAN_NETLIST)
 	  --simulator tools/simulate.sh
 
 layout-images: $(LAYOUT_DEF)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_WORK) openroad -no_splash -exit flow/images.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_WORK) LAYOUT_SRAM=$(LAYOUT_SRAM) openroad -no_splash -exit flow/images.tcl
 
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_WORK) openroad -no_splash -exit flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_WORK) LAYOUT_SRAM=$(LAYOUT_SRAM) openroad -no_splash -exit flow/layout_image.tcl
 
 LAYOUT_PICTURE_standard := doc/layout.png
 LAYOUT_PICTURE_compact := doc/layout_compact.png
+LAYOUT_PICTURE_short := doc/layout_short.png
 
 $(LAYOUT_PICTURE_$(OUTLINE)): $(LAYOUT_DIR)/layout.png
 	python3 flow/picture.py $< $@ --note "Made by flow/layout_image.tcl from the routed layout"
 
 $(LAYOUT_DIR)/trees.png: $(LAYOUT_DIR)/final.def flow/tree_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_WORK) IMAGE=$(abspath $@) openroad -no_splash -exit flow/tree_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_WORK) LAYOUT_SRAM=$(LAYOUT_SRAM) IMAGE=$(abspath $@) openroad -no_splash -exit flow/tree_image.tcl
 
 doc/trees.png: $(LAYOUT_DIR)/trees.png
 	python3 flow/picture.py $< $@ --note "Made by flow/tree_image.tcl from the routed layout"
@@ -279,6 +284,7 @@ layout-clean:
 
 HANDOFF_DIR_standard := build/handoff
 HANDOFF_DIR_compact := build/handoff_compact
+HANDOFF_DIR_short := build/handoff_short
 HANDOFF_DIR ?= $(HANDOFF_DIR_$(OUTLINE))
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)/final
 # The SRAM abstract and timing view that the layout was built with
@@ -298,6 +304,7 @@ HANDOFF_RC_typical := nom
 # outline is signed off at 79.488 MHz only.
 HANDOFF_GRADES_standard := 79mhz 100mhz
 HANDOFF_GRADES_compact := 79mhz
+HANDOFF_GRADES_short := 79mhz
 HANDOFF_GRADES := $(HANDOFF_GRADES_$(OUTLINE))
 HANDOFF_PERIOD_79mhz := 12.58
 HANDOFF_PERIOD_100mhz := 10.0

@@ -3,7 +3,7 @@ set layout $::env(LAYOUT_DIR)
 set lefs $::env(FLOW_HOME)/platforms/sky130hd/lef
 read_lef $lefs/sky130_fd_sc_hd.tlef
 read_lef $lefs/sky130_fd_sc_hd_merged.lef
-read_lef $layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef $layout/views/$::env(LAYOUT_SRAM).lef
 read_def $layout/placed.def
 
 proc draw { layout } {

@@ -26,6 +26,7 @@ VIA4_PITCH = 1.6
 # Compact derivative: the same L on at most 75% of the standard box, turned macros in two rows
 COMPACT_UTILIZATION = 0.60
 COMPACT_DIE_AREA = 5.12e6
+SHORT_DIE_AREA = 4.71e6
 COMPACT_ORIENTATION = {0: "R270", 1: "R90", 2: "R270", 3: "R270", 4: "R90", 5: "R270", 6: "R90", 7: "R90"}
 COMPACT_ROWS = {"top": [0, 1, 2], "bottom": [3, 4, 5, 6, 7]}
 COMPACT_CHANNELS = {"read": 100.0, "write": 90.0, "mixed": 110.0}
@@ -523,7 +524,7 @@ def main():
     parser.add_argument("--chains", help="the flow's record of the stitched scan chains")
     parser.add_argument("--chain-spread", type=int, default=1,
                         help="largest difference of chain lengths (an ECO adds its flops to one chain)")
-    parser.add_argument("--outline", choices=("standard", "compact"), default="standard")
+    parser.add_argument("--outline", choices=("standard", "compact", "short", "short_banks"), default="standard")
     parser.add_argument("--final", action="store_true", help="the routed DEF, which keeps no routing obstruction")
     parser.add_argument("--spare-use", action="store_true",
                         help="report the spare cells that a metal-only change used and the reach of those left")
@@ -539,9 +540,12 @@ def main():
     # Outline and notch
     report.check(near(width / height, ASPECT, 0.01), f"die is {width:.2f} x {height:.2f} um, not 3:2")
     utilization = UTILIZATION
+    rows_of_turned = options.outline in ("compact", "short")
     if options.outline == "compact":
         utilization = COMPACT_UTILIZATION
         report.check(width * height <= COMPACT_DIE_AREA, f"die area {width * height:.0f} um2 is over {COMPACT_DIE_AREA:.3g}")
+    if options.outline in ("short", "short_banks"):
+        report.check(width * height <= SHORT_DIE_AREA, f"die area {width * height:.0f} um2 is over {SHORT_DIE_AREA:.3g}")
     notches = [blockage["box"] for blockage in blockages
                if blockage["hard"] and near(blockage["box"][2], x1, 0.01) and near(blockage["box"][3], y1, 0.01)]
     notch = None
@@ -583,7 +587,7 @@ def main():
             if report.check(line is not None, f"macro {name} belongs to no line buffer"):
                 macros[int(line.group(1))] = (name, master, location)
     report.check(sorted(macros) == list(range(8)), f"macros of lines {sorted(macros)}, not 0 to 7")
-    if options.outline == "standard":
+    if not rows_of_turned:
         banks = {"west": [0, 1, 2, 3], "south": [4, 5, 6, 7]}
         rows_origin = min(row[1] for row in rows) if rows else 0.0
         row_height = min((b[1] - a[1] for a, b in zip(sorted(rows, key=lambda r: r[1]), sorted(rows, key=lambda r: r[1])[1:])
@@ -601,7 +605,7 @@ def main():
                 report.check(min(box[0] - x0, box[1] - y0, x1 - box[2], y1 - box[3]) >= MACRO_MARGIN - 0.01,
                              f"macro {name} lies within {MACRO_MARGIN:.0f} um of the outline")
                 residue = box[3] % GCELL
-                report.check(TOP_EDGE_WINDOW[0] - 0.01 <= residue <= TOP_EDGE_WINDOW[1] + 0.01,
+                report.check(options.outline != "standard" or TOP_EDGE_WINDOW[0] - 0.01 <= residue <= TOP_EDGE_WINDOW[1] + 0.01,
                              f"macro {name} has its top edge {residue:.2f} um above a gcell line")
                 if row_height:
                     report.check(near(((box[1] - rows_origin) / row_height) % 1, 0, 1e-4)
@@ -678,10 +682,10 @@ def main():
                 max(boxes[macros[line][0]][3] for line in COMPACT_ROWS["bottom"])
             print(f"logic band between the rows {band:.2f} um")
 
-    if options.outline == "compact" and sorted(macros) == list(range(8)):
+    if rows_of_turned and sorted(macros) == list(range(8)):
         check_supply_bars(report, options.def_file, options.lef, macros, sizes)
 
-    if options.outline == "standard":
+    if not rows_of_turned:
         # Capture registers near their macro's read data edge, which faces south when mirrored about X
         for line, (name, master, location) in sorted(macros.items()):
             box = boxes[name]
@@ -763,7 +767,7 @@ def main():
                 report.check(False, f"no area could be read from {options.netlist}")
 
     # Pin sides
-    north_lines, south_lines = ([0, 1, 2, 3], [4, 5, 6, 7]) if options.outline == "standard" else \
+    north_lines, south_lines = ([0, 1, 2, 3], [4, 5, 6, 7]) if not rows_of_turned else \
         (COMPACT_ROWS["top"], COMPACT_ROWS["bottom"])
     west_bank_bottom = min((boxes[macros[line][0]][1] for line in north_lines if line in macros), default=y1)
     south_bank_left = min((boxes[macros[line][0]][0] for line in south_lines if line in macros), default=x1)
