@@ -4,6 +4,7 @@ ECO_START ?= $(LAYOUT_DIR)
 ECO_CHANGES ?= $(ECO_TRIAL_LIST)
 ECO_TRIAL_DIR_standard := build/pnr/eco_trial
 ECO_TRIAL_DIR_compact := build/pnr/compact_eco_trial
+ECO_TRIAL_DIR_short := build/pnr/short_eco_trial
 ECO_DIR ?= $(ECO_TRIAL_DIR_$(OUTLINE))
 ECO_THREADS ?= 4
 # Constraints that the change adds to the start's SDC, such as an exception for a spare flop
@@ -19,7 +20,7 @@ ECO_LAYOUT_FILES := floorplan.mk floorplan.tcl floorplan.json floorplan.txt scan
 
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(ECO_WORK) LAYOUT_DIR=$(ECO_WORK) \
-  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) SRAM=$(LAYOUT_SRAM) \
   NUM_CORES=$(ECO_THREADS) $(LAYOUT_TOOL)
 
 .PHONY: layout-eco layout-eco-bad eco-signoff eco-base-check eco-base-check-bad
@@ -89,6 +90,7 @@ layout-eco-bad:
 # Trial sign-off of the changed layout against its start
 ECO_SIGNOFF_standard := swa_eco_trial
 ECO_SIGNOFF_compact := swa_compact_eco_trial
+ECO_SIGNOFF_short := swa_short_eco_trial
 ECO_SIGNOFF_DIR ?= build/so_$(patsubst swa_%,%,$(ECO_SIGNOFF_$(OUTLINE)))
 
 eco-signoff: layout-eco

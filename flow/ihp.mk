@@ -1,10 +1,18 @@
 # IHP reference: buffers for the Liberty limits, then timing at the slow and fast corners
 
+# IHP_LEVEL=short takes the short-reach derivative's reference
+IHP_LEVEL ?= standard
+ifeq ($(IHP_LEVEL),short)
+IHP_CONFIG ?= signoff/swa_short_ihp.toml
+IHP_DIR ?= build/ihp_short
+IHP_NETLIST ?= $(SYN_DIR)/short_ihp/swa.v
+IHP_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+endif
 IHP_CONFIG ?= signoff/swa_ihp.toml
 IHP_DIR ?= build/ihp
 IHP_NETLIST ?= $(SYN_DIR)/ihp/swa.v
 IHP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-IHP_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+IHP_SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 IHP_LEFS := $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(IHP_KIT)/sg13g2_sram/lef/$(IHP_SRAM).lef
 IHP_CORNERS := slow_1p08V_125C fast_1p32V_m40C

@@ -15,6 +15,7 @@ KITS = {
             "sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v",
             "sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v",
             "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+            "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v",
         ],
     },
     "ihp": {
@@ -26,6 +27,7 @@ KITS = {
             "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
             "ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
             "ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+            "ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
         ],
     },
 }
@@ -71,7 +73,9 @@ def write_list(path, kit, view, harness, design=None, netlist=None):
         sources, include, defines = design_sources(kit, design)
     elif view == "netlist":
         sources = [require(ROOT / (netlist or KITS[kit]["netlist"]))]
-        include, defines = [], []
+        include = []
+        # The harness takes the depth from the design description's defines
+        defines = design_sources(kit, design)[2] if design else []
     else:
         raise ValueError(f"unknown view {view}")
 
