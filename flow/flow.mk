@@ -399,6 +399,7 @@ handoff-check: handoff
 # and hold at ff, the port groups, and the constraints as the sign-off read them
 HANDOFF_SIGNOFF_standard := build/signoff/swa
 HANDOFF_SIGNOFF_compact := build/signoff/swa_compact
+HANDOFF_SIGNOFF_short := build/signoff/swa_short
 HANDOFF_SIGNOFF_79mhz ?= $(HANDOFF_SIGNOFF_$(OUTLINE))
 HANDOFF_SIGNOFF_100mhz ?= build/signoff/swa_fast
 HANDOFF_CHECK_RUNS := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(grade)_$(mode)_slow $(grade)_$(mode)_fast))
@@ -447,10 +448,12 @@ handoff-sdc-check-bad: $(filter $(HANDOFF_DIR)/work/check_$(HANDOFF_BAD_GRADE)_%
 # and only their places differ.
 HANDOFF_PINS := tests/fixtures/release_1.1_pins.txt
 HANDOFF_PIN_OPTIONS_standard :=
-# The compact outline's signal pins keep release 1.1's order on new edges; its supply pins are held
-# to their own list, since they lie at the ends of its met5 straps
+# The compact and short outlines keep release 1.1's signal pin order on new edges. Their supply
+# pins are held to lists of their own, since they lie at the ends of each one's met5 straps.
 HANDOFF_SUPPLY_PINS_compact := tests/cases/compact_supply_pins.txt
 HANDOFF_PIN_OPTIONS_compact := --order-only --supply-like $(HANDOFF_SUPPLY_PINS_compact)
+HANDOFF_SUPPLY_PINS_short := tests/cases/short_supply_pins.txt
+HANDOFF_PIN_OPTIONS_short := --order-only --supply-like $(HANDOFF_SUPPLY_PINS_short)
 HANDOFF_PIN_OPTIONS := $(HANDOFF_PIN_OPTIONS_$(OUTLINE))
 
 .PHONY: handoff-pins handoff-pins-bad

@@ -1,7 +1,7 @@
 # IHP reference: buffers for the Liberty limits, then timing at the slow and fast corners
 
-# IHP_LEVEL=short takes the short-reach derivative's reference
-IHP_LEVEL ?= standard
+# IHP_LEVEL=short takes the short-reach derivative's reference, as OUTLINE=short does
+IHP_LEVEL ?= $(if $(filter short,$(OUTLINE)),short,standard)
 ifeq ($(IHP_LEVEL),short)
 IHP_CONFIG ?= signoff/swa_short_ihp.toml
 IHP_DIR ?= build/ihp_short

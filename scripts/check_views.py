@@ -17,7 +17,7 @@ MODES = ["func", "shift"]
 # Speed grades by the period of clk in func (ns), and the period of clk in shift
 GRADES = {"79mhz": 12.58, "100mhz": 10.0}
 SHIFT_PERIOD = 40.0
-SRAM_VIEW = "sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+SRAM_VIEWS = ("sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", "sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib")
 
 # Held by case analysis in func, the mode of the timing views, so they have no checks
 CONSTANT_INPUTS = {"scan_en", "test_mode"}
@@ -392,7 +392,9 @@ def main():
                 check_constraints(os.path.join(folder, f"{TOP}_{grade}_{mode}_{corner}.sdc"),
                                   period if mode == "func" else SHIFT_PERIOD)
                 constraints += 1
-    need(os.path.join(folder, SRAM_VIEW))
+    views = [name for name in SRAM_VIEWS if os.path.isfile(os.path.join(folder, name))]
+    if len(views) != 1:
+        raise Miss(f"{folder} holds {len(views)} SRAM timing views, not 1")
 
     width, height = def_die(os.path.join(folder, f"{TOP}.def"))
     (lef_width, lef_height), lef_pins = lef_macro(os.path.join(folder, f"{TOP}.lef"))

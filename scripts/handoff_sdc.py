@@ -20,7 +20,7 @@ SHIFT_PERIOD = 40.0
 # What each mode's file must hold, whatever else write_sdc puts in it
 CLOCKS = {"func": {"clk", "reg_clk"}, "shift": {"clk"}}
 CASE_VALUE = {"func": "0", "shift": "1"}
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+SRAM = "sky130_sram_"
 REQUIRED = ("create_clock", "set_propagated_clock", "set_clock_uncertainty", "set_case_analysis",
             "set_timing_derate", "set_max_transition", "set_load", "set_driving_cell",
             "set_input_delay", "set_output_delay", "set_max_delay", "set_false_path")
