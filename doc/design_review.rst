@@ -32,7 +32,12 @@ derivative (release 3.1) by a reviewer who had the specification and the
 plan, before its layout was routed. Rows 75 to 81 come from a review of
 release 3.2's supply change by a reviewer who had the specification, the plan
 and the change, with the grid generator's output at the floorplan stage,
-while the placement trials ran and before the layout was signed off. The plan and the specification were fixed for every row, and
+while the placement trials ran and before the layout was signed off. Rows 82
+to 89 come from a review of the short-reach derivative (release 4.0, eight
+256x32 macros) by a reviewer who had the specification, the plan, the ports
+and registers document and the change, before the derivative's RTL and
+layout were built. Its macro timing, power and drop figures rest on
+typical-only views and are estimates. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -885,6 +890,91 @@ with the run named in ``runs/``.
        the global route figures.
      - plan, Arrangements judged; runs/030
      - passing
+   * - 82
+     - Short 4.0: two 2x2 banks on the derivative's 2,656 x 1,771 um box leave
+       the south bank's top edge 49 um below the notch's south inner edge,
+       with 39 um of rows inside the halo for the 83 register port nets and a
+       bank edge's read or write nets. The bank cannot move west without
+       overlapping the west bank.
+     - medium
+     - Rows of turned macros, as in the compact derivative, were chosen. The
+       banks were still laid out to global route as the second arrangement
+       judged, with the notch's density band narrowed to 32.6 um.
+     - runs/033 (both arrangements at global route); plan, Short-reach
+       derivative
+     - passing
+   * - 83
+     - Short 4.0: the turned 256x32 macro's upper supply bars lie 473.28 to
+       478.42 um above its lower edge, so the compact's upper strap offsets
+       (677.47 and 680.87 um) would join nothing and the upper half would be
+       fed through 6.35 ohm of ring.
+     - medium
+     - The floorplan takes the bars from the macro's LEF and lays the upper
+       pair at 474.15 and 477.55 um above each row, at the rows' distance of
+       1,196.8 um. The floorplan check counts the joined length of every
+       bar.
+     - ``make floorplan-check`` and ``floorplan-check-upper-bad`` with
+       ``OUTLINE=short``; runs/033
+     - passing
+   * - 84
+     - Short 4.0: the compact's pin-edge figures do not hold for the 256x32
+       view. Its ``clk0`` lands on the write edge when turned, ``addr1``
+       splits over three edges and the read pins span 193.8 um, not 387 um.
+     - low
+     - The floorplan finds the read pins and capture bands by query on the
+       macro's own LEF, and the plan gives the derivative's pin edges.
+     - ``make macro-pin-report OUTLINE=short``; plan, Short-reach derivative
+     - passing
+   * - 85
+     - Short 4.0: if BASE were cut to the 14 bits that 16,287 needs, a write
+       of 20,000 would be stored as 3,616 and accepted as a 113-sample delay
+       with no overrun flag, where the written value must read back and be
+       refused.
+     - high
+     - BASE keeps [14:0], OFFSET [16:0] and the candidate 17 signed bits at
+       both depths. Only the upper bound follows the depth.
+     - ``+test=bounds`` and ``+test=registers`` at depth 256
+     - passing
+   * - 86
+     - Short 4.0: 14.5 us is the buffer's capacity (512 samples). The usable
+       skew is 504 31/32 samples (14.29 us), so lines 14.4 us apart are
+       refused and flagged.
+     - medium
+     - The port document, the plan and the integration notes give 14.29 us
+       usable of the 14.49 us buffer (standard 28.79 of 29.0 us).
+     - ``+test=bounds`` at depth 256 (largest accepted offset 16,287)
+     - passing
+   * - 87
+     - Short 4.0: an ID told apart only by ID[7:0] would collide with the
+       revision byte, since the derivative's metal-only trial reads revision
+       0x03 as a metal change of the standard block would.
+     - medium
+     - ID[31:8] carries a block code of its own (0x535753) and ID[7:0] stays
+       the revision, so the derivative reads 0x5357_5302 and its trial
+       0x5357_5303. Firmware that knows only 0x535741 refuses the derivative,
+       which is intended.
+     - ``+test=registers`` at both depths; ``make eco-trial-function
+       OUTLINE=short``
+     - passing
+   * - 88
+     - Short 4.0: the standard's figures are plain numbers in the documents
+       and the testbench. At 256 words the fill frame is 129, so a run that
+       keeps frame 256 expects silence from a symbol the derivative must
+       output, and an RTL that kept 257 would pass.
+     - medium
+     - The port document gives the figures once for both depths, and the
+       testbench takes them from the depth. At 256 words the early tick
+       case is checked at frames 128 and 129.
+     - ``+test=early_tick`` and ``+test=bounds`` at both depths
+     - passing
+   * - 89
+     - Short 4.0: the change names the IHP macro ``RM_IHPSG13_2P_256x32``,
+       which the kit does not contain.
+     - low
+     - The wrapper and scripts use ``RM_IHPSG13_2P_256x32_c2_bm_bist``, as
+       the architecture plan does.
+     - synthesis of ``swa_short_ihp`` (eight macros in the netlist)
+     - passing
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin
@@ -940,3 +1030,13 @@ feed from the west ends and the met4 straps in its channels and beside the
 notch; the abstract's obstructions and signal pins unchanged; and the ring
 drop of 15.2 and 3.8 mV. It did not judge DRC, LVS, static drop or timing,
 which the sign-off of the new layout covers.
+
+The short-reach derivative's review also found these sound: the offset range
+of 128 to 16,287 with one frame of margin before the fill frame, as in the
+standard block; the half-cycle read, where the 256x32 view's arc of 0.34 to
+0.48 ns leaves about 5.2 ns of the 5.91 ns half cycle after derating; the
+macro's clock pin energy (9.59 pJ an edge against 13.81 pJ); the pin counts on
+every edge of the derivative's L (68 west, 69 south, 40 and 83 on the notch's
+inner edges, 4 at its corner); and a static drop near 0.5% per rail with both
+pairs of bars joined. It did not judge routing, timing after layout or the
+testbench's figures, which the derivative's sign-off covers.
