@@ -33,6 +33,7 @@ step flag_checks make flag-bench-bad
 # Synthesis of both kits and equivalence of the sky130 netlist
 step synthesis make synth synth-ihp
 step equivalence make equivalence
+step standard_netlist make standard-netlist-check standard-netlist-check-bad
 
 # Mutant 32 against the pointers unit, mutant 28 against the timing loop, and two planted faults
 step mutant_proof make -f tools/mutant.mk mutant-proof
@@ -51,6 +52,14 @@ step floorplan make floorplan-check floorplan-check-spares-bad
 step placement_compact make layout-place OUTLINE=compact
 step floorplan_compact make floorplan-check floorplan-check-turned-bad floorplan-check-upper-bad OUTLINE=compact
 step early_compact make early-compact
+
+# The short-reach derivative: its testbench at 256 words, its synthesis on both kits, placement
+# with its floorplan check and its constraints and taps at 79.488 MHz
+step function_short signoff run signoff/swa_short.toml --only lock,design,bench -j 8 --out build/check/function_short
+step synthesis_short make synth-short synth-short-ihp
+step placement_short make layout-place OUTLINE=short
+step floorplan_short make floorplan-check floorplan-check-turned-bad floorplan-check-upper-bad OUTLINE=short
+step early_short make early-short
 
 # Four-state run after reset and the cycle comparison of the two kits
 step fourstate make fourstate

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off (make signoff): both outlines' layouts from a clean checkout to GDS, the sign-off command and the
-# project's own checks of what that command does not measure. Each step runs whatever the others
-# did, and the last line counts the steps that passed and failed.
+# Sign-off (make signoff): every outline's layout from a clean checkout to GDS, the sign-off command
+# and the project's own checks of what that command does not measure. Each step runs whatever the
+# others did, and the last line counts the steps that passed and failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -59,5 +59,28 @@ step clocks_compact make clock-report OUTLINE=compact
 step macro_pins_compact make macro-pin-report OUTLINE=compact
 step fourstate_compact make fourstate-final OUTLINE=compact
 step kits_final_compact make compare-kits-final OUTLINE=compact
+
+# The short-reach derivative: its netlists against release 3.2's names, its layout to GDS, its
+# sign-off at 79.488 MHz, its IHP reference, its hand-off and the same own checks on its layout
+step standard_netlist make standard-netlist-check standard-netlist-check-bad
+step layout_short make layout-final OUTLINE=short
+step signoff_short signoff run signoff/swa_short.toml -j 12
+step ihp_timing_short make ihp-timing IHP_LEVEL=short
+step ihp_checks_short make ihp-checks IHP_LEVEL=short
+step handoff_short make handoff-check OUTLINE=short
+step handoff_pins_short make handoff-pins handoff-pins-bad OUTLINE=short
+step handoff_sdc_short make handoff-sdc-check handoff-sdc-check-bad OUTLINE=short
+step reset_root_short make reset-report reset-report-bad OUTLINE=short
+step eco_trial_short make eco-trial OUTLINE=short
+step eco_trial_function_short make eco-trial-function eco-trial-function-bad OUTLINE=short
+step floorplan_short make floorplan-check floorplan-check-spares-bad floorplan-check-turned-bad \
+  floorplan-check-upper-bad OUTLINE=short
+step floorplan_final_short make floorplan-check floorplan-check-upper-bad OUTLINE=short \
+  FLOORPLAN_DEF=build/pnr/short/final.def FLOORPLAN_OPTIONS=--final
+step scan_flush_short make scan-flush OUTLINE=short
+step clocks_short make clock-report OUTLINE=short
+step macro_pins_short make macro-pin-report OUTLINE=short
+step fourstate_short make fourstate-short fourstate-final OUTLINE=short
+step kits_short make compare-kits-short compare-kits-final OUTLINE=short
 
 finish
