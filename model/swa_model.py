@@ -75,22 +75,37 @@ FRAME_CYCLES = 9
 LINES = 8
 SYMBOL_FRAMES = 2208
 EXTENSION_FRAMES = 160
-FILL_FRAMES = 257
 OUTPUT_LATENCY = 10
 UPDATE_CYCLES = 12
 
 OFFSET_MIN = 128
-OFFSET_MAX = 32671
 OFFSET_RESET = 128
 
+# Words of each line's buffer: 512 in the standard block, 256 in the short-reach derivative
+DEPTH = 512
+DEPTHS = (512, 256)
+
+
+def fill_frames(depth=DEPTH):
+    """First frame index after lock at which the buffers count as filled."""
+    return depth // 2 + 1
+
+
+def offset_max(depth=DEPTH):
+    """Largest accepted offset in 1/32 sample: 4 samples short of the ring, phase 31."""
+    return 64 * depth - 97
+
+
 # ID by release, and the FLAGS bits that the release has. Release 3.0 is a new layout of
-# release 2.2's function, so it reads the same ID.
+# release 2.2's function, so it reads the same ID. The derivative has its own block code in
+# ID[31:8] and the revision of its release.
 RELEASES = {
     "2.1": (0x5357_4101, 0x1FFFF),
     "2.2": (0x5357_4102, 0x3FFFF),
     "3.0": (0x5357_4102, 0x3FFFF),
 }
 RELEASE = "3.0"
+BLOCK_CODES = {512: 0x535741, 256: 0x535753}
 TICK_DROPPED_BIT = 17
 
 
@@ -165,27 +180,26 @@ class Deframer:
 
 
 class LineBuffer:
-    """One line's 512x32 memory, two samples a word, older sample in the low half."""
+    """One line's DEPTHx32 memory, two samples a word, older sample in the low half."""
 
-    WORDS = 512
-
-    def __init__(self):
-        self.words = [(0, 0)] * self.WORDS
+    def __init__(self, depth=DEPTH):
+        self.depth = depth
+        self.words = [(0, 0)] * depth
 
     def write(self, frame, samples):
-        base = 2 * (frame % (self.WORDS // 2))
+        base = 2 * (frame % (self.depth // 2))
         self.words[base] = (samples[0], samples[1])
         self.words[base + 1] = (samples[2], samples[3])
 
     def read(self, newest):
-        word_b = (newest >> 1) % self.WORDS
-        word_a = (word_b - 1) % self.WORDS
+        word_b = (newest >> 1) % self.depth
+        word_a = (word_b - 1) % self.depth
         return self.words[word_a] + self.words[word_b]
 
 
-def read_position(frame, offset, taps):
-    """Ring position (mod 1024) of the newest sample that a frame's beat needs."""
-    return (4 * frame + 3 - (offset >> 5) + reference_tap(taps)) % 1024
+def read_position(frame, offset, taps, depth=DEPTH):
+    """Position in the line's ring of 2*DEPTH samples of the newest sample that a frame's beat needs."""
+    return (4 * frame + 3 - (offset >> 5) + reference_tap(taps)) % (2 * depth)
 
 
 class Fetch:
@@ -206,7 +220,8 @@ class Fetch:
 class TimingLoop:
     """Per-line second-order loop, run once per accepted tick over all eight lines."""
 
-    def __init__(self):
+    def __init__(self, depth=DEPTH):
+        self.offset_max = offset_max(depth)
         self.offset = [OFFSET_RESET] * LINES
         self.integ = [0] * LINES
         self.phase = [0] * LINES
@@ -243,7 +258,7 @@ class TimingLoop:
                 phase = 0
 
             candidate = base[line] + (phase >> 8)
-            if OFFSET_MIN <= candidate <= OFFSET_MAX:
+            if OFFSET_MIN <= candidate <= self.offset_max:
                 self.offset[line] = candidate
                 self.integ[line] = integ
                 self.phase[line] = phase
@@ -259,10 +274,11 @@ class Registers:
 
     GAIN_RESET = 0x0A04
 
-    def __init__(self, release=RELEASE):
+    def __init__(self, release=RELEASE, depth=DEPTH):
         if release not in RELEASES:
             raise ValueError(f"release must be one of {', '.join(RELEASES)}")
         self.id, self.flags_mask = RELEASES[release]
+        self.id = BLOCK_CODES[depth] << 8 | self.id & 0xFF
         self.ctrl = 0
         self.gain = self.GAIN_RESET
         self.base = [OFFSET_RESET] * LINES
@@ -312,18 +328,22 @@ class Outputs:
 class Aligner:
     """The whole aligner's clk domain, one call of step() per clk cycle after reset."""
 
-    def __init__(self, taps=4, release=RELEASE):
+    def __init__(self, taps=4, release=RELEASE, depth=DEPTH):
         if taps not in (3, 4, 5):
             raise ValueError("TAPS must be 3, 4 or 5")
+        if depth not in DEPTHS:
+            raise ValueError(f"depth must be one of {', '.join(str(d) for d in DEPTHS)}")
         self.taps = taps
+        self.depth = depth
+        self.fill_frames = fill_frames(depth)
         self.table = coefficient_table(taps)
         self.cycle = 0
 
         self.deframer = Deframer()
-        self.buffers = [LineBuffer() for _ in range(LINES)]
+        self.buffers = [LineBuffer(depth) for _ in range(LINES)]
         self.fetch = Fetch(taps)
-        self.loop = TimingLoop()
-        self.registers = Registers(release)
+        self.loop = TimingLoop(depth)
+        self.registers = Registers(release, depth)
 
         self.applied_offset = [OFFSET_RESET] * LINES
         self.last_tick = None
@@ -390,7 +410,7 @@ class Aligner:
 
     @property
     def filled(self):
-        return self.deframer.frame >= FILL_FRAMES
+        return self.deframer.frame >= self.fill_frames
 
     @property
     def updating(self):
@@ -456,7 +476,7 @@ class Aligner:
         self.buffers[line].write(frame, samples)
 
         offset = self.applied_offset[line]
-        newest = read_position(frame, offset, self.taps)
+        newest = read_position(frame, offset, self.taps, self.depth)
         read_samples = self.buffers[line].read(newest)
         # unwritten words never reach the window, nor the history
         if not self.filled:

@@ -1,6 +1,11 @@
 // Four-state harness: both resets, loop hold, dropped ticks, workload replay, unknown-value check and port trace
 `timescale 1ns / 1ps
 
+// Words of each line's buffer, as in the design: 512, or 256 in the short-reach derivative
+`ifndef SWA_DEPTH
+`define SWA_DEPTH 512
+`endif
+
 module fourstate_tb;
 
   localparam real CLK_PERIOD_NS = 12.58;
@@ -11,8 +16,12 @@ module fourstate_tb;
 
   // Options
 
-  string stimulus_path = "tests/cases/workload.in";
-  string registers_path = "tests/cases/workload.regs";
+  // The short-reach derivative replays its own workload, whose offsets lie in its range
+  localparam int DEPTH = `SWA_DEPTH;
+  localparam string WORKLOAD = DEPTH == 512 ? "tests/cases/workload" : "tests/cases/short_workload";
+
+  string stimulus_path = {WORKLOAD, ".in"};
+  string registers_path = {WORKLOAD, ".regs"};
   string trace_path = "";
   string scenario = "workload";
   string float_name = "";
@@ -171,8 +180,10 @@ module fourstate_tb;
   bit [15:0]    setup_address [$];
   bit [31:0]    setup_data [$];
 
+  // Lines that start with // are comments
   function automatic bit load_stimulus();
     int file;
+    string text;
     logic [103:0] word;
     bit [15:0] address;
     bit [31:0] data;
@@ -181,14 +192,20 @@ module fourstate_tb;
       problem($sformatf("cannot open %s", stimulus_path));
       return 0;
     end
-    while ($fscanf(file, "%h\n", word) == 1) stimulus.push_back(word);
+    while ($fgets(text, file) > 0) begin
+      if (text.substr(0, 1) == "//") continue;
+      if ($sscanf(text, "%h", word) != 1) break;
+      stimulus.push_back(word);
+    end
     $fclose(file);
     file = $fopen(registers_path, "r");
     if (file == 0) begin
       problem($sformatf("cannot open %s", registers_path));
       return 0;
     end
-    while ($fscanf(file, "%h %h\n", address, data) == 2) begin
+    while ($fgets(text, file) > 0) begin
+      if (text.substr(0, 1) == "//") continue;
+      if ($sscanf(text, "%h %h", address, data) != 2) break;
       setup_address.push_back(address);
       setup_data.push_back(data);
     end

@@ -1,6 +1,13 @@
 // Cycle model of the aligner at its ports, used as the testbench scoreboard
+
+// Words of each line's buffer, as in the design: 512, or 256 in the short-reach derivative
+`ifndef SWA_DEPTH
+`define SWA_DEPTH 512
+`endif
+
 package swa_reference_pkg;
 
+  localparam int DEPTH = `SWA_DEPTH;
   localparam int TAPS = 5;
   localparam int REFERENCE_TAP = (TAPS - 1) / 2;
   localparam int LINES = 8;
@@ -8,15 +15,15 @@ package swa_reference_pkg;
   localparam int FRAME_CYCLES = 9;
   localparam int SYMBOL_FRAMES = 2208;
   localparam int WINDOW_START = 160;
-  localparam int FILL_FRAMES = 257;
+  localparam int FILL_FRAMES = DEPTH / 2 + 1;
   localparam int PIPELINE_CYCLES = 10;
   localparam int UPDATE_CYCLES = 12;
   localparam int OFFSET_MIN = 128;
-  localparam int OFFSET_MAX = 32671;
+  localparam int OFFSET_MAX = 64 * DEPTH - 97;
   localparam int HISTORY = 4096;
   localparam int RING = 16;
 
-  localparam logic [31:0] ID_VALUE = 32'h5357_4102;
+  localparam logic [31:0] ID_VALUE = DEPTH == 512 ? 32'h5357_4102 : 32'h5357_5302;
 
   localparam int STATE_SEARCH = 0;
   localparam int STATE_LEARN = 1;

@@ -685,6 +685,11 @@ module swa_tb;
     if (traffic) start_traffic(map);
   endtask
 
+  // An offset within the standard range, moved into this depth's range in proportion
+  function automatic int scaled(int offset);
+    return offset * DEPTH / 512;
+  endfunction
+
   function automatic bit [31:0] slot_map_value(bit [2:0] map [8]);
     bit [31:0] value;
     value = 0;
@@ -738,7 +743,7 @@ module swa_tb;
       length = text.len();
       while (length > 0 && (text[length-1] == "\n" || text[length-1] == "\r" || text[length-1] == " "))
         length--;
-      if (length == 0) continue;
+      if (length == 0 || text.substr(0, 1) == "//") continue;
       if (length != digits || $sscanf(text.substr(0, length - 1), "%h", word) != 1) begin
         fail($sformatf("%s line %0d is not %0d hex digits", path, line_number, digits));
         $fclose(fd);
@@ -765,7 +770,7 @@ module swa_tb;
       bit [31:0] value;
       string rest;
       line_number++;
-      if (text.len() <= 1) continue;
+      if (text.len() <= 1 || text.substr(0, 1) == "//") continue;
       if ($sscanf(text, "%h %h", address, value) != 2 || text.len() < 13) begin
         fail($sformatf("%s line %0d is not an address and a value", path, line_number));
         $fclose(fd);
@@ -874,17 +879,20 @@ module swa_tb;
     bit [2:0] unused_map [8];
     int base_value [8];
     real beats_per_cycle;
+    string name;
 
-    if (!load_words("tests/cases/workload.in", 26, workload_in)) return;
+    // The short-reach derivative has its own workload, with offsets in its range
+    name = DEPTH == 512 ? "tests/cases/workload" : "tests/cases/short_workload";
+    if (!load_words({name, ".in"}, 26, workload_in)) return;
     begin
       logic [103:0] words [$];
-      if (!load_words("tests/cases/workload.out", 22, words)) return;
+      if (!load_words({name, ".out"}, 22, words)) return;
       foreach (words[i]) workload_out.push_back(words[i][87:0]);
     end
-    if (!load_pairs("tests/cases/workload.regs", workload_reg_address, workload_reg_data)) return;
-    if (!load_pairs("tests/cases/workload.expect", expect_address, expect_data)) return;
+    if (!load_pairs({name, ".regs"}, workload_reg_address, workload_reg_data)) return;
+    if (!load_pairs({name, ".expect"}, expect_address, expect_data)) return;
     if (workload_in.size() != workload_out.size() || workload_in.size() < FRAME_CYCLES) begin
-      fail($sformatf("workload.in has %0d lines and workload.out %0d", workload_in.size(), workload_out.size()));
+      fail($sformatf("%s.in has %0d lines and %s.out %0d", name, workload_in.size(), name, workload_out.size()));
       return;
     end
     watchdog_cycles = workload_in.size() + 20000;
@@ -933,47 +941,51 @@ module swa_tb;
   // Delay bounds and the two wrap cases
   task automatic run_bounds();
     bit [2:0] map [8] = '{2, 6, 1, 7, 4, 0, 5, 3};
-    int first_base [8] = '{128, 32640, 32671, 200, 32000, 160, 128, 0};
+    int first_base [8] = '{128, OFFSET_MAX - 31, OFFSET_MAX, 200, OFFSET_MAX - 671, 160, 128, 0};
+    int top_phase;
     watchdog_cycles = 14000;
     minimum_window_beats = 2 * 16 * 8;
     bring_up(map, 1);
     for (int line = 0; line < LINES; line++) write_register(BASE + 16'(line), 32'(first_base[line]));
 
-    // 4.0, 1020.0 and 1020 31/32 samples accepted, BASE 0 refused
+    // 4.0 samples, the largest whole delay and the largest offset accepted, BASE 0 refused
     wait_frame(5);
     tick(8);
     check_loop_registers();
-    expect_register(OFFSET + 1, 32640);
-    expect_register(OFFSET + 2, 32671);
+    expect_register(OFFSET + 1, 32'(OFFSET_MAX - 31));
+    expect_register(OFFSET + 2, 32'(OFFSET_MAX));
     expect_register(OFFSET + 7, 128);
     expect_register(FLAGS, 32'h0000_8000);
     write_register(FLAGS, 32'h0001_FFFF);
 
-    // 3 31/32 and 1021.0 refused with the old offsets kept. The loop takes line 7 to 32671,
-    // drives line 5 from 5 samples to -5 (refused rather than wrapped) and line 0 below 4.0.
+    // One step below and above the range refused with the old offsets kept. The loop takes
+    // line 7 to the top, drives line 5 from 5 samples to -5 (refused rather than wrapped)
+    // and line 0 below 4.0. Frame 0 falls on the last frame before the fill.
     write_register(BASE + 3, 127);
-    write_register(BASE + 4, 32672);
+    write_register(BASE + 4, 32'(OFFSET_MAX + 1));
     write_register(GAIN, 32'h0000_0F00);
     write_register(CTRL, 32'h0000_0001);
-    send_error(7, 32671);
+    send_error(7, OFFSET_MAX);
     send_error(5, -320);
     send_error(6, 368);
     send_error(0, -1);
     wait_errors_taken();
-    wait_frame(255);
+    wait_frame(FILL_FRAMES - 2);
     tick(8);
     check_loop_registers();
     expect_register(OFFSET + 3, 200);
-    expect_register(OFFSET + 4, 32000);
+    expect_register(OFFSET + 4, 32'(first_base[4]));
     expect_register(OFFSET + 5, 160);
     expect_register(OFFSET + 6, 496);
-    expect_register(OFFSET + 7, 32671);
+    expect_register(OFFSET + 7, 32'(OFFSET_MAX));
     expect_register(FLAGS, 32'h0000_3900);
     write_register(FLAGS, 32'h0001_FFFF);
 
     // BASE near the top with a positive phase term, a saturating phase term, and the
-    // upper bound reached by the loop
-    write_register(BASE + 6, 32600);
+    // upper bound reached by the loop. Line 7 keeps the phase term of its error of
+    // OFFSET_MAX at kp_shift 0 and ki_shift 15.
+    top_phase = 256 * OFFSET_MAX + (256 * OFFSET_MAX >>> 15);
+    write_register(BASE + 6, 32'(OFFSET_MAX - 71));
     write_register(BASE + 7, 32767);
     send_error(7, 32767);
     send_error(2, 1);
@@ -982,11 +994,11 @@ module swa_tb;
     wait_frame(431);
     tick(7);
     check_loop_registers();
-    expect_register(OFFSET + 1, 31999);
-    expect_register(OFFSET + 2, 32671);
+    expect_register(OFFSET + 1, 32'(OFFSET_MAX - 31 - 641));
+    expect_register(OFFSET + 2, 32'(OFFSET_MAX));
     expect_register(OFFSET + 6, 496);
-    expect_register(OFFSET + 7, 32671);
-    expect_register(PHASE + 7, 8364031);
+    expect_register(OFFSET + 7, 32'(OFFSET_MAX));
+    expect_register(PHASE + 7, 32'(top_phase));
     expect_register(FLAGS, 32'h0000_DC00);
     write_register(FLAGS, 32'h0001_FFFF);
 
@@ -1004,19 +1016,19 @@ module swa_tb;
     write_register(GAIN, 32'h0000_000F);
     write_register(BASE + 3, 0);
     write_register(BASE + 4, 32767);
-    send_error(3, 32671);
+    send_error(3, OFFSET_MAX);
     send_error(4, -32638);
     wait_errors_taken();
     tick(8);
     check_loop_registers();
-    expect_register(OFFSET + 3, 32671);
+    expect_register(OFFSET + 3, 32'(OFFSET_MAX));
     expect_register(OFFSET + 4, 128);
     send_error(3, 32767);
     send_error(4, -32768);
     wait_errors_taken();
     tick(8);
     check_loop_registers();
-    expect_register(INTEG + 3, 8363776);
+    expect_register(INTEG + 3, 32'(256 * OFFSET_MAX));
     expect_register(INTEG + 4, 32'(-8355328));
     expect_register(FLAGS, 32'h0000_5800);
   endtask
@@ -1029,6 +1041,7 @@ module swa_tb;
     int residual;
     watchdog_cycles = 16000;
     minimum_window_beats = 2 * 16 * 8;
+    for (int line = 0; line < LINES; line++) base_value[line] = scaled(base_value[line]);
     bring_up(map, 1);
     for (int line = 0; line < LINES; line++) write_register(BASE + 16'(line), 32'(base_value[line]));
     write_register(GAIN, 32'h0000_0301);
@@ -1044,7 +1057,7 @@ module swa_tb;
         if (common || line == 3)
           send_error(line, need - (model.offset[line] - model.base[line]));
       wait_errors_taken();
-      if (update == 15) wait_frame(256);
+      if (update == 15) wait_frame(FILL_FRAMES - 1);
       if (update == 16) wait_frame(model.frame0_index + 176);
       tick(8);
       for (int line = 0; line < LINES; line++) begin
@@ -1360,7 +1373,7 @@ module swa_tb;
     watchdog_cycles = 14000;
     minimum_window_beats = 2 * 16 * 8;
     bring_up(map, 1);
-    write_register(BASE + 2, 32600);
+    write_register(BASE + 2, 32'(OFFSET_MAX - 71));
     write_register(BASE + 5, 200);
     write_register(GAIN, 32'h0000_0400);
     write_register(CTRL, 32'h0000_0001);
@@ -1371,14 +1384,14 @@ module swa_tb;
       send_error(5, -top_error[update]);
       send_error(0, update % 2 == 0 ? 16 : -16);
       wait_errors_taken();
-      if (update == 3) wait_frame(256);
+      if (update == 3) wait_frame(FILL_FRAMES - 1);
       if (update >= 4) wait_frame(model.frame0_index + 176);
       tick(8);
       check_loop_registers();
       write_register(FLAGS, 32'h0001_FFFF);
-      if (update == 3 && (model.offset[2] != 32670 || model.offset[5] != 130))
+      if (update == 3 && (model.offset[2] != OFFSET_MAX - 1 || model.offset[5] != 130))
         fail("windup: the stimulus no longer holds the lines at their bounds");
-      if (update == 4 && (model.offset[2] >= 32670 || model.offset[5] <= 130))
+      if (update == 4 && (model.offset[2] >= OFFSET_MAX - 1 || model.offset[5] <= 130))
         fail("windup: the stimulus no longer reverses the lines");
     end
     wait_frame(model.frame0_index + 176);
@@ -1395,8 +1408,8 @@ module swa_tb;
     wait_frame(2);
     tick(8);
 
-    // frame 0 at m = 257, the first frame at which the buffers count as filled
-    wait_frame(256);
+    // frame 0 at the first frame at which the buffers count as filled
+    wait_frame(FILL_FRAMES - 1);
     tick(8);
     check_register(STATUS);
 
@@ -1465,7 +1478,7 @@ module swa_tb;
     send_error(4, 64);
     send_error(0, 64);
     wait_errors_taken();
-    wait_frame(256);
+    wait_frame(FILL_FRAMES - 1);
     tick(8);
     check_loop_registers();
     if (model.phase[0] == 0) fail("core reset: line 0 took no error, so the stimulus no longer shows line 4 held");
@@ -1538,7 +1551,7 @@ module swa_tb;
     wait_locked();
     write_register(CTRL, 32'h0000_0001);
     for (int line = 0; line < LINES; line++) write_register(BASE + 16'(line), 32'(2000 + 555 * line));
-    wait_frame(256);
+    wait_frame(FILL_FRAMES - 1);
     tick(8);
     check_loop_registers();
     expect_register(OFFSET + 1, 2555 - 3);
@@ -1601,7 +1614,7 @@ module swa_tb;
     for (int line = 0; line < LINES; line++) write_register(BASE + 16'(line), 32'(1000 + line));
     wait_frame(2);
     tick(8);
-    wait_frame(256);
+    wait_frame(FILL_FRAMES - 1);
     tick_twice(8, 4);
     expect_tick_dropped(1, "reg_reset: ticks in T and T+4");
 
@@ -1672,7 +1685,7 @@ module swa_tb;
     watchdog_cycles = 26000;
     minimum_window_beats = 12 * 8;
     bring_up(map, 0);
-    for (int line = 0; line < LINES; line++) write_register(BASE + 16'(line), line % 2 == 0 ? 32671 : 32640);
+    for (int line = 0; line < LINES; line++) write_register(BASE + 16'(line), line % 2 == 0 ? OFFSET_MAX : OFFSET_MAX - 31);
     start_traffic(map);
 
     // a tick in the learning frame is ignored
@@ -1689,7 +1702,7 @@ module swa_tb;
     check_loop_registers();
     expect_register(STATUS, 32'h0000_0003);
 
-    // frame 0 at m = 256, the last frame before the buffers count as filled: its whole
+    // frame 0 at the last frame before the buffers count as filled: its whole
     // window stays silent and STATUS shows the lines filled but not active
     wait_frame(FILL_FRAMES - 2);
     tick(8);
@@ -2056,7 +2069,7 @@ module swa_tb;
     check_loop_registers();
 
     // a window with the offsets the loop reached
-    wait_frame(256);
+    wait_frame(FILL_FRAMES - 1);
     tick(8);
     check_loop_registers();
     wait_frame(model.frame0_index + 176);
@@ -2070,10 +2083,10 @@ module swa_tb;
     watchdog_cycles = 18000;
     minimum_window_beats = 8 * 5 * 8;
     bring_up(map, 1);
-    for (int line = 0; line < LINES; line++) write_register(BASE + 16'(line), 32'(300 + 4000 * line + 3 * line));
+    for (int line = 0; line < LINES; line++) write_register(BASE + 16'(line), 32'(scaled(300 + 4000 * line + 3 * line)));
     wait_frame(2);
     tick(8);
-    wait_frame(256);
+    wait_frame(FILL_FRAMES - 1);
     tick(8);
     foreach (slots[i]) begin
       // the last tick also moves two offsets, whose later beats in the tick's frame keep the old ones
@@ -2101,6 +2114,7 @@ module swa_tb;
   initial begin
     model = new();
     void'($value$plusargs("test=%s", test_name));
+    if (DEPTH != 512 && DEPTH != 256) fail($sformatf("SWA_DEPTH is %0d, the block is built with 512 or 256", DEPTH));
     if (!model.load_coefficients($sformatf("tests/cases/coef_taps%0d.hex", TAPS))) begin
       fail(model.problem);
       model.problem = "";

@@ -8,7 +8,8 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
-from swa_model import Aligner, coefficient_table, pack_beat, unpack_beat  # noqa: E402
+import make_cases  # noqa: E402
+from swa_model import Aligner, coefficient_table, pack_beat, read_position, unpack_beat  # noqa: E402
 
 # figures of the specification, kept apart from the model's own constants
 LINES = 8
@@ -20,6 +21,13 @@ OUTPUT_LATENCY = 10
 UPDATE_CYCLES = 12
 REFERENCE_TAP = {3: 1, 4: 1, 5: 2}
 
+# figures that change with the words of each line's buffer
+DEPTHS = [512, 256]
+OFFSET_MAX = {512: 32671, 256: 16287}
+FILLED_FROM = {512: 257, 256: 129}
+ID_VALUE = {512: 0x5357_4102, 256: 0x5357_5302}
+CASES = Path(__file__).resolve().parent / "cases"
+
 SLOT_ORDER = [3, 0, 6, 1, 7, 2, 5, 4]
 IDLE_CYCLES = 16
 ID, CTRL, GAIN, STATUS, FLAGS, ERROR_MEAN = 0x0000, 0x0001, 0x0002, 0x0003, 0x0004, 0x0006
@@ -30,8 +38,8 @@ BASE, OFFSET, PHASE, INTEG = 0x0010, 0x0018, 0x0020, 0x0028
 class Bench:
     """Drives the model with back-to-back frames of random samples and records every beat."""
 
-    def __init__(self, taps=4, base=None, ctrl=1, gain=0x0803, seed=1, release="3.0"):
-        self.model = Aligner(taps, release)
+    def __init__(self, taps=4, base=None, ctrl=1, gain=0x0803, seed=1, release="3.0", depth=512):
+        self.model = Aligner(taps, release, depth)
         self.model.write(CTRL, ctrl)
         self.model.write(GAIN, gain)
         for line, value in enumerate(base or []):
@@ -104,12 +112,12 @@ def expected_beat(bench, line, frame, offset):
     return beat
 
 
-def windowed_bench(base, taps=4, window_frames=12):
+def windowed_bench(base, taps=4, window_frames=12, depth=512):
     """Fills the buffers, ticks once and runs into the first window."""
-    bench = Bench(taps=taps, base=base)
-    bench.run_until(FILL_FRAMES, 3)
+    bench = Bench(taps=taps, base=base, depth=depth)
+    bench.run_until(FILLED_FROM[depth], 3)
     bench.update()
-    bench.run_until(FILL_FRAMES + 1 + EXTENSION_FRAMES + window_frames)
+    bench.run_until(FILLED_FROM[depth] + 1 + EXTENSION_FRAMES + window_frames)
     return bench
 
 
@@ -130,29 +138,91 @@ def test_coefficients_sum_to_one_and_phase_zero_is_an_impulse(taps):
 
 # Delay and window
 
-def test_phase_zero_gives_an_exact_delay():
-    delays = [4, 1020, 5, 37, 100, 511, 6, 1019]
-    bench = windowed_bench([32 * d for d in delays])
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_phase_zero_gives_an_exact_delay(depth):
+    top = OFFSET_MAX[depth] >> 5
+    delays = [4, top, 5, 37, 100, depth - 1, 6, top - 1]
+    bench = windowed_bench([32 * d for d in delays], depth=depth)
     assert bench.beats
     for _, line, frame, _, beat in bench.beats:
         x = bench.samples[line]
         assert beat == [x[n - delays[line]] for n in range(4 * frame, 4 * frame + 4)]
 
 
+@pytest.mark.parametrize("depth", DEPTHS)
 @pytest.mark.parametrize("taps", [3, 4, 5])
-def test_fractional_delays_follow_the_formula(taps):
-    base = [32671, 128 + 31, 1192, 3216, 23460, 8024, 319, 16352 + 17]
-    bench = windowed_bench(base, taps=taps, window_frames=6)
+def test_fractional_delays_follow_the_formula(taps, depth):
+    base = [OFFSET_MAX[depth], 128 + 31, 1192, 3216, 23460 * depth // 512, 8024, 319, 16352 * depth // 512 + 17]
+    bench = windowed_bench(base, taps=taps, window_frames=6, depth=depth)
+    assert bench.beats
     for _, line, frame, _, beat in bench.beats:
         assert beat == expected_beat(bench, line, frame, base[line])
 
 
-def test_both_bounds_accepted_and_one_sample_beyond_refused():
-    bench = Bench(base=[128, 32671, 96, 32703, 127, 32672, 160, 160])
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_both_bounds_accepted_and_one_sample_beyond_refused(depth):
+    top = OFFSET_MAX[depth]
+    bench = Bench(base=[128, top, 96, top + 32, 127, top + 1, 160, 160], depth=depth)
     bench.run_until(0, 2)
     bench.update()
-    assert bench.offsets() == [128, 32671, 128, 128, 128, 128, 160, 160]
+    assert bench.offsets() == [128, top, 128, 128, 128, 128, 160, 160]
     assert (bench.model.read(FLAGS) >> 8) & 0xFF == 0b0011_1100
+
+
+def test_offset_only_the_standard_block_accepts_is_refused_by_the_derivative():
+    # BASE keeps its 15 bits at either depth, so the value reads back and the update refuses it
+    runs = {}
+    for depth in DEPTHS:
+        bench = Bench(base=[8160] * LINES, depth=depth)
+        bench.run_until(0, 2)
+        bench.update()
+        bench.model.write(BASE + 6, 20000)
+        bench.update({6: 32})
+        runs[depth] = (bench.model.read(BASE + 6), bench.model.read(OFFSET + 6),
+                       bench.model.read(PHASE + 6), bench.model.read(FLAGS))
+    assert runs[512][:2] == (20000, 20004)
+    assert runs[256] == (20000, 8160, 0, 1 << (8 + 6))
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_frame_words_and_ring_follow_the_depth(depth):
+    bench = Bench(depth=depth)
+    bench.run_until(depth // 2 + 3)
+    line = SLOT_ORDER[0]
+    buffer = bench.model.buffers[line]
+    assert len(buffer.words) == depth
+
+    # frame m writes words 2 (m mod DEPTH/2) and the one after it: the last frame written
+    # lies over frame 2, and frame 3 is still held
+    x = bench.samples[line]
+    for frame in (depth // 2 + 2, 3):
+        word = 2 * (frame % (depth // 2))
+        assert buffer.words[word] == tuple(x[4 * frame:4 * frame + 2])
+        assert buffer.words[word + 1] == tuple(x[4 * frame + 2:4 * frame + 4])
+
+    # newest sample e = 4m + 3 - d + A in a ring of 2 DEPTH samples
+    assert read_position(300, 32 * 10, 4, depth) == 170
+    assert read_position(200, 32 * 10, 4, depth) == 794 % (2 * depth)
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_buffers_count_as_filled_from_the_depths_frame(depth):
+    filled = FILLED_FROM[depth]
+    bench = Bench(depth=depth)
+    bench.run_until(filled, 0)
+    assert bench.model.read(STATUS) == 0x00_00_01
+    bench.step()
+    assert bench.model.read(STATUS) == 0x00_FF_01
+
+    # a symbol that starts on the last frame before the fill stays silent, the next frame's does not
+    beats = {}
+    for first in (filled - 1, filled):
+        bench = Bench(base=[32 * 6] * LINES, depth=depth)
+        bench.run_until(first - 1, 8)
+        bench.update()
+        bench.run_until(first + EXTENSION_FRAMES + 3)
+        beats[first] = len(bench.beats)
+    assert beats == {filled - 1: 0, filled: 2 * LINES}
 
 
 def test_wrap_case_is_refused_not_wrapped():
@@ -205,15 +275,17 @@ def test_last_error_wins_and_mean_truncates_toward_zero():
     assert bench.model.read(INTEG + 4) == 17 << 8
 
 
-def test_line_held_at_its_bound_recovers_at_once():
-    bench = Bench(base=[32671 - 40] * LINES)
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_line_held_at_its_bound_recovers_at_once(depth):
+    top = OFFSET_MAX[depth]
+    bench = Bench(base=[top - 40] * LINES, depth=depth)
     bench.run_until(0, 2)
     bench.update()
 
     for _ in range(6):
         bench.update({3: 100})
     held = bench.model.read(OFFSET + 3)
-    assert held <= 32671
+    assert top - 40 < held <= top
     assert bench.model.read(FLAGS) & (1 << (8 + 3))
 
     bench.update({3: -100})
@@ -431,6 +503,16 @@ def ticks_in_window(release, late):
     return bench, [outputs.te_ready for outputs in trace]
 
 
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_id_by_depth(depth):
+    assert Aligner(depth=depth).read(ID) == ID_VALUE[depth]
+
+
+def test_depth_must_be_one_the_block_is_built_with():
+    with pytest.raises(ValueError):
+        Aligner(depth=1024)
+
+
 def test_id_by_release():
     assert Aligner().read(ID) == 0x5357_4102
     assert Aligner(release="2.1").read(ID) == 0x5357_4101
@@ -503,3 +585,52 @@ def test_dropped_ticks_change_nothing_but_the_flag():
     assert runs["2.1"][0]
     assert runs["2.1"][3] == 0
     assert runs["2.2"][3] == TICK_DROPPED
+
+
+# Workload files
+
+def read_words(path):
+    return [int(text, 16) for text in path.read_text().splitlines() if text and not text.startswith("//")]
+
+
+def replay(name, depth):
+    """Plays a workload through a model of the given depth and counts the cycles whose outputs differ."""
+    model = Aligner(5, depth=depth)
+    for text in (CASES / f"{name}.regs").read_text().splitlines():
+        if text and not text.startswith("//"):
+            address, data = (int(field, 16) for field in text.split())
+            model.write(address, data)
+    mismatches = 0
+    for stimulus, response in zip(read_words(CASES / f"{name}.in"), read_words(CASES / f"{name}.out")):
+        outputs = model.step(
+            in_valid=stimulus >> 100 & 1,
+            in_line=stimulus >> 96 & 7,
+            in_data=stimulus >> 32 & (1 << 64) - 1,
+            sym_tick=stimulus >> 28 & 1,
+            te_valid=stimulus >> 24 & 1,
+            te_line=stimulus >> 20 & 7,
+            te_error=stimulus & 0xFFFF,
+        )
+        seen = (outputs.out_valid << 84 | outputs.out_line << 80 | outputs.out_sym_start << 76
+                | outputs.te_ready << 72 | outputs.out_data)
+        mismatches += seen != response
+    return mismatches
+
+
+@pytest.mark.parametrize("name, depth", [("workload", 512), ("short_workload", 256)])
+def test_workload_files_agree_with_the_model_at_their_depth(name, depth):
+    assert replay(name, depth) == 0
+
+
+def test_short_workload_fails_on_the_standard_depth():
+    # its line 1 sits at 508 31/32 samples, which the standard block accepts after the error
+    assert replay("short_workload", 512) > 0
+
+
+def test_short_workload_is_written_by_the_generator(tmp_path, monkeypatch):
+    monkeypatch.setattr(sys, "argv", ["make_cases.py", "--depth", "256", "--out", str(tmp_path)])
+    make_cases.main()
+    for suffix in ("regs", "in", "out", "expect"):
+        written = (tmp_path / f"short_workload.{suffix}").read_text()
+        assert written == (CASES / f"short_workload.{suffix}").read_text()
+        assert written.startswith("// generated by model/make_cases.py --depth 256")
