@@ -15,6 +15,11 @@ ifeq ($(LAYOUT_DIR_$(OUTLINE)),)
 $(error OUTLINE is standard, compact, short or short_banks, not '$(OUTLINE)')
 endif
 LAYOUT_DIR ?= $(LAYOUT_DIR_$(OUTLINE))
+# Hand-off folders, set here because the reset report's prerequisites name them
+HANDOFF_DIR_standard := build/handoff
+HANDOFF_DIR_compact := build/handoff_compact
+HANDOFF_DIR_short := build/handoff_short
+HANDOFF_DIR ?= $(HANDOFF_DIR_$(OUTLINE))
 LAYOUT_CONFIG := $(CURDIR)/flow/sky130/config.mk
 SHORT_OUTLINES := short short_banks
 LAYOUT_NETLIST ?= build/syn/$(if $(filter $(SHORT_OUTLINES),$(OUTLINE)),short,sky130)/swa.v
@@ -282,10 +287,6 @@ layout-clean:
 
 # Hand-off views
 
-HANDOFF_DIR_standard := build/handoff
-HANDOFF_DIR_compact := build/handoff_compact
-HANDOFF_DIR_short := build/handoff_short
-HANDOFF_DIR ?= $(HANDOFF_DIR_$(OUTLINE))
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)/final
 # The SRAM abstract and timing view that the layout was built with
 HANDOFF_MACRO_VIEWS ?= $(LAYOUT_DIR)/views
