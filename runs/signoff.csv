@@ -10,7 +10,7 @@ swa,exceptions,16
 swa,hold_slack_ns,0.105082
 swa,max_delays_ns,72.58
 swa,period_ns,12.58
-swa,power_mw,91.4366
+swa,power_mw,91.4373
 swa,setup_slack_ns,3.41967
 swa,synth_cells,16414
 swa,timed_endpoints,17116
@@ -26,7 +26,7 @@ swa_compact,exceptions,16
 swa_compact,hold_slack_ns,0.104173
 swa_compact,max_delays_ns,72.58
 swa_compact,period_ns,12.58
-swa_compact,power_mw,92.1754
+swa_compact,power_mw,92.1758
 swa_compact,setup_slack_ns,3.15631
 swa_compact,synth_cells,16414
 swa_compact,timed_endpoints,17116
@@ -58,8 +58,24 @@ swa_fast,exceptions,16
 swa_fast,hold_slack_ns,0.105082
 swa_fast,max_delays_ns,70
 swa_fast,period_ns,10
-swa_fast,power_mw,102.481
+swa_fast,power_mw,102.482
 swa_fast,setup_slack_ns,0.839674
 swa_fast,synth_cells,16414
 swa_fast,timed_endpoints,17116
 swa_fast,wire_length_um,2.06013e+06
+swa_short,bench_beats_per_cycle,0.8889
+swa_short,bench_cycles,41581
+swa_short,bench_latency_cycles,10
+swa_short,cell_area_um2,309966
+swa_short,core_area_um2,4.65478e+06
+swa_short,die_area_um2,4.70313e+06
+swa_short,excepted_endpoints,2480
+swa_short,exceptions,16
+swa_short,hold_slack_ns,0.106441
+swa_short,max_delays_ns,72.58
+swa_short,period_ns,12.58
+swa_short,power_mw,89.8004
+swa_short,setup_slack_ns,3.27
+swa_short,synth_cells,16241
+swa_short,timed_endpoints,17094
+swa_short,wire_length_um,2.03332e+06
