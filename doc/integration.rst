@@ -328,6 +328,36 @@ holds the abstract's supply pins to ``tests/cases/compact_supply_pins.txt``.
 Its static drop is 0.535% of the 3% that the chip shares out (runs/030;
 0.929% in release 3.1).
 
+Short-reach derivative
+======================
+
+The short-reach derivative is the same block with half the buffer, for a
+distribution point whose lines' skew stays within 504 31/32 samples
+(14.29 us at 35.328 Msps). Each line holds 512 samples instead of 1,024, so
+the accepted offsets run from 128 to 16,287 (1/32 sample), and an offset
+beyond that is refused with FLAGS.overrun set, as in the standard block. Its
+ports, registers, clocks, modes, latency and constraint source are the
+standard block's, and it is signed off at 79.488 MHz only. Software tells it
+apart by ID, which reads 0x5357_5302 (block code 0x535753) where the standard
+block reads 0x5357_4102. The buffers count as filled from frame 129 instead
+of 257, so output can start 14.6 us after lock instead of 29.1 us.
+
+Its outline is the same L, 2,656.04 x 1,770.73 um (4.703 mm2), with the
+notch of 1,062.60 x 796.97 um at its northeast corner, so the inner corner
+lies at (1,593.44, 973.76) um. The pins keep their edges, layers, sizes and
+order. Samples enter on the west edge between 700.1 and 1,019.0 um, outputs
+leave on the south edge between 26.2 and 181.7 um, the clocks, resets, timing
+error, tick and scan ports lie on the notch's west edge between 993.8 and
+1,562.3 um, and the register port with its clock and reset on the notch's
+south edge between 1,614.1 and 2,368.5 um.
+
+``make handoff OUTLINE=short`` writes its views into ``build/handoff_short``,
+with the six ``swa_79mhz_*`` stand-alone SDC files and the derivative's IHP
+reference netlist. The block is fed at the met5 strap ends on its west and
+east edges. Its straps follow the 256x32 macro's supply bars, so the feed pins
+lie where its own list ``tests/cases/short_supply_pins.txt`` gives them, and
+``make handoff-pins OUTLINE=short`` holds the abstract to that list.
+
 Hand-off views
 ==============
 

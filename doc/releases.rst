@@ -3,13 +3,104 @@ Petworth-SWA releases
 =====================
 
 The sky130 block was first signed off as release 1.0, took LOOP_HOLD as an ECO on that routed
-database in release 1.1, was laid out again for releases 2.0 and 2.1, and took a dropped-tick
-flag and revision 0x02 as a change in metal alone in release 2.2, and was laid out again for
-release 3.0 with a 100 MHz grade, whose figures the README and runs/028 give, and took a
-compact derivative in release 3.1, whose supply grid release 3.2 completed (README, runs/030). Each section below keeps the
+database in release 1.1, was laid out again for releases 2.0 and 2.1, took a dropped-tick flag
+and revision 0x02 as a change in metal alone in release 2.2, was laid out again for release 3.0
+with a 100 MHz grade, took a compact derivative in release 3.1, whose supply grid release 3.2
+completed, and took a short-reach derivative on 256-word macros in release 4.0 (README,
+runs/033). Each section below keeps the
 figures of one release, with the commit that they come from and its run record. Every figure
 that involves the SRAMs rests on their typical-only view with the derate of Petworth-SWA plan,
 section "Timing", and is an estimate.
+
+
+Release 3.2
+===========
+
+Release 3.2 completed release 3.1's compact derivative: each turned SRAM was joined to the grid
+at its upper supply bars too, and density caps took global route from 533 to 86 tracks over
+the adjusted capacity, all with free tracks (runs/030). ``signoff/swa_compact.toml`` gave
+SIGNOFF PASS (recorded) on the layout of commit b26d0e2's scripts: setup +3.156 ns, hold
++0.104 ns, 92.18 mW, static IR drop 0.535% (release 3.1: 0.929%), 29,536 placed cells and
+2.180 m of wire. The standard block kept its final DEF (e51284358740...) and its sign-offs.
+``make signoff`` from clean checkouts of commits a6a0f23 (3.1) and 3646e52 (3.2) passed all 34
+steps with SIGNOFF PASS on all three levels and both final DEFs as recorded (runs/031, 032).
+
+Release 3.0 to 3.2 figures
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - Target
+     - Limit
+     - Standard, 79.488 MHz
+     - Standard, 100 MHz
+     - Compact
+   * - Setup at ss, func
+     - met
+     - +3.420 ns
+     - +0.840 ns
+     - +3.156 ns
+   * - Hold at ff
+     - met
+     - +0.105 ns
+     - +0.105 ns
+     - +0.104 ns
+   * - Workload power at tt
+     - 95, 107, 95 mW
+     - 91.44 mW
+     - 102.48 mW
+     - 92.18 mW
+   * - Static IR drop
+     - 3%
+     - 0.284%
+     - 0.336%
+     - 0.535%
+   * - Die area
+     - 6.82e6, 5.12e6 um2
+     - 6.81816e6 um2
+     - same layout
+     - 5.11308e6 um2
+   * - Synthesized, placed cells
+     - at most 54,000
+     - 16,414; 29,057
+     - same layout
+     - 16,414; 29,536
+
+Figures from each sign-off's ``report.json`` (runs/028, runs/030).
+
+Earlier releases
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 40 30
+
+   * - Release
+     - Commits
+     - What it is
+     - How it is rebuilt
+   * - 1.0
+     - 4718bd0, 2c5364e
+     - the block as first signed off
+     - check out 2c5364e, ``make signoff``
+   * - 1.1
+     - dfa82da, 9f43efd
+     - LOOP_HOLD as an ECO on release 1.0
+     - check out 9f43efd, ``make signoff``
+   * - 2.0
+     - 6e2aead
+     - new layout: LOOP_HOLD in the RTL, gated SRAM port clocks, reset tree
+     - check out 6e2aead, ``make signoff``
+   * - 2.1
+     - 3c82b64, e6565a8
+     - new layout: spare cells, metal revision, reset roots, hand-off SDC
+     - check out e6565a8, ``make signoff``
+   * - 2.2
+     - b0bef91, 11670ec
+     - change in metal on 2.1: FLAGS.tick_dropped, revision 0x02
+     - check out 11670ec, ``make signoff`` (runs/026)
 
 
 Release 3.1

@@ -93,3 +93,10 @@ release-3.2-compact-signoff,2026-12-24,ab8da16,signoff,3.156,0.000,0.104,86,,0,3
 ci-release-3.2-ab8da16,2026-12-24,ab8da16,ci,,,,,,,,,run 030; .ci/run in a clean clone with an empty HOME; 21 of 21 steps in 13.8 minutes; the compact outline's upper-strap check and its bad copy included
 release-3.1-clean-signoff-a6a0f23,2026-12-24,a6a0f23,signoff,,,,,,0,,,run 031; make signoff in a clean clone beside the lock; 34 of 34 steps in 142 minutes; SIGNOFF PASS swa 30; swa_fast 30 and swa_compact 30 (lock and record applied); final DEFs as recorded (e51284358740; 0303f6069bbf)
 release-3.2-clean-signoff-3646e52,2026-12-24,3646e52,signoff,,,,,,0,,,run 032; make signoff in a clean clone beside the lock; 34 of 34 steps in 141 minutes; SIGNOFF PASS swa 30; swa_fast 30 and swa_compact 30 (lock and record applied); final DEFs byte-identical (e51284358740; 814ad4eacc7f)
+short-40-banks-grt,2026-12-25,f6ba1a7,global route,0.503,0.000,0.101,4153,,,,,run 033; derivative in two 2x2 banks (OUTLINE=short_banks) at 10.00 ns; 1818 tracks at first; up to 271% in the strip under the notch; GRT-0232 stopped the run
+short-40-rows-grt,2026-12-25,f6ba1a7,global route,0.391,0.000,0.102,3,,,,,run 033; derivative in turned rows (OUTLINE=short) at 10.00 ns; 6 gcell edges over by 6 tracks after repair with free tracks; taken
+short-40-route,2026-12-25,f6ba1a7,route,0.581,0.000,0.087,3,,0,,,run 033; routed at 10.00 ns; detailed route 0 violations; routed repair changed nothing; final DEF a581d1e800a5
+release-4.0-short-signoff,2026-12-25,6dba9e0,signoff,3.270,0.000,0.106,3,,0,4703130,30002,run 033; signoff run signoff/swa_short.toml --record in the work tree; SIGNOFF PASS 29; 89.80 mW; IR 0.466%; 16241 synthesized cells
+release-4.0-standard-resign,2026-12-25,f1f8602,signoff,3.420,0.000,0.105,,,0,6818157,29057,run 033; clone of f1f8602; layout rebuilt with the macros in the generate block (final DEF 5007e58fc709); swa and swa_fast SIGNOFF PASS 29 with --record; figures as release 3.2
+release-4.0-compact-resign,2026-12-25,f1f8602,signoff,3.156,0.000,0.104,,,0,5113080,29536,run 033; clone of f1f8602; compact layout rebuilt (final DEF 855ae7ce1918); swa_compact SIGNOFF PASS 29 with --record; figures as release 3.2
+short-ihp-40,2026-12-25,6a325d7,synthesis,5.161,0.000,-0.636,,,,,24007,run 033; derivative's IHP reference; hold misses unrepaired as in swa_ihp (-0.630); early 4 and checks 9 passed
