@@ -102,6 +102,9 @@ Earlier releases
      - change in metal on 2.1: FLAGS.tick_dropped, revision 0x02
      - check out 11670ec, ``make signoff`` (runs/026)
 
+Release 2.1's proof against release 2.0 left the flow with the folded RTL, so it is rebuilt from
+release 2.1's commit.
+
 
 Release 3.1
 ===========

@@ -101,6 +101,92 @@ The rows were taken. Their detailed route ended with no violation (``[INFO DRT-0
 violations = 0``), and the routed repair found nothing to mend (setup +0.581 ns, hold +0.087 ns
 at 10.00 ns).
 
+Testbench at both depths
+------------------------
+
+The bench takes the depth from ``SWA_DEPTH`` and every depth figure from it. It prints no count
+of its checks, so each run was counted on an instrumented copy (not committed) of the release
+3.2 bench and of the new one: output comparisons (``out_*`` and ``te_ready`` in every cycle),
+judged register accesses and register-port idle cycles. At 512 words every run's log equals
+release 3.2's and every count is the same before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Run
+     - 512: cycles
+     - 512: output, register, port checks
+     - 256: cycles
+     - 256: output, register, port checks
+   * - workload
+     - 42,737
+     - 42,120; 39; 26,877
+     - 41,581
+     - 40,968; 39; 26,150
+   * - bounds
+     - 8,085
+     - 16,170; 199; 5,081
+     - 8,085
+     - as at 512
+   * - loop_common
+     - 8,548
+     - 17,096; 273; 5,372
+     - 8,548
+     - as at 512
+   * - loop_single
+     - 31,732
+     - 63,464; 1,678; 19,955
+     - 31,732
+     - as at 512
+   * - windup
+     - 7,122
+     - 14,244; 166; 4,475
+     - 6,186
+     - 12,372; 166; 3,886
+   * - slot_change
+     - 5,983
+     - 11,966; 46; 3,759
+     - 5,983
+     - as at 512
+   * - core_reset
+     - 9,250
+     - 18,500; 147; 5,814
+     - 8,102
+     - 16,204; 147; 5,091
+   * - reg_reset
+     - 8,134
+     - 16,268; 136; 5,071
+     - 8,134
+     - as at 512
+   * - early_tick
+     - 23,889
+     - 47,778; 38; 15,021
+     - 22,737
+     - 45,474; 38; 14,297
+   * - registers
+     - 75,654
+     - 151,308; 598; 47,603
+     - 75,654
+     - as at 512
+   * - te_port
+     - 7,666
+     - 15,332; 310; 4,817
+     - 7,666
+     - as at 512
+   * - tick_midframe
+     - 15,834
+     - 31,668; 44; 9,955
+     - 14,682
+     - 29,364; 44; 9,230
+
+The register checks are the same at both depths; the output comparisons follow the cycles,
+which fall at 256 words because the buffers fill 128 frames sooner. The 256-word bench fails 9
+of its 12 runs against a design built at 512 words (``bounds`` sees 16,288 accepted, the ID
+reads 0x5357_4102, the workload 18,436 cycles apart), and the 512-word bench fails 10 of 12
+against a design built at 256 words. The model's 69 tests run at both depths, and its short
+workload replayed on a 512-word model differs in 18,432 cycles.
+
 Sign-off of the derivative
 --------------------------
 
