@@ -963,9 +963,11 @@ with the run named in ``runs/``.
        output, and an RTL that kept 257 would pass.
      - medium
      - The port document gives the figures once for both depths, and the
-       testbench takes them from the depth. At 256 words the early tick
-       case is checked at frames 128 and 129.
-     - ``+test=early_tick`` and ``+test=bounds`` at both depths
+       testbench takes them from the depth. At 256 words a wrong fill frame
+       fails ``slot_change``, ``core_reset`` and ``tick_midframe``, while
+       ``early_tick`` alone does not see it (an open item).
+     - ``+test=slot_change``, ``core_reset``, ``tick_midframe`` and
+       ``bounds`` at both depths; runs/033
      - passing
    * - 89
      - Short 4.0: the change names the IHP macro ``RM_IHPSG13_2P_256x32``,
