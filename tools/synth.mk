@@ -124,7 +124,7 @@ $(SYN_DIR)/eqcheck_placed/verdict.txt: $(SYN_DIR)/eqcheck_placed/inputs.stamp
 	  --lib $(realpath $(SRAM_VIEW)) --remove-port scan_out --findings $(PLACED_EQ_DIR)/reference/findings.txt \
 	  -o $(PLACED_EQ_DIR)/reference/swa.v $(SOURCES_sky130) > $(PLACED_EQ_DIR)/reference/ref.log 2>&1 \
 	  || { tail -20 $(PLACED_EQ_DIR)/reference/ref.log; exit 1; }
-	PLACED_DEF=$(abspath $(PLACED_DEF_FILE)) SRAM_LEF=$(abspath $(PLACED_SRAM_LEF)) \
+	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(abspath $(PLACED_DEF_FILE)) SRAM_LEF=$(abspath $(PLACED_SRAM_LEF)) \
 	  NETLIST=$(PLACED_EQ_DIR)/placed.v openroad -exit -no_init scripts/placed_netlist.tcl > $(PLACED_EQ_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(PLACED_EQ_DIR)/netlist.log; exit 1; }
 	python3 scripts/drop_output.py $(PLACED_EQ_DIR)/placed.v scan_out --out $(PLACED_EQ_DIR)/netlist/swa.v
