@@ -59,10 +59,10 @@ endmodule
 
 bind swa_sram swa_shift_deselect_checks u_shift_checks (
   .test_enable    (test_enable),
-  .write_clk      (u_macro.clk0),
-  .write_select_n (u_macro.csb0),
-  .read_clk       (u_macro.clk1),
-  .read_select_n  (u_macro.csb1)
+  .write_clk      (g_512x32.u_macro.clk0),
+  .write_select_n (g_512x32.u_macro.csb0),
+  .read_clk       (g_512x32.u_macro.clk1),
+  .read_select_n  (g_512x32.u_macro.csb1)
 );
 
 module swa_shift_tb;
