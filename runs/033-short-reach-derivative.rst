@@ -360,6 +360,26 @@ commit that added it, and passed:
        early run 4 passed and 9 checks passed, as for ``swa_ihp``
 
 
+CI
+--
+
+``.ci/run`` ran in clean clones with an empty HOME and no other environment than ``PATH``
+(``env -i``), at a low priority beside run 034. At commit 4c62785 it passed 24 of 27 steps:
+
+* ``shift_checks``: the shift bench's bind still named ``u_macro.clk0`` in ``swa_sram``, which
+  the generate block had moved to ``g_512x32.u_macro.clk0`` (the simulator: "u_macro is not
+  declared").
+* ``flag_checks``: the patches of two planted faults (``mutant_dropped_reg_reset``,
+  ``mutant_dropped_reset_swapped``) no longer applied to ``swa_regs.sv`` and ``swa.sv``, whose
+  headers the depth parameter changed.
+* ``placed_equivalence``: the placed netlist's script reads ``FLOW_HOME``, which the shell did
+  not have.
+
+Commits bb5fae4 and 38e5d7d fixed the three. At commit 38e5d7d ``.ci/run`` passed 27 of 27
+steps in 16.1 minutes, the derivative's bench, synthesis, placement with its floorplan check
+and failing copies, and early sign-off among them (37, 5, 85, 8 and 62 s). None of the files
+these commits changed is read by ``make signoff``.
+
 What failed or went unchecked
 -----------------------------
 

@@ -100,3 +100,5 @@ release-4.0-short-signoff,2026-12-25,6dba9e0,signoff,3.270,0.000,0.106,3,,0,4703
 release-4.0-standard-resign,2026-12-25,f1f8602,signoff,3.420,0.000,0.105,,,0,6818157,29057,run 033; clone of f1f8602; layout rebuilt with the macros in the generate block (final DEF 5007e58fc709); swa and swa_fast SIGNOFF PASS 29 with --record; figures as release 3.2
 release-4.0-compact-resign,2026-12-25,f1f8602,signoff,3.156,0.000,0.104,,,0,5113080,29536,run 033; clone of f1f8602; compact layout rebuilt (final DEF 855ae7ce1918); swa_compact SIGNOFF PASS 29 with --record; figures as release 3.2
 short-ihp-40,2026-12-25,6a325d7,synthesis,5.161,0.000,-0.636,,,,,24007,run 033; derivative's IHP reference; hold misses unrepaired as in swa_ihp (-0.630); early 4 and checks 9 passed
+ci-release-4.0-4c62785,2026-12-25,4c62785,ci,,,,,,,,,run 033; .ci/run in a clean clone with an empty HOME; 24 of 27 steps; shift bench bind and two flag fault patches behind the generate block; FLOW_HOME unset for the placed netlist proof
+ci-release-4.0-38e5d7d,2026-12-25,38e5d7d,ci,,,,,,,,,run 033; .ci/run in a clean clone with an empty HOME; 27 of 27 steps in 16.1 minutes; the derivative's bench; synthesis; placement; floorplan check and early sign-off included
