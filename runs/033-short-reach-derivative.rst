@@ -394,4 +394,4 @@ What failed or went unchecked
   cannot be told from a wrap at 256 words, since both candidates are refused; the negative side
   still catches it.
 * The shift test and the port clock assertions run at 512 words only.
-* ``make signoff`` from a clean checkout of release 4.0 is run 034.
+* ``make signoff`` from a clean checkout of release 4.0 is run 034, which passed.

@@ -102,3 +102,4 @@ release-4.0-compact-resign,2026-12-25,f1f8602,signoff,3.156,0.000,0.104,,,0,5113
 short-ihp-40,2026-12-25,6a325d7,synthesis,5.161,0.000,-0.636,,,,,24007,run 033; derivative's IHP reference; hold misses unrepaired as in swa_ihp (-0.630); early 4 and checks 9 passed
 ci-release-4.0-4c62785,2026-12-25,4c62785,ci,,,,,,,,,run 033; .ci/run in a clean clone with an empty HOME; 24 of 27 steps; shift bench bind and two flag fault patches behind the generate block; FLOW_HOME unset for the placed netlist proof
 ci-release-4.0-38e5d7d,2026-12-25,38e5d7d,ci,,,,,,,,,run 033; .ci/run in a clean clone with an empty HOME; 27 of 27 steps in 16.1 minutes; the derivative's bench; synthesis; placement; floorplan check and early sign-off included
+release-4.0-clean-signoff-4c62785,2026-12-25,4c62785,signoff,,,,,,0,,,run 034; make signoff in a clean clone beside the lock; 52 of 52 steps in 171 minutes; SIGNOFF PASS swa 30; swa_fast 30; swa_compact 30 and swa_short 30 (lock and record applied); final DEFs as in run 033 (5007e58fc709; 855ae7ce1918; a581d1e800a5)

@@ -19,7 +19,8 @@ Release 4.0 adds a short-reach derivative with a 256x32 SRAM per line (`SWA_DEPT
 `signoff/swa_short.toml` gives SIGNOFF PASS (recorded, runs/033). The standard block stays the
 product with release 3.2's logic, but its macros moved into a generate block, so `swa`,
 `swa_fast` and `swa_compact` were laid out again and give SIGNOFF PASS (recorded) with release
-3.2's figures. `make signoff` from a clean checkout of commit 4c62785 is run 034.
+3.2's figures. `make signoff` from a clean checkout of commit 4c62785 passed all 52 steps with
+SIGNOFF PASS on all four levels and every final DEF as recorded (runs/034).
 
 ## Targets and results
 
@@ -36,8 +37,8 @@ product with release 3.2's logic, but its macros moved into a generate block, so
 | coverage; mutants | 90%; 85% and 70% | 100% and 99.5%; 29/30 and 20/20 | same RTL | same RTL | 100% and 99.5%; 29/30 and 20/20 |
 | DRC, LVS, antennas, router | none | none | none | none | none |
 
-Figures from each sign-off's `report.json` (runs/033). SRAM figures rest on the kits'
-typical-only views and are estimates. Earlier releases are in doc/releases.rst.
+Figures from each sign-off's `report.json` (runs/033, 034; layouts of commit 4c62785). SRAM
+figures rest on the kits' typical-only views and are estimates. Earlier releases are in doc/releases.rst.
 
 ## Build and test
 
@@ -73,7 +74,6 @@ made by the build and never committed.
 
 ## Open items
 
-- `make signoff` from a clean checkout of commit 4c62785 had not ended when this was written (runs/034).
 - The standard and compact final DEFs differ from release 3.2's (5007e58fc709..., 855ae7ce1918...) because the macro names moved; the netlists are equal once the names are put back (runs/033).
 - Compact global route leaves 86 tracks over the adjusted capacity, with free tracks; detailed routing ends clean (runs/030).
 - 29,057 placed cells against the specification's estimate of 36,000, with `TAPS` = 5 as the largest setting.
@@ -99,6 +99,6 @@ made by the build and never committed.
 | 3.0 | ccd22b0, 9f84a65 | new layout at 100 MHz and 79.488 MHz with release 2.2's function | check out 9f84a65, `make signoff` (runs/028) |
 | 3.1 | 24d3e13, a6a0f23 | release 3.0 and its compact derivative at 79.488 MHz | check out a6a0f23, `make signoff` (runs/031) |
 | 3.2 | b26d0e2, 3646e52 | compact: upper supply bars joined, density caps; standard unchanged | check out 3646e52, `make signoff` (runs/032) |
-| 4.0 | b493fe8, f6ba1a7, 4c62785 | short-reach derivative on 256x32 SRAMs; standard logic unchanged | check out 4c62785, `make signoff` (runs/034) |
+| 4.0 | b493fe8, 4c62785, 38e5d7d | short-reach derivative on 256x32 SRAMs; standard logic unchanged | check out 4c62785, `make signoff` (runs/034) |
 
 Releases 1.0 to 2.2 are in doc/releases.rst.
