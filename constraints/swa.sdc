@@ -174,13 +174,14 @@ if {$mode eq "func"} {
     set register_period 40.0
 }
 
-# rst_n is asynchronous to clk and only starts the core reset synchronizer (in shift it reaches
-# every core register through the bypass). Its release is bounded to one clk period and has no
-# hold check, because the synchronizer owns the release timing.
+# rst_n is asynchronous to clk and starts the core reset synchronizer and, through an AND with
+# reg_rst_n, the register side's (in shift it reaches those registers through the bypass). Its
+# release is bounded to one clk period and has no hold check, because the synchronizers own the
+# release timing.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# reg_rst_n likewise starts the register-side reset synchronizer, bounded to one period of the
+# reg_rst_n starts the register-side reset synchronizer alone, bounded to one period of the
 # clock behind the mux.
 set_max_delay $register_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

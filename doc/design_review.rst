@@ -170,9 +170,10 @@ with the run named in ``runs/``.
        The loop winds up against the limit, and a 24-bit phase that wraps can
        bring base plus phase back into range at a wrong offset.
      - high
-     - A refused offset discards that line's update for the symbol,
-       integrator and phase included. Both saturate at 24 bits, so base plus
-       phase never wraps.
+     - A refused offset keeps the line's offset and phase and empties its
+       integrator if its error was applied (row 91), so neither winds up
+       against the limit. Both saturate at 24 bits, so base plus phase never
+       wraps.
      - ``+test=windup``, ``+test=bounds``
      - passing, sign-off run 017
    * - 13
@@ -976,6 +977,36 @@ with the run named in ``runs/``.
      - The wrapper and scripts use ``RM_IHPSG13_2P_256x32_c2_bm_bist``, as
        the architecture plan does.
      - synthesis of ``swa_short_ihp`` (eight macros in the netlist)
+     - passing
+   * - 90
+     - A core reset clears only the core side of the register crossing. An
+       acknowledge already in the register side's synchronizer completes the
+       access while the core is in reset, and the reset then clears a write
+       that was acknowledged. After a pulse of under two ``clk`` cycles the
+       register side takes the low made by the reset for the end of the
+       handshake, and the core, out of reset, performs the old request again
+       and answers the next request with the old data.
+     - high
+     - The register side's reset synchronizer takes ``rst_n`` as well as
+       ``reg_rst_n``, so either reset drops the register side's request and
+       runs the flush handshake, which waits for the core to leave reset.
+     - ``+test=core_reset`` (a core reset at every ``clk`` cycle of an
+       access), the rule in ``tb/swa_reg_cdc_checks.sv`` that ties
+       ``reg_ack`` to the core being out of reset
+     - passing
+   * - 91
+     - A refused candidate discards the whole update, integrator included.
+       A line that overshoots towards a bound, or reaches it under large
+       errors, keeps an integrator that gives the same refused candidate at
+       every later update, so it stays off its delay until ``loop_clear`` or
+       a reset. A pull-in from BASE 32000 to a delay of 32600 sticks at
+       32670.
+     - high
+     - A refused candidate keeps the offset and phase and empties the
+       integrator of a line whose error was applied. The line comes back at
+       the first update whose error points into the range.
+     - ``+test=windup`` (the pull-in and the reversal after the limit), the
+       model's tests
      - passing
 
 The first review also recomputed and found sound the outline (5.99 mm2 of

@@ -30,15 +30,18 @@ Clocks and resets
    * - ``rst_n``
      - core reset, active low. It may be asserted at any time and released
        without regard to ``clk``, because it is synchronized inside. The core
-       takes ``in_*`` from the third rising edge of ``clk`` after release.
+       takes ``in_*`` from the third rising edge of ``clk`` after release. A
+       low pulse of any width, down to the cells' minimum pulse width and
+       shorter than a ``clk`` cycle included, is a full core reset.
    * - ``reg_rst_n``
      - register-side reset, active low, synchronized inside in the same way.
        It can be used alone, and then the core and the data path run on.
 
-The two resets are independent. Asserting ``rst_n`` alone clears the data
-path, the loop and the register bank, so software must program the registers
-again afterwards. Asserting ``reg_rst_n`` alone touches only the register-port
-side of the crossing.
+Each reset can be used alone. Asserting ``rst_n`` alone clears the data
+path, the loop and the register bank, and the register side of the crossing
+with them, so software must program the registers again afterwards.
+Asserting ``reg_rst_n`` alone touches only the register-port side of the
+crossing.
 
 
 Samples in, windows out

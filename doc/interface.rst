@@ -491,9 +491,10 @@ old symbol, and it applies from frame 0 of the new symbol (tick in slots 0 to
 line, with e its pending error if it has one::
 
     E = e << 8                                   24 bits, units of 2^-13 sample
+    applied = the line has a pending error, CTRL.loop_enable = 1
+              and LOOP_HOLD.hold[L] = 0
 
-    if the line has a pending error and CTRL.loop_enable = 1
-            and LOOP_HOLD.hold[L] = 0
+    if applied
         integ_new = sat24(integ + (E >>> GAIN.ki_shift))
         phase_new = sat24(phase + (E >>> GAIN.kp_shift) + integ_new)
     else
@@ -509,8 +510,17 @@ line, with e its pending error if it has one::
     if 128 <= candidate <= 32671
         OFFSET[L] = candidate, integ = integ_new, phase = phase_new
     else
-        OFFSET[L], integ and phase keep their values
+        OFFSET[L] and phase keep their values
+        integ = 0 if applied, otherwise it keeps its value
         FLAGS.overrun[L] = 1
+
+A refused candidate empties the integrator of a line whose error was applied,
+because what the integrator had gathered is what took the line to its bound.
+Kept, it would give the same refused candidate at every later update. Emptied,
+the line comes back at the first update whose error points into the range,
+and a line whose delay lies beyond the bound stays at its old offset with the
+flag set at every update. Neither the integrator nor the phase can wind up
+against the bound.
 
 The update clears every pending error. It reads CTRL, GAIN, LOOP_HOLD and
 BASE[L] in the cycle in which it handles line L. Each update recomputes every line's
@@ -670,7 +680,9 @@ in that cycle, and it is 0 for a write and in every cycle without
 presented from the following cycle, and it is held by the master until its own
 ``reg_ack`` like any other. The number of cycles to ``reg_ack`` is not fixed,
 because it depends on the phase of the two clocks and on the state of the
-crossing.
+crossing. ``reg_ack`` may be 1 at the first rising ``reg_clk`` edge after
+``rst_n`` falls, for an access performed before the reset, and is 0 at every
+later edge until the core has left reset.
 
 The example writes 0x0000_0148 (10.25 samples) to BASE[2] and then reads
 OFFSET[2]. Cycles are ``reg_clk`` cycles counted from the one in which
@@ -734,13 +746,17 @@ its acknowledge. The acknowledge falls once the synchronized request is low.
 Flush handshake
 ---------------
 
-The register side comes out of its own reset with a flush request raised, a
-level signal separate from the access request. The core answers with a flush
+The register side is reset by either reset, because its reset synchronizer on
+``reg_clk`` is cleared by ``rst_n`` as well as by ``reg_rst_n``. It comes out
+of reset with a flush request raised, a level signal separate from the access
+request. The core answers with a flush
 acknowledge only when no access is pending and its access acknowledge has
 been low for at least one cycle. The register side drops the flush request
 when it sees the flush acknowledge, waits for the flush acknowledge to fall,
 and only then becomes idle. Until then it accepts no request. A master that
-holds ``reg_req`` through this time is served afterwards.
+holds ``reg_req`` through this time is served afterwards. Since the core
+answers only once it is out of reset, a flush after a core reset also waits
+for the core.
 
 
 Resets
@@ -750,14 +766,15 @@ Core reset alone
 ----------------
 
 ``rst_n`` resets everything on ``clk``: the deframer, pointers, loop, output
-and the register bank with the core side of the crossing. While the core is
-in reset, ``in_*`` and ``sym_tick`` are ignored, ``te_ready`` is 0, every
-``out_*`` is 0 and no register request is acknowledged. A request in flight
-or arriving meanwhile waits in the register side and is performed after the
-core leaves reset, then acknowledged. An access cut by a core reset may be
-performed again after it, which is harmless because every access is
-idempotent. After the reset the deframer learns the slot pattern again, and
-the registers hold their reset values.
+and the register bank with the core side of the crossing. It also resets the
+register side of the crossing, which drops its request and runs the flush
+handshake. While the core is in reset, ``in_*`` and ``sym_tick`` are ignored,
+``te_ready`` is 0, every ``out_*`` is 0 and no register request is
+acknowledged. A request in flight or arriving meanwhile is taken by the
+register side after the flush, performed and then acknowledged. An access cut
+by a core reset may be performed again after it, which is harmless because
+every access is idempotent. After the reset the deframer learns the slot
+pattern again, and the registers hold their reset values.
 
 Register-side reset alone
 -------------------------
@@ -925,7 +942,6 @@ standard ones.
      - 0x5357_5302 (block code 0x535753)
 
 An offset one step outside the range (D = 16288, or 127) is refused as in
-the standard block. The line keeps its old offset, integrator and phase, and
-FLAGS.overrun[L] is set. BASE keeps its 15 bits and OFFSET its 17, so a value
+the standard block (see Loop update). BASE keeps its 15 bits and OFFSET its 17, so a value
 that only the standard block accepts can still be written and read back, and
 the next update refuses it. Software tells the two apart by ID[31:8].

@@ -66,9 +66,12 @@ module swa #(
     .rst_n_out(core_rst_n)
   );
 
+  // Either reset clears the register side. After a core reset it then drops its request and
+  // flushes, so no access is acknowledged with the core in reset or completed by a stale
+  // acknowledge.
   swa_reset_sync u_reg_reset (
     .clk      (register_clk),
-    .rst_n_in (reg_rst_n),
+    .rst_n_in (reg_rst_n & rst_n),
     .test_mode(test_mode),
     .rst_n_out(register_rst_n)
   );

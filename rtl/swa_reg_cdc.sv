@@ -3,9 +3,10 @@
 // The register side holds the master's access in registers without reset and
 // raises a level request, and the core side takes the held access once the
 // request has passed its synchronizer, performs it and answers with a level
-// acknowledge (four-phase handshake). After a reset of the register side alone,
-// a separate flush request waits until the core has finished any access that
-// the reset cut, so the port starts clean.
+// acknowledge (four-phase handshake). Either reset clears the register side,
+// whose synchronizer takes rst_n as well as reg_rst_n. It then raises a
+// separate flush request, which the core answers once it is out of reset and
+// has finished any access that the reset cut, so the port starts clean.
 module swa_reg_cdc (
   input  logic        clk,
   input  logic        rst_n,

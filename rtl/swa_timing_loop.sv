@@ -127,6 +127,7 @@ module swa_timing_loop #(
   logic [7:0][15:0]  pending_error;
   logic              stage3_valid;
   logic [2:0]        stage3_line;
+  logic              stage3_apply;
   logic              stage3_in_range;
   logic [16:0]       stage3_candidate;
   logic [23:0]       stage3_integ;
@@ -173,6 +174,11 @@ module swa_timing_loop #(
           line_offset <= stage3_candidate;
           line_integ <= stage3_integ;
           line_phase <= stage3_phase;
+        end else if (state_update && stage3_apply) begin
+          // A refused candidate keeps the offset and phase but empties the integrator. What the
+          // integrator gathered took the line to its bound, and kept it would refuse every later
+          // candidate, so the line could never come back.
+          line_integ <= 24'd0;
         end
       end
     end
@@ -304,9 +310,11 @@ module swa_timing_loop #(
     if (!rst_n) begin
       stage3_valid <= 1'b0;
       stage3_line <= 3'd0;
+      stage3_apply <= 1'b0;
     end else begin
       stage3_valid <= stage2_valid;
       stage3_line <= stage2_line;
+      stage3_apply <= stage2_apply;
     end
   end
 

@@ -38,7 +38,7 @@ reason = "the macro's view limits address and mask slew to 0.04 ns, which no cel
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer: rst_n through the core's, and either reset through the register side's, which an AND of the two clears"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -55,7 +55,7 @@ reason = "held stable while the request (or acknowledge) is up, and taken only a
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
-reason = "in shift test_mode bypasses both reset synchronizers, so each reset port reaches its registers' resets and the clock gates' enables directly; both resets are held inactive while the chains shift"
+reason = "in shift test_mode bypasses both reset synchronizers, so rst_n reaches the core's and the register side's resets and the clock gates' enables directly, and reg_rst_n the register side's; both resets are held inactive while the chains shift"
 
 [[allow]]
 what = "unread_input"

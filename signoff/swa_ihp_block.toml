@@ -23,7 +23,7 @@ output_ns = [0.0, 10.0]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer: rst_n through the core's, and either reset through the register side's, which an AND of the two clears"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -40,7 +40,7 @@ reason = "held stable while the request (or acknowledge) is up, and taken only a
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
-reason = "in shift test_mode bypasses both reset synchronizers, so each reset port reaches its registers' resets and the clock gates' enables directly; both resets are held inactive while the chains shift"
+reason = "in shift test_mode bypasses both reset synchronizers, so rst_n reaches the core's and the register side's resets and the clock gates' enables directly, and reg_rst_n the register side's; both resets are held inactive while the chains shift"
 
 # The reference is synthesized only, so its scan chains are never stitched.
 [[allow]]
