@@ -26,7 +26,8 @@ Clocks and resets
        run on it.
    * - ``reg_clk``
      - 50 MHz, with no phase relation to ``clk``. It is not used in scan
-       shift.
+       shift. ``reg_clk`` may be stopped while ``reg_rst_n`` is held low, and
+       the core and the data path run on.
    * - ``rst_n``
      - core reset, active low. It may be asserted at any time and released
        without regard to ``clk``, because it is synchronized inside. The core

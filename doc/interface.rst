@@ -436,7 +436,9 @@ samples) have been written since lock. All lines write every frame, so they
 fill together. Until then every window is forced to zero. At frame 0 of each
 aligned symbol, the line's active flag takes the value of its filled flag,
 and a line's window beats are output only in an active symbol. STATUS shows
-both flags per line.
+both flags per line. STATUS.filled is set at the end of the slot-0 cycle of
+frame 257 (frame 129 at 256 words), and STATUS.active takes its new value at
+the end of the slot-0 cycle of each symbol's frame 0.
 
 Output beats
 ------------
@@ -680,14 +682,16 @@ in that cycle, and it is 0 for a write and in every cycle without
 presented from the following cycle, and it is held by the master until its own
 ``reg_ack`` like any other. The number of cycles to ``reg_ack`` is not fixed,
 because it depends on the phase of the two clocks and on the state of the
-crossing. ``reg_ack`` may be 1 at the first rising ``reg_clk`` edge after
+crossing. ``reg_ack`` comes at most 16 ``reg_clk`` cycles after the cycle in
+which ``reg_req`` is first sampled high, and at most 40 after the end of a
+reset of either side that comes in between. ``reg_ack`` may be 1 at the first rising ``reg_clk`` edge after
 ``rst_n`` falls, for an access performed before the reset, and is 0 at every
 later edge until the core has left reset.
 
 The example writes 0x0000_0148 (10.25 samples) to BASE[2] and then reads
 OFFSET[2]. Cycles are ``reg_clk`` cycles counted from the one in which
-``reg_req`` first rises. The cycle numbers marked "about" move by a cycle
-with the clock phases.
+``reg_req`` first rises. The acknowledges move with the clock phases and the
+grade, the write's to cycle 5 or 6 and the read's to cycles 14 to 16.
 
 .. list-table::
    :header-rows: 1
@@ -702,28 +706,25 @@ with the clock phases.
        ``reg_wdata`` 0x0000_0148
      - ``reg_ack`` 0
      - register side loads the hold registers and raises its request
-   * - 1 to 4
+   * - from 1
      - holds
      - ``reg_ack`` 0
      - request synchronized into ``clk``, BASE[2] written, acknowledge
        synchronized back
-   * - 5
+   * - 5 or 6
      - holds
      - ``reg_ack`` 1, ``reg_rdata`` 0
      - write complete, request dropped
-   * - 6
+   * - the cycle after
      - ``reg_write`` 0, ``reg_addr`` 0x001A, ``reg_req`` stays 1
      - ``reg_ack`` 0
-     - register side waits for the core's acknowledge to fall
-   * - about 9
-     - holds
-     - ``reg_ack`` 0
-     - register side idle again, loads the read
-   * - about 14
+     - register side waits for the core's acknowledge to fall, then goes
+       idle and loads the read
+   * - 14 to 16
      - holds
      - ``reg_ack`` 1, ``reg_rdata`` 0x0000_0080
      - read complete, OFFSET[2] still at 4.0 samples until the next update
-   * - about 15
+   * - the cycle after
      - ``reg_req`` 0
      - ``reg_ack`` 0
      -
@@ -784,8 +785,9 @@ Register-side reset alone
 While the register side is in reset and until its flush handshake is done,
 ``reg_ack`` and ``reg_rdata`` are 0 and no request is accepted. A request cut
 by that reset may still complete once in the core, with the address and data
-that were held, and without an acknowledge at the port. The master must not
-count on it either way, and may repeat the access.
+that were held, and without an acknowledge at the port. If it does, it is
+performed within three ``clk`` cycles after ``reg_rst_n`` falls. The master
+must not count on it either way, and may repeat the access.
 
 In reset
 --------
