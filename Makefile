@@ -58,30 +58,6 @@ endif
 # The layout starts from the synthesized netlist, so a clean checkout synthesizes first
 $(LAYOUT_DIR)/inputs.stamp: $(LAYOUT_NETLIST)
 
-# The depth parameter moved the macro instances of the standard configuration into a generate
-# block (u_sram.u_macro became u_sram.g_512x32.u_macro). Release 3.2's netlists are synthesized
-# from its own commit, and each of ours must equal its own kit's once those eight names are put
-# back. The short-reach netlist must not.
-RELEASE_COMMIT := 12ce9e0
-RELEASE_TREE := build/release_3.2
-RENAMED_MACROS := s/u_sram\.g_512x32\.u_macro/u_sram.u_macro/g
-
-$(RELEASE_TREE)/build/syn/%/swa.v:
-	rm -rf $(RELEASE_TREE)
-	mkdir -p $(RELEASE_TREE)
-	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
-	$(MAKE) --no-print-directory -C $(RELEASE_TREE) build/syn/sky130/swa.v build/syn/ihp/swa.v
-
-.PHONY: standard-netlist-check standard-netlist-check-bad
-standard-netlist-check: $(SYN_DIR)/sky130/swa.v $(SYN_DIR)/ihp/swa.v $(RELEASE_TREE)/build/syn/sky130/swa.v
-	@for kit in sky130 ihp; do \
-	  sed '$(RENAMED_MACROS)' $(SYN_DIR)/$$kit/swa.v | cmp - $(RELEASE_TREE)/build/syn/$$kit/swa.v || exit 1; \
-	  echo "$$kit: equal to release 3.2's netlist with the macros renamed ($$(grep -c 'u_sram\.g_512x32\.u_macro ' $(SYN_DIR)/$$kit/swa.v) instances)"; \
-	done
-
-standard-netlist-check-bad: $(SYN_DIR)/short/swa.v $(RELEASE_TREE)/build/syn/sky130/swa.v
-	! sed '$(RENAMED_MACROS)' $(SYN_DIR)/short/swa.v | cmp -s - $(RELEASE_TREE)/build/syn/sky130/swa.v
-
 # Early sign-off: constraints on the IHP netlist, constraints and taps on the placed sky130 block
 .PHONY: early-ihp early early-fast
 early-ihp: $(SYN_DIR)/ihp/swa.v

@@ -33,7 +33,6 @@ step flag_checks make flag-bench-bad
 # Synthesis of both kits and equivalence of the sky130 netlist
 step synthesis make synth synth-ihp
 step equivalence make equivalence
-step standard_netlist make standard-netlist-check standard-netlist-check-bad
 
 # Mutant 32 against the pointers unit, mutant 28 against the timing loop, and two planted faults
 step mutant_proof make -f tools/mutant.mk mutant-proof

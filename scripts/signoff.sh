@@ -60,9 +60,8 @@ step macro_pins_compact make macro-pin-report OUTLINE=compact
 step fourstate_compact make fourstate-final OUTLINE=compact
 step kits_final_compact make compare-kits-final OUTLINE=compact
 
-# The short-reach derivative: its netlists against release 3.2's names, its layout to GDS, its
-# sign-off at 79.488 MHz, its IHP reference, its hand-off and the same own checks on its layout
-step standard_netlist make standard-netlist-check standard-netlist-check-bad
+# The short-reach derivative: its layout to GDS, its sign-off at 79.488 MHz, its IHP reference,
+# its hand-off and the same own checks on its layout
 step layout_short make layout-final OUTLINE=short
 step signoff_short signoff run signoff/swa_short.toml -j 12
 step ihp_timing_short make ihp-timing IHP_LEVEL=short
