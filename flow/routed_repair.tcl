@@ -60,11 +60,15 @@ foreach inst [$block getInsts] {
   dict set earlier [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set earlier_nets {}
+set earlier_wired {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
   }
   dict set earlier_nets [$net getName] [routed_net_pins $net]
+  if { [$net getWire] != "NULL" } {
+    dict set earlier_wired [$net getName] 1
+  }
 }
 
 # Repair runs only for a miss on the extracted block, and each kind only for its own misses.
@@ -169,6 +173,9 @@ if { $setup_before < 0 || $hold_before < 0 || $misses_before > 0 } {
       incr changes
     }
   }
+  # Repair can also take back its own changes after it has cut a net's wires, so every net that
+  # lost its wires is routed again too.
+  set unwired 0
   foreach net [$block getNets] {
     if { [$net isSpecial] } {
       continue
@@ -176,6 +183,9 @@ if { $setup_before < 0 || $hold_before < 0 || $misses_before > 0 } {
     set name [$net getName]
     if { ![dict exists $earlier_nets $name] || [dict get $earlier_nets $name] != [routed_net_pins $net] } {
       dict set touched $name $net
+    } elseif { [dict exists $earlier_wired $name] && [$net getWire] == "NULL" } {
+      dict set touched $name $net
+      incr unwired
     }
   }
   set rerouted 0
@@ -185,8 +195,8 @@ if { $setup_before < 0 || $hold_before < 0 || $misses_before > 0 } {
     }
     incr rerouted
   }
-  puts $report "$changes cells added, removed or changed, $rerouted nets routed again"
-  if { $changes > 0 } {
+  puts $report "$changes cells added, removed or changed, $rerouted nets routed again ($unwired of them unchanged but unwired)"
+  if { $rerouted > 0 } {
     global_route -end_incremental -congestion_report_file $reports/routed_repair_congestion.rpt
     detailed_route -output_drc $reports/routed_repair_drc.rpt \
       -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
@@ -195,7 +205,7 @@ if { $setup_before < 0 || $hold_before < 0 || $misses_before > 0 } {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-  if { $changes > 0 } {
+  if { $rerouted > 0 } {
     routed_figures after
   }
 } else {
