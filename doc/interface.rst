@@ -683,8 +683,9 @@ presented from the following cycle, and it is held by the master until its own
 ``reg_ack`` like any other. The number of cycles to ``reg_ack`` is not fixed,
 because it depends on the phase of the two clocks and on the state of the
 crossing. ``reg_ack`` comes at most 16 ``reg_clk`` cycles after the cycle in
-which ``reg_req`` is first sampled high, and at most 40 after the end of a
-reset of either side that comes in between. ``reg_ack`` may be 1 at the first rising ``reg_clk`` edge after
+which ``reg_req`` is first sampled high. After a reset of either side it may
+come later, but at most 40 cycles after the end of that reset, which also
+covers a reset that ends just before the request. ``reg_ack`` may be 1 at the first rising ``reg_clk`` edge after
 ``rst_n`` falls, for an access performed before the reset, and is 0 at every
 later edge until the core has left reset.
 

@@ -249,7 +249,8 @@ class TimingLoop:
             integ = self.integ[line]
             phase = self.phase[line]
             held = (loop_hold >> line) & 1
-            if error is not None and loop_enable and not held:
+            applied = error is not None and loop_enable and not held
+            if applied:
                 scaled = error << 8
                 integ = sat24(integ + (scaled >> ki_shift))
                 phase = sat24(phase + (scaled >> kp_shift) + integ)
@@ -263,6 +264,9 @@ class TimingLoop:
                 self.integ[line] = integ
                 self.phase[line] = phase
             else:
+                # offset and phase stay, and an applied error empties the integrator
+                if applied:
+                    self.integ[line] = 0
                 refused.append(line)
 
         self.pending = [None] * LINES

@@ -134,3 +134,55 @@ $(addprefix flag-bench-bad-,$(FLAG_MUTANTS)): flag-bench-bad-%:
 	  > $(FLAG_DIR)/$*/runs.txt; status=$$?; cat $(FLAG_DIR)/$*/runs.txt; test $$status -ne 0
 	$(foreach run,$(runs_$*),grep -q '^FAIL  $(run) ' $(FLAG_DIR)/$*/runs.txt &&) true
 	grep -h -m 1 -F '$(message_$*)' $(FLAG_DIR)/$*/fourstate/*.log
+
+# A copy of the timing loop that keeps the integrator on a refused candidate, as before the fix
+# of design review row 91, must fail windup, where a line pulled in towards the top then sticks
+# there, and bounds
+# make -f tb/checks.mk loop-limit-bad [LIMIT_DESIGN=designs/swa_short.json] [BENCH_THREADS=4]
+
+LIMIT_DESIGN ?= design.json
+LIMIT_DIR := build/tb/loop_limit/bad_$(basename $(notdir $(LIMIT_DESIGN)))
+LIMIT_RUNS := windup bounds
+LIMIT_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk bench-fourstate
+
+.PHONY: loop-limit-bad
+loop-limit-bad:
+	rm -rf $(LIMIT_DIR)
+	mkdir -p $(LIMIT_DIR)
+	cp -r rtl tb $(LIMIT_DIR)/
+	patch -d $(LIMIT_DIR) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < tests/cases/mutant_loop_stuck.patch
+	sed -e 's|"rtl/|"$(LIMIT_DIR)/rtl/|' -e 's|"tb/|"$(LIMIT_DIR)/tb/|' $(LIMIT_DESIGN) > $(LIMIT_DIR)/design.json
+	$(LIMIT_BENCH) BENCH_DESIGN=$(LIMIT_DIR)/design.json BENCH_DIR=$(LIMIT_DIR)/fourstate BENCH_TESTS="$(LIMIT_RUNS)" \
+	  > $(LIMIT_DIR)/runs.txt; status=$$?; cat $(LIMIT_DIR)/runs.txt; test $$status -ne 0
+	$(foreach run,$(LIMIT_RUNS),grep -q '^FAIL  $(run) ' $(LIMIT_DIR)/runs.txt &&) true
+	grep -h -m 3 '^MISMATCH' $(LIMIT_DIR)/fourstate/windup.log
+	grep -h '^windup: line' $(LIMIT_DIR)/fourstate/windup.log
+	grep -q -E '^windup: line 3 refused at ([2-9]|[1-9][0-9]+) of 80 updates' $(LIMIT_DIR)/fourstate/windup.log
+
+# Testbench in four states on a copy of rtl/ and tb/ whose register side is reset by reg_rst_n
+# alone, as up to release 4.0. The core reset run must fail, both in its own checks
+# and on the bound rule that ties reg_ack to the core being out of reset.
+# make -f tb/checks.mk crossing-reset-bad [BENCH_THREADS=4]
+
+CROSSING_DIR := build/tb/crossing_reset/old
+CROSSING_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk bench-fourstate BENCH_TESTS=core_reset
+
+.PHONY: crossing-reset-bad
+crossing-reset-bad:
+	rm -rf $(CROSSING_DIR)
+	mkdir -p $(CROSSING_DIR)
+	cp -r rtl tb $(CROSSING_DIR)/
+	patch -d $(CROSSING_DIR) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  < tests/cases/mutant_reg_reset_core.patch
+	sed 's|"rtl/|"$(CROSSING_DIR)/rtl/|; s|"tb/|"$(CROSSING_DIR)/tb/|' design.json > $(CROSSING_DIR)/design.json
+	! $(CROSSING_BENCH) BENCH_DESIGN=$(CROSSING_DIR)/design.json BENCH_DIR=$(CROSSING_DIR)/fourstate \
+	  BENCH_CHECKS=$(CROSSING_DIR)/tb/swa_reg_cdc_checks.sv
+	grep -h -m 4 '^MISMATCH' $(CROSSING_DIR)/fourstate/core_reset.log
+	grep -h -m 2 -A 1 'reg_ack raised at a register clock edge with the core in reset' \
+	  $(CROSSING_DIR)/fourstate/core_reset.log
+	@printf '%d errors from the bound rule\n' \
+	  $$(grep -c 'Scope: .*u_checks.reg_ack_core_out_of_reset' $(CROSSING_DIR)/fourstate/core_reset.log)
+	grep -h '^core_reset: \|^BENCH ' $(CROSSING_DIR)/fourstate/core_reset.log
+	grep -q 'acknowledged after the reset\|^MISMATCH.*reg_ack while the core is in reset' \
+	  $(CROSSING_DIR)/fourstate/core_reset.log
+	grep -q 'Scope: .*u_checks.reg_ack_core_out_of_reset' $(CROSSING_DIR)/fourstate/core_reset.log

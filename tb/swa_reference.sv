@@ -304,9 +304,11 @@ package swa_reference_pkg;
     function void line_update(int line, bit hold, output int offset_new, output int integ_new,
                               output int phase_new, output bit refused);
       int candidate;
+      bit applied;
+      applied = pending[line] && loop_enable && !hold;
       integ_new = integ[line];
       phase_new = phase[line];
-      if (pending[line] && loop_enable && !hold) begin
+      if (applied) begin
         integ_new = sat(longint'(integ[line]) + ((pending_error[line] * 256) >>> ki_shift), 24);
         phase_new = sat(longint'(phase[line]) + ((pending_error[line] * 256) >>> kp_shift) + integ_new, 24);
       end
@@ -317,9 +319,10 @@ package swa_reference_pkg;
       candidate = base[line] + (phase_new >>> 8);
       refused = candidate < OFFSET_MIN || candidate > OFFSET_MAX;
       offset_new = candidate;
+      // A refused candidate empties the integrator of a line whose error was applied
       if (refused) begin
         offset_new = offset[line];
-        integ_new = integ[line];
+        integ_new = applied ? 0 : integ[line];
         phase_new = phase[line];
       end
     endfunction

@@ -59,6 +59,15 @@ module swa_reg_cdc_checks (
     reg_ack |-> flush_done)
     else $error("reg_ack before the flush handshake was done");
 
+  // reg_ack is raised only at an edge at which the core is out of reset, so only the first
+  // register clock edge after the core reset falls may still carry an access performed before
+  // it. rst_n is the core reset as the core sees it. No reset disables this rule, because the
+  // fault it looks for is an acknowledge during the core reset.
+  reg_ack_core_out_of_reset: assert property (
+    @(posedge register_clk)
+    reg_ack |-> $past(rst_n))
+    else $error("reg_ack raised at a register clock edge with the core in reset");
+
   // Register side access
   request_from_idle: assert property (
     @(posedge register_clk) disable iff (!register_rst_n)

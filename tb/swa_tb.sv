@@ -306,6 +306,12 @@ module swa_tb;
   longint reg_started_cycle = 0;
   longint reg_done_cycle = 0;
   event reg_cycle_done;
+  realtime core_fall_time = -1.0;
+  realtime core_left_time = 0.0;
+  int core_release_edges = 3;
+  int reg_edges_after_fall = 0;
+  bit reg_ack_seen = 0;
+  realtime master_rise_time = 0.0;
 
   function automatic void reg_complete(logic [31:0] data_now);
     bit [31:0] expected;
@@ -315,7 +321,9 @@ module swa_tb;
     if (reg_current.write) begin
       if (data_now !== 32'd0)
         fail($sformatf("reg_rdata %h in the acknowledge of a write to %h", data_now, reg_current.address));
-      model.write(reg_current.address, reg_current.data);
+      // A write acknowledged at the first edge after rst_n fell was performed before the reset,
+      // which undoes it.
+      if (core_fall_time < master_rise_time) model.write(reg_current.address, reg_current.data);
     end else begin
       case (reg_current.check)
         CHECK_MODEL: begin
@@ -355,6 +363,35 @@ module swa_tb;
                        reg_ack, reg_rdata, $realtime, clk));
     end
 
+  // reg_ack around a core reset
+  //
+  // reg_ack may still be 1 at the first rising reg_clk edge after rst_n falls, for an access
+  // performed before the reset, and must be 0 at every later edge until the core has left
+  // reset at the third rising clk edge after rst_n rises. The value seen at a falling master
+  // edge is the one sampled at the next rising edge, so it is judged there. An edge in the
+  // time step of the fall does not count as after it.
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    core_release_edges = 0;
+    reg_edges_after_fall = 0;
+  end
+
+  always @(posedge clk)
+    if (rst_n === 1'b1 && core_release_edges < 3) begin
+      core_release_edges++;
+      if (core_release_edges == 3) core_left_time = $realtime;
+    end
+
+  always @(posedge master_clock) begin
+    master_rise_time = $realtime;
+    if ($realtime > core_fall_time && reg_edges_after_fall < 2) reg_edges_after_fall++;
+    if (reg_ack_seen && reg_edges_after_fall >= 2 &&
+        !(core_release_edges == 3 && core_left_time < $realtime))
+      fail($sformatf("reg_ack while the core is in reset, at the rising reg_clk edge %0.2f ns after rst_n fell",
+                     $realtime - core_fall_time));
+    reg_ack_seen = 0;
+  end
+
   always @(negedge master_clock) begin
     logic ack_now;
     logic [31:0] data_now;
@@ -362,6 +399,7 @@ module swa_tb;
     reg_cycle++;
     ack_now = reg_ack;
     data_now = reg_rdata;
+    reg_ack_seen = ack_now === 1'b1;
     junk = next_random(random_state);
 
     if (reg_rst_n !== 1'b1) begin
@@ -406,10 +444,8 @@ module swa_tb;
         if (ack_now === 1'b1) begin
           if (!reg_busy || reg_started == reg_cycle)
             fail($sformatf("reg_ack with no request outstanding (reg_rdata %h)", data_now));
-          else begin
-            if (rst_n !== 1'b1) fail("reg_ack while the core is in reset");
+          else
             reg_complete(data_now);
-          end
         end else begin
           if (ack_now !== 1'b0) fail($sformatf("reg_ack is %b", ack_now));
           if (data_now !== 32'd0) fail($sformatf("reg_rdata is %h without reg_ack", data_now));
@@ -436,7 +472,9 @@ module swa_tb;
     request.other = other;
     request.id = ++reg_next_id;
     reg_queue.push_back(request);
-    wait (reg_done_id >= request.id);
+    // The master updates reg_done_id just before reg_cycle_done, so this wakes in the same step as
+    // a wait on the variable would, without the simulator checking it at every step.
+    while (reg_done_id < request.id) @(reg_cycle_done);
     result = reg_result;
   endtask
 
@@ -1011,8 +1049,9 @@ module swa_tb;
     wait_frame(model.frame0_index + 176);
     tick(8);
 
-    // integ and phase saturate in both directions: the first update takes both lines to
-    // the edge of the range, the second would wrap 24 bits without saturation
+    // integ and phase saturate in both directions. The first update takes both lines to the
+    // edge of the range. The second saturates and is refused, which empties both integrators,
+    // while a wrapped integrator would bring line 4's candidate back into range at 257.
     write_register(GAIN, 32'h0000_000F);
     write_register(BASE + 3, 0);
     write_register(BASE + 4, 32767);
@@ -1028,8 +1067,8 @@ module swa_tb;
     wait_errors_taken();
     tick(8);
     check_loop_registers();
-    expect_register(INTEG + 3, 32'(256 * OFFSET_MAX));
-    expect_register(INTEG + 4, 32'(-8355328));
+    expect_loop_state(3, 32'(OFFSET_MAX), 32'(256 * OFFSET_MAX + (256 * OFFSET_MAX >>> 15)), 0);
+    expect_loop_state(4, 128, 32'(-8355583), 0);
     expect_register(FLAGS, 32'h0000_5800);
   endtask
 
@@ -1366,12 +1405,13 @@ module swa_tb;
     tick(8);
   endtask
 
-  // A line held at its bound by refusal moves back on the first reversed error
+  // A line held at its bound by refusal moves back on the first reversed error, and a pull-in
+  // that overshoots to the bound settles after one refusal
   task automatic run_windup();
     bit [2:0] map [8] = '{7, 0, 5, 2, 3, 4, 1, 6};
     int top_error [6] = '{32, 32, 32, 32, -32, -32};
-    watchdog_cycles = 14000;
-    minimum_window_beats = 2 * 16 * 8;
+    watchdog_cycles = 40000;
+    minimum_window_beats = 3 * 16 * 8;
     bring_up(map, 1);
     write_register(BASE + 2, 32'(OFFSET_MAX - 71));
     write_register(BASE + 5, 200);
@@ -1388,13 +1428,128 @@ module swa_tb;
       if (update >= 4) wait_frame(model.frame0_index + 176);
       tick(8);
       check_loop_registers();
+      if ((update == 2 || update == 3) &&
+          (model.offset[2] != OFFSET_MAX - 1 || model.offset[5] != 130 || model.overrun_flag != 8'h24 ||
+           model.integ[2] != 0 || model.integ[5] != 0))
+        fail("windup: the stimulus no longer holds the lines at their bounds with empty integrators");
+      if (update == 4 && (model.offset[2] != OFFSET_MAX - 35 || model.offset[5] != 164))
+        fail("windup: the stimulus no longer reverses the lines from their kept phase terms");
       write_register(FLAGS, 32'h0001_FFFF);
-      if (update == 3 && (model.offset[2] != OFFSET_MAX - 1 || model.offset[5] != 130))
-        fail("windup: the stimulus no longer holds the lines at their bounds");
-      if (update == 4 && (model.offset[2] >= OFFSET_MAX - 1 || model.offset[5] <= 130))
-        fail("windup: the stimulus no longer reverses the lines");
     end
     wait_frame(model.frame0_index + 176);
+
+    windup_pull_in();
+    windup_reversal();
+    wait_frame(model.frame0_index + 176);
+  endtask
+
+  // One line's loop registers, ERROR_MEAN and FLAGS after an update, against the reference.
+  // Returns the offset read and the line's overrun flag, which it clears.
+  task automatic check_line_update(int line, output int offset_value, output bit refused);
+    bit [31:0] value;
+    reg_access(0, OFFSET + 16'(line), 0, CHECK_MODEL, 0, 0, value);
+    offset_value = int'(value);
+    check_register(PHASE + 16'(line));
+    check_register(INTEG + 16'(line));
+    check_register(ERROR_MEAN);
+    reg_access(0, FLAGS, 0, CHECK_MODEL, 0, 0, value);
+    refused = value[8 + line];
+    if (value != 0) write_register(FLAGS, value);
+  endtask
+
+  // Pull-in at the reset gains from BASE 671/32 sample below the top, with the tracker
+  // reporting the distance to 71/32 below it (32000 and 32600 at 512 words). The overshoot
+  // reaches the top at the 48th update and the 49th candidate is refused. The errors follow
+  // the offset read back, so a line stuck at the top keeps receiving the same error.
+  task automatic windup_pull_in();
+    int target;
+    int offset_value;
+    int held;
+    int refusals;
+    int first_refused;
+    int distance;
+    int worst;
+    bit refused;
+    target = OFFSET_MAX - 71;
+    write_register(GAIN, 32'h0000_0A04);
+    write_register(BASE + 3, 32'(OFFSET_MAX - 671));
+    tick(8);
+    check_loop_registers();
+    check_line_update(3, offset_value, refused);
+
+    refusals = 0;
+    first_refused = 0;
+    worst = 0;
+    for (int update = 1; update <= 80; update++) begin
+      held = offset_value;
+      send_error(3, target - offset_value);
+      wait_errors_taken();
+      tick(8);
+      check_line_update(3, offset_value, refused);
+      if (refused) begin
+        refusals++;
+        if (first_refused == 0) begin
+          first_refused = update;
+          check_loop_registers();
+        end
+      end
+      if (first_refused != 0 && update == first_refused + 1 && offset_value >= held)
+        fail($sformatf("windup: line 3 stayed at %0d after its refusal at update %0d, with its error pointing into the range",
+                       offset_value, first_refused));
+      distance = offset_value > target ? offset_value - target : target - offset_value;
+      if (update > 70 && distance > worst) worst = distance;
+    end
+    check_loop_registers();
+    $display("windup: line 3 refused at %0d of 80 updates from update %0d, ends at %0d against its target %0d, up to %0d/32 sample off in the last ten",
+             refusals, first_refused, offset_value, target, worst);
+
+    if (first_refused == 0)
+      fail("windup: the pull-in no longer overshoots to the top, so no candidate was refused");
+    else if (refusals > 1)
+      fail($sformatf("windup: line 3 was refused at %0d of 80 updates from update %0d on, stuck at the top",
+                     refusals, first_refused));
+    if (worst > 16 || distance > 2)
+      fail($sformatf("windup: line 3 ends %0d/32 sample from its target %0d after 80 updates, and up to %0d/32 in the last ten",
+                     offset_value - target, target, worst));
+  endtask
+
+  // Errors of +32767 at kp_shift 8 and ki_shift 10 take a line from BASE 16335 (128 at 256
+  // words, where 16335 lies beyond the top) up by 15550/32 sample in 27 updates, and the 28th
+  // candidate is refused with 221157 in the integrator. Errors of -32768 must then move the
+  // line down at every update, from the first one on.
+  task automatic windup_reversal();
+    int base_value;
+    int offset_value;
+    int held;
+    int reversed [5];
+    bit refused;
+    base_value = DEPTH == 512 ? 16335 : OFFSET_MIN;
+    write_register(GAIN, 32'h0000_0A08);
+    write_register(BASE + 6, 32'(base_value));
+    tick(8);
+    check_loop_registers();
+    check_line_update(6, offset_value, refused);
+
+    for (int update = 1; update <= 32; update++) begin
+      held = offset_value;
+      send_error(6, update <= 28 ? 32767 : -32768);
+      wait_errors_taken();
+      tick(8);
+      check_line_update(6, offset_value, refused);
+      if (update == 27 && (model.offset[6] != base_value + 15550 || model.integ[6] != 221157))
+        fail("windup: the large errors no longer take line 6 to 15550/32 sample above its base in 27 updates");
+      if (refused != (update == 28))
+        fail($sformatf("windup: line 6 was %s at update %0d, where only update 28 may be refused",
+                       refused ? "refused" : "accepted", update));
+      if (update == 28) check_loop_registers();
+      if (update >= 28) reversed[update - 28] = offset_value;
+      if (update > 28 && offset_value >= held)
+        fail($sformatf("windup: line 6 went from %0d to %0d at reversed error %0d, it must move down",
+                       held, offset_value, update - 28));
+    end
+    check_loop_registers();
+    $display("windup: line 6 held at %0d by its refusal, then at %0d %0d %0d %0d under reversed errors",
+             reversed[0], reversed[1], reversed[2], reversed[3], reversed[4]);
   endtask
 
   // A line changes slot in mid-traffic
@@ -1459,12 +1614,212 @@ module swa_tb;
     check_register(TAG_ERRORS);
   endtask
 
+  // Register accesses cut by a core reset
+
+  localparam int CUT_WRITE = 0;
+  localparam int CUT_READ_BASE = 1;
+  localparam int CUT_READ_ID = 2;
+
+  int cut_first_id = 0;
+  int cut_next_id = 0;
+  realtime cut_first_done = 0.0;
+  realtime cut_next_done = 0.0;
+  bit [31:0] cut_first_data = 0;
+  bit [31:0] cut_next_data = 0;
+  int cut_performed_after = 0;
+  int cut_performed_before = 0;
+  realtime cut_longest_wait = 0.0;
+  realtime cut_longest_recovery = 0.0;
+
+  // The scoreboard samples rst_n at the falling clk edge and the core at the rising one, so
+  // rst_n rises away from both and falls away from the falling one.
+  function automatic bit near_clk_edge(realtime at, realtime margin, bit falling_only = 0);
+    realtime phase;
+    phase = at - last_clk_rise;
+    phase = phase - clk_period_ns * $floor(phase / clk_period_ns);
+    return (!falling_only && (phase < margin || phase > clk_period_ns - margin)) ||
+           (phase > clk_period_ns / 2.0 - margin && phase < clk_period_ns / 2.0 + margin);
+  endfunction
+
+  // Waits on the monitor's event rather than on the id, which the simulator would evaluate at
+  // every time step, and returns in the time step of the completion.
+  task automatic wait_access(int id);
+    while (reg_done_id < id) @(reg_cycle_done);
+  endtask
+
+  // The two accesses of a trial complete while the trial may be driving rst_n, so their
+  // completion times and data are taken here. A fork in the trial would slow every run of
+  // the compiled testbench by about an eighth, whether it runs the trial or not.
+  always @(reg_cycle_done) begin
+    if (reg_done_id == cut_first_id && cut_first_done < 0.0) begin
+      cut_first_done = $realtime;
+      cut_first_data = reg_result;
+    end
+    if (reg_done_id == cut_next_id && cut_next_done < 0.0) begin
+      cut_next_done = $realtime;
+      cut_next_data = reg_result;
+    end
+  end
+
+  // One access and the one that follows it, with rst_n low for width clk periods from
+  // position. A plain position is a clk cycle counted from the last rising clk edge before
+  // the post, and rst_n falls 0.35 of a period after that cycle's edge. With at_reg_edge it is
+  // a rising reg_clk edge counted from cycle 0, in whose time step rst_n falls. An access
+  // whose reg_ack was launched before the fall was performed before the reset, which undoes
+  // a write. Every other access must be performed after the reset, with the reset values.
+  task automatic cut_access(int kind, int trial, int position, real width, bit at_reg_edge);
+    bit [15:0] address;
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] first_expected;
+    bit [31:0] next_expected;
+    bit [31:0] final_value;
+    bit first_after;
+    bit next_after;
+    realtime cycle0;
+    realtime fall_at;
+    realtime low_ns;
+    realtime first_launch;
+    realtime next_launch;
+    realtime rise_at;
+    string what;
+    string first_name;
+    string next_name;
+
+    address = kind == CUT_WRITE ? BASE + 4 : BASE + 2;
+    value = kind == CUT_WRITE ? 32'h0000_100E + 32'(trial) : 32'h0000_2000 + 32'(trial);
+    if (kind != CUT_WRITE) wait_access(reg_post(1, address, value, CHECK_NONE, 0, 0));
+    old_value = model.read(address);
+
+    // the crossing idle, then the access posted at a falling reg_clk edge, so that its
+    // request is sampled 1.5 register cycles later (cycle 0)
+    repeat (6) @(reg_cycle_done);
+    while (at_reg_edge && near_clk_edge($realtime + (1.5 + position) * REG_PERIOD_NS, 0.5, 1)) @(reg_cycle_done);
+    cut_first_done = -1.0;
+    cut_next_done = -1.0;
+    case (kind)
+      CUT_WRITE: begin
+        cut_first_id = reg_post(1, address, value, CHECK_NONE, 0, 0);
+        cut_next_id = reg_post(0, address, 0, CHECK_NONE, 0, 0);
+      end
+      CUT_READ_BASE: begin
+        cut_first_id = reg_post(0, address, 0, CHECK_NONE, 0, 0);
+        cut_next_id = reg_post(0, ID, 0, CHECK_NONE, 0, 0);
+      end
+      default: begin
+        cut_first_id = reg_post(0, ID, 0, CHECK_NONE, 0, 0);
+        cut_next_id = reg_post(0, address, 0, CHECK_NONE, 0, 0);
+      end
+    endcase
+    cycle0 = $realtime + 1.5 * REG_PERIOD_NS;
+    if (at_reg_edge) fall_at = cycle0 + position * REG_PERIOD_NS;
+    else fall_at = last_clk_rise + (position + 0.35) * clk_period_ns;
+
+    low_ns = width * clk_period_ns;
+    if (near_clk_edge(fall_at + low_ns, 0.1 * clk_period_ns)) low_ns += 0.2 * clk_period_ns;
+    rise_at = fall_at + low_ns;
+
+    // The scoreboard sees rst_n only at falling clk edges, so the reference is reset here.
+    #(fall_at - $realtime);
+    rst_n = 1'b0;
+    if (!model.in_reset) model.core_reset();
+    #(low_ns);
+    rst_n = 1'b1;
+
+    while (cut_next_done < 0.0) @(reg_cycle_done);
+    first_launch = cut_first_done - REG_PERIOD_NS / 2.0;
+    next_launch = cut_next_done - REG_PERIOD_NS / 2.0;
+    first_after = first_launch > fall_at;
+    next_after = next_launch > fall_at;
+    if (first_after) cut_performed_after++;
+    else cut_performed_before++;
+
+    // BASE takes its reset value, 128, and a write performed before the reset is undone.
+    case (kind)
+      CUT_WRITE: begin
+        first_expected = 0;
+        next_expected = first_after || !next_after ? value : 128;
+        final_value = first_after ? value : 128;
+      end
+      CUT_READ_BASE: begin
+        first_expected = first_after ? 128 : old_value;
+        next_expected = ID_VALUE;
+        final_value = 128;
+      end
+      default: begin
+        first_expected = ID_VALUE;
+        next_expected = next_after ? 128 : old_value;
+        final_value = 128;
+      end
+    endcase
+    if (at_reg_edge) what = $sformatf("reg_clk edge %0d", position);
+    else what = $sformatf("clk cycle %0d", position);
+    what = $sformatf("rst_n low %0.2f ns from %s, %0.2f ns after cycle 0", low_ns, what, fall_at - cycle0);
+    if (kind == CUT_WRITE) first_name = $sformatf("write of %h to %h", value, address);
+    else first_name = $sformatf("read of %h", kind == CUT_READ_ID ? ID : address);
+    next_name = $sformatf("read of %h", kind == CUT_READ_BASE ? ID : address);
+    first_name = {first_name, first_after ? " acknowledged after the reset" : " acknowledged before the reset"};
+    next_name = {next_name, next_after ? " acknowledged after the reset" : " acknowledged before the reset"};
+    if (cut_first_data !== first_expected)
+      fail($sformatf("%s: the %s returned %h, expected %h", what, first_name, cut_first_data, first_expected));
+    if (cut_next_data !== next_expected)
+      fail($sformatf("%s: the %s that follows returned %h, expected %h", what, next_name, cut_next_data,
+                     next_expected));
+    check_access_wait(what, first_name, cycle0, first_launch + REG_PERIOD_NS, fall_at, rise_at);
+    check_access_wait(what, next_name, first_launch + 2.0 * REG_PERIOD_NS, next_launch + REG_PERIOD_NS,
+                      fall_at, rise_at);
+    model.base[address[2:0]] = final_value;
+  endtask
+
+  // reg_ack at most 16 reg_clk cycles after the request is first sampled, or at most 40 after
+  // the end of a core reset that comes in between. Both times are rising reg_clk edges. A reset
+  // that ended just before the request was sampled still has its flush to run, and its 40
+  // cycles are taken as well.
+  function automatic void check_access_wait(string what, string name, realtime sampled, realtime acknowledged,
+                                            realtime fall_at, realtime rise_at);
+    realtime reset_end;
+    reset_end = sampled + REG_PERIOD_NS * $ceil((rise_at - sampled) / REG_PERIOD_NS);
+    if (fall_at < acknowledged && acknowledged - reset_end > cut_longest_recovery)
+      cut_longest_recovery = acknowledged - reset_end;
+    if (fall_at >= acknowledged && acknowledged - sampled > cut_longest_wait)
+      cut_longest_wait = acknowledged - sampled;
+    if (fall_at < acknowledged && acknowledged - sampled > 16.5 * REG_PERIOD_NS) begin
+      if (acknowledged - reset_end > 40.5 * REG_PERIOD_NS)
+        fail($sformatf("%s: the %s came %0.1f reg_clk cycles after the reset ended, more than 40", what, name,
+                       (acknowledged - reset_end) / REG_PERIOD_NS));
+    end else if (acknowledged - sampled > 16.5 * REG_PERIOD_NS) begin
+      fail($sformatf("%s: the %s came %0.1f reg_clk cycles after its request was first sampled, more than 16",
+                     what, name, (acknowledged - sampled) / REG_PERIOD_NS));
+    end
+  endfunction
+
+  // Every clk cycle of an access, from before its request is sampled until after its reg_ack,
+  // and every reg_clk edge for the short pulses. The ID read first is run with the pulses of up
+  // to 1.5 clk periods only, where a stale acknowledge could answer the next access.
+  task automatic sweep_core_reset_cuts();
+    real widths [5] = '{0.3, 1.0, 1.5, 2.0, 30.0};
+    int trial;
+    trial = 0;
+    for (int kind = CUT_WRITE; kind <= CUT_READ_ID; kind++) begin
+      for (int w = 0; w < (kind == CUT_READ_ID ? 3 : 5); w++)
+        for (int position = 1; position <= 14; position++) cut_access(kind, trial++, position, widths[w], 0);
+      for (int w = 0; w < (kind == CUT_READ_ID ? 1 : 3); w++)
+        for (int position = -1; position <= 7; position++) cut_access(kind, trial++, position, widths[w], 1);
+    end
+    $display("core_reset: of the accesses met by a core reset, %0d were performed after it and %0d before it",
+             cut_performed_after, cut_performed_before);
+    $display("core_reset: reg_ack at most %0.0f reg_clk cycles after an undisturbed request, %0.0f after a reset ended",
+             cut_longest_wait / REG_PERIOD_NS, cut_longest_recovery / REG_PERIOD_NS);
+    if (cut_performed_after == 0 || cut_performed_before == 0)
+      fail("the core reset sweep did not both cut accesses and follow completed ones");
+  endtask
+
   // Core reset alone in mid-traffic, with accesses on every port around it
   task automatic run_core_reset();
     bit [2:0] map [8] = '{6, 3, 0, 5, 2, 7, 4, 1};
     int id;
     longint tick_at;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 40000;
     minimum_window_beats = 24 * 8;
     bring_up(map, 1);
     for (int line = 0; line < LINES; line++) write_register(BASE + 16'(line), 32'(1000 + 333 * line));
@@ -1532,7 +1887,7 @@ module swa_tb;
     id = reg_post(0, ID, 0, CHECK_VALUE, ID_VALUE, 0);
     do @(reg_cycle_done); while (!(reg_busy && reg_current.id == id));
     #(2.0);
-    if ($realtime - last_clk_rise < 0.5 || last_clk_rise + clk_period_ns - $realtime < 0.5) #(1.5);
+    if (near_clk_edge($realtime, 0.5)) #(1.5);
     rst_n = 1'b1;
     wait (reg_done_id >= id);
 
@@ -1603,6 +1958,15 @@ module swa_tb;
     wait (reg_done_id >= id);
     expect_tick_dropped(0, "core_reset: ticks from an update window through a core reset until lock");
     expect_register(STATUS, 32'h0000_0001);
+
+    // register accesses cut at every point, with traffic running on
+    sweep_core_reset_cuts();
+    wait_locked();
+    wait_access(reg_post(0, SLOT_MAP, 0, CHECK_VALUE, slot_map_value(map), 0));
+    wait_access(reg_post(0, BASE + 2, 0, CHECK_MODEL, 0, 0));
+    wait_access(reg_post(0, BASE + 4, 0, CHECK_MODEL, 0, 0));
+    wait_access(reg_post(0, FLAGS, 0, CHECK_MODEL, 0, 0));
+    wait_access(reg_post(0, STATUS, 0, CHECK_MODEL, 0, 0));
   endtask
 
   // Register-side reset alone, cutting a request at several points

@@ -292,6 +292,98 @@ def test_line_held_at_its_bound_recovers_at_once(depth):
     assert bench.model.read(OFFSET + 3) < held
 
 
+def signed_state(bench, line):
+    return tuple(value - (1 << 32) if value >> 31 else value for value in loop_state(bench, line))
+
+
+def refusals_of(bench, line):
+    """Reads and clears the line's overrun flag."""
+    flags = bench.model.read(FLAGS)
+    bench.model.write(FLAGS, flags)
+    return (flags >> (8 + line)) & 1
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_pull_in_towards_the_top_is_refused_once_and_settles(depth):
+    # Reset gains, BASE 671/32 sample below the top, and the tracker reporting the distance to
+    # 71/32 sample below it (BASE 32000 and 32600 at 512 words). The overshoot reaches the top
+    # at the 48th update, and the 49th candidate lies one step beyond it.
+    top = OFFSET_MAX[depth]
+    target = top - 71
+    bench = Bench(base=[top - 671] * LINES, gain=0x0A04, depth=depth)
+    bench.run_until(0, 2)
+    bench.update()
+
+    states = []
+    refused = []
+    for update in range(1, 81):
+        bench.update({3: target - bench.model.read(OFFSET + 3)})
+        states.append(signed_state(bench, 3))
+        if refusals_of(bench, 3):
+            refused.append(update)
+
+    assert states[0] == (top - 633, 9750, 150)
+    assert states[47] == (top - 1, 171734, 1590)
+    assert refused == [49]
+    assert states[48] == (top - 1, 171734, 0)
+    assert states[49][0] == top - 5
+    assert max(state[0] for state in states) == top - 1
+    assert abs(target - states[-1][0]) <= 2
+    assert all(abs(target - state[0]) <= 16 for state in states[-10:])
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_line_driven_to_the_top_by_large_errors_reverses_at_once(depth):
+    # kp_shift 8, ki_shift 10 and errors of +32767 from BASE 16335 at 512 words, or 128 at 256,
+    # where 16335 lies beyond the top. Both take 27 updates to 15550/32 sample above BASE, and
+    # the 28th candidate is refused with 221157 in the integrator.
+    top = OFFSET_MAX[depth]
+    base = 16335 if depth == 512 else 128
+    bench = Bench(base=[base] * LINES, gain=0x0A08, depth=depth)
+    bench.run_until(0, 2)
+    bench.update()
+
+    for _ in range(27):
+        bench.update({6: 32767})
+        assert not refusals_of(bench, 6)
+    held = signed_state(bench, 6)
+    assert held[0] == base + 15550 and held[2] == 221157
+
+    bench.update({6: 32767})
+    assert refusals_of(bench, 6)
+    assert signed_state(bench, 6) == (held[0], held[1], 0)
+
+    offsets = [held[0]]
+    for _ in range(4):
+        bench.update({6: -32768})
+        assert not refusals_of(bench, 6)
+        offsets.append(bench.model.read(OFFSET + 6))
+    assert offsets[1] == held[0] - 160
+    assert offsets == sorted(offsets, reverse=True) and len(set(offsets)) == len(offsets)
+    assert all(128 <= offset <= top for offset in offsets)
+
+
+def test_refused_line_without_an_applied_error_keeps_its_integrator():
+    bench = Bench(base=[8192] * LINES)
+    bench.run_until(0, 2)
+    bench.update()
+    bench.update({1: 64, 2: 64, 3: 64})
+    before = signed_state(bench, 1)
+    assert before[2] != 0
+    for line in (1, 2, 3):
+        assert signed_state(bench, line) == before
+        bench.model.write(BASE + line, 40)
+
+    # line 1 has no error, line 2's error is applied, line 3's arrives with the loop disabled
+    bench.update({2: 64})
+    assert signed_state(bench, 1) == before
+    assert signed_state(bench, 2) == (before[0], before[1], 0)
+    bench.model.write(CTRL, 0)
+    bench.update({3: 64})
+    assert signed_state(bench, 3) == before
+    assert bench.model.read(FLAGS) == 0b1110 << 8
+
+
 def test_te_ready_and_tick_during_update():
     bench = Bench(base=[8192] * LINES)
     bench.run_until(0, 2)
