@@ -43,8 +43,11 @@ proc flow_strengthen { net } {
 
 # Nets of the ungated clk tree: driven by a tree cell that reaches the clk port through tree
 # cells alone. Leaves are those that drive registers or gates.
+# The builder mixes buffers and inverters, so each tree net also keeps its polarity: 1 where an
+# odd number of inverters lies between it and the port.
 set tree_nets {}
 set leaves {}
+set inverted {}
 foreach net [$block getNets] {
   set driver [flow_driver $net]
   if { $driver == "NULL" } {
@@ -52,10 +55,14 @@ foreach net [$block getNets] {
   }
   set walk $driver
   set on_tree 0
+  set inversions 0
   for { set depth 0 } { $depth < 32 } { incr depth } {
     set inst [$walk getInst]
     if { ![regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]] } {
       break
+    }
+    if { [regexp {__(clk)?inv} [[$inst getMaster] getName]] } {
+      incr inversions
     }
     set upstream [[$inst findITerm A] getNet]
     if { $upstream == "NULL" } {
@@ -74,6 +81,7 @@ foreach net [$block getNets] {
     continue
   }
   lappend tree_nets $net
+  dict set inverted [$net getName] [expr { $inversions % 2 }]
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [regexp {__(sdf|sdlclkp|dlxtn)} [[[$iterm getInst] getMaster] getName]] } {
       lappend leaves $net
@@ -128,16 +136,24 @@ foreach inst [$block getInsts] {
 
     set buffers 0
     set line [regsub {^u_line_buffer_(\d+).*} [$inst getName] {\1}]
+    if { [dict get $inverted [$best getName]] } {
+      utl::error FLW 992 "leaf [$best getName] of the clk tree carries the inverted clock"
+    }
     if { $best_distance <= $far } {
       $gate_clock connect $best
       flow_strengthen $best
     } else {
       # The row starts on the net ahead of the leaf's driver, which reaches the same place, so
       # the leaf keeps its own load
+      # Where the leaf's driver is an inverter, the net ahead of it carries the inverted clock,
+      # and the row starts one driver further up.
       set leaf_driver [flow_driver $best]
       lassign [flow_pin_center $leaf_driver] dx dy
       set trunk [[[$leaf_driver getInst] findITerm A] getNet]
-      if { [lsearch -exact $tree_nets $trunk] < 0 } {
+      if { [lsearch -exact $tree_nets $trunk] >= 0 && [dict get $inverted [$trunk getName]] } {
+        set trunk [[[[flow_driver $trunk] getInst] findITerm A] getNet]
+      }
+      if { [lsearch -exact $tree_nets $trunk] < 0 || [dict get $inverted [$trunk getName]] } {
         set trunk $best
       }
       $gate_clock connect $trunk
