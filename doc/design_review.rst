@@ -37,7 +37,9 @@ to 89 come from a review of the short-reach derivative (release 4.0, eight
 256x32 macros) by a reviewer who had the specification, the plan, the ports
 and registers document and the change, before the derivative's RTL and
 layout were built. Its macro timing, power and drop figures rest on
-typical-only views and are estimates. The plan and the specification were fixed for every row, and
+typical-only views and are estimates. Rows 90 and 91 record two faults of
+release 4.0, each shown by a simulated case after that release, and their
+fixes in release 4.1. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -175,7 +177,7 @@ with the run named in ``runs/``.
        against the limit. Both saturate at 24 bits, so base plus phase never
        wraps.
      - ``+test=windup``, ``+test=bounds``
-     - passing, sign-off run 017
+     - passing, sign-off runs 017 and 035
    * - 13
      - After a register-side reset, an acknowledge for the access cut by the
        reset can still arrive from the core. A register side that waits only
@@ -992,8 +994,8 @@ with the run named in ``runs/``.
        runs the flush handshake, which waits for the core to leave reset.
      - ``+test=core_reset`` (a core reset at every ``clk`` cycle of an
        access), the rule in ``tb/swa_reg_cdc_checks.sv`` that ties
-       ``reg_ack`` to the core being out of reset
-     - passing
+       ``reg_ack`` to the core being out of reset, ``make crossing-reset-bad``
+     - passing, runs/035
    * - 91
      - A refused candidate discards the whole update, integrator included.
        A line that overshoots towards a bound, or reaches it under large
@@ -1006,8 +1008,8 @@ with the run named in ``runs/``.
        integrator of a line whose error was applied. The line comes back at
        the first update whose error points into the range.
      - ``+test=windup`` (the pull-in and the reversal after the limit), the
-       model's tests
-     - passing
+       model's tests, ``make loop-limit-bad``
+     - passing, runs/035
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin

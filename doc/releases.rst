@@ -6,11 +6,78 @@ The sky130 block was first signed off as release 1.0, took LOOP_HOLD as an ECO o
 database in release 1.1, was laid out again for releases 2.0 and 2.1, took a dropped-tick flag
 and revision 0x02 as a change in metal alone in release 2.2, was laid out again for release 3.0
 with a 100 MHz grade, took a compact derivative in release 3.1, whose supply grid release 3.2
-completed, and took a short-reach derivative on 256-word macros in release 4.0 (README,
-runs/033). Each section below keeps the
-figures of one release, with the commit that they come from and its run record. Every figure
+completed, took a short-reach derivative on 256-word macros in release 4.0, and was laid out
+again at every level for release 4.1 (README, runs/035). Each section below keeps the figures of
+one release, with the commit that they come from and its run record. Every figure
 that involves the SRAMs rests on their typical-only view with the derate of Petworth-SWA plan,
 section "Timing", and is an estimate.
+
+
+Release 4.0
+===========
+
+Release 4.0 added the short-reach derivative with a 256x32 SRAM per line (``SWA_DEPTH=256``,
+``OUTLINE=short``) on its own L of 4.703 mm2 with the macros in turned rows (runs/033). The
+standard logic was unchanged, but the macros moved into a generate block, so ``swa``,
+``swa_fast`` and ``swa_compact`` were laid out again with release 3.2's figures. ``make
+signoff`` from a clean checkout of commit 4c62785 passed all 52 steps with SIGNOFF PASS on all
+four levels (runs/034). Final DEFs: standard 5007e58fc709..., compact 855ae7ce1918...,
+short-reach a581d1e800a5....
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 14 14 13 13
+
+   * - Target
+     - Limit
+     - Standard, 79.488 MHz
+     - Standard, 100 MHz
+     - Compact
+     - Short-reach
+   * - Setup at ss, func
+     - met
+     - +3.420 ns
+     - +0.840 ns
+     - +3.156 ns
+     - +3.270 ns
+   * - Hold at ff
+     - met
+     - +0.105 ns
+     - +0.105 ns
+     - +0.104 ns
+     - +0.106 ns
+   * - Workload power at tt
+     - 95, 107, 95, 95 mW
+     - 91.44 mW
+     - 102.48 mW
+     - 92.18 mW
+     - 89.80 mW
+   * - Static IR drop
+     - 3%
+     - 0.284%
+     - 0.336%
+     - 0.535%
+     - 0.466%
+   * - Clock port skew at ss
+     - 0.5 ns
+     - 0.172 ns
+     - 0.172 ns
+     - 0.155 ns
+     - 0.228 ns
+   * - Die area
+     - 6.82e6, 5.12e6, 4.71e6 um2
+     - 6.81816e6 um2
+     - same layout
+     - 5.11308e6 um2
+     - 4.70313e6 um2
+   * - Synthesized, placed cells
+     - at most 54,000
+     - 16,414; 29,057
+     - same layout
+     - 16,414; 29,536
+     - 16,241; 30,002
+
+Figures from each sign-off's ``report.json`` (runs/033, 034).
 
 
 Release 3.2

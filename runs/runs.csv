@@ -103,3 +103,10 @@ short-ihp-40,2026-12-25,6a325d7,synthesis,5.161,0.000,-0.636,,,,,24007,run 033; 
 ci-release-4.0-4c62785,2026-12-25,4c62785,ci,,,,,,,,,run 033; .ci/run in a clean clone with an empty HOME; 24 of 27 steps; shift bench bind and two flag fault patches behind the generate block; FLOW_HOME unset for the placed netlist proof
 ci-release-4.0-38e5d7d,2026-12-25,38e5d7d,ci,,,,,,,,,run 033; .ci/run in a clean clone with an empty HOME; 27 of 27 steps in 16.1 minutes; the derivative's bench; synthesis; placement; floorplan check and early sign-off included
 release-4.0-clean-signoff-4c62785,2026-12-25,4c62785,signoff,,,,,,0,,,run 034; make signoff in a clean clone beside the lock; 52 of 52 steps in 171 minutes; SIGNOFF PASS swa 30; swa_fast 30; swa_compact 30 and swa_short 30 (lock and record applied); final DEFs as in run 033 (5007e58fc709; 855ae7ce1918; a581d1e800a5)
+release-4.1-standard-signoff,2026-12-25,98445f0,signoff,3.032,0.000,0.123,,,0,6818157,28687,run 035; signoff run signoff/swa.toml --record in the work tree; SIGNOFF PASS 29; 89.67 mW; IR 0.280%; 16349 synthesized cells; final DEF 4a59e86f53de
+release-4.1-fast-signoff,2026-12-25,98445f0,signoff,0.452,0.000,0.123,,,0,6818157,28687,run 035; signoff run signoff/swa_fast.toml --record on the standard layout; SIGNOFF PASS 29; 100.25 mW; IR 0.329%
+release-4.1-compact-signoff,2026-12-25,98445f0,signoff,2.798,0.000,0.078,,,0,5113079,30499,run 035; signoff run signoff/swa_compact.toml --record; SIGNOFF PASS 29; 91.85 mW; IR 0.534%; final DEF 5cffb3a513de
+release-4.1-short-inverted-gate,2026-12-25,98445f0,signoff,1.388,0.000,0.110,,,0,4703130,,run 035; swa_short --record on the first short-reach layout (final DEF e30b335ba860); SIGNOFF FAIL on equiv and rtl; line 3's write gate clocked through three inverters; flow mended in d2843b0
+release-4.1-short-signoff,2026-12-25,d2843b0,signoff,2.762,0.000,0.110,,,0,4703130,29166,run 035; signoff run signoff/swa_short.toml --record; SIGNOFF PASS 29; 88.26 mW; IR 0.463%; 16428 synthesized cells; final DEF dbf47f2757a6; standard and compact DEFs unchanged by d2843b0
+ihp-4.1,2026-12-25,98445f0,synthesis,5.110,0.000,-0.628,,,,,24066,run 035; swa_ihp reference; hold misses unrepaired as before (401 at slow and 519 at fast in func); ihp-checks early 4 and checks 9 passed
+short-ihp-4.1,2026-12-25,98445f0,synthesis,5.161,0.000,-0.636,,,,,23988,run 035; swa_short_ihp reference; the same unrepaired hold misses; early 4 and checks 9 passed
