@@ -105,7 +105,9 @@ runs_dropped_clear_ignored := te_port registers
 runs_dropped_clear_any := registers
 runs_dropped_clear_wins := registers
 runs_dropped_read_next := te_port
-runs_dropped_reset_swapped := core_reset reg_reset
+# Since the register side takes the core reset too, a flag on the register-side reset is still
+# cleared by a core reset, and only reg_reset sees the swap
+runs_dropped_reset_swapped := reg_reset
 runs_dropped_reg_reset := reg_reset
 runs_bank_high_early := workload
 
@@ -117,7 +119,7 @@ message_dropped_clear_ignored := a write of 1 to bit 17 after the ticks
 message_dropped_clear_any := read of 0004 expected 0003
 message_dropped_clear_wins := was cleared
 message_dropped_read_next := read as 1
-message_dropped_reset_swapped := through a core reset until lock: FLAGS expected 00000000
+message_dropped_reset_swapped := read of 0004 expected 00020000, seen 00000000
 message_dropped_reg_reset := read of 0004 expected 00020000, seen 00000000
 message_bank_high_early := writes a high word that is not the beat
 
