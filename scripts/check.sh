@@ -39,8 +39,10 @@ step flag_checks make flag-bench-bad
 step synthesis make synth synth-ihp
 step equivalence make equivalence
 
-# Mutant 32 against the pointers unit, mutant 28 against the timing loop, and two planted faults
-step mutant_proof make -f tools/mutant.mk mutant-proof
+# Mutant 32 against the pointers unit, mutant 28 against the timing loop, and two planted faults.
+# The held form of mutant 28 has had no answer since release 4.1 (runs/035), so the step fails;
+# -k still runs the other proofs.
+step mutant_proof make -k -f tools/mutant.mk mutant-proof
 
 # Layout through global placement at 10.00 ns and its netlist against the RTL, then constraints,
 # taps and floorplan at both grades
