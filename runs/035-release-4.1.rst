@@ -187,5 +187,20 @@ What failed or went unchecked
 * ``reg_ack_core_out_of_reset`` runs in ``make checker`` and the fault copy only, since the
   sign-off's bench may not reach inside the design.
 * The old release's ``standard-netlist-check`` was retired, since the logic changed.
+* The own proof that the ``stage1_clear`` mutant is harmless now has no answer. Its held form
+  against the design's timing loop (``make -f tools/mutant.mk mutant-proof``) found no relation
+  between the registers::
+
+      mutant_unit: no answer (exit 2, expected 0) in 446 s     budget 600 s, share used up
+      mutant_unit: no answer (exit 2, expected 0) in 631 s     budget 2400 s, no relation found
+      mutant_unit: no answer (exit 2, expected 0) in 664 s     the same with unset registers chosen after reset
+
+  Release 4.0's loop proved in 106 to 146 s. The checker points at ``stage1_clear`` and finds
+  no run in which the two differ. By hand, the held value reaches only ``stage2_clear`` and the
+  unreset ``stage3_integ`` and ``stage3_phase`` in the first cycles after reset, and those
+  reach a line only with ``stage3_valid``, which the reset clears three stages upstream. The
+  step stays in ``make check`` with its expectation and fails, so CI reports it; the proofs of
+  mutant 32 and the two planted faults still run (``make -k``) and give their expected
+  verdicts. The sign-off's own mutant run keeps it as survivor 29, as it kept it as 28.
 * Everything that runs 028 to 034 list as unchecked stays so: the SRAMs are black boxes in DRC
   and LVS, and their timing and power rest on typical-only views (estimates).

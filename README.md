@@ -89,7 +89,7 @@ made by the build and never committed.
 - SRAM figures are estimates, their pin slew lies beyond the view's 0.04 ns axis, and the macros are black boxes in DRC and LVS.
 - An SRAM row may stay open about seven cycles with its port clock stopped low (design review row 30).
 - The port clock assertions and the shift test (the only one to see mutant 9) run outside the sign-off's bench (row 34), at 512 words only.
-- The mutant that leaves `stage1_clear` without reset (28 in earlier draws, 29 in release 4.1's) survives the bench; it and mutant 32 are proved equivalent on their units only, the timing loop's without `tick_dropped`, and mutants 103 and 109 are caught only by the bound checker. At 256 words mutant 104 is set aside by the sign-off.
+- The mutant that leaves `stage1_clear` without reset (28 in earlier draws, 29 in release 4.1's) survives the bench, and on release 4.1's timing loop our proof of it has no answer (no relation found), so `make check` fails its `mutant_proof` step; mutant 32 is proved equivalent on its unit only, the timing loop's without `tick_dropped`, and mutants 103 and 109 are caught only by the bound checker. At 256 words mutant 104 is set aside by the sign-off.
 - A LOOP_HOLD write in the update's own cycle is checked only by the loop hold assertions of `make checker`.
 - At 256 words `early_tick` alone does not see a wrong fill frame; `slot_change`, `core_reset` and `tick_midframe` do.
 - The flow times the core inputs' hold 0.1 ns early, the register port's 0.15 ns early, and the clk paths into the register side 0.45 ns long, for shift hold.
