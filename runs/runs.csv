@@ -110,3 +110,6 @@ release-4.1-short-inverted-gate,2026-12-25,98445f0,signoff,1.388,0.000,0.110,,,0
 release-4.1-short-signoff,2026-12-25,d2843b0,signoff,2.762,0.000,0.110,,,0,4703130,29166,run 035; signoff run signoff/swa_short.toml --record; SIGNOFF PASS 29; 88.26 mW; IR 0.463%; 16428 synthesized cells; final DEF dbf47f2757a6; standard and compact DEFs unchanged by d2843b0
 ihp-4.1,2026-12-25,98445f0,synthesis,5.110,0.000,-0.628,,,,,24066,run 035; swa_ihp reference; hold misses unrepaired as before (401 at slow and 519 at fast in func); ihp-checks early 4 and checks 9 passed
 short-ihp-4.1,2026-12-25,98445f0,synthesis,5.161,0.000,-0.636,,,,,23988,run 035; swa_short_ihp reference; the same unrepaired hold misses; early 4 and checks 9 passed
+ci-release-4.1-8e66088,2026-12-25,8e66088,ci,,,,,,,,,run 036; .ci/run in a clean clone with an empty HOME; 26 of 28 steps in 23.2 minutes; flag_checks (swapped reset expected to fail core_reset) and mutant_proof (no answer) failed
+ci-release-4.1-9e7e276,2026-12-25,9e7e276,ci,,,,,,,,,run 036; .ci/run in a clean clone with an empty HOME; 27 of 28 steps in 23.6 minutes; mutant_proof failed as listed (no answer on the stage1_clear mutant)
+release-4.1-clean-signoff-8e66088,2026-12-25,8e66088,signoff,,,,,,0,,,run 036; make signoff in a clean clone beside the lock; stopped at 17:07; 42 of 51 steps passed; 0 failed; SIGNOFF PASS swa; SIGNOFF PASS swa_fast; SIGNOFF PASS swa_compact; SIGNOFF PASS swa_short

@@ -20,7 +20,10 @@ and phase and empties the integrator of a line whose error was applied, so a lin
 its bound comes back at the first error that points into the range. Every level was laid out
 again from the new netlists and gives SIGNOFF PASS (recorded, runs/035): `swa`, `swa_fast`,
 `swa_compact` and `swa_short`, with the IHP references, the kit comparisons, the own checks and
-the hand-off views. The figures come from sign-offs in the work tree; the clean rebuild of release 4.1 is recorded in the release table below.
+the hand-off views. `make signoff` from a clean checkout of commit 8e66088 passed the first 42 of
+its 51 steps, with SIGNOFF PASS on all four levels and every final DEF as recorded, and was
+stopped to land the release before the short-reach layout's metal-only trial and its own checks,
+which ran in the work tree on the same DEF (runs/035, 036).
 
 The short-reach derivative (release 4.0) has a 256x32 SRAM per line (`SWA_DEPTH=256`,
 `OUTLINE=short`, `doc/layout_short.png`): offsets up to 16,287/32 samples, a skew range of
@@ -108,6 +111,6 @@ made by the build and never committed.
 | 3.1 | 24d3e13, a6a0f23 | release 3.0 and its compact derivative at 79.488 MHz | check out a6a0f23, `make signoff` (runs/031) |
 | 3.2 | b26d0e2, 3646e52 | compact: upper supply bars joined, density caps; standard unchanged | check out 3646e52, `make signoff` (runs/032) |
 | 4.0 | b493fe8, 4c62785, 38e5d7d | short-reach derivative on 256x32 SRAMs; standard logic unchanged | check out 4c62785, `make signoff` (runs/034) |
-| 4.1 | 36430a1, d2843b0 | the register crossing's core reset and the loop's refused candidate mended; every level laid out again | sign-offs in the work tree (runs/035) |
+| 4.1 | 36430a1, d2843b0, 8e66088 | the register crossing's core reset and the loop's refused candidate mended; every level laid out again | check out 8e66088, `make signoff` (42 of 51 steps run, the rest in runs/035) |
 
 Releases 1.0 to 2.2 are in doc/releases.rst.
