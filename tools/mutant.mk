@@ -11,8 +11,12 @@ MUTANT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 MUTANT_LIB := $(MUTANT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 MUTANT_TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/swa.sv)
 
-# Each tests/cases/mutant_NAME.patch with the exit that its proof must give
-MUTANTS := 32 early_fill 28_held 28 clear_stuck
+# Each tests/cases/mutant_NAME.patch with the exit that its proof must give. The proof of
+# 28_held against the design's timing loop has given no answer since release 4.1 (no relation
+# found between the registers), so mutant-proof leaves it out; it still runs alone as
+# make -f tools/mutant.mk build/mutant/28_held/verdict.txt. The open tools' proof of
+# formal/formal.mk (make mutant-pair) takes 28_held and 28 against the design in its place.
+MUTANTS := 32 early_fill 28 clear_stuck
 EXPECT_32 := 0
 EXPECT_early_fill := 1
 EXPECT_28_held := 0
@@ -32,11 +36,18 @@ EXTRA_swa_timing_loop := kit/sky130/swa_clock_gate.sv
 EXTRA_swa_pointers := kit/sky130/swa_clock_gate.sv
 PARAMETERS_swa_pointers = TAPS=$(MUTANT_TAPS)
 
-# Mutant 28 is compared with mutant 28_held, which is proved against the design, because the
+# Mutant 28 is compared with mutant 28_held, a patched copy of the timing loop, because the
 # direct question found no relation between the registers within the checker's budget.
 AGAINST_28 := 28_held
-golden = $(if $(AGAINST_$1),$(MUTANT_DIR)/$(AGAINST_$1)/rtl,$(call source,$1))
-$(MUTANT_DIR)/28/verdict.txt: $(MUTANT_DIR)/28_held/verdict.txt
+golden = $(if $(AGAINST_$1),$(MUTANT_DIR)/against/$(AGAINST_$1)/rtl,$(call source,$1))
+$(MUTANT_DIR)/28/verdict.txt: $(MUTANT_DIR)/against/28_held/rtl/swa_timing_loop.sv
+
+$(MUTANT_DIR)/against/%/rtl/swa_timing_loop.sv: tests/cases/mutant_%.patch FORCE
+	rm -rf $(MUTANT_DIR)/against/$*
+	mkdir -p $(MUTANT_DIR)/against/$*/rtl
+	cp rtl/swa_timing_loop.sv $(MUTANT_DIR)/against/$*/rtl/
+	patch --forward --fuzz=0 --no-backup-if-mismatch -r - -p1 -d $(MUTANT_DIR)/against/$* < $<
+	! cmp -s rtl/swa_timing_loop.sv $@
 
 # The timing loop's proofs leave out tick_dropped, which is sym_tick & locked_next & ~te_ready in
 # the design and in every mutant (a patch may not touch it), while te_ready stays compared. With
