@@ -54,6 +54,7 @@ ifeq ($(filter %tools/pnr.mk,$(MAKEFILE_LIST)),)
 endif
 -include flow/ihp.mk
 -include tb/checks.mk
+include formal/formal.mk
 
 # The layout starts from the synthesized netlist, so a clean checkout synthesizes first
 $(LAYOUT_DIR)/inputs.stamp: $(LAYOUT_NETLIST)

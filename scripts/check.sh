@@ -39,10 +39,13 @@ step flag_checks make flag-bench-bad
 step synthesis make synth synth-ihp
 step equivalence make equivalence
 
-# Mutant 32 against the pointers unit, mutant 28 against the timing loop, and two planted faults.
-# The held form of mutant 28 has had no answer since release 4.1 (runs/035), so the step fails;
-# -k still runs the other proofs.
+# Mutant 32 against the pointers unit, mutant 28 against its held form, and two planted faults;
+# -k runs every proof when one fails
 step mutant_proof make -k -f tools/mutant.mk mutant-proof
+
+# Mutant 28 and its held form against the design's timing loop by induction, at both depths,
+# and a planted fault that the same proof must refute
+step mutant_pair make -k -j 4 mutant-pair mutant-pair-bad
 
 # Layout through global placement at 10.00 ns and its netlist against the RTL, then constraints,
 # taps and floorplan at both grades

@@ -70,12 +70,14 @@ files and the IHP reference into `build/handoff/` (`build/handoff_compact/`,
 | `make eco-trial`, `eco-trial-function` | a metal-only change (revision 0x03) tried on the layout |
 | `make fourstate`, `compare-kits`, `compare-kits-final`, `-short` | four-state run, kit comparison by cycle |
 | `make checker`, `gate-checks`, `shift-checks`, `flag-bench-bad`, `crossing-reset-bad`, `loop-limit-bad` | bound assertions, shift test, planted faults |
+| `make mutant-pair`, `mutant-pair-bad`; `make -f tools/mutant.mk mutant-proof` | mutant proofs of the timing loop and pointers |
 | `make scan-flush`, `clock-report`, `macro-pin-report`, `reset-report` | own checks of the routed layout |
 | `make handoff-check`, `handoff-sdc-check`, `handoff-pins` | hand-off views against the sign-off |
 
 Tools the project needs: the machine's `signoff` command (configured in `signoff/`), the
 OpenROAD flow scripts in `$FLOW_HOME`, OpenROAD and KLayout, the sky130A and ihp-sg13g2 kits in
-`$PDK_ROOT`, Verilator, Python 3 with pytest and docutils, and the team's tools for synthesis,
+`$PDK_ROOT`, Verilator, Yosys with read_slang, SymbiYosys and Yices for the proof of `formal/`, Python 3 with
+pytest and docutils, and the team's tools for synthesis,
 the router, the simulator and equivalence, with versions in `tools/README.rst`.
 `runs/` holds the table of runs and a record of each run that decided something. `build/` is
 made by the build and never committed.
@@ -92,7 +94,7 @@ made by the build and never committed.
 - SRAM figures are estimates, their pin slew lies beyond the view's 0.04 ns axis, and the macros are black boxes in DRC and LVS.
 - An SRAM row may stay open about seven cycles with its port clock stopped low (design review row 30).
 - The port clock assertions and the shift test (the only one to see mutant 9) run outside the sign-off's bench (row 34), at 512 words only.
-- The mutant that leaves `stage1_clear` without reset (28 in earlier draws, 29 in release 4.1's) survives the bench, and on release 4.1's timing loop our proof of it has no answer (no relation found), so `make check` fails its `mutant_proof` step; mutant 32 is proved equivalent on its unit only, the timing loop's without `tick_dropped`, and mutants 103 and 109 are caught only by the bound checker. At 256 words mutant 104 is set aside by the sign-off.
+- The mutant that leaves `stage1_clear` without reset (28 in earlier draws, 29 in release 4.1's) survives the bench. On release 4.1's timing loop the equivalence tool finds no relation between the registers for its held form (no answer, `make -f tools/mutant.mk build/mutant/28_held/verdict.txt` fails), so the open tools' induction proof (`make mutant-pair`) stands in: both forms equal the design's timing loop at both depths, on the RTL only (runs/037). Mutant 32 is proved equivalent on its unit only, the timing loop's without `tick_dropped`, and mutants 103 and 109 are caught only by the bound checker. At 256 words mutant 104 is set aside by the sign-off.
 - A LOOP_HOLD write in the update's own cycle is checked only by the loop hold assertions of `make checker`.
 - At 256 words `early_tick` alone does not see a wrong fill frame; `slot_change`, `core_reset` and `tick_midframe` do.
 - The flow times the core inputs' hold 0.1 ns early, the register port's 0.15 ns early, and the clk paths into the register side 0.45 ns long, for shift hold.
