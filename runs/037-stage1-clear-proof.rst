@@ -1,0 +1,79 @@
+=====================================================================
+Run 037: the stage1_clear mutants proved by induction, and CI passing
+=====================================================================
+
+Commits 97bb6d5 and 78fdfd3 (release 4.1's RTL unchanged), in the work tree and in a clean clone
+on 2026-12-25.
+
+Why
+---
+
+Release 4.1 left CI failing one step, ``mutant_proof``: the equivalence tool's proof that the
+mutant which keeps ``stage1_clear`` through a reset (``tests/cases/mutant_28_held.patch``)
+matches the design's timing loop ended without an answer (run 035). That proof is what lets
+the sign-off's surviving mutant (29 in release 4.1's draw, 28 before) stand as harmless.
+
+The equivalence tool, tried again
+---------------------------------
+
+The held form against the design's unit, on the netlists of ``make -f tools/mutant.mk``::
+
+    mode reset                                       no answer, 446 s of 600     (run 035)
+    mode reset                                       no answer, 631 s of 2,400   (run 035)
+    mode reset, unset_registers: chosen_after_reset  no answer, 664 s of 2,400   (run 035)
+    mode replace, 6 threads                          no answer, 765 s of 2,400   (this run)
+
+Each ended with "no relation between the registers was found"; the tool's diagnosis pointed at
+``stage1_clear`` and found no run in which the two differ. The job stays runnable alone
+(``make -f tools/mutant.mk build/mutant/28_held/verdict.txt``, expected exit 0), and it fails.
+``mutant-proof`` now runs the other four proofs: mutant 32 equivalent, ``early_fill``
+different, mutant 28 equivalent to a patched copy of the held form (10 s on 8 threads) and
+``clear_stuck`` different, in 30 s in all.
+
+The open tools' proof
+---------------------
+
+``formal/swa_loop_pair.sv`` puts the design's timing loop and a patched copy (module renamed
+``swa_timing_loop_mutant``) on the same inputs. At the start both are in reset and every
+register is equal in the two except the mutant's ``stage1_clear``; ``rst_n`` is free after
+that, so every later reset is covered. Asserted at every step: the outputs are equal, and so is
+every register except ``stage1_clear``, ``stage2_clear``, ``stage3_integ`` and
+``stage3_phase``, each of which may differ only while the valid bit of its stage is 0. The
+second assertion is the induction invariant. The loop's clock gate is modelled as the kit's
+cell behaves (``formal/swa_clock_gate_latch.sv``: a latch open while ``clk`` is low, and an AND),
+with every clock change a step of its own (SymbiYosys ``multiclock on``), so the gate is not
+taken for an enable. Yosys reads the RTL with read_slang; SymbiYosys runs mode ``prove`` with
+smtbmc and Yices, 10 steps deep.
+
+``make -j 4 mutant-pair mutant-pair-bad`` in the work tree::
+
+    mutant 28_held at 512 words: PASS, exit 0 (expected PASS) in 65 s
+    mutant 28 at 512 words: PASS, exit 0 (expected PASS) in 68 s
+    mutant 28_held at 256 words: PASS, exit 0 (expected PASS) in 58 s
+    mutant 28 at 256 words: PASS, exit 0 (expected PASS) in 71 s
+    mutant clear_stuck at 512 words: FAIL, exit 2 (expected FAIL) in 14 s
+    mutant clear_stuck at 256 words: FAIL, exit 2 (expected FAIL) in 11 s
+
+Each PASS is "successful proof by k-induction" with the base case passed; each FAIL is a base
+case counterexample, the relation broken at step 9, where stage 3 carries an update whose
+integrator differs (``loop_clear`` reached the design and not the stuck copy). A target that
+sees another result, an undecided induction included, fails; both directions were seen to fail
+on purpose (``PAIR_EXPECT_clear_stuck=PASS`` and ``PAIR_EXPECT_28_held=FAIL``). Before the latch
+model, a gate model that passed every clock edge (each step a clock cycle) proved the same two
+pairs 8 steps deep and refuted ``clear_stuck`` at step 5; 3 steps deep, ``clear_stuck`` gave an
+undecided induction (exit 4), which is why the targets ask for a base case counterexample.
+
+What the proof does not say: it is a proof on the RTL as Yosys reads it, not on a netlist; the
+start ties the two copies' power-up values register by register (the gate latch excepted), so
+it shows that each power-up of the mutant acts as the same power-up of the design; and the
+invariant is written for these two mutants, so another mutant needs its own.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 78fdfd3 with an empty ``HOME``, at a low priority, from 17:53:
+all 29 steps passed (``29 passed, 0 failed``) in 14.3 minutes, to
+18:07. ``mutant_proof`` took 24 s and ``mutant_pair`` 47 s; the other steps took what they took
+in run 036.
+
+What was not run: no layout or sign-off changed, since the RTL, constraints and flow did not.

@@ -23,7 +23,9 @@ again from the new netlists and gives SIGNOFF PASS (recorded, runs/035): `swa`, 
 the hand-off views. `make signoff` from a clean checkout of commit 8e66088 passed the first 42 of
 its 51 steps, with SIGNOFF PASS on all four levels and every final DEF as recorded, and was
 stopped to land the release before the short-reach layout's metal-only trial and its own checks,
-which ran in the work tree on the same DEF (runs/035, 036).
+which ran in the work tree on the same DEF (runs/035, 036). `make check` passes all 29 steps in
+a clean clone of commit 78fdfd3 (runs/037), with the open tools' induction proof standing in for
+the equivalence tool's proof of the `stage1_clear` mutants.
 
 The short-reach derivative (release 4.0) has a 256x32 SRAM per line (`SWA_DEPTH=256`,
 `OUTLINE=short`, `doc/layout_short.png`): offsets up to 16,287/32 samples, a skew range of
@@ -52,7 +54,8 @@ doc/releases.rst.
 
 The test command is `make check`, and `.ci/run` installs what it needs and runs it. It covers
 the documents, model, testbench at both depths (coverage, mutants at 512), planted faults,
-copies with release 4.0's two faults, synthesis of every level, equivalence, every outline's
+copies with release 4.0's two faults, synthesis of every level, equivalence, the mutant proofs
+of the pointers and timing loop, every outline's
 placement with its floorplan check and early sign-off, and the kit comparison, and
 prints `N passed, N failed`. Mutants and coverage of the derivative run in `make signoff`.
 
