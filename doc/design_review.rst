@@ -39,7 +39,8 @@ and registers document and the change, before the derivative's RTL and
 layout were built. Its macro timing, power and drop figures rest on
 typical-only views and are estimates. Rows 90 and 91 record two faults of
 release 4.0, each shown by a simulated case after that release, and their
-fixes in release 4.1. The plan and the specification were fixed for every row, and
+fixes in release 4.1. Row 92 records a limit of the register crossing that its
+proof over every interleaving of the two clocks found after release 4.1. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -1010,6 +1011,22 @@ with the run named in ``runs/``.
      - ``+test=windup`` (the pull-in and the reversal after the limit), the
        model's tests, ``make loop-limit-bad``
      - passing, runs/035
+   * - 92
+     - The register crossing relies on ``clk`` being the faster clock. With
+       ``clk`` slower than ``reg_clk``, or paused while ``reg_clk`` runs, a
+       run of register-side resets lets a flush request be answered by the
+       flush acknowledge of an earlier reset. The request that the last reset
+       cut is then performed twice, and the second acknowledge completes the
+       master's next access with the data of the access before it.
+     - low
+     - None in the RTL: the specified clocks (``clk`` at 79.488 or up to
+       100 MHz, ``reg_clk`` at 50 MHz) never do this. The integration notes
+       state the rule: at least one rising ``clk`` edge between two rising
+       ``reg_clk`` edges.
+     - ``make crossing-proof`` (proved under the rule, with the resets at
+       any step and coinciding edges), ``make crossing-proof-free-clocks``
+       (the counterexample without it)
+     - passing under the rule, runs/037
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin

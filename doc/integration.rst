@@ -27,7 +27,9 @@ Clocks and resets
    * - ``reg_clk``
      - 50 MHz, with no phase relation to ``clk``. It is not used in scan
        shift. ``reg_clk`` may be stopped while ``reg_rst_n`` is held low, and
-       the core and the data path run on.
+       the core and the data path run on. The register crossing needs
+       ``clk`` to be the faster clock: at least one rising edge of ``clk``
+       between two rising edges of ``reg_clk``.
    * - ``rst_n``
      - core reset, active low. It may be asserted at any time and released
        without regard to ``clk``, because it is synchronized inside. The core

@@ -1,9 +1,9 @@
-=====================================================================
-Run 037: the stage1_clear mutants proved by induction, and CI passing
-=====================================================================
+==================================================================================
+Run 037: the stage1_clear mutants and the register crossing proved, and CI passing
+==================================================================================
 
-Commits 97bb6d5 and 78fdfd3 (release 4.1's RTL unchanged), in the work tree and in a clean clone
-on 2026-12-25.
+Commits 97bb6d5, 78fdfd3 and the crossing proof after them (release 4.1's RTL unchanged), in the
+work tree and in clean clones on 2026-12-25.
 
 Why
 ---
@@ -67,6 +67,49 @@ What the proof does not say: it is a proof on the RTL as Yosys reads it, not on 
 start ties the two copies' power-up values register by register (the gate latch excepted), so
 it shows that each power-up of the mutant acts as the same power-up of the design; and the
 invariant is written for these two mutants, so another mutant needs its own.
+
+The register crossing, proved over every interleaving
+------------------------------------------------------
+
+The bench's ``reg_clk`` keeps a fixed offset to ``clk``, so its runs never see coinciding edges
+(run 035). ``formal/swa_crossing_proof.sv`` takes the crossing (``rtl/swa_reg_cdc.sv``) with both
+reset synchronizers wired as ``rtl/swa.sv`` wires them (``test_mode`` 0; the make rule fails if
+``swa.sv`` no longer feeds the register side ``reg_rst_n & rst_n``), a register master that holds
+each access until it samples ``reg_ack`` and may start the next one at that edge, and a stand-in
+for the register bank whose read data, loaded at the end of a read access as
+``rtl/swa_regs.sv`` loads it, names the address read. Both clocks, both resets and the master's
+choices are free at every step, from a start with both resets low. Asserted at every step:
+while ``reg_ack`` is 1 both sides are out of reset, the core performed the access that the
+master holds (write, address and, for a write, data) since ``rst_n`` last fell, and a read
+returns the data of that access; ``access`` is 1 only with the core out of reset. The one rule
+on the clocks (``formal/swa_crossing_top.v``, on the global step) is that at least one rising
+``clk`` edge lies between two rising ``reg_clk`` edges, one in the same step counting, which
+79.488 or 100 MHz against 50 MHz always gives. SymbiYosys proves it with ABC's property-directed
+reachability::
+
+    crossing design: PASS, exit 0 (expected PASS) in 53 s
+    crossing old_wiring: FAIL, exit 2 (expected FAIL) in 1 s
+      failed assertions at swa_crossing_proof.sv lines 136 and 137, step 35
+    crossing free_clocks: FAIL, exit 2 (expected FAIL) in 9 s
+      failed assertions at swa_crossing_proof.sv lines 137 and 138, step 64
+
+``old_wiring`` is the register-side reset fed by ``reg_rst_n`` alone, as before release 4.1: the
+proof shows ``reg_ack`` with the core in reset and an acknowledged access not performed since
+the reset (design review row 90). ``free_clocks`` drops the clock rule. Its counterexample was
+read step by step: three register-side resets come while ``clk`` runs slower than ``reg_clk``;
+the register side takes the flush acknowledge of an earlier reset as the answer to its new flush
+request, the core still holds the request that the last reset cut and performs it, the register
+side's new request is completed by that acknowledge, the core then performs the same request a
+second time, and that second acknowledge completes the master's next access (address 0) with
+the read data of the one before (address 0x8000). An earlier draft of the same rule, a two-bit
+count of ``clk`` edges read on ``reg_clk``, also proved, but it left out windows with a multiple
+of four ``clk`` edges, so the rule moved to global-step registers. The finding is design review
+row 92, and the integration notes state the rule.
+
+What this proof does not cover: the bank stand-in in place of ``rtl/swa_regs.sv``, scan
+(``test_mode`` 1), metastability (each synchronizer flop takes its input at the edge), bounds on
+the wait (a safety proof shows no acknowledge comes wrongly, not that one comes), and a master
+that drops its request before ``reg_ack``.
 
 CI
 --

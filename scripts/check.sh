@@ -47,6 +47,10 @@ step mutant_proof make -k -f tools/mutant.mk mutant-proof
 # and a planted fault that the same proof must refute
 step mutant_pair make -k -j 4 mutant-pair mutant-pair-bad
 
+# The register crossing's handshake rules over every interleaving of the clocks and resets, and
+# the wiring before release 4.1, which the same proof must refute
+step crossing_proof make -k -j 2 crossing-proof crossing-proof-bad
+
 # Layout through global placement at 10.00 ns and its netlist against the RTL, then constraints,
 # taps and floorplan at both grades
 step placement make layout-place

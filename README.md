@@ -23,9 +23,10 @@ again from the new netlists and gives SIGNOFF PASS (recorded, runs/035): `swa`, 
 the hand-off views. `make signoff` from a clean checkout of commit 8e66088 passed the first 42 of
 its 51 steps, with SIGNOFF PASS on all four levels and every final DEF as recorded, and was
 stopped to land the release before the short-reach layout's metal-only trial and its own checks,
-which ran in the work tree on the same DEF (runs/035, 036). `make check` passes all 29 steps in
+which ran in the work tree on the same DEF (runs/035, 036). `make check` passed all 29 steps in
 a clean clone of commit 78fdfd3 (runs/037), with the open tools' induction proof standing in for
-the equivalence tool's proof of the `stage1_clear` mutants.
+the equivalence tool's proof of the `stage1_clear` mutants; a proof of the register crossing
+over every interleaving of its clocks and resets was added after it (runs/037).
 
 The short-reach derivative (release 4.0) has a 256x32 SRAM per line (`SWA_DEPTH=256`,
 `OUTLINE=short`, `doc/layout_short.png`): offsets up to 16,287/32 samples, a skew range of
@@ -74,6 +75,7 @@ files and the IHP reference into `build/handoff/` (`build/handoff_compact/`,
 | `make fourstate`, `compare-kits`, `compare-kits-final`, `-short` | four-state run, kit comparison by cycle |
 | `make checker`, `gate-checks`, `shift-checks`, `flag-bench-bad`, `crossing-reset-bad`, `loop-limit-bad` | bound assertions, shift test, planted faults |
 | `make mutant-pair`, `mutant-pair-bad`; `make -f tools/mutant.mk mutant-proof` | mutant proofs of the timing loop and pointers |
+| `make crossing-proof`, `crossing-proof-bad`, `crossing-proof-free-clocks` | proof of the register crossing's handshake |
 | `make scan-flush`, `clock-report`, `macro-pin-report`, `reset-report` | own checks of the routed layout |
 | `make handoff-check`, `handoff-sdc-check`, `handoff-pins` | hand-off views against the sign-off |
 
@@ -87,8 +89,9 @@ made by the build and never committed.
 
 ## Open items
 
-- The bench's `reg_clk` keeps a fixed offset to `clk`, so their edges never coincide; the core reset sweep places `rst_n` on `reg_clk` edges instead and tries each place and width once.
-- The design never uses the allowance of a `reg_ack` at the first `reg_clk` edge after `rst_n` falls, so the bench has never seen one; the rule that ties `reg_ack` to the core being out of reset runs in `make checker` only.
+- The bench's `reg_clk` keeps a fixed offset to `clk`, so their edges never coincide in simulation; the core reset sweep places `rst_n` on `reg_clk` edges instead and tries each place and width once. The crossing's rules are proved for every interleaving of the two clocks and both resets, coinciding edges included, on the RTL of the crossing and its reset synchronizers with a stand-in register bank, where `clk` is the faster clock (`make crossing-proof`, runs/037).
+- The design never uses the allowance of a `reg_ack` at the first `reg_clk` edge after `rst_n` falls: the proof shows `reg_ack` is never 1 with the core in reset. The bench's rule for it runs in `make checker` only.
+- With `clk` slower than `reg_clk`, or paused while it runs, repeated register-side resets can complete an access with the acknowledge and data of the access before it (design review row 92, `make crossing-proof-free-clocks`); the specified clocks never do this, and the integration notes state the rule.
 - A refused candidate drops the line's drift estimate with its integrator, and a line refused without an applied error (after a BASE write or under LOOP_HOLD) keeps its integrator; at 256 words only `bounds` line 4 would see a wrapping integrator.
 - The new layouts have less setup margin than release 4.0's (standard +3.032 against +3.420 ns, short-reach +2.762 against +3.270 ns), and compact hold is +0.078 ns.
 - Compact global route leaves 86 tracks over the adjusted capacity, with free tracks; detailed routing ends clean (runs/030).
