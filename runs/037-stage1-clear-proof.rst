@@ -119,4 +119,8 @@ all 29 steps passed (``29 passed, 0 failed``) in 14.3 minutes, to
 18:07. ``mutant_proof`` took 24 s and ``mutant_pair`` 47 s; the other steps took what they took
 in run 036.
 
+Again in a clean clone of 462282d (the crossing proof added), beside a clean ``make signoff``
+(run 038), from 18:28: all 30 steps passed (``30 passed, 0 failed``) in 13.0 minutes;
+``crossing_proof`` took 40 s.
+
 What was not run: no layout or sign-off changed, since the RTL, constraints and flow did not.

@@ -23,10 +23,10 @@ again from the new netlists and gives SIGNOFF PASS (recorded, runs/035): `swa`, 
 the hand-off views. `make signoff` from a clean checkout of commit 8e66088 passed the first 42 of
 its 51 steps, with SIGNOFF PASS on all four levels and every final DEF as recorded, and was
 stopped to land the release before the short-reach layout's metal-only trial and its own checks,
-which ran in the work tree on the same DEF (runs/035, 036). `make check` passed all 29 steps in
-a clean clone of commit 78fdfd3 (runs/037), with the open tools' induction proof standing in for
-the equivalence tool's proof of the `stage1_clear` mutants; a proof of the register crossing
-over every interleaving of its clocks and resets was added after it (runs/037).
+which ran in the work tree on the same DEF (runs/035, 036). `make check` passes all 30 steps in
+a clean clone of commit 462282d (runs/037), with the open tools' induction proof standing in for
+the equivalence tool's proof of the `stage1_clear` mutants and a proof of the register crossing
+over every interleaving of its clocks and resets.
 
 The short-reach derivative (release 4.0) has a 256x32 SRAM per line (`SWA_DEPTH=256`,
 `OUTLINE=short`, `doc/layout_short.png`): offsets up to 16,287/32 samples, a skew range of
