@@ -1013,11 +1013,13 @@ with the run named in ``runs/``.
      - passing, runs/035
    * - 92
      - The register crossing relies on ``clk`` being the faster clock. With
-       ``clk`` slower than ``reg_clk``, or paused while ``reg_clk`` runs, a
-       run of register-side resets lets a flush request be answered by the
-       flush acknowledge of an earlier reset. The request that the last reset
-       cut is then performed twice, and the second acknowledge completes the
-       master's next access with the data of the access before it.
+       ``clk`` slower than ``reg_clk``, or paused while ``reg_clk`` runs, two
+       or more register-side resets can put the flush handshake out of step
+       with the core (in one counterexample a flush request was answered by
+       the flush acknowledge of an earlier reset). A request that the last
+       reset cut is then performed twice, and the second acknowledge
+       completes the master's next access before the core has performed it,
+       a read with data that it did not load.
      - low
      - None in the RTL: the specified clocks (``clk`` at 79.488 or up to
        100 MHz, ``reg_clk`` at 50 MHz) never do this. The integration notes

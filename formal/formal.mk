@@ -67,15 +67,17 @@ $(foreach depth,$(PAIR_DEPTHS),$(eval $(call pair_rule,$(depth))))
 # is the faster clock (formal/swa_crossing_top.v), proved by property-directed reachability:
 #   make crossing-proof       the design's crossing must PASS
 #   make crossing-proof-bad   the register-side reset fed by reg_rst_n alone must FAIL
-#   make crossing-proof-free-clocks   the same proof without the clock rule (FAIL, runs/037)
+#   make crossing-proof-free-clocks   the same proof without the clock rule and the wait bounds
+#                                     (FAIL, runs/037)
 CROSSING_SOURCES := formal/swa_crossing_proof.sv formal/swa_crossing_top.v rtl/swa_reg_cdc.sv \
   rtl/swa_reset_sync.sv rtl/swa_sync.sv
 CROSSING_WIRING := .rst_n_in (reg_rst_n & rst_n),
 
-# Each case: the harness parameter, the clock rule and the result it must give
-CROSSING_design := 1 1 PASS
-CROSSING_old_wiring := 0 1 FAIL
-CROSSING_free_clocks := 1 0 FAIL
+# Each case: the harness parameters CORE_RESET_TO_REGISTER_SIDE and CHECK_BOUNDS, the clock
+# rule and the result it must give
+CROSSING_design := 1 1 1 PASS
+CROSSING_old_wiring := 0 1 1 FAIL
+CROSSING_free_clocks := 1 0 0 FAIL
 
 .PHONY: crossing-proof crossing-proof-bad crossing-proof-free-clocks
 crossing-proof: $(FORMAL_DIR)/crossing/design/verdict.txt
@@ -92,15 +94,15 @@ $(FORMAL_DIR)/crossing/%/verdict.txt: $(CROSSING_SOURCES) rtl/swa.sv FORCE
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	{ printf '%s\n' '[options]' 'mode prove' 'multiclock on' '' '[engines]' 'abc pdr' '' '[script]' \
-	    'read_slang --top swa_crossing_proof -G CORE_RESET_TO_REGISTER_SIDE=$(word 1,$(CROSSING_$*)) swa_crossing_proof.sv swa_reg_cdc.sv swa_reset_sync.sv swa_sync.sv' \
+	    'read_slang --top swa_crossing_proof -G CORE_RESET_TO_REGISTER_SIDE=$(word 1,$(CROSSING_$*)) -G CHECK_BOUNDS=$(word 2,$(CROSSING_$*)) swa_crossing_proof.sv swa_reg_cdc.sv swa_reset_sync.sv swa_sync.sv' \
 	    'read_verilog -formal swa_crossing_top.v' \
-	    'chparam -set CLOCK_RULE $(word 2,$(CROSSING_$*)) swa_crossing_top' \
+	    'chparam -set CLOCK_RULE $(word 3,$(CROSSING_$*)) swa_crossing_top' \
 	    'prep -top swa_crossing_top' '' '[files]'; \
 	  printf '%s\n' $(abspath $(CROSSING_SOURCES)); } > $(@D)/crossing.sby
 	@cd $(@D) && start=$$(date +%s) && \
 	  { sby -f -d work crossing.sby > sby.log 2>&1; status=$$?; } && \
 	  seconds=$$(( $$(date +%s) - start )) && \
-	  echo "crossing $*: $$(sed -n 's/.*DONE (\([A-Z]*\), rc=\([0-9]*\)).*/\1, exit \2/p' sby.log | tail -1) (expected $(word 3,$(CROSSING_$*))) in $$seconds s" > result.txt && \
+	  echo "crossing $*: $$(sed -n 's/.*DONE (\([A-Z]*\), rc=\([0-9]*\)).*/\1, exit \2/p' sby.log | tail -1) (expected $(word 4,$(CROSSING_$*))) in $$seconds s" > result.txt && \
 	  cat result.txt && grep -h 'failed assertion' sby.log | sed 's/^SBY [0-9:]* \[[a-z]*\] summary: */  /' | sort -u && \
-	  test $$status -eq $(PAIR_RC_$(word 3,$(CROSSING_$*))) && grep -q 'DONE ($(word 3,$(CROSSING_$*)), rc=$(PAIR_RC_$(word 3,$(CROSSING_$*))))' sby.log
+	  test $$status -eq $(PAIR_RC_$(word 4,$(CROSSING_$*))) && grep -q 'DONE ($(word 4,$(CROSSING_$*)), rc=$(PAIR_RC_$(word 4,$(CROSSING_$*))))' sby.log
 	cp $(@D)/result.txt $@

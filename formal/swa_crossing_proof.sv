@@ -4,13 +4,17 @@
 //
 // Claim: whenever reg_ack is 1, both sides are out of reset, the access that the master holds
 // was performed by the core (write, address and, for a write, data as the master holds them)
-// after rst_n last fell, and a read returns the data that the bank loaded in that access.
+// after rst_n last fell, and a read returns the data that the bank loaded in that access; and
+// the master never waits longer than the protocol's bounds for reg_ack.
 // rst_n and reg_rst_n may fall and rise at any step. The clocks obey only the rule in
 // formal/swa_crossing_top.v (clk is the faster one); their edges may coincide.
 module swa_crossing_proof #(
   // 1 as in rtl/swa.sv; 0 gives the register-side reset synchronizer reg_rst_n alone, the
   // wiring before release 4.1, which the proof must refute
-  parameter bit CORE_RESET_TO_REGISTER_SIDE = 1'b1
+  parameter bit CORE_RESET_TO_REGISTER_SIDE = 1'b1,
+  // 1 checks the wait bounds, which need the clock rule of formal/swa_crossing_top.v, since a
+  // stopped clk ends every wait
+  parameter bit CHECK_BOUNDS = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -117,6 +121,32 @@ module swa_crossing_proof #(
     end
   end
 
+  // The wait bounds of the register port's protocol: reg_ack comes at most 16 reg_clk cycles
+  // after the cycle in which reg_req is first sampled high, or at most 40 after the end of a
+  // reset of either side. waiting counts the edges at which the master samples no reg_ack,
+  // since_reset the edges since both resets were last high.
+  logic [4:0] waiting = 5'd0;
+  logic [5:0] since_reset;
+  logic       out_of_reset;
+
+  always_ff @(posedge reg_clk) begin
+    if (!master_active || reg_ack) begin
+      waiting <= 5'd0;
+    end else if (waiting != 5'd31) begin
+      waiting <= waiting + 5'd1;
+    end
+  end
+
+  assign out_of_reset = rst_n & reg_rst_n;
+
+  always_ff @(posedge reg_clk or negedge out_of_reset) begin
+    if (!out_of_reset) begin
+      since_reset <= 6'd0;
+    end else if (since_reset != 6'd63) begin
+      since_reset <= since_reset + 6'd1;
+    end
+  end
+
   // The start: both resets low
   logic first = 1'b1;
 
@@ -139,6 +169,9 @@ module swa_crossing_proof #(
     end
     if (access) begin
       assert (core_rst_n);
+    end
+    if (CHECK_BOUNDS && out_of_reset) begin
+      assert (waiting <= 5'd16 || since_reset <= 6'd40);
     end
   end
 

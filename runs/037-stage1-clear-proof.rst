@@ -81,35 +81,46 @@ for the register bank whose read data, loaded at the end of a read access as
 choices are free at every step, from a start with both resets low. Asserted at every step:
 while ``reg_ack`` is 1 both sides are out of reset, the core performed the access that the
 master holds (write, address and, for a write, data) since ``rst_n`` last fell, and a read
-returns the data of that access; ``access`` is 1 only with the core out of reset. The one rule
+returns the data of that access; ``access`` is 1 only with the core out of reset; and, with both
+resets high, the master has not waited more than 16 ``reg_clk`` edges for ``reg_ack`` or the last
+reset ended no more than 40 edges before (the bounds of Ports and registers, Register port,
+Protocol). The one rule
 on the clocks (``formal/swa_crossing_top.v``, on the global step) is that at least one rising
 ``clk`` edge lies between two rising ``reg_clk`` edges, one in the same step counting, which
 79.488 or 100 MHz against 50 MHz always gives. SymbiYosys proves it with ABC's property-directed
 reachability::
 
-    crossing design: PASS, exit 0 (expected PASS) in 53 s
-    crossing old_wiring: FAIL, exit 2 (expected FAIL) in 1 s
-      failed assertions at swa_crossing_proof.sv lines 136 and 137, step 35
+    crossing design: PASS, exit 0 (expected PASS) in 101 s
+    crossing old_wiring: FAIL, exit 2 (expected FAIL) in 2 s
+      failed assertions at swa_crossing_proof.sv lines 166 and 167, step 34
     crossing free_clocks: FAIL, exit 2 (expected FAIL) in 9 s
-      failed assertions at swa_crossing_proof.sv lines 137 and 138, step 64
+      failed assertions at swa_crossing_proof.sv lines 167 and 168, step 66
 
 ``old_wiring`` is the register-side reset fed by ``reg_rst_n`` alone, as before release 4.1: the
 proof shows ``reg_ack`` with the core in reset and an acknowledged access not performed since
-the reset (design review row 90). ``free_clocks`` drops the clock rule. Its counterexample was
-read step by step: three register-side resets come while ``clk`` runs slower than ``reg_clk``;
-the register side takes the flush acknowledge of an earlier reset as the answer to its new flush
-request, the core still holds the request that the last reset cut and performs it, the register
-side's new request is completed by that acknowledge, the core then performs the same request a
-second time, and that second acknowledge completes the master's next access (address 0) with
-the read data of the one before (address 0x8000). An earlier draft of the same rule, a two-bit
+the reset (design review row 90). ``free_clocks`` drops the clock rule and the wait bounds (a stopped ``clk`` ends every wait).
+Two counterexamples were read step by step. In the first, found before the wait bounds were
+added, three register-side resets come while ``clk`` runs slower than ``reg_clk``; the register
+side takes the flush acknowledge of an earlier reset as the answer to its new flush request, the
+core still holds the request that the last reset cut and performs it, the register side's new
+request is completed by that acknowledge, the core performs the same request a second time, and
+that second acknowledge completes the master's next access (address 0) with the read data of
+the one before (address 0x8000). In the one that the committed target gives, two
+register-side resets come while ``clk`` runs slower; a write to address 0 is performed twice,
+and the second acknowledge completes the master's next access, a read of address 4, before the
+core has performed it, with data that no read of address 4 loaded. An earlier draft of the same rule, a two-bit
 count of ``clk`` edges read on ``reg_clk``, also proved, but it left out windows with a multiple
 of four ``clk`` edges, so the rule moved to global-step registers. The finding is design review
 row 92, and the integration notes state the rule.
 
+The wait bounds were seen to bite: with 4 in place of 16 the proof fails at step 36, and with
+10 in place of 40 at step 111. They are proved under a clock rule that allows a slower ``clk``
+than the chip's (one edge per ``reg_clk`` cycle is enough), so the chip's clocks are covered;
+the proof gives no tighter figure.
+
 What this proof does not cover: the bank stand-in in place of ``rtl/swa_regs.sv``, scan
-(``test_mode`` 1), metastability (each synchronizer flop takes its input at the edge), bounds on
-the wait (a safety proof shows no acknowledge comes wrongly, not that one comes), and a master
-that drops its request before ``reg_ack``.
+(``test_mode`` 1), metastability (each synchronizer flop takes its input at the edge), and a
+master that drops its request before ``reg_ack``.
 
 CI
 --

@@ -89,7 +89,7 @@ made by the build and never committed.
 
 ## Open items
 
-- The bench's `reg_clk` keeps a fixed offset to `clk`, so their edges never coincide in simulation; the core reset sweep places `rst_n` on `reg_clk` edges instead and tries each place and width once. The crossing's rules are proved for every interleaving of the two clocks and both resets, coinciding edges included, on the RTL of the crossing and its reset synchronizers with a stand-in register bank, where `clk` is the faster clock (`make crossing-proof`, runs/037).
+- The bench's `reg_clk` keeps a fixed offset to `clk`, so their edges never coincide in simulation; the core reset sweep places `rst_n` on `reg_clk` edges instead and tries each place and width once. The crossing's rules and the protocol's wait bounds (16 cycles, 40 after a reset) are proved for every interleaving of the two clocks and both resets, coinciding edges included, on the RTL of the crossing and its reset synchronizers with a stand-in register bank, where `clk` is the faster clock (`make crossing-proof`, runs/037).
 - The design never uses the allowance of a `reg_ack` at the first `reg_clk` edge after `rst_n` falls: the proof shows `reg_ack` is never 1 with the core in reset. The bench's rule for it runs in `make checker` only.
 - With `clk` slower than `reg_clk`, or paused while it runs, repeated register-side resets can complete an access with the acknowledge and data of the access before it (design review row 92, `make crossing-proof-free-clocks`); the specified clocks never do this, and the integration notes state the rule.
 - A refused candidate drops the line's drift estimate with its integrator, and a line refused without an applied error (after a BASE write or under LOOP_HOLD) keeps its integrator; at 256 words only `bounds` line 4 would see a wrapping integrator.
