@@ -132,6 +132,7 @@ in run 036.
 
 Again in a clean clone of 462282d (the crossing proof added), beside a clean ``make signoff``
 (run 038), from 18:28: all 30 steps passed (``30 passed, 0 failed``) in 13.0 minutes;
-``crossing_proof`` took 40 s.
+``crossing_proof`` took 40 s. Once more at 78e7c7c (the wait bounds added), from 18:49: all 30
+steps passed in 17.5 minutes, ``crossing_proof`` in 120 s, beside the same ``make signoff``.
 
 What was not run: no layout or sign-off changed, since the RTL, constraints and flow did not.

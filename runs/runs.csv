@@ -115,3 +115,4 @@ ci-release-4.1-9e7e276,2026-12-25,9e7e276,ci,,,,,,,,,run 036; .ci/run in a clean
 release-4.1-clean-signoff-8e66088,2026-12-25,8e66088,signoff,,,,,,0,,,run 036; make signoff in a clean clone beside the lock; stopped at 17:07; 42 of 51 steps passed; 0 failed; SIGNOFF PASS swa; SIGNOFF PASS swa_fast; SIGNOFF PASS swa_compact; SIGNOFF PASS swa_short
 ci-stage1-clear-proof-78fdfd3,2026-12-25,78fdfd3,ci,,,,,,,,,run 037; .ci/run in a clean clone with an empty HOME; 29 of 29 steps in 14.3 minutes; mutant_pair (open tools' induction proof) 47 s
 ci-crossing-proof-462282d,2026-12-25,462282d,ci,,,,,,,,,run 037; .ci/run in a clean clone with an empty HOME beside make signoff; 30 of 30 steps in 13.0 minutes; crossing_proof 40 s
+ci-crossing-bounds-78e7c7c,2026-12-25,78e7c7c,ci,,,,,,,,,run 037; .ci/run in a clean clone with an empty HOME beside make signoff; 30 of 30 steps in 17.5 minutes; crossing_proof 120 s

@@ -24,7 +24,7 @@ the hand-off views. `make signoff` from a clean checkout of commit 8e66088 passe
 its 51 steps, with SIGNOFF PASS on all four levels and every final DEF as recorded, and was
 stopped to land the release before the short-reach layout's metal-only trial and its own checks,
 which ran in the work tree on the same DEF (runs/035, 036). `make check` passes all 30 steps in
-a clean clone of commit 462282d (runs/037), with the open tools' induction proof standing in for
+a clean clone of commit 78e7c7c (runs/037), with the open tools' induction proof standing in for
 the equivalence tool's proof of the `stage1_clear` mutants and a proof of the register crossing
 over every interleaving of its clocks and resets.
 
