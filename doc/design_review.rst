@@ -995,7 +995,8 @@ with the run named in ``runs/``.
        runs the flush handshake, which waits for the core to leave reset.
      - ``+test=core_reset`` (a core reset at every ``clk`` cycle of an
        access), the rule in ``tb/swa_reg_cdc_checks.sv`` that ties
-       ``reg_ack`` to the core being out of reset, ``make crossing-reset-bad``
+       ``reg_ack`` to the core being out of reset, ``make crossing-reset-bad``;
+       since runs/037 also ``make crossing-proof`` and ``crossing-proof-bad``
      - passing, runs/035
    * - 91
      - A refused candidate discards the whole update, integrator included.
