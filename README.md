@@ -20,10 +20,9 @@ and phase and empties the integrator of a line whose error was applied, so a lin
 its bound comes back at the first error that points into the range. Every level was laid out
 again from the new netlists and gives SIGNOFF PASS (recorded, runs/035): `swa`, `swa_fast`,
 `swa_compact` and `swa_short`, with the IHP references, the kit comparisons, the own checks and
-the hand-off views. `make signoff` from a clean checkout of commit 8e66088 passed the first 42 of
-its 51 steps, with SIGNOFF PASS on all four levels and every final DEF as recorded, and was
-stopped to land the release before the short-reach layout's metal-only trial and its own checks,
-which ran in the work tree on the same DEF (runs/035, 036). `make check` passes all 30 steps in
+the hand-off views. `make signoff` from a clean checkout of commit 78fdfd3 passed all 51 of its
+steps, with SIGNOFF PASS on all four levels and every final DEF as recorded (runs/038). `make
+check` passes all 30 steps in
 a clean clone of commit 78e7c7c (runs/037), with the open tools' induction proof standing in for
 the equivalence tool's proof of the `stage1_clear` mutants and a proof of the register crossing
 over every interleaving of its clocks and resets.
@@ -119,6 +118,6 @@ made by the build and never committed.
 | 3.1 | 24d3e13, a6a0f23 | release 3.0 and its compact derivative at 79.488 MHz | check out a6a0f23, `make signoff` (runs/031) |
 | 3.2 | b26d0e2, 3646e52 | compact: upper supply bars joined, density caps; standard unchanged | check out 3646e52, `make signoff` (runs/032) |
 | 4.0 | b493fe8, 4c62785, 38e5d7d | short-reach derivative on 256x32 SRAMs; standard logic unchanged | check out 4c62785, `make signoff` (runs/034) |
-| 4.1 | 36430a1, d2843b0, 8e66088 | the register crossing's core reset and the loop's refused candidate mended; every level laid out again | check out 8e66088, `make signoff` (42 of 51 steps run, the rest in runs/035) |
+| 4.1 | 36430a1, d2843b0, 78fdfd3 | the register crossing's core reset and the loop's refused candidate mended; every level laid out again | check out 78fdfd3, `make signoff` (runs/038) |
 
 Releases 1.0 to 2.2 are in doc/releases.rst.
