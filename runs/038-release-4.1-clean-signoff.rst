@@ -239,6 +239,13 @@ Their figures lines give the README's figures again: setup +3.0321, +0.45214, +2
      - passed
      - 31 s
 
+CI
+--
+
+``.ci/run`` in a clean clone of af1cb69 (this record's README and table before this line) with an
+empty ``HOME``, alone on the machine at a low priority, from 21:17: all 30 steps passed
+(``30 passed, 0 failed``) in 18.9 minutes.
+
 What failed or went unchecked
 -----------------------------
 

@@ -117,3 +117,4 @@ ci-stage1-clear-proof-78fdfd3,2026-12-25,78fdfd3,ci,,,,,,,,,run 037; .ci/run in 
 ci-crossing-proof-462282d,2026-12-25,462282d,ci,,,,,,,,,run 037; .ci/run in a clean clone with an empty HOME beside make signoff; 30 of 30 steps in 13.0 minutes; crossing_proof 40 s
 ci-crossing-bounds-78e7c7c,2026-12-25,78e7c7c,ci,,,,,,,,,run 037; .ci/run in a clean clone with an empty HOME beside make signoff; 30 of 30 steps in 17.5 minutes; crossing_proof 120 s
 release-4.1-clean-signoff-78fdfd3,2026-12-25,78fdfd3,signoff,3.032,,0.123,,,0,,,run 038; make signoff in a clean clone beside the lock; 51 of 51 steps passed in 2 h 48 min; SIGNOFF PASS swa; SIGNOFF PASS swa_fast; SIGNOFF PASS swa_compact; SIGNOFF PASS swa_short; final DEFs as recorded
+ci-release-4.1-af1cb69,2026-12-25,af1cb69,ci,,,,,,,,,run 038; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 18.9 minutes

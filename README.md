@@ -23,7 +23,7 @@ again from the new netlists and gives SIGNOFF PASS (recorded, runs/035): `swa`, 
 the hand-off views. `make signoff` from a clean checkout of commit 78fdfd3 passed all 51 of its
 steps, with SIGNOFF PASS on all four levels and every final DEF as recorded (runs/038). `make
 check` passes all 30 steps in
-a clean clone of commit 78e7c7c (runs/037), with the open tools' induction proof standing in for
+a clean clone of commit af1cb69 (runs/037, 038), with the open tools' induction proof standing in for
 the equivalence tool's proof of the `stage1_clear` mutants and a proof of the register crossing
 over every interleaving of its clocks and resets.
 
