@@ -495,8 +495,13 @@ line, with e its pending error if it has one::
     E = e << 8                                   24 bits, units of 2^-13 sample
     applied = the line has a pending error, CTRL.loop_enable = 1
               and LOOP_HOLD.hold[L] = 0
+    refused[L] = the line's candidate at the previous update was refused
+                 (0 after reset)
 
-    if applied
+    if applied and refused[L]
+        integ_new = 0
+        phase_new = sat24(phase + E)
+    else if applied
         integ_new = sat24(integ + (E >>> GAIN.ki_shift))
         phase_new = sat24(phase + (E >>> GAIN.kp_shift) + integ_new)
     else
@@ -511,18 +516,25 @@ line, with e its pending error if it has one::
 
     if 128 <= candidate <= 32671
         OFFSET[L] = candidate, integ = integ_new, phase = phase_new
+        refused[L] = 0
     else
         OFFSET[L] and phase keep their values
         integ = 0 if applied, otherwise it keeps its value
         FLAGS.overrun[L] = 1
+        refused[L] = 1
 
-A refused candidate empties the integrator of a line whose error was applied,
-because what the integrator had gathered is what took the line to its bound.
-Kept, it would give the same refused candidate at every later update. Emptied,
-the line comes back at the first update whose error points into the range,
-and a line whose delay lies beyond the bound stays at its old offset with the
-flag set at every update. Neither the integrator nor the phase can wind up
-against the bound.
+A refused candidate leaves the line where it was. The update after a refusal
+moves the line by its error alone, a step of unit gain from an empty
+integrator, so its candidate is the old offset plus the error: the delay that
+the tracker measured, when BASE[L] has not been written in between. A normal
+update may pass the delay, by its integral term and, with kp_shift or ki_shift
+at 0, even from an empty integrator, so near a bound its candidate can lie
+beyond the bound although the delay does not. The step after the refusal then
+lands on the delay, at every GAIN value, and the loop goes on from there. A
+line whose delay lies beyond the bound stays at its old offset with the flag
+set at every update. A refused applied error empties the integrator, so
+neither the integrator nor the phase can wind up against the bound. refused[L]
+is internal and cannot be read; every accepted candidate clears it.
 
 The update clears every pending error. It reads CTRL, GAIN, LOOP_HOLD and
 BASE[L] in the cycle in which it handles line L. Each update recomputes every line's

@@ -79,6 +79,7 @@ module swa_loop_pair #(
   for (genvar line = 0; line < 8; line++) begin : g_line
     assign lines_equal[line] =
       (u_design.g_line[line].line_pending == u_mutant.g_line[line].line_pending) &&
+      (u_design.g_line[line].line_refused == u_mutant.g_line[line].line_refused) &&
       (u_design.g_line[line].line_error   == u_mutant.g_line[line].line_error) &&
       (u_design.g_line[line].line_offset  == u_mutant.g_line[line].line_offset) &&
       (u_design.g_line[line].line_integ   == u_mutant.g_line[line].line_integ) &&
@@ -100,6 +101,7 @@ module swa_loop_pair #(
     (u_design.stage1_valid        == u_mutant.stage1_valid) &&
     (u_design.stage1_line         == u_mutant.stage1_line) &&
     (u_design.stage1_apply        == u_mutant.stage1_apply) &&
+    (u_design.stage1_retry        == u_mutant.stage1_retry) &&
     (u_design.stage1_integ_step   == u_mutant.stage1_integ_step) &&
     (u_design.stage1_phase_step   == u_mutant.stage1_phase_step) &&
     (u_design.stage1_integ        == u_mutant.stage1_integ) &&

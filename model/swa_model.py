@@ -225,6 +225,7 @@ class TimingLoop:
         self.offset = [OFFSET_RESET] * LINES
         self.integ = [0] * LINES
         self.phase = [0] * LINES
+        self.refused = [False] * LINES
         self.pending = [None] * LINES
         self.error_mean = 0
         self.error_count = 0
@@ -250,7 +251,11 @@ class TimingLoop:
             phase = self.phase[line]
             held = (loop_hold >> line) & 1
             applied = error is not None and loop_enable and not held
-            if applied:
+            if applied and self.refused[line]:
+                # after a refusal the line moves by its error alone
+                integ = 0
+                phase = sat24(phase + (error << 8))
+            elif applied:
                 scaled = error << 8
                 integ = sat24(integ + (scaled >> ki_shift))
                 phase = sat24(phase + (scaled >> kp_shift) + integ)
@@ -263,10 +268,12 @@ class TimingLoop:
                 self.offset[line] = candidate
                 self.integ[line] = integ
                 self.phase[line] = phase
+                self.refused[line] = False
             else:
                 # offset and phase stay, and an applied error empties the integrator
                 if applied:
                     self.integ[line] = 0
+                self.refused[line] = True
                 refused.append(line)
 
         self.pending = [None] * LINES

@@ -124,6 +124,7 @@ module swa_timing_loop #(
   // Per-line state
 
   logic [7:0]        pending_valid;
+  logic [7:0]        refused;
   logic [7:0][15:0]  pending_error;
   logic              stage3_valid;
   logic [2:0]        stage3_line;
@@ -139,6 +140,7 @@ module swa_timing_loop #(
     logic        state_update;
     logic        line_clk;
     logic        line_pending;
+    logic        line_refused;
     logic [15:0] line_error;
     logic [16:0] line_offset;
     logic [23:0] line_integ;
@@ -161,6 +163,7 @@ module swa_timing_loop #(
     always_ff @(posedge line_clk or negedge rst_n) begin
       if (!rst_n) begin
         line_pending <= 1'b0;
+        line_refused <= 1'b0;
         line_offset <= 17'd128;
         line_integ <= 24'd0;
         line_phase <= 24'd0;
@@ -170,14 +173,15 @@ module swa_timing_loop #(
         end else if (pending_clear) begin
           line_pending <= 1'b0;
         end
+        if (state_update) begin
+          line_refused <= ~stage3_in_range;
+        end
         if (state_update && stage3_in_range) begin
           line_offset <= stage3_candidate;
           line_integ <= stage3_integ;
           line_phase <= stage3_phase;
         end else if (state_update && stage3_apply) begin
-          // A refused candidate keeps the offset and phase but empties the integrator. What the
-          // integrator gathered took the line to its bound, and kept it would refuse every later
-          // candidate, so the line could never come back.
+          // refused: offset and phase stay, the integrator is emptied
           line_integ <= 24'd0;
         end
       end
@@ -190,6 +194,7 @@ module swa_timing_loop #(
     end
 
     assign pending_valid[line] = line_pending;
+    assign refused[line] = line_refused;
     assign pending_error[line] = line_error;
     assign offset[line] = line_offset;
     assign integ[line] = line_integ;
@@ -199,15 +204,21 @@ module swa_timing_loop #(
   // Stage 0: select the line, scale its error
 
   logic               selected_pending;
+  logic               selected_refused;
   logic signed [23:0] scaled_error;
+  logic [3:0]         phase_shift;
 
   assign selected_pending = pending_valid[update_line];
+  assign selected_refused = refused[update_line];
   assign scaled_error = {pending_error[update_line], 8'd0};
+  // after a refusal the line moves by its error alone
+  assign phase_shift = selected_refused ? 4'd0 : kp_shift;
 
   logic               stage1_valid;
   logic [2:0]         stage1_line;
   logic               stage1_apply;
   logic               stage1_clear;
+  logic               stage1_retry;
   logic signed [23:0] stage1_integ_step;
   logic signed [23:0] stage1_phase_step;
   logic signed [23:0] stage1_integ;
@@ -229,8 +240,9 @@ module swa_timing_loop #(
   end
 
   always_ff @(posedge clk) begin
+    stage1_retry <= selected_refused;
     stage1_integ_step <= scaled_error >>> ki_shift;
-    stage1_phase_step <= scaled_error >>> kp_shift;
+    stage1_phase_step <= scaled_error >>> phase_shift;
     stage1_integ <= integ[update_line];
     stage1_phase <= phase[update_line];
     stage1_base <= base[update_line];
@@ -246,6 +258,8 @@ module swa_timing_loop #(
   always_comb begin
     if (!stage1_apply) begin
       integ_update = stage1_integ;
+    end else if (stage1_retry) begin
+      integ_update = 24'sd0;
     end else if (integ_sum > 25'(SAT_MAX)) begin
       integ_update = SAT_MAX;
     end else if (integ_sum < 25'(SAT_MIN)) begin

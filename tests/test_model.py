@@ -9,7 +9,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import make_cases  # noqa: E402
-from swa_model import Aligner, coefficient_table, pack_beat, read_position, unpack_beat  # noqa: E402
+from swa_model import Aligner, TimingLoop, coefficient_table, pack_beat, read_position, unpack_beat  # noqa: E402
 
 # figures of the specification, kept apart from the model's own constants
 LINES = 8
@@ -307,7 +307,8 @@ def refusals_of(bench, line):
 def test_pull_in_towards_the_top_is_refused_once_and_settles(depth):
     # Reset gains, BASE 671/32 sample below the top, and the tracker reporting the distance to
     # 71/32 sample below it (BASE 32000 and 32600 at 512 words). The overshoot reaches the top
-    # at the 48th update, and the 49th candidate lies one step beyond it.
+    # at the 48th update, the 49th candidate lies one step beyond it, and the 50th lands on the
+    # target.
     top = OFFSET_MAX[depth]
     target = top - 71
     bench = Bench(base=[top - 671] * LINES, gain=0x0A04, depth=depth)
@@ -326,17 +327,18 @@ def test_pull_in_towards_the_top_is_refused_once_and_settles(depth):
     assert states[47] == (top - 1, 171734, 1590)
     assert refused == [49]
     assert states[48] == (top - 1, 171734, 0)
-    assert states[49][0] == top - 5
-    assert max(state[0] for state in states) == top - 1
-    assert abs(target - states[-1][0]) <= 2
-    assert all(abs(target - state[0]) <= 16 for state in states[-10:])
+    # the update after the refusal moves the line by its error alone, onto the target
+    assert states[49] == (target, 171734 - 70 * 256, 0)
+    assert all(state == states[49] for state in states[49:])
 
 
 @pytest.mark.parametrize("depth", DEPTHS)
-def test_line_driven_to_the_top_by_large_errors_reverses_at_once(depth):
+def test_line_driven_to_the_top_by_large_errors_stays_then_reverses_at_once(depth):
     # kp_shift 8, ki_shift 10 and errors of +32767 from BASE 16335 at 512 words, or 128 at 256,
     # where 16335 lies beyond the top. Both take 27 updates to 15550/32 sample above BASE, and
-    # the 28th candidate is refused with 221157 in the integrator.
+    # the 28th candidate is refused with 221157 in the integrator. Errors of -32768 then point
+    # below the range, and the line stays; errors of -8192 point into it, and the line moves
+    # down at every update, first by the whole error.
     top = OFFSET_MAX[depth]
     base = 16335 if depth == 512 else 128
     bench = Bench(base=[base] * LINES, gain=0x0A08, depth=depth)
@@ -353,14 +355,94 @@ def test_line_driven_to_the_top_by_large_errors_reverses_at_once(depth):
     assert refusals_of(bench, 6)
     assert signed_state(bench, 6) == (held[0], held[1], 0)
 
+    for _ in range(3):
+        bench.update({6: -32768})
+        assert refusals_of(bench, 6)
+        assert signed_state(bench, 6) == (held[0], held[1], 0)
+
     offsets = [held[0]]
     for _ in range(4):
-        bench.update({6: -32768})
+        bench.update({6: -8192})
         assert not refusals_of(bench, 6)
         offsets.append(bench.model.read(OFFSET + 6))
-    assert offsets[1] == held[0] - 160
+    assert offsets[1] == held[0] - 8192
     assert offsets == sorted(offsets, reverse=True) and len(set(offsets)) == len(offsets)
     assert all(128 <= offset <= top for offset in offsets)
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+@pytest.mark.parametrize("gain, base, delay", [
+    (0x0004, {512: 1989, 256: 1989}, {512: 195, 256: 195}),
+    (0x0600, {512: 29693, 256: 13309}, {512: 32647, 256: 16263}),
+    (0x0700, {512: 30678, 256: 14294}, {512: 32671, 256: 16287}),
+])
+def test_pull_in_at_a_gain_of_one_lands_on_a_delay_near_the_bound(depth, gain, base, delay):
+    # kp_shift or ki_shift 0: one update from an empty integrator passes the delay by more than
+    # the delay's distance to the bound, so the first candidate is refused; the next update
+    # moves the line by its error alone, onto the delay.
+    top = OFFSET_MAX[depth]
+    base, delay = base[depth], delay[depth]
+    bench = Bench(base=[base] * LINES, gain=gain, depth=depth)
+    bench.run_until(0, 2)
+    bench.update()
+    assert bench.model.read(OFFSET + 0) == base
+
+    offsets = []
+    refused = []
+    for update in range(1, 9):
+        bench.update({0: delay - bench.model.read(OFFSET + 0)})
+        offsets.append(bench.model.read(OFFSET + 0))
+        if refusals_of(bench, 0):
+            refused.append(update)
+    assert refused == [1]
+    assert offsets[0] == base
+    assert offsets[1:] == [delay] * 7
+    assert 128 <= delay <= top
+
+
+def test_every_gain_lands_on_a_delay_inside_the_range_after_a_refusal():
+    # Pull-ins of 100 to 3,000 steps to delays 0 to 200 steps inside either end, at all 256
+    # gains, straight on the loop. After any refusal the next update lands on the delay, and
+    # the line stays there. Errors to a delay beyond the bound are then refused from the first
+    # refusal on, with the offset kept.
+    rng = random.Random(43)
+    landings = 0
+    for depth in DEPTHS:
+        top = OFFSET_MAX[depth]
+        for kp_shift in range(16):
+            for ki_shift in range(16):
+                for _ in range(4):
+                    inside = rng.randrange(0, 201)
+                    distance = rng.randrange(100, 3001)
+                    upper = rng.randrange(2)
+                    if upper:
+                        delay, base, beyond = top - inside, top - inside - distance, top + 1 + inside
+                    else:
+                        delay, base, beyond = 128 + inside, 128 + inside + distance, 127 - inside
+                    loop = TimingLoop(depth)
+                    loop.update([base] * LINES, 1, 0, kp_shift, ki_shift)
+                    for target in (delay, beyond):
+                        first_refused = None
+                        for update in range(40):
+                            offset = loop.offset[0]
+                            assert 128 <= offset <= top
+                            loop.take_error(0, target - offset)
+                            refused = loop.update([base] * LINES, 1, 0, kp_shift, ki_shift)
+                            if refused:
+                                assert loop.offset[0] == offset
+                            if target == delay:
+                                if refused:
+                                    assert first_refused is None or update == first_refused + 1 and offset == delay
+                                    first_refused = update if first_refused is None else first_refused
+                                elif first_refused is not None:
+                                    assert (loop.offset[0], loop.integ[0]) == (delay, 0)
+                            elif refused:
+                                first_refused = update if first_refused is None else first_refused
+                            else:
+                                assert first_refused is None
+                        if target == delay and first_refused is not None:
+                            landings += 1
+    assert landings >= 200
 
 
 def test_refused_line_without_an_applied_error_keeps_its_integrator():
