@@ -18,10 +18,10 @@ step function signoff run signoff/swa.toml --only lock,design,bench,coverage,mut
 # timing loop, and a copy that takes the loop hold a cycle late
 step checker make checker checker-hold-late
 
-# Copies with the two faults that the crossing's core reset and the loop's limit handling
-# mend, at both depths for the loop, each failing its own runs
-step fault_copies make crossing-reset-bad loop-limit-bad
-step fault_copies_short make loop-limit-bad LIMIT_DESIGN=designs/swa_short.json
+# Copies with the faults that the crossing's core reset and the loop's limit handling mend,
+# at both depths for the loop, each failing its own runs
+step fault_copies make crossing-reset-bad loop-limit-bad loop-gain-bad
+step fault_copies_short make loop-limit-bad loop-gain-bad LIMIT_DESIGN=designs/swa_short.json GAIN_DESIGN=designs/swa_short.json
 
 # Bound assertions on the gated SRAM port clocks and the read capture, and two copies that
 # must fire them

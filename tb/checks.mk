@@ -137,9 +137,9 @@ $(addprefix flag-bench-bad-,$(FLAG_MUTANTS)): flag-bench-bad-%:
 	$(foreach run,$(runs_$*),grep -q '^FAIL  $(run) ' $(FLAG_DIR)/$*/runs.txt &&) true
 	grep -h -m 1 -F '$(message_$*)' $(FLAG_DIR)/$*/fourstate/*.log
 
-# A copy of the timing loop that keeps the integrator on a refused candidate, as before the fix
-# of design review row 91, must fail windup, where a line pulled in towards the top then sticks
-# there, and bounds
+# A copy of the timing loop that keeps the integrator on a refused candidate and has no step by
+# the error alone after it, as before the fix of design review row 91, must fail windup, where a
+# line pulled in towards the top then sticks there, and bounds
 # make -f tb/checks.mk loop-limit-bad [LIMIT_DESIGN=designs/swa_short.json] [BENCH_THREADS=4]
 
 LIMIT_DESIGN ?= design.json
@@ -158,8 +158,35 @@ loop-limit-bad:
 	  > $(LIMIT_DIR)/runs.txt; status=$$?; cat $(LIMIT_DIR)/runs.txt; test $$status -ne 0
 	$(foreach run,$(LIMIT_RUNS),grep -q '^FAIL  $(run) ' $(LIMIT_DIR)/runs.txt &&) true
 	grep -h -m 3 '^MISMATCH' $(LIMIT_DIR)/fourstate/windup.log
-	grep -h '^windup: line' $(LIMIT_DIR)/fourstate/windup.log
+	grep -h '^windup: \|^BENCH ' $(LIMIT_DIR)/fourstate/windup.log
 	grep -q -E '^windup: line 3 refused at ([2-9]|[1-9][0-9]+) of 80 updates' $(LIMIT_DIR)/fourstate/windup.log
+
+# A copy of the timing loop that empties the integrator on a refused candidate but runs the next
+# update at the gains, as before the fix of design review row 93, must fail windup. There the
+# pull-ins at kp_shift 0 or ki_shift 0 whose first candidate lies beyond a bound get that
+# candidate at every update.
+# make -f tb/checks.mk loop-gain-bad [GAIN_DESIGN=designs/swa_short.json] [BENCH_THREADS=4]
+
+GAIN_DESIGN ?= design.json
+GAIN_DIR := build/tb/loop_gain/bad_$(basename $(notdir $(GAIN_DESIGN)))
+GAIN_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk bench-fourstate BENCH_TESTS=windup
+
+.PHONY: loop-gain-bad
+loop-gain-bad:
+	rm -rf $(GAIN_DIR)
+	mkdir -p $(GAIN_DIR)
+	cp -r rtl tb $(GAIN_DIR)/
+	patch -d $(GAIN_DIR) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < tests/cases/mutant_loop_overshoot.patch
+	sed -e 's|"rtl/|"$(GAIN_DIR)/rtl/|' -e 's|"tb/|"$(GAIN_DIR)/tb/|' $(GAIN_DESIGN) > $(GAIN_DIR)/design.json
+	$(GAIN_BENCH) BENCH_DESIGN=$(GAIN_DIR)/design.json BENCH_DIR=$(GAIN_DIR)/fourstate \
+	  > $(GAIN_DIR)/runs.txt; status=$$?; cat $(GAIN_DIR)/runs.txt; test $$status -ne 0
+	grep -q '^FAIL  windup ' $(GAIN_DIR)/runs.txt
+	grep -h -m 3 '^MISMATCH' $(GAIN_DIR)/fourstate/windup.log
+	grep -h '^windup: \|^BENCH ' $(GAIN_DIR)/fourstate/windup.log
+	grep -q -E '^windup: line 5 at GAIN 0004 refused at 6 of 6 updates from update 1, ends at ([0-9]+) against its delay 195, from \1$$' \
+	  $(GAIN_DIR)/fourstate/windup.log
+	grep -q -E '^windup: line 2 at GAIN 0600 refused at 6 of 6 updates from update 1, ends at ([0-9]+) against its delay [0-9]+, from \1$$' \
+	  $(GAIN_DIR)/fourstate/windup.log
 
 # Testbench in four states on a copy of rtl/ and tb/ whose register side is reset by reg_rst_n
 # alone, as up to release 4.0. The core reset run must fail, both in its own checks

@@ -69,6 +69,7 @@ package swa_reference_pkg;
     int offset [LINES];
     int phase [LINES];
     int integ [LINES];
+    bit last_refused [LINES];
     bit pending [LINES];
     int pending_error [LINES];
     int mean;
@@ -203,6 +204,7 @@ package swa_reference_pkg;
         offset[line] = 128;
         phase[line] = 0;
         integ[line] = 0;
+        last_refused[line] = 0;
         pending[line] = 0;
         pending_error[line] = 0;
         symbol_offset[line] = 128;
@@ -308,7 +310,11 @@ package swa_reference_pkg;
       applied = pending[line] && loop_enable && !hold;
       integ_new = integ[line];
       phase_new = phase[line];
-      if (applied) begin
+      // after a refusal the error alone, at unit gain
+      if (applied && last_refused[line]) begin
+        integ_new = 0;
+        phase_new = sat(longint'(phase[line]) + pending_error[line] * 256, 24);
+      end else if (applied) begin
         integ_new = sat(longint'(integ[line]) + ((pending_error[line] * 256) >>> ki_shift), 24);
         phase_new = sat(longint'(phase[line]) + ((pending_error[line] * 256) >>> kp_shift) + integ_new, 24);
       end
@@ -335,6 +341,7 @@ package swa_reference_pkg;
       for (int line = 0; line < LINES; line++) begin
         bit refused;
         line_update(line, loop_hold[line], offset[line], integ[line], phase[line], refused);
+        last_refused[line] = refused;
         if (refused) overrun_flag[line] = 1;
         if (pending[line]) begin
           total += pending_error[line];

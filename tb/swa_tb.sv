@@ -1021,8 +1021,8 @@ module swa_tb;
 
     // BASE near the top with a positive phase term, a saturating phase term, and the
     // upper bound reached by the loop. Line 7 keeps the phase term of its error of
-    // OFFSET_MAX at kp_shift 0 and ki_shift 15.
-    top_phase = 256 * OFFSET_MAX + (256 * OFFSET_MAX >>> 15);
+    // OFFSET_MAX, which it took at unit gain because BASE 0 was refused before it.
+    top_phase = 256 * OFFSET_MAX;
     write_register(BASE + 6, 32'(OFFSET_MAX - 71));
     write_register(BASE + 7, 32767);
     send_error(7, 32767);
@@ -1040,13 +1040,15 @@ module swa_tb;
     expect_register(FLAGS, 32'h0000_DC00);
     write_register(FLAGS, 32'h0001_FFFF);
 
-    // window at the bounds, then 4.0 samples set through BASE again
+    // Window at the bounds, then 4.0 samples set through BASE again. Line 4 is accepted once
+    // more, so that its next update runs at the gains and not at unit gain.
     write_register(BASE + 7, 0);
     write_register(BASE + 3, 128);
     wait_frame(model.frame0_index + 176);
     tick(8);
     check_loop_registers();
     wait_frame(model.frame0_index + 176);
+    write_register(BASE + 4, 32'(first_base[4]));
     tick(8);
 
     // integ and phase saturate in both directions. The first update takes both lines to the
@@ -1379,6 +1381,7 @@ module swa_tb;
         model.offset[line] = uses_new[line] ? offset_new[line] : offset_old[line];
         model.integ[line] = uses_new[line] ? integ_new[line] : integ_old[line];
         model.phase[line] = uses_new[line] ? phase_new[line] : phase_old[line];
+        model.last_refused[line] = 0;
         if (!model.frame0_pending) model.symbol_offset[line] = model.offset[line];
       end
       check_loop_registers();
@@ -1405,12 +1408,13 @@ module swa_tb;
     tick(8);
   endtask
 
-  // A line held at its bound by refusal moves back on the first reversed error, and a pull-in
-  // that overshoots to the bound settles after one refusal
+  // Lines against the bounds. A refused candidate keeps the line where it was, the next update
+  // moves it by its error alone, and a pull-in that overshoots a bound settles on its delay after
+  // one refusal at every GAIN value.
   task automatic run_windup();
     bit [2:0] map [8] = '{7, 0, 5, 2, 3, 4, 1, 6};
     int top_error [6] = '{32, 32, 32, 32, -32, -32};
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     minimum_window_beats = 3 * 16 * 8;
     bring_up(map, 1);
     write_register(BASE + 2, 32'(OFFSET_MAX - 71));
@@ -1432,14 +1436,15 @@ module swa_tb;
           (model.offset[2] != OFFSET_MAX - 1 || model.offset[5] != 130 || model.overrun_flag != 8'h24 ||
            model.integ[2] != 0 || model.integ[5] != 0))
         fail("windup: the stimulus no longer holds the lines at their bounds with empty integrators");
-      if (update == 4 && (model.offset[2] != OFFSET_MAX - 35 || model.offset[5] != 164))
-        fail("windup: the stimulus no longer reverses the lines from their kept phase terms");
+      if (update == 4 && (model.offset[2] != OFFSET_MAX - 33 || model.offset[5] != 162))
+        fail("windup: the stimulus no longer reverses the lines from their kept phase terms at unit gain");
       write_register(FLAGS, 32'h0001_FFFF);
     end
     wait_frame(model.frame0_index + 176);
 
     windup_pull_in();
     windup_reversal();
+    windup_near_bounds();
     wait_frame(model.frame0_index + 176);
   endtask
 
@@ -1515,8 +1520,10 @@ module swa_tb;
 
   // Errors of +32767 at kp_shift 8 and ki_shift 10 take a line from BASE 16335 (128 at 256
   // words, where 16335 lies beyond the top) up by 15550/32 sample in 27 updates, and the 28th
-  // candidate is refused with 221157 in the integrator. Errors of -32768 must then move the
-  // line down at every update, from the first one on.
+  // candidate is refused with 221157 in the integrator. Errors that point beyond the top and
+  // then beyond the bottom must leave the line at its offset with the flag set and the
+  // integrator empty. Errors of -4000 must then move it down at every update, the first time by
+  // exactly 4000 at unit gain.
   task automatic windup_reversal();
     int base_value;
     int offset_value;
@@ -1530,26 +1537,176 @@ module swa_tb;
     check_loop_registers();
     check_line_update(6, offset_value, refused);
 
-    for (int update = 1; update <= 32; update++) begin
+    for (int update = 1; update <= 36; update++) begin
+      bit beyond;
       held = offset_value;
-      send_error(6, update <= 28 ? 32767 : -32768);
+      beyond = update >= 28 && update <= 32;
+      send_error(6, update <= 30 ? 32767 : update <= 32 ? -32768 : -4000);
       wait_errors_taken();
       tick(8);
       check_line_update(6, offset_value, refused);
       if (update == 27 && (model.offset[6] != base_value + 15550 || model.integ[6] != 221157))
         fail("windup: the large errors no longer take line 6 to 15550/32 sample above its base in 27 updates");
-      if (refused != (update == 28))
-        fail($sformatf("windup: line 6 was %s at update %0d, where only update 28 may be refused",
+      if (refused != beyond)
+        fail($sformatf("windup: line 6 was %s at update %0d, where updates 28 to 32 must be refused and no other",
                        refused ? "refused" : "accepted", update));
+      if (beyond) begin
+        expect_register(INTEG + 6, 0);
+        if (offset_value != held)
+          fail($sformatf("windup: line 6 went from %0d to %0d at update %0d, with its error pointing beyond the %s",
+                         held, offset_value, update, update <= 30 ? "top" : "bottom"));
+      end
       if (update == 28) check_loop_registers();
-      if (update >= 28) reversed[update - 28] = offset_value;
-      if (update > 28 && offset_value >= held)
-        fail($sformatf("windup: line 6 went from %0d to %0d at reversed error %0d, it must move down",
-                       held, offset_value, update - 28));
+      if (update >= 32) reversed[update - 32] = offset_value;
+      if (update == 33 && offset_value != held - 4000)
+        fail($sformatf("windup: line 6 went from %0d to %0d at its first error of -4000 after the refusals, not by the error alone",
+                       held, offset_value));
+      if (update > 33 && offset_value >= held)
+        fail($sformatf("windup: line 6 went from %0d to %0d at error %0d of -4000, it must move down",
+                       held, offset_value, update - 32));
     end
     check_loop_registers();
-    $display("windup: line 6 held at %0d by its refusal, then at %0d %0d %0d %0d under reversed errors",
+    $display("windup: line 6 held at %0d by refusals at updates 28 to 32, then at %0d %0d %0d %0d under errors of -4000",
              reversed[0], reversed[1], reversed[2], reversed[3], reversed[4]);
+  endtask
+
+  // An offset of the standard depth, moved by the difference of the upper bounds when it lies
+  // in the upper half
+  function automatic int at_depth(int offset);
+    return offset > 16384 ? offset - (32671 - OFFSET_MAX) : offset;
+  endfunction
+
+  // Every line's loop registers, ERROR_MEAN and FLAGS after an update, against the reference.
+  // Returns the offsets read and the overrun flags, which it clears.
+  task automatic check_line_updates(output int offset_value [8], output bit [7:0] refused);
+    bit [31:0] value;
+    for (int line = 0; line < LINES; line++) begin
+      reg_access(0, OFFSET + 16'(line), 0, CHECK_MODEL, 0, 0, value);
+      offset_value[line] = int'(value);
+      check_register(PHASE + 16'(line));
+      check_register(INTEG + 16'(line));
+    end
+    check_register(ERROR_MEAN);
+    reg_access(0, FLAGS, 0, CHECK_MODEL, 0, 0, value);
+    refused = value[15:8];
+    if (value != 0) write_register(FLAGS, value);
+  endtask
+
+  // Pull-ins of 100 to 3000/32 sample onto delays up to 200/32 inside either bound, eight lines at
+  // a time under one GAIN, with kp_shift or ki_shift at 0. From an empty loop a normal update
+  // then passes the delay, and near a bound its candidate can lie beyond the bound. A line whose
+  // delay lies inside the range may be refused once, and it must then be exactly on its delay
+  // from the next update on. One line in each group has its delay beyond a bound and must stay
+  // at its offset with the flag set at every update. The tracker reports the delay less the
+  // offset read back. Offsets are given at 512 words. Line 5 of GAIN 0x0004 (1989 to 195) and
+  // line 2 of GAIN 0x0600 (29693 to 32647) are refused at the first update, at 82 and 32693.
+  task automatic windup_near_bounds();
+    localparam int GROUPS = 7;
+    localparam int UPDATES = 6;
+    bit [15:0] gain [GROUPS] = '{16'h0004, 16'h0001, 16'h0002, 16'h0000, 16'h0600, 16'h0400, 16'h0700};
+    int start [GROUPS][8] = '{
+      '{  548, 29671,  1828,   831, 31211,  1989, 32497, 29517},
+      '{ 1028,  2098, 31168,   228, 32504, 32171,  3248, 31947},
+      '{32401,  1828, 32571, 31771,  3085, 32304, 29672,   345},
+      '{31968,   628, 31051,  2627, 32371,   348, 29604,   302},
+      '{ 1027,   278, 29693, 32368,  1631, 29671, 31104,   428},
+      '{29597,   231, 32518,  3152, 32171, 30371, 31947,  1695},
+      '{ 3082, 31551,   600,   228, 31968, 30678,  3131, 32521}};
+    int delay [GROUPS][8] = '{
+      '{  248, 32671,   328,   131, 32711,   195, 32647, 32471},
+      '{  328,    98, 32668,   128, 32604, 32471,   248, 32647},
+      '{32551,   328, 32671, 32471,   131, 32604, 32672,   195},
+      '{32668,   328, 32551,   127, 32471,   248, 32604,   152},
+      '{  127,   128, 32647, 32668,   131, 32671, 32604,   328},
+      '{32551,   131, 32668,   152, 32471, 32871, 32647,   195},
+      '{  128, 32551,   100,   128, 32668, 32671,   131, 32671}};
+    // pull-ins that the stimulus takes beyond a bound, and the two lines refused at the first update
+    int refused_pull_ins [GROUPS] = '{7, 7, 7, 5, 5, 6, 6};
+    int first_case [GROUPS] = '{5, -1, -1, -1, 2, -1, -1};
+
+    for (int group = 0; group < GROUPS; group++) begin
+      int offset_value [8];
+      bit [7:0] refused;
+      int refusals [8];
+      int first_refused [8];
+      int settled;
+      int refused_lines;
+      int beyond_line;
+      string counts;
+
+      // from BASE with an empty loop
+      for (int line = 0; line < LINES; line++) begin
+        write_register(BASE + 16'(line), 32'(at_depth(start[group][line])));
+        refusals[line] = 0;
+        first_refused[line] = 0;
+      end
+      write_register(CTRL, 32'h0000_0003);
+      tick(8);
+      write_register(CTRL, 32'h0000_0001);
+      write_register(GAIN, 32'(gain[group]));
+      write_register(FLAGS, 32'h0001_FFFF);
+      check_line_updates(offset_value, refused);
+
+      for (int update = 1; update <= UPDATES; update++) begin
+        for (int line = 0; line < LINES; line++)
+          send_error(line, at_depth(delay[group][line]) - offset_value[line]);
+        wait_errors_taken();
+        tick(8);
+        check_line_updates(offset_value, refused);
+        for (int line = 0; line < LINES; line++) begin
+          int target;
+          target = at_depth(delay[group][line]);
+          if (refused[line]) begin
+            refusals[line]++;
+            if (first_refused[line] == 0) first_refused[line] = update;
+          end
+          if (target < OFFSET_MIN || target > OFFSET_MAX) begin
+            if (!refused[line] || offset_value[line] != at_depth(start[group][line]))
+              fail($sformatf("windup: line %0d at GAIN %h went to %0d %s at update %0d, its delay %0d lies beyond the bound",
+                             line, gain[group], offset_value[line], refused[line] ? "flagged" : "unflagged",
+                             update, target));
+          end else begin
+            if (refused[line] && refusals[line] > 1)
+              fail($sformatf("windup: line %0d at GAIN %h was refused at updates %0d and %0d, its delay %0d lies inside the range",
+                             line, gain[group], first_refused[line], update, target));
+            if (first_refused[line] != 0 && update > first_refused[line] && offset_value[line] != target)
+              fail($sformatf("windup: line %0d at GAIN %h is at %0d at update %0d, after its refusal at update %0d it must be on its delay %0d",
+                             line, gain[group], offset_value[line], update, first_refused[line], target));
+          end
+        end
+      end
+
+      settled = 0;
+      refused_lines = 0;
+      beyond_line = 0;
+      counts = "";
+      for (int line = 0; line < LINES; line++) begin
+        int target;
+        target = at_depth(delay[group][line]);
+        counts = {counts, $sformatf(" %0d", refusals[line])};
+        if (target < OFFSET_MIN || target > OFFSET_MAX) begin
+          beyond_line = line;
+        end else if (refusals[line] > 0) begin
+          refused_lines++;
+          if (offset_value[line] == target) settled++;
+        end
+      end
+      $display("windup: GAIN %h, refusals by line%s, %0d of %0d refused pull-ins on their delays, line %0d beyond the %s held at %0d",
+               gain[group], counts, settled, refused_lines, beyond_line,
+               at_depth(delay[group][beyond_line]) > OFFSET_MAX ? "top" : "bottom", offset_value[beyond_line]);
+      if (first_case[group] >= 0) begin
+        int line;
+        line = first_case[group];
+        $display("windup: line %0d at GAIN %h refused at %0d of %0d updates from update %0d, ends at %0d against its delay %0d, from %0d",
+                 line, gain[group], refusals[line], UPDATES, first_refused[line], offset_value[line],
+                 at_depth(delay[group][line]), at_depth(start[group][line]));
+        if (first_refused[line] != 1)
+          fail($sformatf("windup: line %0d at GAIN %h was not refused at the first update", line, gain[group]));
+      end
+      if (refused_lines != refused_pull_ins[group])
+        fail($sformatf("windup: %0d pull-ins at GAIN %h were refused, the stimulus needs %0d",
+                       refused_lines, gain[group], refused_pull_ins[group]));
+    end
   endtask
 
   // A line changes slot in mid-traffic

@@ -72,7 +72,7 @@ files and the IHP reference into `build/handoff/` (`build/handoff_compact/`,
 | `make early`, `early-fast`, `early-short`, `ihp-timing`, `ihp-checks` | early sign-offs, IHP reference (`IHP_LEVEL=short`) |
 | `make eco-trial`, `eco-trial-function` | a metal-only change (revision 0x03) tried on the layout |
 | `make fourstate`, `compare-kits`, `compare-kits-final`, `-short` | four-state run, kit comparison by cycle |
-| `make checker`, `gate-checks`, `shift-checks`, `flag-bench-bad`, `crossing-reset-bad`, `loop-limit-bad` | bound assertions, shift test, planted faults |
+| `make checker`, `gate-checks`, `shift-checks`, `flag-bench-bad`, `crossing-reset-bad`, `loop-limit-bad`, `loop-gain-bad` | bound assertions, shift test, planted faults |
 | `make mutant-pair`, `mutant-pair-bad`; `make -f tools/mutant.mk mutant-proof` | mutant proofs of the timing loop and pointers |
 | `make crossing-proof`, `crossing-proof-bad`, `crossing-proof-free-clocks` | proof of the register crossing's handshake |
 | `make scan-flush`, `clock-report`, `macro-pin-report`, `reset-report` | own checks of the routed layout |
