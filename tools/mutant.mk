@@ -11,12 +11,9 @@ MUTANT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 MUTANT_LIB := $(MUTANT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 MUTANT_TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/swa.sv)
 
-# Each tests/cases/mutant_NAME.patch with the exit that its proof must give. The proof of
-# 28_held against the design's timing loop has given no answer since release 4.1 (no relation
-# found between the registers), so mutant-proof leaves it out; it still runs alone as
-# make -f tools/mutant.mk build/mutant/28_held/verdict.txt. The open tools' proof of
-# formal/formal.mk (make mutant-pair) takes 28_held and 28 against the design in its place.
-MUTANTS := 32 early_fill 28 clear_stuck
+# Each tests/cases/mutant_NAME.patch with the exit that its proof must give. The open tools'
+# proof of formal/formal.mk (make mutant-pair) takes 28_held and 28 at both depths as well.
+MUTANTS := 32 early_fill 28_held 28 clear_stuck
 EXPECT_32 := 0
 EXPECT_early_fill := 1
 EXPECT_28_held := 0
