@@ -40,7 +40,9 @@ layout were built. Its macro timing, power and drop figures rest on
 typical-only views and are estimates. Rows 90 and 91 record two faults of
 release 4.0, each shown by a simulated case after that release, and their
 fixes in release 4.1. Row 92 records a limit of the register crossing that its
-proof over every interleaving of the two clocks found after release 4.1. The plan and the specification were fixed for every row, and
+proof over every interleaving of the two clocks found after release 4.1. Row
+93 records a fault of release 4.1, shown by simulated cases after that
+release, and its fix in release 4.2. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -174,11 +176,12 @@ with the run named in ``runs/``.
        bring base plus phase back into range at a wrong offset.
      - high
      - A refused offset keeps the line's offset and phase and empties its
-       integrator if its error was applied (row 91), so neither winds up
+       integrator if its error was applied (row 91), and the line's next
+       update moves it by its error alone (row 93), so neither winds up
        against the limit. Both saturate at 24 bits, so base plus phase never
        wraps.
      - ``+test=windup``, ``+test=bounds``
-     - passing, sign-off runs 017 and 035
+     - passing, sign-off runs 017, 035 and 039
    * - 13
      - After a register-side reset, an acknowledge for the access cut by the
        reset can still arrive from the core. A register side that waits only
@@ -1008,7 +1011,8 @@ with the run named in ``runs/``.
      - high
      - A refused candidate keeps the offset and phase and empties the
        integrator of a line whose error was applied. The line comes back at
-       the first update whose error points into the range.
+       the first update whose error points into the range (at every GAIN
+       value since release 4.2, row 93).
      - ``+test=windup`` (the pull-in and the reversal after the limit), the
        model's tests, ``make loop-limit-bad``
      - passing, runs/035
@@ -1030,6 +1034,23 @@ with the run named in ``runs/``.
        any step and coinciding edges), ``make crossing-proof-free-clocks``
        (the counterexample without it)
      - passing under the rule, runs/037
+   * - 93
+     - With kp_shift 0 or ki_shift 0, one update from an empty integrator
+       moves the phase by more than the error, past the delay. A line whose
+       delay lies closer to a bound than that overshoot gets the same refused
+       candidate at every update, since a refusal that empties the integrator
+       leaves the state as it was before the update. At GAIN 0x0000_0004 a
+       line at 1989 with a delay of 195 proposes 82 at every update; at
+       0x0000_0600 a line at 29693 with a delay of 32647 proposes 32693.
+     - high
+     - A line keeps whether its last candidate was refused, and its next
+       applied update moves it by its error alone, with the integrator
+       emptied: the old offset plus the error, the measured delay, which
+       lies inside the range whenever the delay does.
+     - ``+test=windup`` (cases at 0x0004 and 0x0600 and the gains around
+       them, at both depths), the model's tests over all 256 gains,
+       ``make loop-gain-bad``
+     - passing, runs/039
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin

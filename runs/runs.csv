@@ -118,3 +118,9 @@ ci-crossing-proof-462282d,2026-12-25,462282d,ci,,,,,,,,,run 037; .ci/run in a cl
 ci-crossing-bounds-78e7c7c,2026-12-25,78e7c7c,ci,,,,,,,,,run 037; .ci/run in a clean clone with an empty HOME beside make signoff; 30 of 30 steps in 17.5 minutes; crossing_proof 120 s
 release-4.1-clean-signoff-78fdfd3,2026-12-25,78fdfd3,signoff,3.032,,0.123,,,0,,,run 038; make signoff in a clean clone beside the lock; 51 of 51 steps passed in 2 h 48 min; SIGNOFF PASS swa; SIGNOFF PASS swa_fast; SIGNOFF PASS swa_compact; SIGNOFF PASS swa_short; final DEFs as recorded
 ci-release-4.1-af1cb69,2026-12-25,af1cb69,ci,,,,,,,,,run 038; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 18.9 minutes
+release-4.2-standard-signoff,2026-12-26,406df43,signoff,3.057,0.000,0.108,,,0,6818157,29155,run 039; signoff run signoff/swa.toml -j 10 --record; SIGNOFF PASS 29; 90.80 mW; IR 0.293%; 16472 synthesized cells; layout of the RTL of 0da8d0e; final DEF b37f8f4eb576
+release-4.2-fast-signoff,2026-12-26,406df43,signoff,0.477,0.000,0.108,,,0,6818157,29155,run 039; signoff run signoff/swa_fast.toml -j 10 --record; SIGNOFF PASS 29; 101.67 mW; IR 0.346%; the standard layout at 100 MHz
+release-4.2-compact-signoff,2026-12-26,406df43,signoff,3.290,0.000,0.106,,,0,5113079,29450,run 039; signoff run signoff/swa_compact.toml -j 10 --record; SIGNOFF PASS 29; 92.74 mW; IR 0.534%; final DEF daf44f878f8a
+release-4.2-short-signoff,2026-12-26,406df43,signoff,3.431,0.000,0.084,,,0,4705901,28852,run 039; signoff run signoff/swa_short.toml -j 10 --record; SIGNOFF PASS 29; 88.61 mW; IR 0.463%; 16776 synthesized cells; outline 2656.96 x 1771.16 um; final DEF 8409b457d90b
+ihp-4.2,2026-12-26,406df43,synthesis,5.093,0.000,-0.630,,,,,24115,run 039; swa_ihp reference; hold misses unrepaired as before (400 at slow in func); ihp-checks early 4 and checks 9 passed
+short-ihp-4.2,2026-12-26,406df43,synthesis,5.155,0.000,-0.639,,,,,24009,run 039; swa_short_ihp reference; the same unrepaired hold misses (384 at slow in func); early 4 and checks 9 passed

@@ -13,40 +13,37 @@ tick. IHP SG13G2 stays the reference and is synthesized only.
 
 ## Status
 
-Release 4.1 mends two faults that every level shared. A core reset now resets the register side
-of the register crossing too, so no access is acknowledged while the core is in reset and none
-completes with the data of the access before it. A refused loop candidate now keeps the offset
-and phase and empties the integrator of a line whose error was applied, so a line carried onto
-its bound comes back at the first error that points into the range. Every level was laid out
-again from the new netlists and gives SIGNOFF PASS (recorded, runs/035): `swa`, `swa_fast`,
-`swa_compact` and `swa_short`, with the IHP references, the kit comparisons, the own checks and
-the hand-off views. `make signoff` from a clean checkout of commit 78fdfd3 passed all 51 of its
-steps, with SIGNOFF PASS on all four levels and every final DEF as recorded (runs/038). `make
-check` passes all 30 steps in
-a clean clone of commit af1cb69 (runs/037, 038), with the open tools' induction proof standing in for
-the equivalence tool's proof of the `stage1_clear` mutants and a proof of the register crossing
-over every interleaving of its clocks and resets.
+Release 4.2 mends the timing loop's limit handling at the ends of the GAIN range. The update
+after a refused candidate moves the line by its error alone, with the integrator emptied, so
+its candidate is the measured delay: a line whose delay lies inside the range settles on it at
+every GAIN value, kp_shift 0 and ki_shift 0 included, and a refused candidate still keeps the
+offset and phase and sets FLAGS.overrun. Every level was laid out again from the new netlists
+and gives SIGNOFF PASS (recorded, runs/039): `swa`, `swa_fast`, `swa_compact` and `swa_short`,
+with the IHP references, the kit comparisons, the own checks and the hand-off views. Release
+4.1 mended the register crossing under a core reset and the loop's integrator on a refused
+candidate (runs/035, 038).
 
 The short-reach derivative (release 4.0) has a 256x32 SRAM per line (`SWA_DEPTH=256`,
 `OUTLINE=short`, `doc/layout_short.png`): offsets up to 16,287/32 samples, a skew range of
-14.29 us and ID 0x5357_5302, on its own L of 4.703 mm2 with the macros in turned rows.
+14.29 us and ID 0x5357_5302, on its own L of 4.706 mm2 with the macros in turned rows.
 
 ## Targets and results
 
 | target | limit | standard, 79.488 MHz | standard, 100 MHz | compact | short-reach |
 |---|---|---|---|---|---|
-| setup at ss, func | met | +3.032 ns | +0.452 ns | +2.798 ns | +2.762 ns |
-| hold at ff, func and shift | met | +0.123 ns | +0.123 ns | +0.078 ns | +0.110 ns |
-| workload power at tt (estimate) | 95 mW; 107 mW at 100 MHz | 89.67 mW | 100.25 mW | 91.85 mW | 88.26 mW |
-| static IR drop per rail (estimate) | 3% | 0.280% | 0.329% | 0.534% | 0.463% |
-| clock port skew at ss, func | 2% of the period or 0.5 ns | 0.163 ns | 0.163 ns | 0.154 ns | 0.171 ns |
+| setup at ss, func | met | +3.057 ns | +0.477 ns | +3.290 ns | +3.431 ns |
+| hold at ff, func and shift | met | +0.108 ns | +0.108 ns | +0.106 ns | +0.084 ns |
+| workload power at tt (estimate) | 95 mW; 107 mW at 100 MHz | 90.80 mW | 101.67 mW | 92.74 mW | 88.61 mW |
+| static IR drop per rail (estimate) | 3% | 0.293% | 0.346% | 0.534% | 0.463% |
+| clock port skew at ss, func | 2% of the period or 0.5 ns | 0.154 ns | 0.154 ns | 0.085 ns | 0.080 ns |
 | throughput; latency | at least 0.888; at most 11 cycles | 0.8889; 10 | 0.8889; 10 | 0.8889; 10 | 0.8889; 10 |
-| die area (um2) | 6.82e6; 5.12e6; 4.71e6 | 6.81816e6 um2 | same layout | 5.11308e6 um2 | 4.70313e6 um2 |
-| synthesized, placed cells | at most 54,000; about 36,000 | 16,349; 28,687 | same layout | 16,349; 30,499 | 16,428; 29,166 |
-| coverage; mutants | 90%; 85% and 70% | 100% and 99.5%; 29/30 and 20/20 | same RTL | same RTL | 100% and 99.5%; 29/30 and 20/20 |
+| die area (um2) | 6.82e6; 5.12e6; 4.71e6 | 6.81816e6 um2 | same layout | 5.11308e6 um2 | 4.70590e6 um2 |
+| synthesized, placed cells | at most 54,000; about 36,000 | 16,472; 29,155 | same layout | 16,472; 29,450 | 16,776; 28,852 |
+| coverage; mutants | 90%; 85% and 70% | 100% and 99.5%; 30/30 and 20/20 | same RTL | same RTL | 100% and 99.5%; 30/30 and 20/20 |
 | DRC, LVS, antennas, router | none | none | none | none | none |
 
-Figures from each sign-off's `report.json` (runs/035; layouts of commit d2843b0). SRAM
+Figures from each sign-off's `report.json` (runs/039; layouts of the RTL of commit 0da8d0e,
+signed off at commit 406df43). SRAM
 figures rest on the kits' typical-only views and are estimates. Earlier releases are in
 doc/releases.rst.
 
@@ -54,7 +51,7 @@ doc/releases.rst.
 
 The test command is `make check`, and `.ci/run` installs what it needs and runs it. It covers
 the documents, model, testbench at both depths (coverage, mutants at 512), planted faults,
-copies with release 4.0's two faults, synthesis of every level, equivalence, the mutant proofs
+copies with the faults of releases 4.0 and 4.1, synthesis of every level, equivalence, the mutant proofs
 of the pointers and timing loop, every outline's
 placement with its floorplan check and early sign-off, and the kit comparison, and
 prints `N passed, N failed`. Mutants and coverage of the derivative run in `make signoff`.
@@ -91,15 +88,16 @@ made by the build and never committed.
 - The bench's `reg_clk` keeps a fixed offset to `clk`, so their edges never coincide in simulation; the core reset sweep places `rst_n` on `reg_clk` edges instead and tries each place and width once. The crossing's rules and the protocol's wait bounds (16 cycles, 40 after a reset) are proved for every interleaving of the two clocks and both resets, coinciding edges included, on the RTL of the crossing and its reset synchronizers with a stand-in register bank, where `clk` is the faster clock (`make crossing-proof`, runs/037).
 - The design never uses the allowance of a `reg_ack` at the first `reg_clk` edge after `rst_n` falls: the proof shows `reg_ack` is never 1 with the core in reset. The bench's rule for it runs in `make checker` only.
 - With `clk` slower than `reg_clk`, or paused while it runs, repeated register-side resets can complete an access with the acknowledge and data of the access before it (design review row 92, `make crossing-proof-free-clocks`); the specified clocks never do this, and the integration notes state the rule.
-- A refused candidate drops the line's drift estimate with its integrator, and a line refused without an applied error (after a BASE write or under LOOP_HOLD) keeps its integrator; at 256 words only `bounds` line 4 would see a wrapping integrator.
-- The new layouts have less setup margin than release 4.0's (standard +3.032 against +3.420 ns, short-reach +2.762 against +3.270 ns), and compact hold is +0.078 ns.
+- A refused candidate drops the line's drift estimate with its integrator, and the update after it takes the error whole, at unit gain: it lands on the delay only with an exact error and an unchanged BASE, and a noisy error at that update moves the line by all its noise. The per-line refusal bit cannot be read. A line refused without an applied error (after a BASE write or under LOOP_HOLD) keeps its integrator, and no run drives a held line that is refused and then released with an error. Lines that are never refused are checked against the model only, not for settling (at kp_shift 4 and ki_shift 0 the loop rings for about 200 updates). At 256 words only `bounds` line 4 would see a wrapping integrator.
+- The standard layout has less setup margin than release 4.0's (+3.057 against +3.420 ns, and +0.477 against +0.840 ns at 100 MHz), and short-reach hold is +0.084 ns (runs/039).
+- The short-reach outline follows its netlist's cell area: release 4.2's is 2,656.96 x 1,771.16 um, 0.92 um wider and 0.43 um taller than release 4.1's, so its east-edge supply feed pins moved (`tests/cases/short_supply_pins.txt` follows); the signal pins keep their edges, layers, sizes and order.
 - Compact global route leaves 86 tracks over the adjusted capacity, with free tracks; detailed routing ends clean (runs/030).
-- 28,687 placed cells against the specification's estimate of 36,000, with `TAPS` = 5 as the largest setting.
+- 29,155 placed cells against the specification's estimate of 36,000, with `TAPS` = 5 as the largest setting.
 - At 100 MHz the nine-cycle frame needs a source of 44.44 Msps a line; at the VDSL2 rate the faster grade is timing margin.
 - SRAM figures are estimates, their pin slew lies beyond the view's 0.04 ns axis, and the macros are black boxes in DRC and LVS.
 - An SRAM row may stay open about seven cycles with its port clock stopped low (design review row 30).
 - The port clock assertions and the shift test (the only one to see mutant 9) run outside the sign-off's bench (row 34), at 512 words only.
-- The mutant that leaves `stage1_clear` without reset (28 in earlier draws, 29 in release 4.1's) survives the bench. On release 4.1's timing loop the equivalence tool finds no relation between the registers for its held form (no answer, `make -f tools/mutant.mk build/mutant/28_held/verdict.txt` fails), so the open tools' induction proof (`make mutant-pair`) stands in: both forms equal the design's timing loop at both depths, on the RTL only (runs/037). Mutant 32 is proved equivalent on its unit only, the timing loop's without `tick_dropped`, and mutants 103 and 109 are caught only by the bound checker. At 256 words mutant 104 is set aside by the sign-off.
+- The mutant that leaves `stage1_clear` without reset (28 in earlier draws, 29 in release 4.1's) survived the bench; release 4.2's draws caught all 30 mutants. Its held form is proved equal to the design's timing loop by the equivalence tool at 512 words (`make -f tools/mutant.mk mutant-proof`, 106 to 114 s on release 4.2's loop, no answer on release 4.1's) and by the open tools' induction proof at both depths (`make mutant-pair`), on the RTL only (runs/037, 039). Mutant 32 is proved equivalent on its unit only, the timing loop's without `tick_dropped`, and mutants 103 and 109 are caught only by the bound checker. At 256 words mutant 104 is set aside by the sign-off.
 - A LOOP_HOLD write in the update's own cycle is checked only by the loop hold assertions of `make checker`.
 - At 256 words `early_tick` alone does not see a wrong fill frame; `slot_change`, `core_reset` and `tick_midframe` do.
 - The flow times the core inputs' hold 0.1 ns early, the register port's 0.15 ns early, and the clk paths into the register side 0.45 ns long, for shift hold.
@@ -119,5 +117,6 @@ made by the build and never committed.
 | 3.2 | b26d0e2, 3646e52 | compact: upper supply bars joined, density caps; standard unchanged | check out 3646e52, `make signoff` (runs/032) |
 | 4.0 | b493fe8, 4c62785, 38e5d7d | short-reach derivative on 256x32 SRAMs; standard logic unchanged | check out 4c62785, `make signoff` (runs/034) |
 | 4.1 | 36430a1, d2843b0, 78fdfd3 | the register crossing's core reset and the loop's refused candidate mended; every level laid out again | check out 78fdfd3, `make signoff` (runs/038) |
+| 4.2 | 0da8d0e, 406df43 | the loop's step after a refused candidate at every GAIN value; every level laid out again | check out the commit of runs/039, `make signoff` |
 
 Releases 1.0 to 2.2 are in doc/releases.rst.
