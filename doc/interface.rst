@@ -840,7 +840,9 @@ Where requests meet
    * - LOOP_HOLD.hold[L] = 1 on a line whose candidate is out of range.
      - The candidate (BASE[L] plus the kept phase) is refused as for any
        line. OFFSET[L], integ and phase keep their values and
-       FLAGS.overrun[L] is set.
+       FLAGS.overrun[L] is set. If the hold is lifted while the candidate is
+       still refused, the line's next applied error moves it by the error
+       alone.
    * - A timing error for a line whose LOOP_HOLD bit is 1.
      - It is taken and counted in ERROR_MEAN as usual. If the bit is still 1
        when the update handles the line, the update clears the error without
@@ -911,7 +913,9 @@ Where requests meet
        accepted offset.
    * - A write to BASE[L] that puts the candidate out of range.
      - BASE[L] reads back the written value. The next update refuses the
-       offset, keeps the old one and sets FLAGS.overrun[L].
+       offset, keeps the old one and sets FLAGS.overrun[L]. While the
+       candidate stays refused, the line's applied errors move its phase by
+       the error alone (see Loop update).
 
 
 Short-reach derivative
