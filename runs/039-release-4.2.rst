@@ -379,6 +379,16 @@ passed at once and 4 on the second run.
      - passed
      - 6 s
 
+CI
+--
+
+``.ci/run`` in a clean clone of e254307 with an empty ``HOME``, at a low priority beside the
+clean ``make signoff`` below, from 00:09 on 2026-12-26: all 30 steps passed (``30 passed, 0
+failed``) in 19.2 minutes, among them ``fault_copies`` and ``fault_copies_short`` with
+``loop-gain-bad`` (5 and 4 s), ``mutant_proof`` with the held form back in (181 s),
+``mutant_pair`` (55 s) and ``crossing_proof`` (195 s). The clean clone's standard layout
+came out byte for byte as recorded (b37f8f4eb576...).
+
 What failed or went unchecked
 -----------------------------
 

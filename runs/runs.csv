@@ -124,3 +124,4 @@ release-4.2-compact-signoff,2026-12-26,406df43,signoff,3.290,0.000,0.106,,,0,511
 release-4.2-short-signoff,2026-12-26,406df43,signoff,3.431,0.000,0.084,,,0,4705901,28852,run 039; signoff run signoff/swa_short.toml -j 10 --record; SIGNOFF PASS 29; 88.61 mW; IR 0.463%; 16776 synthesized cells; outline 2656.96 x 1771.16 um; final DEF 8409b457d90b
 ihp-4.2,2026-12-26,406df43,synthesis,5.093,0.000,-0.630,,,,,24115,run 039; swa_ihp reference; hold misses unrepaired as before (400 at slow in func); ihp-checks early 4 and checks 9 passed
 short-ihp-4.2,2026-12-26,406df43,synthesis,5.155,0.000,-0.639,,,,,24009,run 039; swa_short_ihp reference; the same unrepaired hold misses (384 at slow in func); early 4 and checks 9 passed
+ci-release-4.2-e254307,2026-12-26,e254307,ci,,,,,,,,,run 039; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 19.2 minutes

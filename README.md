@@ -19,8 +19,9 @@ its candidate is the measured delay: a line whose delay lies inside the range se
 every GAIN value, kp_shift 0 and ki_shift 0 included, and a refused candidate still keeps the
 offset and phase and sets FLAGS.overrun. Every level was laid out again from the new netlists
 and gives SIGNOFF PASS (recorded, runs/039): `swa`, `swa_fast`, `swa_compact` and `swa_short`,
-with the IHP references, the kit comparisons, the own checks and the hand-off views. Release
-4.1 mended the register crossing under a core reset and the loop's integrator on a refused
+with the IHP references, the kit comparisons, the own checks and the hand-off views. `make
+check` passes all 30 steps in a clean clone of commit e254307 with an empty HOME (runs/039).
+Release 4.1 mended the register crossing under a core reset and the loop's integrator on a refused
 candidate (runs/035, 038).
 
 The short-reach derivative (release 4.0) has a 256x32 SRAM per line (`SWA_DEPTH=256`,
