@@ -389,6 +389,23 @@ failed``) in 19.2 minutes, among them ``fault_copies`` and ``fault_copies_short`
 ``mutant_pair`` (55 s) and ``crossing_proof`` (195 s). The clean clone's standard layout
 came out byte for byte as recorded (b37f8f4eb576...).
 
+From a clean checkout
+---------------------
+
+``make signoff`` in a clean clone of e254307 beside the locked limits, with an empty ``build/``
+linked to a folder of its own, from 00:09 to 03:20 on 2026-12-26 (3 h 11 min, CI beside it for
+the first 19 minutes): all 51 steps passed (``51 passed, 0 failed``), with the sign-off steps
+pinned at ``-j 12``::
+
+    SIGNOFF PASS swa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS swa_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS swa_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS swa_short: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``lock`` and ``record`` passed in all four, and every final DEF came out byte for byte as in the
+work tree (b37f8f4eb576..., daf44f878f8a..., 8409b457d90b...). In this run the hand-off steps
+ran after the sign-offs, and all passed at once.
+
 What failed or went unchecked
 -----------------------------
 

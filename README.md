@@ -20,7 +20,9 @@ every GAIN value, kp_shift 0 and ki_shift 0 included, and a refused candidate st
 offset and phase and sets FLAGS.overrun. Every level was laid out again from the new netlists
 and gives SIGNOFF PASS (recorded, runs/039): `swa`, `swa_fast`, `swa_compact` and `swa_short`,
 with the IHP references, the kit comparisons, the own checks and the hand-off views. `make
-check` passes all 30 steps in a clean clone of commit e254307 with an empty HOME (runs/039).
+check` passes all 30 steps in a clean clone of commit e254307 with an empty HOME, and `make
+signoff` from a clean checkout of e254307 passed all 51 of its steps, with SIGNOFF PASS on all
+four levels and every final DEF as recorded (runs/039).
 Release 4.1 mended the register crossing under a core reset and the loop's integrator on a refused
 candidate (runs/035, 038).
 
@@ -118,6 +120,6 @@ made by the build and never committed.
 | 3.2 | b26d0e2, 3646e52 | compact: upper supply bars joined, density caps; standard unchanged | check out 3646e52, `make signoff` (runs/032) |
 | 4.0 | b493fe8, 4c62785, 38e5d7d | short-reach derivative on 256x32 SRAMs; standard logic unchanged | check out 4c62785, `make signoff` (runs/034) |
 | 4.1 | 36430a1, d2843b0, 78fdfd3 | the register crossing's core reset and the loop's refused candidate mended; every level laid out again | check out 78fdfd3, `make signoff` (runs/038) |
-| 4.2 | 0da8d0e, 406df43 | the loop's step after a refused candidate at every GAIN value; every level laid out again | check out the commit of runs/039, `make signoff` |
+| 4.2 | 0da8d0e, 406df43, e254307 | the loop's step after a refused candidate at every GAIN value; every level laid out again | check out e254307, `make signoff` (runs/039) |
 
 Releases 1.0 to 2.2 are in doc/releases.rst.
