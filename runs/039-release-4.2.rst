@@ -405,6 +405,8 @@ pinned at ``-j 12``::
 ``lock`` and ``record`` passed in all four, and every final DEF came out byte for byte as in the
 work tree (b37f8f4eb576..., daf44f878f8a..., 8409b457d90b...). In this run the hand-off steps
 ran after the sign-offs, and all passed at once.
+Commits after e254307 change documents and run records only (27e0409 adds the step by the
+error alone to two corner-case rows of the ports and registers document).
 
 What failed or went unchecked
 -----------------------------
