@@ -20,9 +20,10 @@ every GAIN value, kp_shift 0 and ki_shift 0 included, and a refused candidate st
 offset and phase and sets FLAGS.overrun. Every level was laid out again from the new netlists
 and gives SIGNOFF PASS (recorded, runs/039): `swa`, `swa_fast`, `swa_compact` and `swa_short`,
 with the IHP references, the kit comparisons, the own checks and the hand-off views. `make
-check` passes all 30 steps in a clean clone of commit e254307 with an empty HOME, and `make
-signoff` from a clean checkout of e254307 passed all 51 of its steps, with SIGNOFF PASS on all
-four levels and every final DEF as recorded (runs/039).
+check` passes all 30 steps in a clean clone of commit 9fc4b58 with an empty HOME (runs/040), and
+`make signoff` from a clean checkout of e254307 passed all 51 of its steps, with SIGNOFF PASS on
+all four levels and every final DEF as recorded (runs/039); the commits since change the
+mutant proof's list, the step runner's failure output and documents only.
 Release 4.1 mended the register crossing under a core reset and the loop's integrator on a refused
 candidate (runs/035, 038).
 
@@ -73,7 +74,7 @@ files and the IHP reference into `build/handoff/` (`build/handoff_compact/`,
 | `make eco-trial`, `eco-trial-function` | a metal-only change (revision 0x03) tried on the layout |
 | `make fourstate`, `compare-kits`, `compare-kits-final`, `-short` | four-state run, kit comparison by cycle |
 | `make checker`, `gate-checks`, `shift-checks`, `flag-bench-bad`, `crossing-reset-bad`, `loop-limit-bad`, `loop-gain-bad` | bound assertions, shift test, planted faults |
-| `make mutant-pair`, `mutant-pair-bad`; `make -f tools/mutant.mk mutant-proof` | mutant proofs of the timing loop and pointers |
+| `make mutant-pair`, `mutant-pair-bad`; `make -f tools/mutant.mk mutant-proof` | mutant proofs of the timing loop and pointers; `mutant-proof-held` runs the held `stage1_clear` mutant alone |
 | `make crossing-proof`, `crossing-proof-bad`, `crossing-proof-free-clocks` | proof of the register crossing's handshake |
 | `make scan-flush`, `clock-report`, `macro-pin-report`, `reset-report` | own checks of the routed layout |
 | `make handoff-check`, `handoff-sdc-check`, `handoff-pins` | hand-off views against the sign-off |
@@ -100,7 +101,7 @@ made by the build and never committed.
 - SRAM figures are estimates, their pin slew lies beyond the view's 0.04 ns axis, and the macros are black boxes in DRC and LVS.
 - An SRAM row may stay open about seven cycles with its port clock stopped low (design review row 30).
 - The port clock assertions and the shift test (the only one to see mutant 9) run outside the sign-off's bench (row 34), at 512 words only.
-- The mutant that leaves `stage1_clear` without reset (28 in earlier draws, 29 in release 4.1's) survived the bench; release 4.2's draws caught all 30 mutants. Its held form is proved equal to the design's timing loop by the equivalence tool at 512 words (`make -f tools/mutant.mk mutant-proof`, 106 to 114 s on release 4.2's loop, no answer on release 4.1's) and by the open tools' induction proof at both depths (`make mutant-pair`), on the RTL only (runs/037, 039). Mutant 32 is proved equivalent on its unit only, the timing loop's without `tick_dropped`, and mutants 103 and 109 are caught only by the bound checker. At 256 words mutant 104 is set aside by the sign-off.
+- The mutant that leaves `stage1_clear` without reset (28 in earlier draws, 29 in release 4.1's) survived the bench; release 4.2's draws caught all 30 mutants. Its held form is proved equal to the design's timing loop by the open tools' induction proof at both depths (`make mutant-pair`, in CI), on the RTL only (runs/037, 039). The equivalence tool's proof of the held form at 512 words does not answer every time: equivalent in 106 to 149 s in six runs on 15 cores, no answer (its search for a relation found none) in one run there at 445 s, on 6 and 4 cores, and, to judge by the step's 476 s, in the CI run of 288c557, so `mutant-proof` leaves it out and `make -f tools/mutant.mk mutant-proof-held` runs it alone (runs/039, 040). Mutant 32 is proved equivalent on its unit only, the timing loop's without `tick_dropped`, and mutants 103 and 109 are caught only by the bound checker. At 256 words mutant 104 is set aside by the sign-off.
 - A LOOP_HOLD write in the update's own cycle is checked only by the loop hold assertions of `make checker`.
 - At 256 words `early_tick` alone does not see a wrong fill frame; `slot_change`, `core_reset` and `tick_midframe` do.
 - The flow times the core inputs' hold 0.1 ns early, the register port's 0.15 ns early, and the clk paths into the register side 0.45 ns long, for shift hold.
