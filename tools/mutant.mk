@@ -12,7 +12,7 @@ MUTANT_LIB := $(MUTANT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 MUTANT_TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/swa.sv)
 
 # Each tests/cases/mutant_NAME.patch with the exit that its proof must give. The proof of
-# 28_held against the design's timing loop answers on some machines and not on others (no
+# 28_held against the design's timing loop answers in some runs and not in others (no
 # relation found between the registers), so mutant-proof leaves it out; it still runs alone as
 # make -f tools/mutant.mk mutant-proof-held. The open tools' proof of formal/formal.mk
 # (make mutant-pair) takes 28_held and 28 against the design at both depths in its place.
