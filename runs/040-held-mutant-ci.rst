@@ -62,6 +62,9 @@ CI
 ``.ci/run`` in a clean clone of 9fc4b58 with an empty ``HOME``, at a low priority, from 04:06
 on 2026-12-26: all 30 steps passed (``30 passed, 0 failed``) in 18.2 minutes, ``mutant_proof``
 with its four proofs in 29 s, ``mutant_pair`` in 74 s and ``crossing_proof`` in 110 s.
+The same in a clean clone of 773ef69 (the commits after 9fc4b58 change the notes of the
+mutant proof, this record and the README), from 04:37: all 30 steps passed in 22.2 minutes,
+``mutant_proof`` in 28 s and ``mutant_pair`` in 81 s.
 
 What failed or went unchecked
 -----------------------------

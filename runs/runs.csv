@@ -127,3 +127,4 @@ short-ihp-4.2,2026-12-26,406df43,synthesis,5.155,0.000,-0.639,,,,,24009,run 039;
 ci-release-4.2-e254307,2026-12-26,e254307,ci,,,,,,,,,run 039; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 19.2 minutes
 release-4.2-clean-signoff-e254307,2026-12-26,e254307,signoff,3.057,,0.108,,,0,,,run 039; make signoff in a clean clone beside the lock; 51 of 51 steps passed in 3 h 11 min; SIGNOFF PASS swa; SIGNOFF PASS swa_fast; SIGNOFF PASS swa_compact; SIGNOFF PASS swa_short; final DEFs as recorded
 ci-release-4.2-9fc4b58,2026-12-26,9fc4b58,ci,,,,,,,,,run 040; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 18.2 minutes; mutant_proof without the held stage1_clear mutant's proof
+ci-release-4.2-773ef69,2026-12-26,773ef69,ci,,,,,,,,,run 040; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 22.2 minutes

@@ -20,7 +20,7 @@ every GAIN value, kp_shift 0 and ki_shift 0 included, and a refused candidate st
 offset and phase and sets FLAGS.overrun. Every level was laid out again from the new netlists
 and gives SIGNOFF PASS (recorded, runs/039): `swa`, `swa_fast`, `swa_compact` and `swa_short`,
 with the IHP references, the kit comparisons, the own checks and the hand-off views. `make
-check` passes all 30 steps in a clean clone of commit 9fc4b58 with an empty HOME (runs/040), and
+check` passes all 30 steps in clean clones of commits 9fc4b58 and 773ef69 with an empty HOME (runs/040), and
 `make signoff` from a clean checkout of e254307 passed all 51 of its steps, with SIGNOFF PASS on
 all four levels and every final DEF as recorded (runs/039); the commits since change the
 mutant proof's list, the step runner's failure output and documents only.
