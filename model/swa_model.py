@@ -268,7 +268,9 @@ class TimingLoop:
                 self.offset[line] = candidate
                 self.integ[line] = integ
                 self.phase[line] = phase
-                self.refused[line] = False
+                # an update without an applied error keeps the refusal
+                if applied:
+                    self.refused[line] = False
             else:
                 # offset and phase stay, and an applied error empties the integrator
                 if applied:

@@ -173,7 +173,8 @@ module swa_timing_loop #(
         end else if (pending_clear) begin
           line_pending <= 1'b0;
         end
-        if (state_update) begin
+        // set by any refusal, cleared only by an applied error's accepted candidate
+        if (state_update && (stage3_apply || !stage3_in_range)) begin
           line_refused <= ~stage3_in_range;
         end
         if (state_update && stage3_in_range) begin
