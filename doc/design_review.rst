@@ -42,7 +42,8 @@ release 4.0, each shown by a simulated case after that release, and their
 fixes in release 4.1. Row 92 records a limit of the register crossing that its
 proof over every interleaving of the two clocks found after release 4.1. Row
 93 records a fault of release 4.1, shown by simulated cases after that
-release, and its fix in release 4.2. The plan and the specification were fixed for every row, and
+release, and its fix in release 4.2. Row 94 records a fault of release 4.2,
+shown by a simulated case after that release, and its fix in release 4.3. The plan and the specification were fixed for every row, and
 each row names the testbench run or flow run that must cover it. Testbench
 runs are ``tb/swa_tb.sv`` with ``+test=NAME``, run by the sign-off's bench
 check in Verilator. A row is marked passing once the runs that cover it pass,
@@ -1051,6 +1052,27 @@ with the run named in ``runs/``.
        them, at both depths), the model's tests over all 256 gains,
        ``make loop-gain-bad``
      - passing, runs/039
+   * - 94
+     - Release 4.2 clears a line's refusal bit at every accepted candidate.
+       An update that applies no error for the line (none pending, the loop
+       disabled or the line held) accepts its unchanged offset and so clears
+       the bit, and the next error goes through the gains again to the same
+       refused candidate. A tracker that sends one error per symbol, some of
+       them in the update window so that they count for the next symbol,
+       leaves a line without an error at every other update: at GAIN
+       0x0000_0004 a line at 1989 with a delay of 195 then stays at 1989,
+       and at 0x0000_0600 a line at 29693 with a delay of 32647 stays at
+       29693.
+     - high
+     - Every refused candidate sets the bit, and only an accepted candidate
+       of an update that applies an error clears it. The first applied
+       update after a refusal is the step by the error alone, however many
+       updates without an applied error come between.
+     - ``+test=windup`` (pull-ins with errors at every other update, and
+       lines held or with the loop disabled between the refusal and the
+       next error, at both depths), the model's tests over all 256 gains,
+       ``make loop-refusal-bad``
+     - open until the runs of release 4.3 pass
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin

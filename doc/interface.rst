@@ -495,7 +495,8 @@ line, with e its pending error if it has one::
     E = e << 8                                   24 bits, units of 2^-13 sample
     applied = the line has a pending error, CTRL.loop_enable = 1
               and LOOP_HOLD.hold[L] = 0
-    refused[L] = the line's candidate at the previous update was refused
+    refused[L] = a candidate of the line has been refused since the last
+                 update that applied an error to it and accepted its candidate
                  (0 after reset)
 
     if applied and refused[L]
@@ -516,25 +517,30 @@ line, with e its pending error if it has one::
 
     if 128 <= candidate <= 32671
         OFFSET[L] = candidate, integ = integ_new, phase = phase_new
-        refused[L] = 0
+        refused[L] = 0 if applied, otherwise it keeps its value
     else
         OFFSET[L] and phase keep their values
         integ = 0 if applied, otherwise it keeps its value
         FLAGS.overrun[L] = 1
         refused[L] = 1
 
-A refused candidate leaves the line where it was. The update after a refusal
-moves the line by its error alone, a step of unit gain from an empty
-integrator, so its candidate is the old offset plus the error: the delay that
-the tracker measured, when BASE[L] has not been written in between. A normal
+A refused candidate leaves the line where it was. The next update that
+applies an error to the line after a refusal moves it by that error alone, a
+step of unit gain from an empty integrator, so its candidate is the old offset
+plus the error: the delay that the tracker measured, when BASE[L] has not been
+written in between. Updates without an applied error for the line (no pending
+error, CTRL.loop_enable = 0 or the line held) come between without changing
+this, even where they accept the line's unchanged candidate. A normal
 update may pass the delay, by its integral term and, with kp_shift or ki_shift
 at 0, even from an empty integrator, so near a bound its candidate can lie
 beyond the bound although the delay does not. The step after the refusal then
-lands on the delay, at every GAIN value, and the loop goes on from there. A
+lands on the delay, at every GAIN value, and the loop goes on from there,
+whether the line's errors reach every update or only some. A
 line whose delay lies beyond the bound stays at its old offset with the flag
 set at every update. A refused applied error empties the integrator, so
 neither the integrator nor the phase can wind up against the bound. refused[L]
-is internal and cannot be read; every accepted candidate clears it.
+is internal and cannot be read. Every refused candidate sets it, and only an
+accepted candidate of an update that applies an error clears it.
 
 The update clears every pending error. It reads CTRL, GAIN, LOOP_HOLD and
 BASE[L] in the cycle in which it handles line L. Each update recomputes every line's
@@ -840,9 +846,9 @@ Where requests meet
    * - LOOP_HOLD.hold[L] = 1 on a line whose candidate is out of range.
      - The candidate (BASE[L] plus the kept phase) is refused as for any
        line. OFFSET[L], integ and phase keep their values and
-       FLAGS.overrun[L] is set. If the hold is lifted while the candidate is
-       still refused, the line's next applied error moves it by the error
-       alone.
+       FLAGS.overrun[L] is set. Once the hold is lifted, the line's next
+       applied error moves it by the error alone, whether or not the held
+       updates accepted the candidate in between.
    * - A timing error for a line whose LOOP_HOLD bit is 1.
      - It is taken and counted in ERROR_MEAN as usual. If the bit is still 1
        when the update handles the line, the update clears the error without
@@ -913,9 +919,9 @@ Where requests meet
        accepted offset.
    * - A write to BASE[L] that puts the candidate out of range.
      - BASE[L] reads back the written value. The next update refuses the
-       offset, keeps the old one and sets FLAGS.overrun[L]. While the
-       candidate stays refused, the line's applied errors move its phase by
-       the error alone (see Loop update).
+       offset, keeps the old one and sets FLAGS.overrun[L]. The line's next
+       applied error, and every one after it while the candidate stays
+       refused, moves its phase by the error alone (see Loop update).
 
 
 Short-reach derivative
