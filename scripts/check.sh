@@ -20,8 +20,9 @@ step checker make checker checker-hold-late
 
 # Copies with the faults that the crossing's core reset and the loop's limit handling mend,
 # at both depths for the loop, each failing its own runs
-step fault_copies make crossing-reset-bad loop-limit-bad loop-gain-bad
-step fault_copies_short make loop-limit-bad loop-gain-bad LIMIT_DESIGN=designs/swa_short.json GAIN_DESIGN=designs/swa_short.json
+step fault_copies make crossing-reset-bad loop-limit-bad loop-gain-bad loop-refusal-bad
+step fault_copies_short make loop-limit-bad loop-gain-bad loop-refusal-bad LIMIT_DESIGN=designs/swa_short.json \
+  GAIN_DESIGN=designs/swa_short.json REFUSAL_DESIGN=designs/swa_short.json
 
 # Bound assertions on the gated SRAM port clocks and the read capture, and two copies that
 # must fire them

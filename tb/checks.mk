@@ -188,6 +188,38 @@ loop-gain-bad:
 	grep -q -E '^windup: line 2 at GAIN 0600 refused at 6 of 6 updates from update 1, ends at ([0-9]+) against its delay [0-9]+, from \1$$' \
 	  $(GAIN_DIR)/fourstate/windup.log
 
+# A copy of the timing loop that clears a line's refusal at every accepted candidate, as in
+# release 4.2, must fail windup. Where a line's error reaches only every other update, the update
+# without one re-accepts the offset and clears the refusal, so the next error goes through the
+# gains again. The pull-ins refused at the first update then get the same candidate at every
+# applied update, and a line refused before an update that holds it or runs with the loop disabled
+# is refused again at its next error.
+# make -f tb/checks.mk loop-refusal-bad [REFUSAL_DESIGN=designs/swa_short.json] [BENCH_THREADS=4]
+
+REFUSAL_DESIGN ?= design.json
+REFUSAL_DIR := build/tb/loop_refusal/bad_$(basename $(notdir $(REFUSAL_DESIGN)))
+REFUSAL_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk bench-fourstate BENCH_TESTS=windup
+REFUSAL_LOG := $(REFUSAL_DIR)/fourstate/windup.log
+
+.PHONY: loop-refusal-bad
+loop-refusal-bad:
+	rm -rf $(REFUSAL_DIR)
+	mkdir -p $(REFUSAL_DIR)
+	cp -r rtl tb $(REFUSAL_DIR)/
+	patch -d $(REFUSAL_DIR) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < tests/cases/mutant_refusal_cleared.patch
+	sed -e 's|"rtl/|"$(REFUSAL_DIR)/rtl/|' -e 's|"tb/|"$(REFUSAL_DIR)/tb/|' $(REFUSAL_DESIGN) > $(REFUSAL_DIR)/design.json
+	$(REFUSAL_BENCH) BENCH_DESIGN=$(REFUSAL_DIR)/design.json BENCH_DIR=$(REFUSAL_DIR)/fourstate \
+	  > $(REFUSAL_DIR)/runs.txt; status=$$?; cat $(REFUSAL_DIR)/runs.txt; test $$status -ne 0
+	grep -q '^FAIL  windup ' $(REFUSAL_DIR)/runs.txt
+	grep -h -m 3 '^MISMATCH' $(REFUSAL_LOG)
+	grep -h '^windup: \|^BENCH ' $(REFUSAL_LOG)
+	grep -q -E '^windup: line 5 at GAIN 0004 with errors at every other update refused at ([0-9]+) of \1 applied updates from update 1, ends at 1989 against its delay 195, from 1989$$' \
+	  $(REFUSAL_LOG)
+	grep -q -E '^windup: line 2 at GAIN 0600 with errors at every other update refused at ([0-9]+) of \1 applied updates from update 1, ends at ([0-9]+) against its delay [0-9]+, from \2$$' \
+	  $(REFUSAL_LOG)
+	grep -q '^windup: line 5 at GAIN 0004 with LOOP_HOLD f1 at updates 2 and 3 refused at 2 of ' $(REFUSAL_LOG)
+	grep -q '^windup: line 2 at GAIN 0600 with the loop disabled at update 2 refused at 2 of ' $(REFUSAL_LOG)
+
 # Testbench in four states on a copy of rtl/ and tb/ whose register side is reset by reg_rst_n
 # alone, as up to release 4.0. The core reset run must fail, both in its own checks
 # and on the bound rule that ties reg_ack to the core being out of reset.

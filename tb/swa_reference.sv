@@ -304,7 +304,7 @@ package swa_reference_pkg;
     // One line's step of the next update with the given hold bit. It changes nothing, so
     // the testbench can also ask for the outcome under the other value of the bit.
     function void line_update(int line, bit hold, output int offset_new, output int integ_new,
-                              output int phase_new, output bit refused);
+                              output int phase_new, output bit refused, output bit refused_new);
       int candidate;
       bit applied;
       applied = pending[line] && loop_enable && !hold;
@@ -331,6 +331,9 @@ package swa_reference_pkg;
         integ_new = applied ? 0 : integ[line];
         phase_new = phase[line];
       end
+      // An update that applies no error keeps the refusal, so the next error still takes the
+      // step of unit gain
+      refused_new = refused || (!applied && last_refused[line]);
     endfunction
 
     function void update();
@@ -340,8 +343,7 @@ package swa_reference_pkg;
       count = 0;
       for (int line = 0; line < LINES; line++) begin
         bit refused;
-        line_update(line, loop_hold[line], offset[line], integ[line], phase[line], refused);
-        last_refused[line] = refused;
+        line_update(line, loop_hold[line], offset[line], integ[line], phase[line], refused, last_refused[line]);
         if (refused) overrun_flag[line] = 1;
         if (pending[line]) begin
           total += pending_error[line];

@@ -1040,8 +1040,9 @@ module swa_tb;
     expect_register(FLAGS, 32'h0000_DC00);
     write_register(FLAGS, 32'h0001_FFFF);
 
-    // Window at the bounds, then 4.0 samples set through BASE again. Line 4 is accepted once
-    // more, so that its next update runs at the gains and not at unit gain.
+    // Window at the bounds, then 4.0 samples set through BASE again. Lines 3 and 4 are accepted
+    // once more with an error of 0 applied, which clears their refusals, so that their next
+    // update runs at the gains and not at unit gain.
     write_register(BASE + 7, 0);
     write_register(BASE + 3, 128);
     wait_frame(model.frame0_index + 176);
@@ -1049,6 +1050,9 @@ module swa_tb;
     check_loop_registers();
     wait_frame(model.frame0_index + 176);
     write_register(BASE + 4, 32'(first_base[4]));
+    send_error(3, 0);
+    send_error(4, 0);
+    wait_errors_taken();
     tick(8);
 
     // integ and phase saturate in both directions. The first update takes both lines to the
@@ -1271,7 +1275,8 @@ module swa_tb;
       int integ_free;
       int phase_free;
       bit refused_free;
-      model.line_update(2, 0, offset_free, integ_free, phase_free, refused_free);
+      bit kept_free;
+      model.line_update(2, 0, offset_free, integ_free, phase_free, refused_free, kept_free);
       if (refused_free) fail("loop hold: line 2's error no longer brings its candidate into range");
     end
     read_loop_state(2, offset_kept, phase_kept, integ_kept);
@@ -1311,6 +1316,8 @@ module swa_tb;
       int offset_new [8];
       int integ_new [8];
       int phase_new [8];
+      bit kept_old [8];
+      bit kept_new [8];
       bit uses_new [8];
       longint tick_at;
       longint rise;
@@ -1326,8 +1333,10 @@ module swa_tb;
       for (int line = 0; line < LINES; line++) begin
         bit refused_old;
         bit refused_new;
-        model.line_update(line, old_hold[line], offset_old[line], integ_old[line], phase_old[line], refused_old);
-        model.line_update(line, new_hold[line], offset_new[line], integ_new[line], phase_new[line], refused_new);
+        model.line_update(line, old_hold[line], offset_old[line], integ_old[line], phase_old[line], refused_old,
+                          kept_old[line]);
+        model.line_update(line, new_hold[line], offset_new[line], integ_new[line], phase_new[line], refused_new,
+                          kept_new[line]);
         if (refused_old || refused_new || phase_old[line] == phase_new[line])
           fail($sformatf("loop hold sweep: the errors no longer tell line %0d's two outcomes apart", line));
       end
@@ -1381,7 +1390,7 @@ module swa_tb;
         model.offset[line] = uses_new[line] ? offset_new[line] : offset_old[line];
         model.integ[line] = uses_new[line] ? integ_new[line] : integ_old[line];
         model.phase[line] = uses_new[line] ? phase_new[line] : phase_old[line];
-        model.last_refused[line] = 0;
+        model.last_refused[line] = uses_new[line] ? kept_new[line] : kept_old[line];
         if (!model.frame0_pending) model.symbol_offset[line] = model.offset[line];
       end
       check_loop_registers();
@@ -1409,12 +1418,13 @@ module swa_tb;
   endtask
 
   // Lines against the bounds. A refused candidate keeps the line where it was, the next update
-  // moves it by its error alone, and a pull-in that overshoots a bound settles on its delay after
-  // one refusal at every GAIN value.
+  // that applies an error moves it by its error alone, and a pull-in that overshoots a bound
+  // settles on its delay after one refusal at every GAIN value, also when its errors reach only
+  // every other update.
   task automatic run_windup();
     bit [2:0] map [8] = '{7, 0, 5, 2, 3, 4, 1, 6};
     int top_error [6] = '{32, 32, 32, 32, -32, -32};
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     minimum_window_beats = 3 * 16 * 8;
     bring_up(map, 1);
     write_register(BASE + 2, 32'(OFFSET_MAX - 71));
@@ -1445,6 +1455,7 @@ module swa_tb;
     windup_pull_in();
     windup_reversal();
     windup_near_bounds();
+    windup_every_other();
     wait_frame(model.frame0_index + 176);
   endtask
 
@@ -1570,10 +1581,13 @@ module swa_tb;
              reversed[0], reversed[1], reversed[2], reversed[3], reversed[4]);
   endtask
 
-  // An offset of the standard depth, moved by the difference of the upper bounds when it lies
-  // in the upper half
+  // An offset of the standard depth at the depth built. Offsets in the upper quarter move with the
+  // upper bound, and those in the middle by half as much, so each pull-in keeps its distance to the
+  // bound that it nears.
   function automatic int at_depth(int offset);
-    return offset > 16384 ? offset - (32671 - OFFSET_MAX) : offset;
+    if (offset > 24576) return offset - (32671 - OFFSET_MAX);
+    if (offset > 8192) return offset - (32671 - OFFSET_MAX) / 2;
+    return offset;
   endfunction
 
   // Every line's loop registers, ERROR_MEAN and FLAGS after an update, against the reference.
@@ -1592,17 +1606,194 @@ module swa_tb;
     if (value != 0) write_register(FLAGS, value);
   endtask
 
-  // Pull-ins of 100 to 3000/32 sample onto delays up to 200/32 inside either bound, eight lines at
-  // a time under one GAIN, with kp_shift or ki_shift at 0. From an empty loop a normal update
-  // then passes the delay, and near a bound its candidate can lie beyond the bound. A line whose
-  // delay lies inside the range may be refused once, and it must then be exactly on its delay
-  // from the next update on. One line in each group has its delay beyond a bound and must stay
-  // at its offset with the flag set at every update. The tracker reports the delay less the
-  // offset read back. Offsets are given at 512 words. Line 5 of GAIN 0x0004 (1989 to 195) and
-  // line 2 of GAIN 0x0600 (29693 to 32647) are refused at the first update, at 82 and 32693.
+  // How the tracker's errors reach the updates of a group
+  localparam int ERRORS_EVERY = 0;
+  localparam int ERRORS_ALTERNATE = 1;
+  localparam int ERRORS_HELD = 2;
+  localparam int ERRORS_DISABLED = 3;
+
+  int early_symbols = 0;
+  int late_symbols = 0;
+
+  // One error a line, taken 20 to 30 cycles before the tick
+  task automatic errors_before_tick(int errors [8]);
+    longint sent;
+    int lead;
+    lead = 20 + early_symbols % 4;
+    early_symbols++;
+    sent = cycle;
+    for (int line = 0; line < LINES; line++) send_error(line, errors[line]);
+    wait_errors_taken();
+    if (te_taken_cycle != sent + LINES)
+      fail($sformatf("the tracker's errors were taken in cycles %0d to %0d, the test needs %0d to %0d",
+                     sent + 1, te_taken_cycle, sent + 1, sent + LINES));
+    wait_cycles(lead - 1);
+    tick_now = 1;
+    do @(cycle_done); while (tick_now);
+    if (tick_cycle != te_taken_cycle + lead)
+      fail($sformatf("the tick came %0d cycles after the tracker's last error, the test needs %0d",
+                     tick_cycle - te_taken_cycle, lead));
+    if (model.update_end != tick_cycle + UPDATE_CYCLES) fail("the tick after the tracker's errors was not taken");
+    wait_cycles(UPDATE_CYCLES + 1);
+  endtask
+
+  // One error a line, offered 1 to 12 cycles after the tick. The port holds it until the update
+  // window ends, so it counts for the next update, where the next error replaces it.
+  task automatic errors_after_tick(int errors [8]);
+    int late;
+    late = 1 + late_symbols % 12;
+    late_symbols++;
+    tick_now = 1;
+    do @(cycle_done); while (tick_now);
+    if (model.update_end != tick_cycle + UPDATE_CYCLES) fail("the tick before the tracker's late errors was not taken");
+    wait_cycles(late - 1);
+    for (int line = 0; line < LINES; line++) send_error(line, errors[line]);
+    wait_errors_taken();
+    if (te_taken_cycle != tick_cycle + UPDATE_CYCLES + LINES)
+      fail($sformatf("the tracker's errors offered in T+%0d were taken up to T+%0d, the test needs T+%0d",
+                     late, te_taken_cycle - tick_cycle, UPDATE_CYCLES + LINES));
+  endtask
+
+  // Eight pull-ins under one GAIN, from BASE with an empty loop. The tracker reports the delay less
+  // the offset read back, at every update or at every other one, and LOOP_HOLD or CTRL.loop_enable
+  // may keep the errors from being applied at some updates. A line whose delay lies beyond a bound
+  // must stay at its offset, flagged at every update that applies an error and at no other. A line
+  // whose delay lies inside the range may be refused once, and it must then be exactly on its delay
+  // from its next applied update on. Offsets are given at 512 words.
+  task automatic windup_group(bit [15:0] gain, int start [8], int delay [8], int errors_reach, int updates,
+                              bit [7:0] held, bit [7:0] refused_first, bit [7:0] never_refused,
+                              int refused_pull_ins);
+    int offset_value [8];
+    bit [7:0] refused;
+    int refusals [8];
+    int first_refused [8];
+    int on_delay_from [8];
+    int applied_updates [8];
+    int settled;
+    int refused_lines;
+    int beyond_line;
+    string how;
+    string counts;
+    case (errors_reach)
+      ERRORS_ALTERNATE: how = " with errors at every other update";
+      ERRORS_HELD: how = $sformatf(" with LOOP_HOLD %h at updates 2 and 3", held);
+      ERRORS_DISABLED: how = " with the loop disabled at update 2";
+      default: how = "";
+    endcase
+
+    // The clearing update applies an error to every line, so a refusal left over from the group
+    // before is cleared too.
+    for (int line = 0; line < LINES; line++) begin
+      write_register(BASE + 16'(line), 32'(at_depth(start[line])));
+      send_error(line, 0);
+      refusals[line] = 0;
+      first_refused[line] = 0;
+      on_delay_from[line] = 0;
+      applied_updates[line] = 0;
+    end
+    wait_errors_taken();
+    write_register(CTRL, 32'h0000_0003);
+    tick(8);
+    write_register(CTRL, 32'h0000_0001);
+    write_register(GAIN, 32'(gain));
+    write_register(FLAGS, 32'h0001_FFFF);
+    check_line_updates(offset_value, refused);
+
+    for (int update = 1; update <= updates; update++) begin
+      int errors [8];
+      bit with_errors;
+      bit enabled;
+      bit [7:0] hold;
+      with_errors = errors_reach != ERRORS_ALTERNATE || update % 2 == 1;
+      enabled = !(errors_reach == ERRORS_DISABLED && update == 2);
+      hold = errors_reach == ERRORS_HELD && (update == 2 || update == 3) ? held : 8'h00;
+      if (hold != model.loop_hold) write_register(LOOP_HOLD, 32'(hold));
+      if (enabled != model.loop_enable) write_register(CTRL, 32'(enabled));
+      for (int line = 0; line < LINES; line++) errors[line] = at_depth(delay[line]) - offset_value[line];
+
+      if (errors_reach != ERRORS_ALTERNATE) begin
+        for (int line = 0; line < LINES; line++) send_error(line, errors[line]);
+        wait_errors_taken();
+        tick(8);
+      end else if (with_errors) begin
+        errors_before_tick(errors);
+      end else begin
+        errors_after_tick(errors);
+      end
+      check_line_updates(offset_value, refused);
+
+      for (int line = 0; line < LINES; line++) begin
+        int target;
+        bit applied;
+        target = at_depth(delay[line]);
+        applied = with_errors && enabled && !hold[line];
+        if (applied) applied_updates[line]++;
+        if (refused[line]) begin
+          refusals[line]++;
+          if (first_refused[line] == 0) first_refused[line] = update;
+        end
+        if (target < OFFSET_MIN || target > OFFSET_MAX) begin
+          if (refused[line] != applied || offset_value[line] != at_depth(start[line]))
+            fail($sformatf("windup: line %0d at GAIN %h%s went to %0d %s at update %0d %s, its delay %0d lies beyond the bound",
+                           line, gain, how, offset_value[line], refused[line] ? "flagged" : "unflagged",
+                           update, applied ? "with an applied error" : "without an applied error", target));
+        end else begin
+          if (refused[line] && refusals[line] > 1)
+            fail($sformatf("windup: line %0d at GAIN %h%s was refused at updates %0d and %0d, its delay %0d lies inside the range",
+                           line, gain, how, first_refused[line], update, target));
+          if (first_refused[line] != 0 && update > first_refused[line] && applied && on_delay_from[line] == 0)
+            on_delay_from[line] = update;
+          if (on_delay_from[line] != 0 && offset_value[line] != target)
+            fail($sformatf("windup: line %0d at GAIN %h%s is at %0d at update %0d, after its refusal at update %0d it must be on its delay %0d from update %0d",
+                           line, gain, how, offset_value[line], update, first_refused[line], target,
+                           on_delay_from[line]));
+        end
+      end
+    end
+
+    settled = 0;
+    refused_lines = 0;
+    beyond_line = 0;
+    counts = "";
+    for (int line = 0; line < LINES; line++) begin
+      int target;
+      target = at_depth(delay[line]);
+      counts = {counts, $sformatf(" %0d", refusals[line])};
+      if (target < OFFSET_MIN || target > OFFSET_MAX) begin
+        beyond_line = line;
+      end else if (refusals[line] > 0) begin
+        refused_lines++;
+        if (offset_value[line] == target) settled++;
+      end
+    end
+    $display("windup: GAIN %h%s, refusals by line%s, %0d of %0d refused pull-ins on their delays, line %0d beyond the %s held at %0d",
+             gain, how, counts, settled, refused_lines, beyond_line,
+             at_depth(delay[beyond_line]) > OFFSET_MAX ? "top" : "bottom", offset_value[beyond_line]);
+    for (int line = 0; line < LINES; line++) begin
+      if (refused_first[line] || never_refused[line])
+        $display("windup: line %0d at GAIN %h%s refused at %0d of %0d %s%s, ends at %0d against its delay %0d, from %0d",
+                 line, gain, how, refusals[line], applied_updates[line],
+                 errors_reach == ERRORS_EVERY ? "updates" : "applied updates",
+                 first_refused[line] != 0 ? $sformatf(" from update %0d", first_refused[line]) : "",
+                 offset_value[line], at_depth(delay[line]), at_depth(start[line]));
+      if (refused_first[line] && first_refused[line] != 1)
+        fail($sformatf("windup: line %0d at GAIN %h%s was not refused at the first update", line, gain, how));
+      if (never_refused[line] && refusals[line] != 0)
+        fail($sformatf("windup: line %0d at GAIN %h%s was refused at update %0d, its pull-in stays clear of the bounds",
+                       line, gain, how, first_refused[line]));
+    end
+    if (refused_lines != refused_pull_ins)
+      fail($sformatf("windup: %0d pull-ins at GAIN %h%s were refused, the stimulus needs %0d",
+                     refused_lines, gain, how, refused_pull_ins));
+  endtask
+
+  // Pull-ins of 100 to 3000/32 sample onto delays up to 200/32 inside either bound, with kp_shift or
+  // ki_shift at 0 and an error at every update. From an empty loop a normal update then passes the
+  // delay, and near a bound its candidate can lie beyond the bound. One line in each group has its
+  // delay beyond a bound. Line 5 of GAIN 0x0004 (1989 to 195) and line 2 of GAIN 0x0600 (29693 to
+  // 32647) are refused at the first update, at 82 and 32693.
   task automatic windup_near_bounds();
     localparam int GROUPS = 7;
-    localparam int UPDATES = 6;
     bit [15:0] gain [GROUPS] = '{16'h0004, 16'h0001, 16'h0002, 16'h0000, 16'h0600, 16'h0400, 16'h0700};
     int start [GROUPS][8] = '{
       '{  548, 29671,  1828,   831, 31211,  1989, 32497, 29517},
@@ -1620,93 +1811,43 @@ module swa_tb;
       '{  127,   128, 32647, 32668,   131, 32671, 32604,   328},
       '{32551,   131, 32668,   152, 32471, 32871, 32647,   195},
       '{  128, 32551,   100,   128, 32668, 32671,   131, 32671}};
-    // pull-ins that the stimulus takes beyond a bound, and the two lines refused at the first update
+    // pull-ins that the stimulus takes beyond a bound
     int refused_pull_ins [GROUPS] = '{7, 7, 7, 5, 5, 6, 6};
-    int first_case [GROUPS] = '{5, -1, -1, -1, 2, -1, -1};
+    bit [7:0] refused_first [GROUPS] = '{8'h20, 8'h00, 8'h00, 8'h00, 8'h04, 8'h00, 8'h00};
+    for (int group = 0; group < GROUPS; group++)
+      windup_group(gain[group], start[group], delay[group], ERRORS_EVERY, 6, 8'h00, refused_first[group], 8'h00,
+                   refused_pull_ins[group]);
+  endtask
 
-    for (int group = 0; group < GROUPS; group++) begin
-      int offset_value [8];
-      bit [7:0] refused;
-      int refusals [8];
-      int first_refused [8];
-      int settled;
-      int refused_lines;
-      int beyond_line;
-      string counts;
+  // The same kind of pull-ins with the line's error reaching every other update. The tracker sends
+  // one error a symbol, alternately before the tick and inside the update window after it, so the
+  // updates in between apply no error and re-accept the offset. A refusal must last through them,
+  // or the next error is taken through the gains again and gives the same refused candidate. Line
+  // 5 of GAIN 0x0004 (1989 to 195) and line 2 of GAIN 0x0600 (29693 to 32647) are refused at the
+  // first update, and line 7 of GAIN 0x0600 (17794 to 16000) is never refused. Then a refused line
+  // held for two updates, and one with the loop disabled for an update, each with errors arriving.
+  task automatic windup_every_other();
+    localparam int GROUPS = 4;
+    bit [15:0] gain [GROUPS] = '{16'h0004, 16'h0600, 16'h0003, 16'h0900};
+    int start [GROUPS][8] = '{
+      '{ 2635, 30376, 31644,  1147, 30718,  1989, 30342,   373},
+      '{  745,  2166, 29693, 31646,  1851, 31888, 29555, 17794},
+      '{30462,   916,  2257, 32468, 31980,  2382, 30228, 32390},
+      '{29712, 31552,  3031, 30949,   637,  2707,  1446, 29782}};
+    int delay [GROUPS][8] = '{
+      '{  243, 32556, 32521,   285, 32696,   195, 32648,   255},
+      '{  -42,   141, 32647, 32656,   133, 32671, 32505, 16000},
+      '{32502,   326,   238, 32711, 32535,   205, 32654, 32496},
+      '{32666, 32671,   129, 32668,   143,   128,   -10, 32667}};
+    int refused_pull_ins [GROUPS] = '{6, 5, 6, 6};
+    bit [7:0] refused_first [GROUPS] = '{8'h20, 8'h04, 8'h00, 8'h00};
+    bit [7:0] never_refused [GROUPS] = '{8'h00, 8'h80, 8'h00, 8'h00};
+    for (int group = 0; group < GROUPS; group++)
+      windup_group(gain[group], start[group], delay[group], ERRORS_ALTERNATE, 7, 8'h00, refused_first[group],
+                   never_refused[group], refused_pull_ins[group]);
 
-      // from BASE with an empty loop
-      for (int line = 0; line < LINES; line++) begin
-        write_register(BASE + 16'(line), 32'(at_depth(start[group][line])));
-        refusals[line] = 0;
-        first_refused[line] = 0;
-      end
-      write_register(CTRL, 32'h0000_0003);
-      tick(8);
-      write_register(CTRL, 32'h0000_0001);
-      write_register(GAIN, 32'(gain[group]));
-      write_register(FLAGS, 32'h0001_FFFF);
-      check_line_updates(offset_value, refused);
-
-      for (int update = 1; update <= UPDATES; update++) begin
-        for (int line = 0; line < LINES; line++)
-          send_error(line, at_depth(delay[group][line]) - offset_value[line]);
-        wait_errors_taken();
-        tick(8);
-        check_line_updates(offset_value, refused);
-        for (int line = 0; line < LINES; line++) begin
-          int target;
-          target = at_depth(delay[group][line]);
-          if (refused[line]) begin
-            refusals[line]++;
-            if (first_refused[line] == 0) first_refused[line] = update;
-          end
-          if (target < OFFSET_MIN || target > OFFSET_MAX) begin
-            if (!refused[line] || offset_value[line] != at_depth(start[group][line]))
-              fail($sformatf("windup: line %0d at GAIN %h went to %0d %s at update %0d, its delay %0d lies beyond the bound",
-                             line, gain[group], offset_value[line], refused[line] ? "flagged" : "unflagged",
-                             update, target));
-          end else begin
-            if (refused[line] && refusals[line] > 1)
-              fail($sformatf("windup: line %0d at GAIN %h was refused at updates %0d and %0d, its delay %0d lies inside the range",
-                             line, gain[group], first_refused[line], update, target));
-            if (first_refused[line] != 0 && update > first_refused[line] && offset_value[line] != target)
-              fail($sformatf("windup: line %0d at GAIN %h is at %0d at update %0d, after its refusal at update %0d it must be on its delay %0d",
-                             line, gain[group], offset_value[line], update, first_refused[line], target));
-          end
-        end
-      end
-
-      settled = 0;
-      refused_lines = 0;
-      beyond_line = 0;
-      counts = "";
-      for (int line = 0; line < LINES; line++) begin
-        int target;
-        target = at_depth(delay[group][line]);
-        counts = {counts, $sformatf(" %0d", refusals[line])};
-        if (target < OFFSET_MIN || target > OFFSET_MAX) begin
-          beyond_line = line;
-        end else if (refusals[line] > 0) begin
-          refused_lines++;
-          if (offset_value[line] == target) settled++;
-        end
-      end
-      $display("windup: GAIN %h, refusals by line%s, %0d of %0d refused pull-ins on their delays, line %0d beyond the %s held at %0d",
-               gain[group], counts, settled, refused_lines, beyond_line,
-               at_depth(delay[group][beyond_line]) > OFFSET_MAX ? "top" : "bottom", offset_value[beyond_line]);
-      if (first_case[group] >= 0) begin
-        int line;
-        line = first_case[group];
-        $display("windup: line %0d at GAIN %h refused at %0d of %0d updates from update %0d, ends at %0d against its delay %0d, from %0d",
-                 line, gain[group], refusals[line], UPDATES, first_refused[line], offset_value[line],
-                 at_depth(delay[group][line]), at_depth(start[group][line]));
-        if (first_refused[line] != 1)
-          fail($sformatf("windup: line %0d at GAIN %h was not refused at the first update", line, gain[group]));
-      end
-      if (refused_lines != refused_pull_ins[group])
-        fail($sformatf("windup: %0d pull-ins at GAIN %h were refused, the stimulus needs %0d",
-                       refused_lines, gain[group], refused_pull_ins[group]));
-    end
+    windup_group(gain[0], start[0], delay[0], ERRORS_HELD, 5, 8'hF1, 8'h20, 8'h00, 6);
+    windup_group(gain[1], start[1], delay[1], ERRORS_DISABLED, 4, 8'h00, 8'h04, 8'h80, 5);
   endtask
 
   // A line changes slot in mid-traffic

@@ -445,6 +445,170 @@ def test_every_gain_lands_on_a_delay_inside_the_range_after_a_refusal():
     assert landings >= 200
 
 
+# pull-ins whose first candidate is refused, at GAIN 0x0004 and 0x0600
+REFUSED_FIRST = [
+    (0x0004, {512: 1989, 256: 1989}, {512: 195, 256: 195}),
+    (0x0600, {512: 29693, 256: 13309}, {512: 32647, 256: 16263}),
+]
+
+
+def errors_before_tick(bench, errors, lead):
+    """The tracker's errors, taken one a cycle, the last one lead cycles before the tick."""
+    for line, error in errors.items():
+        assert bench.step(te_valid=1, te_line=line, te_error=error & 0xFFFF).te_ready
+    for _ in range(lead - 1):
+        bench.step()
+    bench.step(sym_tick=1)
+    for _ in range(UPDATE_CYCLES):
+        assert not bench.step().te_ready
+
+
+def errors_after_tick(bench, errors, late):
+    """The tracker's errors, offered from late cycles after the tick. The update window holds
+    them off, so they count for the next update."""
+    bench.step(sym_tick=1)
+    for _ in range(late - 1):
+        bench.step()
+    waited = 0
+    for line, error in errors.items():
+        while not bench.step(te_valid=1, te_line=line, te_error=error & 0xFFFF).te_ready:
+            waited += 1
+    assert waited == UPDATE_CYCLES + 1 - late
+
+
+def pull_in_with_errors_at_every_other_update(bench, line, delay, updates):
+    """One error a symbol, alternately 20 to 30 cycles before the tick and 1 to 12 cycles after
+    it, where the next symbol's error replaces it. Returns the offset and the overrun flag after
+    each update."""
+    offsets, refused = [], []
+    for update in range(1, updates + 1):
+        error = {line: delay - bench.model.read(OFFSET + line)}
+        if update % 2:
+            errors_before_tick(bench, error, 20 + update % 11)
+        else:
+            errors_after_tick(bench, error, 1 + update % 12)
+        offsets.append(bench.model.read(OFFSET + line))
+        refused.append(refusals_of(bench, line))
+    return offsets, refused
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+@pytest.mark.parametrize("gain, base, delay", REFUSED_FIRST)
+def test_refused_pull_in_with_errors_at_every_other_update_lands_at_the_next_error(depth, gain, base, delay):
+    # The update between two errors re-accepts the offset, and the refusal must outlast it, or
+    # the next error goes through the gains again to the same refused candidate.
+    base, delay = base[depth], delay[depth]
+    bench = Bench(base=[base] * LINES, gain=gain, depth=depth)
+    bench.run_until(0, 2)
+    bench.update()
+
+    offsets, refused = pull_in_with_errors_at_every_other_update(bench, 0, delay, 9)
+    assert refused == [1, 0, 0, 0, 0, 0, 0, 0, 0]
+    assert offsets == [base, base] + [delay] * 7
+    assert signed_state(bench, 0) == (delay, (delay - base) << 8, 0)
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+@pytest.mark.parametrize("gain, base, delay", REFUSED_FIRST)
+def test_refused_line_held_with_errors_lands_on_its_delay_when_released(depth, gain, base, delay):
+    base, delay = base[depth], delay[depth]
+    bench = Bench(base=[base] * LINES, gain=gain, depth=depth)
+    bench.run_until(0, 2)
+    bench.update()
+    bench.update({0: delay - base})
+    assert refusals_of(bench, 0)
+    assert signed_state(bench, 0) == (base, 0, 0)
+
+    # the updates discard the errors of the held line and re-accept its offset
+    bench.model.write(LOOP_HOLD, 1)
+    for _ in range(3):
+        bench.update({0: delay - base})
+        assert not refusals_of(bench, 0)
+        assert signed_state(bench, 0) == (base, 0, 0)
+
+    bench.model.write(LOOP_HOLD, 0)
+    bench.update({0: delay - base})
+    assert not refusals_of(bench, 0)
+    assert signed_state(bench, 0) == (delay, (delay - base) << 8, 0)
+    bench.update({0: 0})
+    assert signed_state(bench, 0) == (delay, (delay - base) << 8, 0)
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+@pytest.mark.parametrize("gain, base, delay", REFUSED_FIRST)
+def test_refused_line_lands_on_its_delay_after_an_update_with_the_loop_disabled(depth, gain, base, delay):
+    base, delay = base[depth], delay[depth]
+    bench = Bench(base=[base] * LINES, gain=gain, depth=depth)
+    bench.run_until(0, 2)
+    bench.update()
+    bench.update({0: delay - base})
+    assert refusals_of(bench, 0)
+
+    bench.model.write(CTRL, 0)
+    bench.update({0: delay - base})
+    assert not refusals_of(bench, 0)
+    assert signed_state(bench, 0) == (base, 0, 0)
+
+    bench.model.write(CTRL, 1)
+    bench.update({0: delay - base})
+    assert not refusals_of(bench, 0)
+    assert signed_state(bench, 0) == (delay, (delay - base) << 8, 0)
+
+
+def test_every_gain_lands_on_its_delay_with_errors_at_every_other_update():
+    # A pull-in towards each end at all 256 gains, straight on the loop, with an error at the odd
+    # updates only. After a refusal the next error lands on the delay, and the line stays
+    # there. Towards a delay beyond the bound, every update with an error is refused from the
+    # first refusal on, and no other, with the offset kept.
+    rng = random.Random(47)
+    landings = 0
+    for depth in DEPTHS:
+        top = OFFSET_MAX[depth]
+        for kp_shift in range(16):
+            for ki_shift in range(16):
+                for upper in (0, 1):
+                    inside = rng.randrange(0, 201)
+                    distance = rng.randrange(100, 3001)
+                    if upper:
+                        delay, base, beyond = top - inside, top - inside - distance, top + 1 + inside
+                    else:
+                        delay, base, beyond = 128 + inside, 128 + inside + distance, 127 - inside
+                    for target in (delay, beyond):
+                        loop = TimingLoop(depth)
+                        loop.update([base] * LINES, 1, 0, kp_shift, ki_shift)
+                        first_refused = None
+                        landed = False
+                        for update in range(1, 41):
+                            offset = loop.offset[0]
+                            with_error = update % 2 == 1
+                            if with_error:
+                                loop.take_error(0, target - offset)
+                            refused = bool(loop.update([base] * LINES, 1, 0, kp_shift, ki_shift))
+                            assert 128 <= loop.offset[0] <= top
+                            if refused:
+                                assert loop.offset[0] == offset
+                            if target == beyond:
+                                if first_refused is not None:
+                                    assert refused == with_error
+                                elif refused:
+                                    first_refused = update
+                                continue
+                            if refused:
+                                assert first_refused is None
+                                first_refused = update
+                            elif first_refused is not None:
+                                landed = landed or with_error
+                                if landed:
+                                    assert (loop.offset[0], loop.integ[0]) == (delay, 0)
+                                else:
+                                    assert loop.offset[0] == offset
+                        # a refusal at the last error has no error left to land with
+                        if target == delay and first_refused is not None and first_refused < 39:
+                            assert landed
+                            landings += 1
+    assert landings >= 400
+
+
 def test_refused_line_without_an_applied_error_keeps_its_integrator():
     bench = Bench(base=[8192] * LINES)
     bench.run_until(0, 2)
