@@ -540,7 +540,11 @@ line whose delay lies beyond the bound stays at its old offset with the flag
 set at every update. A refused applied error empties the integrator, so
 neither the integrator nor the phase can wind up against the bound. refused[L]
 is internal and cannot be read. Every refused candidate sets it, and only an
-accepted candidate of an update that applies an error clears it.
+accepted candidate of an update that applies an error clears it. CTRL.loop_clear
+and a write to BASE[L] leave it as it is, so a line refused before either
+takes its next applied error at unit gain too, from the new BASE[L] and
+phase. An applied error of 0 with the candidate in range clears it without
+moving the line.
 
 The update clears every pending error. It reads CTRL, GAIN, LOOP_HOLD and
 BASE[L] in the cycle in which it handles line L. Each update recomputes every line's
