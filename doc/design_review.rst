@@ -1072,7 +1072,7 @@ with the run named in ``runs/``.
        lines held or with the loop disabled between the refusal and the
        next error, at both depths), the model's tests over all 256 gains,
        ``make loop-refusal-bad``
-     - open until the runs of release 4.3 pass
+     - passing, runs/041
 
 The first review also recomputed and found sound the outline (5.99 mm2 of
 L-shaped core, about 3.31 mm by 2.21 mm), the fit of both 2x2 banks, the pin

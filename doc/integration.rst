@@ -348,14 +348,14 @@ apart by ID, which reads 0x5357_5302 (block code 0x535753) where the standard
 block reads 0x5357_4102. The buffers count as filled from frame 129 instead
 of 257, so output can start 14.6 us after lock instead of 29.1 us.
 
-Its outline is the same L, 2,656.96 x 1,771.16 um (4.706 mm2), with the
-notch of 1,062.60 x 797.40 um at its northeast corner, so the inner corner
-lies at (1,594.36, 973.76) um. The pins keep their edges, layers, sizes and
+Its outline is the same L, 2,657.88 x 1,771.77 um (4.709 mm2), with the
+notch of 1,063.06 x 798.01 um at its northeast corner, so the inner corner
+lies at (1,594.82, 973.76) um. The pins keep their edges, layers, sizes and
 order. Samples enter on the west edge between 700.1 and 1,019.0 um, outputs
-leave on the south edge between 26.2 and 188.1 um, the clocks, resets, timing
+leave on the south edge between 26.2 and 189.1 um, the clocks, resets, timing
 error, tick and scan ports lie on the notch's west edge between 993.8 and
 1,562.3 um, and the register port with its clock and reset on the notch's
-south edge between 1,615.1 and 2,369.5 um (pin centres, release 4.2's
+south edge between 1,615.1 and 2,370.4 um (pin centres, release 4.3's
 layout).
 
 ``make handoff OUTLINE=short`` writes its views into ``build/handoff_short``,

@@ -128,3 +128,10 @@ ci-release-4.2-e254307,2026-12-26,e254307,ci,,,,,,,,,run 039; .ci/run in a clean
 release-4.2-clean-signoff-e254307,2026-12-26,e254307,signoff,3.057,,0.108,,,0,,,run 039; make signoff in a clean clone beside the lock; 51 of 51 steps passed in 3 h 11 min; SIGNOFF PASS swa; SIGNOFF PASS swa_fast; SIGNOFF PASS swa_compact; SIGNOFF PASS swa_short; final DEFs as recorded
 ci-release-4.2-9fc4b58,2026-12-26,9fc4b58,ci,,,,,,,,,run 040; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 18.2 minutes; mutant_proof without the held stage1_clear mutant's proof
 ci-release-4.2-773ef69,2026-12-26,773ef69,ci,,,,,,,,,run 040; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 22.2 minutes
+release-4.3-standard-signoff,2026-12-26,f10ff2f,signoff,3.107,0.000,0.089,,,0,6818157,28561,run 041; signoff run signoff/swa.toml -j 10 --record; SIGNOFF PASS 29; 90.35 mW; IR 0.286%; 16339 synthesized cells; mutants 29/30 and 20/20; final DEF b4d22903830b
+release-4.3-fast-signoff,2026-12-26,f10ff2f,signoff,0.527,0.000,0.089,,,0,6818157,28561,run 041; signoff run signoff/swa_fast.toml -j 10 --record; SIGNOFF PASS 29; 101.08 mW; IR 0.338%; the standard layout at 10.00 ns
+release-4.3-compact-signoff,2026-12-26,f10ff2f,signoff,3.202,0.000,0.066,,,0,5113079,29452,run 041; signoff run signoff/swa_compact.toml -j 10 --record; SIGNOFF PASS 29; 92.35 mW; IR 0.532%; final DEF c951b44855c5
+release-4.3-short-signoff,2026-12-26,f10ff2f,signoff,3.480,0.000,0.114,,,0,4709152,29581,run 041; signoff run signoff/swa_short.toml -j 10 --record; SIGNOFF PASS 29; 89.52 mW; IR 0.465%; 17006 synthesized cells; final DEF e5eaa8ee69f1
+ihp-4.3,2026-12-26,3b4786a,synthesis,5.110,0.000,-0.637,,,,,24091,run 041; swa_ihp reference; hold misses unrepaired as before (400 at slow in func); ihp-checks early 4 and checks 9 passed
+short-ihp-4.3,2026-12-26,3b4786a,synthesis,5.161,0.000,-0.635,,,,,24080,run 041; swa_short_ihp reference; the same unrepaired hold misses (388 at slow in func); early 4 and checks 9 passed
+ci-release-4.3-063b2ae,2026-12-26,063b2ae,ci,,,,,,,,,run 041; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 20.5 minutes

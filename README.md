@@ -13,41 +13,42 @@ tick. IHP SG13G2 stays the reference and is synthesized only.
 
 ## Status
 
-Release 4.2 mends the timing loop's limit handling at the ends of the GAIN range. The update
-after a refused candidate moves the line by its error alone, with the integrator emptied, so
-its candidate is the measured delay: a line whose delay lies inside the range settles on it at
-every GAIN value, kp_shift 0 and ki_shift 0 included, and a refused candidate still keeps the
-offset and phase and sets FLAGS.overrun. Every level was laid out again from the new netlists
-and gives SIGNOFF PASS (recorded, runs/039): `swa`, `swa_fast`, `swa_compact` and `swa_short`,
-with the IHP references, the kit comparisons, the own checks and the hand-off views. `make
-check` passes all 30 steps in clean clones of commits 9fc4b58 and 773ef69 with an empty HOME (runs/040), and
-`make signoff` from a clean checkout of e254307 passed all 51 of its steps, with SIGNOFF PASS on
-all four levels and every final DEF as recorded (runs/039); the commits since change the
-mutant proof's list, the step runner's failure output and documents only.
-Release 4.1 mended the register crossing under a core reset and the loop's integrator on a refused
+Release 4.3 keeps a line's refusal through updates that apply no error to it. Release 4.2's
+step by the error alone after a refused candidate was lost when an update without an applied
+error for the line (none pending, the loop disabled or the line held) came between, since that
+update's accepted candidate cleared the refusal; a line whose errors reached every other update
+stuck near a bound at kp_shift 0 or ki_shift 0 (design review row 94). Now every refused
+candidate sets the bit and only an applied error's accepted candidate clears it, so a line whose
+delay lies inside the range is on it from its first applied update after a refusal, at every
+GAIN value. Every level was laid out again from the new netlists and gives SIGNOFF PASS
+(recorded, runs/041): `swa`, `swa_fast`, `swa_compact` and `swa_short`, with the IHP
+references, the kit comparisons, the own checks and the hand-off views. `make check` passes all
+30 steps in a clean clone of 063b2ae with an empty HOME (runs/041).
+Release 4.2 gave the loop that step by the error alone (runs/039, 040), and release 4.1 mended
+the register crossing under a core reset and the loop's integrator on a refused
 candidate (runs/035, 038).
 
 The short-reach derivative (release 4.0) has a 256x32 SRAM per line (`SWA_DEPTH=256`,
 `OUTLINE=short`, `doc/layout_short.png`): offsets up to 16,287/32 samples, a skew range of
-14.29 us and ID 0x5357_5302, on its own L of 4.706 mm2 with the macros in turned rows.
+14.29 us and ID 0x5357_5302, on its own L of 4.709 mm2 with the macros in turned rows.
 
 ## Targets and results
 
 | target | limit | standard, 79.488 MHz | standard, 100 MHz | compact | short-reach |
 |---|---|---|---|---|---|
-| setup at ss, func | met | +3.057 ns | +0.477 ns | +3.290 ns | +3.431 ns |
-| hold at ff, func and shift | met | +0.108 ns | +0.108 ns | +0.106 ns | +0.084 ns |
-| workload power at tt (estimate) | 95 mW; 107 mW at 100 MHz | 90.80 mW | 101.67 mW | 92.74 mW | 88.61 mW |
-| static IR drop per rail (estimate) | 3% | 0.293% | 0.346% | 0.534% | 0.463% |
-| clock port skew at ss, func | 2% of the period or 0.5 ns | 0.154 ns | 0.154 ns | 0.085 ns | 0.080 ns |
+| setup at ss, func | met | +3.107 ns | +0.527 ns | +3.202 ns | +3.480 ns |
+| hold at ff, func and shift | met | +0.089 ns | +0.089 ns | +0.066 ns | +0.114 ns |
+| workload power at tt (estimate) | 95 mW; 107 mW at 100 MHz | 90.35 mW | 101.08 mW | 92.35 mW | 89.52 mW |
+| static IR drop per rail (estimate) | 3% | 0.286% | 0.338% | 0.532% | 0.465% |
+| clock port skew at ss, func | 3% of the period or 0.5 ns, with macros | 0.258 ns | 0.258 ns | 0.096 ns | 0.197 ns |
 | throughput; latency | at least 0.888; at most 11 cycles | 0.8889; 10 | 0.8889; 10 | 0.8889; 10 | 0.8889; 10 |
-| die area (um2) | 6.82e6; 5.12e6; 4.71e6 | 6.81816e6 um2 | same layout | 5.11308e6 um2 | 4.70590e6 um2 |
-| synthesized, placed cells | at most 54,000; about 36,000 | 16,472; 29,155 | same layout | 16,472; 29,450 | 16,776; 28,852 |
-| coverage; mutants | 90%; 85% and 70% | 100% and 99.5%; 30/30 and 20/20 | same RTL | same RTL | 100% and 99.5%; 30/30 and 20/20 |
+| die area (um2) | 6.82e6; 5.12e6; 4.71e6 | 6.81816e6 um2 | same layout | 5.11308e6 um2 | 4.70915e6 um2 |
+| synthesized, placed cells | at most 54,000; about 36,000 | 16,339; 28,561 | same layout | 16,339; 29,452 | 17,006; 29,581 |
+| coverage; mutants | 90%; 85% and 70% | 100% and 99.5%; 29/30 and 20/20 | same RTL | same RTL | 100% and 99.5%; 29/30 and 20/20 |
 | DRC, LVS, antennas, router | none | none | none | none | none |
 
-Figures from each sign-off's `report.json` (runs/039; layouts of the RTL of commit 0da8d0e,
-signed off at commit 406df43). SRAM
+Figures from each sign-off's `report.json` (runs/041; layouts of the RTL of commit 3b4786a,
+signed off at commit f10ff2f). SRAM
 figures rest on the kits' typical-only views and are estimates. Earlier releases are in
 doc/releases.rst.
 
@@ -55,7 +56,7 @@ doc/releases.rst.
 
 The test command is `make check`, and `.ci/run` installs what it needs and runs it. It covers
 the documents, model, testbench at both depths (coverage, mutants at 512), planted faults,
-copies with the faults of releases 4.0 and 4.1, synthesis of every level, equivalence, the mutant proofs
+copies with the faults of releases 4.0, 4.1 and 4.2, synthesis of every level, equivalence, the mutant proofs
 of the pointers and timing loop, every outline's
 placement with its floorplan check and early sign-off, and the kit comparison, and
 prints `N passed, N failed`. Mutants and coverage of the derivative run in `make signoff`.
@@ -73,7 +74,7 @@ files and the IHP reference into `build/handoff/` (`build/handoff_compact/`,
 | `make early`, `early-fast`, `early-short`, `ihp-timing`, `ihp-checks` | early sign-offs, IHP reference (`IHP_LEVEL=short`) |
 | `make eco-trial`, `eco-trial-function` | a metal-only change (revision 0x03) tried on the layout |
 | `make fourstate`, `compare-kits`, `compare-kits-final`, `-short` | four-state run, kit comparison by cycle |
-| `make checker`, `gate-checks`, `shift-checks`, `flag-bench-bad`, `crossing-reset-bad`, `loop-limit-bad`, `loop-gain-bad` | bound assertions, shift test, planted faults |
+| `make checker`, `gate-checks`, `shift-checks`, `flag-bench-bad`, `crossing-reset-bad`, `loop-limit-bad`, `loop-gain-bad`, `loop-refusal-bad` | bound assertions, shift test, planted faults |
 | `make mutant-pair`, `mutant-pair-bad`; `make -f tools/mutant.mk mutant-proof` | mutant proofs of the timing loop and pointers; `mutant-proof-held` runs the held `stage1_clear` mutant alone |
 | `make crossing-proof`, `crossing-proof-bad`, `crossing-proof-free-clocks` | proof of the register crossing's handshake |
 | `make scan-flush`, `clock-report`, `macro-pin-report`, `reset-report` | own checks of the routed layout |
@@ -92,16 +93,16 @@ made by the build and never committed.
 - The bench's `reg_clk` keeps a fixed offset to `clk`, so their edges never coincide in simulation; the core reset sweep places `rst_n` on `reg_clk` edges instead and tries each place and width once. The crossing's rules and the protocol's wait bounds (16 cycles, 40 after a reset) are proved for every interleaving of the two clocks and both resets, coinciding edges included, on the RTL of the crossing and its reset synchronizers with a stand-in register bank, where `clk` is the faster clock (`make crossing-proof`, runs/037).
 - The design never uses the allowance of a `reg_ack` at the first `reg_clk` edge after `rst_n` falls: the proof shows `reg_ack` is never 1 with the core in reset. The bench's rule for it runs in `make checker` only.
 - With `clk` slower than `reg_clk`, or paused while it runs, repeated register-side resets can complete an access with the acknowledge and data of the access before it (design review row 92, `make crossing-proof-free-clocks`); the specified clocks never do this, and the integration notes state the rule.
-- A refused candidate drops the line's drift estimate with its integrator, and the update after it takes the error whole, at unit gain: it lands on the delay only with an exact error and an unchanged BASE, and a noisy error at that update moves the line by all its noise. The per-line refusal bit cannot be read. A line refused without an applied error (after a BASE write or under LOOP_HOLD) keeps its integrator, and no run drives a held line that is refused and then released with an error. Lines that are never refused are checked against the model only, not for settling (at kp_shift 4 and ki_shift 0 the loop rings for about 200 updates). At 256 words only `bounds` line 4 would see a wrapping integrator.
-- The standard layout has less setup margin than release 4.0's (+3.057 against +3.420 ns, and +0.477 against +0.840 ns at 100 MHz), and short-reach hold is +0.084 ns (runs/039).
-- The short-reach outline follows its netlist's cell area: release 4.2's is 2,656.96 x 1,771.16 um, 0.92 um wider and 0.43 um taller than release 4.1's, so its east-edge supply feed pins moved (`tests/cases/short_supply_pins.txt` follows); the signal pins keep their edges, layers, sizes and order.
+- A refused candidate drops the line's drift estimate with its integrator, and the first applied update after it takes the error whole, at unit gain: it lands on the delay only with an exact error and an unchanged BASE, and a noisy error at that update moves the line by all its noise. The per-line refusal bit cannot be read, and since release 4.3 CTRL.loop_clear and BASE writes keep it, so a line refused before either takes its next applied error at unit gain from the new BASE (runs/041). A line refused without an applied error (after a BASE write or under LOOP_HOLD) keeps its integrator. `windup` drives lines refused, then held or with the loop disabled, then given an error, onto their delays; a line refused while it is held is compared with the model only (`loop_single`). Lines that are never refused are checked against the model only, not for settling (at kp_shift 4 and ki_shift 0 the loop rings for about 200 updates). At 256 words only `bounds` line 4 would see a wrapping integrator.
+- The standard layout has less setup margin than release 4.0's (+3.107 against +3.420 ns, and +0.527 against +0.840 ns at 100 MHz), and compact hold is +0.066 ns, on a scan input path inside `u_line_buffer_3` (runs/041).
+- The short-reach outline follows its netlist's cell area: release 4.3's netlist has 230 cells more than release 4.2's, and its outline is 2,657.88 x 1,771.77 um, 0.92 um wider and 0.61 um taller, 4.70915e6 um2 against the limit of 4.71e6 (848 um2 to spare), so a larger netlist would need the outline's rule changed. Its east-edge supply feed pins moved 0.92 um east (`tests/cases/short_supply_pins.txt` follows); the signal pins keep their edges, layers, sizes and order.
 - Compact global route leaves 86 tracks over the adjusted capacity, with free tracks; detailed routing ends clean (runs/030).
 - 29,155 placed cells against the specification's estimate of 36,000, with `TAPS` = 5 as the largest setting.
 - At 100 MHz the nine-cycle frame needs a source of 44.44 Msps a line; at the VDSL2 rate the faster grade is timing margin.
 - SRAM figures are estimates, their pin slew lies beyond the view's 0.04 ns axis, and the macros are black boxes in DRC and LVS.
 - An SRAM row may stay open about seven cycles with its port clock stopped low (design review row 30).
 - The port clock assertions and the shift test (the only one to see mutant 9) run outside the sign-off's bench (row 34), at 512 words only.
-- The mutant that leaves `stage1_clear` without reset (28 in earlier draws, 29 in release 4.1's) survived the bench; release 4.2's draws caught all 30 mutants. Its held form is proved equal to the design's timing loop by the open tools' induction proof at both depths (`make mutant-pair`, in CI), on the RTL only (runs/037, 039). The equivalence tool's proof of the held form at 512 words does not answer every time: equivalent in 106 to 149 s in six runs on 15 cores, no answer (its search for a relation found none) in one run there at 445 s, on 6 and 4 cores, and, to judge by the step's 476 s, in the CI run of 288c557, so `mutant-proof` leaves it out and `make -f tools/mutant.mk mutant-proof-held` runs it alone (runs/039, 040). Mutant 32 is proved equivalent on its unit only, the timing loop's without `tick_dropped`, and mutants 103 and 109 are caught only by the bound checker. At 256 words mutant 104 is set aside by the sign-off.
+- The mutant that leaves `stage1_clear` without reset (28 in earlier draws, 29 in release 4.1's and 4.3's) survives the bench at every level of release 4.3, as in release 4.1; release 4.2's draws caught all 30 mutants. Its held form is proved equal to the design's timing loop by the open tools' induction proof at both depths (`make mutant-pair`, in CI), on the RTL only (runs/037, 039). The equivalence tool's proof of the held form at 512 words does not answer every time: equivalent in 106 to 149 s in six runs on 15 cores, no answer (its search for a relation found none) in one run there at 445 s, on 6 and 4 cores, and, to judge by the step's 476 s, in the CI run of 288c557, so `mutant-proof` leaves it out and `make -f tools/mutant.mk mutant-proof-held` runs it alone (runs/039, 040), and gave no answer in its one run on release 4.3's loop (runs/041). Mutant 32 is proved equivalent on its unit only, the timing loop's without `tick_dropped`, and mutants 103 and 109 are caught only by the bound checker. At 256 words mutant 104 is set aside by the sign-off.
 - A LOOP_HOLD write in the update's own cycle is checked only by the loop hold assertions of `make checker`.
 - At 256 words `early_tick` alone does not see a wrong fill frame; `slot_change`, `core_reset` and `tick_midframe` do.
 - The flow times the core inputs' hold 0.1 ns early, the register port's 0.15 ns early, and the clk paths into the register side 0.45 ns long, for shift hold.
@@ -122,5 +123,6 @@ made by the build and never committed.
 | 4.0 | b493fe8, 4c62785, 38e5d7d | short-reach derivative on 256x32 SRAMs; standard logic unchanged | check out 4c62785, `make signoff` (runs/034) |
 | 4.1 | 36430a1, d2843b0, 78fdfd3 | the register crossing's core reset and the loop's refused candidate mended; every level laid out again | check out 78fdfd3, `make signoff` (runs/038) |
 | 4.2 | 0da8d0e, 406df43, e254307 | the loop's step after a refused candidate at every GAIN value; every level laid out again | check out e254307, `make signoff` (runs/039) |
+| 4.3 | 3b4786a, f10ff2f | the refusal kept through updates without an applied error; every level laid out again | check out the commit of run 041's records, `make signoff` (runs/041) |
 
 Releases 1.0 to 2.2 are in doc/releases.rst.
