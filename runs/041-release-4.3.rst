@@ -122,7 +122,7 @@ layouts.
 Sign-offs
 ---------
 
-``signoff run signoff/NAME.toml -j 10 --record``, one at a time, from 06:47 to 08:01::
+``signoff run signoff/NAME.toml -j 10 --record``, one at a time, from 06:20 to 07:52::
 
     SIGNOFF PASS swa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS swa_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -188,3 +188,249 @@ A sign-off of ``swa`` run before the bench was final (``--out build/so46_pre``, 
 passed every physical check with the same figures and failed ``bench``, ``coverage`` and
 ``mutants`` on ``bounds``: it read ``tb/`` while the bench was being changed for the new rule,
 and release 4.2's bench fails ``windup``, ``loop_single`` and ``bounds`` on the new loop.
+
+IHP references, kit comparison, own checks and hand-off views
+--------------------------------------------------------------
+
+IHP references (``make ihp-timing ihp-checks``, and with ``IHP_LEVEL=short``): 24,091 and
+24,080 synthesized cells, setup +5.110 and +5.161 ns at slow in func, the hold misses
+unrepaired as before (-0.637 and -0.635 ns, 400 and 388 endpoints at slow in func), early
+sign-off 4 and checks 9 passed at both levels (SIGNOFF PARTIAL, as the references have no
+layout).
+
+The own checks ran as the 47 steps of ``scripts/signoff.sh`` without its four sign-off steps,
+in five groups: the steps that read the layouts only (the IHP references, floorplan, scan,
+clock and macro pin checks and the three metal-only trials) from 05:45, beside the sign-offs;
+the four-state runs and kit comparisons from 06:20, after the bench's commit; and each level's
+hand-off, constraint, reset tree and trial function steps after its sign-off. The short-reach
+hand-off LEF was made first on its own (``make build/handoff_short/swa.lef OUTLINE=short``) to
+write ``tests/cases/short_supply_pins.txt`` again with ``scripts/lef_pins.py --supply-only`` (its east-edge feed pins moved 0.92 um east with the outline), and ``handoff_pins_short``
+then passed against the new list. All 47 steps passed at once.
+
+.. list-table:: Own checks, the steps of ``scripts/signoff.sh`` less its sign-offs
+   :header-rows: 1
+   :widths: 24 52 12 12
+
+   * - Step
+     - Command
+     - Verdict
+     - Time
+   * - layout
+     - ``make layout-final``
+     - passed
+     - 1 s
+   * - handoff
+     - ``make handoff-check``
+     - passed
+     - 374 s
+   * - handoff_pins
+     - ``make handoff-pins handoff-pins-bad``
+     - passed
+     - 1 s
+   * - handoff_sdc
+     - ``make handoff-sdc-check handoff-sdc-check-bad``
+     - passed
+     - 94 s
+   * - reset_root
+     - ``make reset-report reset-report-bad``
+     - passed
+     - 31 s
+   * - eco_trial
+     - ``make eco-trial``
+     - passed
+     - 2072 s
+   * - eco_trial_function
+     - ``make eco-trial-function eco-trial-function-bad``
+     - passed
+     - 8 s
+   * - ihp_timing
+     - ``make ihp-timing``
+     - passed
+     - 19 s
+   * - ihp_checks
+     - ``make ihp-checks``
+     - passed
+     - 202 s
+   * - floorplan
+     - ``make floorplan-check floorplan-check-spares-bad floorplan-check-turned-bad``
+     - passed
+     - 8 s
+   * - floorplan_final
+     - ``make floorplan-check FLOORPLAN_DEF=build/pnr/sky130/final.def FLOORPLAN_OPTIONS=--final``
+     - passed
+     - 7 s
+   * - scan_flush
+     - ``make scan-flush``
+     - passed
+     - 2 s
+   * - clocks
+     - ``make clock-report``
+     - passed
+     - 7 s
+   * - macro_pins
+     - ``make macro-pin-report``
+     - passed
+     - 12 s
+   * - fourstate
+     - ``make fourstate``
+     - passed
+     - 5 s
+   * - kits
+     - ``make compare-kits``
+     - passed
+     - 20 s
+   * - kits_final
+     - ``make compare-kits-final``
+     - passed
+     - 21 s
+   * - layout_compact
+     - ``make layout-final OUTLINE=compact``
+     - passed
+     - 0 s
+   * - handoff_compact
+     - ``make handoff-check OUTLINE=compact``
+     - passed
+     - 183 s
+   * - handoff_pins_compact
+     - ``make handoff-pins handoff-pins-bad OUTLINE=compact``
+     - passed
+     - 1 s
+   * - handoff_sdc_compact
+     - ``make handoff-sdc-check handoff-sdc-check-bad OUTLINE=compact``
+     - passed
+     - 49 s
+   * - reset_root_compact
+     - ``make reset-report reset-report-bad OUTLINE=compact``
+     - passed
+     - 29 s
+   * - eco_trial_compact
+     - ``make eco-trial OUTLINE=compact``
+     - passed
+     - 1700 s
+   * - eco_trial_function_compact
+     - ``make eco-trial-function eco-trial-function-bad OUTLINE=compact``
+     - passed
+     - 9 s
+   * - floorplan_compact
+     - ``make floorplan-check floorplan-check-spares-bad floorplan-check-turned-bad floorplan-check-upper-bad OUTLINE=compact``
+     - passed
+     - 12 s
+   * - floorplan_final_compact
+     - ``make floorplan-check floorplan-check-upper-bad OUTLINE=compact FLOORPLAN_DEF=build/pnr/compact/final.def FLOORPLAN_OPTIONS=--final``
+     - passed
+     - 12 s
+   * - scan_flush_compact
+     - ``make scan-flush OUTLINE=compact``
+     - passed
+     - 1 s
+   * - clocks_compact
+     - ``make clock-report OUTLINE=compact``
+     - passed
+     - 7 s
+   * - macro_pins_compact
+     - ``make macro-pin-report OUTLINE=compact``
+     - passed
+     - 9 s
+   * - fourstate_compact
+     - ``make fourstate-final OUTLINE=compact``
+     - passed
+     - 2 s
+   * - kits_final_compact
+     - ``make compare-kits-final OUTLINE=compact``
+     - passed
+     - 21 s
+   * - layout_short
+     - ``make layout-final OUTLINE=short``
+     - passed
+     - 1 s
+   * - ihp_timing_short
+     - ``make ihp-timing IHP_LEVEL=short``
+     - passed
+     - 12 s
+   * - ihp_checks_short
+     - ``make ihp-checks IHP_LEVEL=short``
+     - passed
+     - 158 s
+   * - handoff_short
+     - ``make handoff-check OUTLINE=short``
+     - passed
+     - 152 s
+   * - handoff_pins_short
+     - ``make handoff-pins handoff-pins-bad OUTLINE=short``
+     - passed
+     - 2 s
+   * - handoff_sdc_short
+     - ``make handoff-sdc-check handoff-sdc-check-bad OUTLINE=short``
+     - passed
+     - 51 s
+   * - reset_root_short
+     - ``make reset-report reset-report-bad OUTLINE=short``
+     - passed
+     - 34 s
+   * - eco_trial_short
+     - ``make eco-trial OUTLINE=short``
+     - passed
+     - 1691 s
+   * - eco_trial_function_short
+     - ``make eco-trial-function eco-trial-function-bad OUTLINE=short``
+     - passed
+     - 12 s
+   * - floorplan_short
+     - ``make floorplan-check floorplan-check-spares-bad floorplan-check-turned-bad floorplan-check-upper-bad OUTLINE=short``
+     - passed
+     - 12 s
+   * - floorplan_final_short
+     - ``make floorplan-check floorplan-check-upper-bad OUTLINE=short FLOORPLAN_DEF=build/pnr/short/final.def FLOORPLAN_OPTIONS=--final``
+     - passed
+     - 12 s
+   * - scan_flush_short
+     - ``make scan-flush OUTLINE=short``
+     - passed
+     - 1 s
+   * - clocks_short
+     - ``make clock-report OUTLINE=short``
+     - passed
+     - 8 s
+   * - macro_pins_short
+     - ``make macro-pin-report OUTLINE=short``
+     - passed
+     - 11 s
+   * - fourstate_short
+     - ``make fourstate-short fourstate-final OUTLINE=short``
+     - passed
+     - 8 s
+   * - kits_short
+     - ``make compare-kits-short compare-kits-final OUTLINE=short``
+     - passed
+     - 38 s
+
+CI
+--
+
+``.ci/run`` in a clean clone of 063b2ae with an empty ``HOME``, at a low priority beside the
+sign-offs, from 06:20 on 2026-12-26: all 30 steps passed (``30 passed, 0 failed``) in 20.5
+minutes, among them ``function`` (the bench, coverage and mutants at 512 words, 191 s),
+``fault_copies`` and ``fault_copies_short`` with ``loop-refusal-bad`` (12 and 11 s),
+``mutant_proof`` (31 s), ``mutant_pair`` (76 s) and ``crossing_proof`` (93 s).
+
+What failed or went unchecked
+-----------------------------
+
+* Mutant 29 (``stage1_clear`` never reset) survives the bench at every level, as in release
+  4.1's draws. ``make mutant-pair`` proves its held form equal to the design's timing loop at
+  both depths on the RTL; the equivalence tool's proof of the held form gave no answer in its
+  one run (``mutant-proof-held``, 461 s), and CI does not run it.
+* The sign-off of ``swa`` into ``build/so46_pre`` failed ``bench``, ``coverage`` and
+  ``mutants`` (above); it is not a record, and the recorded run passed.
+* The mid-range pull-in (17794 to 16000 at GAIN 0x0600, errors at every other update) ends at
+  15973 after seven updates under either release; the bench holds it to the model and to never
+  being refused, not to settling. At GAIN 0x0004 the same pull-in rings by about 2,000 steps
+  for many updates, so it is not among the cases. Lines never refused are checked against the
+  model only, as before.
+* On release 4.2's loop ``loop_single`` also fails, but its message blames the LOOP_HOLD bit's
+  timing (``used the LOOP_HOLD bit from before a write``), since it infers the bit used from the
+  phase that results; the fault copy that names the refusal is ``loop-refusal-bad``.
+* The short-reach outline has 848 um2 left below its limit of 4.71 mm2; compact hold is
+  +0.066 ns; the standard and short-reach clock port skew rose to 0.258 and 0.197 ns.
+* The step by the error alone takes a noisy error's noise whole, and the refusal bit cannot be
+  read (README open items).
