@@ -123,6 +123,6 @@ made by the build and never committed.
 | 4.0 | b493fe8, 4c62785, 38e5d7d | short-reach derivative on 256x32 SRAMs; standard logic unchanged | check out 4c62785, `make signoff` (runs/034) |
 | 4.1 | 36430a1, d2843b0, 78fdfd3 | the register crossing's core reset and the loop's refused candidate mended; every level laid out again | check out 78fdfd3, `make signoff` (runs/038) |
 | 4.2 | 0da8d0e, 406df43, e254307 | the loop's step after a refused candidate at every GAIN value; every level laid out again | check out e254307, `make signoff` (runs/039) |
-| 4.3 | 3b4786a, f10ff2f | the refusal kept through updates without an applied error; every level laid out again | check out the commit of run 041's records, `make signoff` (runs/041) |
+| 4.3 | 3b4786a, f10ff2f, 2af0dc7 | the refusal kept through updates without an applied error; every level laid out again | check out 2af0dc7, `make signoff` (runs/041) |
 
 Releases 1.0 to 2.2 are in doc/releases.rst.
