@@ -196,7 +196,8 @@ IHP references (``make ihp-timing ihp-checks``, and with ``IHP_LEVEL=short``): 2
 24,080 synthesized cells, setup +5.110 and +5.161 ns at slow in func, the hold misses
 unrepaired as before (-0.637 and -0.635 ns, 400 and 388 endpoints at slow in func), early
 sign-off 4 and checks 9 passed at both levels (SIGNOFF PARTIAL, as the references have no
-layout).
+layout). Their ``bench`` and ``gatesim`` checks run the twelve runs, ``windup`` with its new
+groups among them, on the IHP kit's RTL and on its synthesized netlist, at both depths.
 
 The own checks ran as the 47 steps of ``scripts/signoff.sh`` without its four sign-off steps,
 in five groups: the steps that read the layouts only (the IHP references, floorplan, scan,
