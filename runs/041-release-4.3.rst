@@ -413,6 +413,8 @@ sign-offs, from 06:20 on 2026-12-26: all 30 steps passed (``30 passed, 0 failed`
 minutes, among them ``function`` (the bench, coverage and mutants at 512 words, 191 s),
 ``fault_copies`` and ``fault_copies_short`` with ``loop-refusal-bad`` (12 and 11 s),
 ``mutant_proof`` (31 s), ``mutant_pair`` (76 s) and ``crossing_proof`` (93 s).
+The same in a clean clone of 2af0dc7 (the records of this run), from 08:05 beside the clean
+``make signoff`` below: all 30 steps passed in 20.2 minutes.
 
 What failed or went unchecked
 -----------------------------

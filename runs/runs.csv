@@ -135,3 +135,4 @@ release-4.3-short-signoff,2026-12-26,f10ff2f,signoff,3.480,0.000,0.114,,,0,47091
 ihp-4.3,2026-12-26,3b4786a,synthesis,5.110,0.000,-0.637,,,,,24091,run 041; swa_ihp reference; hold misses unrepaired as before (400 at slow in func); ihp-checks early 4 and checks 9 passed
 short-ihp-4.3,2026-12-26,3b4786a,synthesis,5.161,0.000,-0.635,,,,,24080,run 041; swa_short_ihp reference; the same unrepaired hold misses (388 at slow in func); early 4 and checks 9 passed
 ci-release-4.3-063b2ae,2026-12-26,063b2ae,ci,,,,,,,,,run 041; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 20.5 minutes
+ci-release-4.3-2af0dc7,2026-12-26,2af0dc7,ci,,,,,,,,,run 041; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 20.2 minutes
