@@ -416,6 +416,23 @@ minutes, among them ``function`` (the bench, coverage and mutants at 512 words, 
 The same in a clean clone of 2af0dc7 (the records of this run), from 08:05 beside the clean
 ``make signoff`` below: all 30 steps passed in 20.2 minutes.
 
+From a clean checkout
+---------------------
+
+``make signoff`` in a clean clone of 2af0dc7 beside the locked limits, with an empty ``build/``
+linked to a folder of its own, from 08:02 to 11:05 on 2026-12-26 (3 h 3 min, CI beside it for
+the first 20 minutes): all 51 steps passed (``51 passed, 0 failed``), with the sign-off steps
+pinned at ``-j 12``::
+
+    SIGNOFF PASS swa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS swa_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS swa_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS swa_short: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``lock`` and ``record`` passed in all four, and every final DEF came out byte for byte as in the
+work tree (b4d22903830b..., c951b44855c5..., e5eaa8ee69f1...); the clone's tracked files were
+unchanged at the end. Commits after 2af0dc7 change the README and this record only.
+
 What failed or went unchecked
 -----------------------------
 

@@ -136,3 +136,4 @@ ihp-4.3,2026-12-26,3b4786a,synthesis,5.110,0.000,-0.637,,,,,24091,run 041; swa_i
 short-ihp-4.3,2026-12-26,3b4786a,synthesis,5.161,0.000,-0.635,,,,,24080,run 041; swa_short_ihp reference; the same unrepaired hold misses (388 at slow in func); early 4 and checks 9 passed
 ci-release-4.3-063b2ae,2026-12-26,063b2ae,ci,,,,,,,,,run 041; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 20.5 minutes
 ci-release-4.3-2af0dc7,2026-12-26,2af0dc7,ci,,,,,,,,,run 041; .ci/run in a clean clone with an empty HOME; 30 of 30 steps in 20.2 minutes
+release-4.3-clean-signoff-2af0dc7,2026-12-26,2af0dc7,signoff,3.107,,0.089,,,0,,,run 041; make signoff in a clean clone beside the lock; 51 of 51 steps passed in 3 h 3 min; SIGNOFF PASS swa; SIGNOFF PASS swa_fast; SIGNOFF PASS swa_compact; SIGNOFF PASS swa_short; final DEFs as recorded

@@ -23,7 +23,10 @@ delay lies inside the range is on it from its first applied update after a refus
 GAIN value. Every level was laid out again from the new netlists and gives SIGNOFF PASS
 (recorded, runs/041): `swa`, `swa_fast`, `swa_compact` and `swa_short`, with the IHP
 references, the kit comparisons, the own checks and the hand-off views. `make check` passes all
-30 steps in clean clones of 063b2ae and 2af0dc7 with an empty HOME (runs/041).
+30 steps in clean clones of 063b2ae and 2af0dc7 with an empty HOME, and `make signoff` from a
+clean checkout of 2af0dc7 passed all 51 of its steps, with SIGNOFF PASS on all four levels and
+every final DEF as recorded (runs/041); the commits since change the README and run records
+only.
 Release 4.2 gave the loop that step by the error alone (runs/039, 040), and release 4.1 mended
 the register crossing under a core reset and the loop's integrator on a refused
 candidate (runs/035, 038).
